@@ -1,0 +1,177 @@
+.. =============================================================================
+   design_review.rst
+   Plan findings, fixes and their tests
+   =============================================================================
+
+===========================
+Singida-DEMOD Design Review
+===========================
+
+1 Findings
+==========
+
+The plan was checked before design work by working concrete failing cases
+through it. Each finding below gives its failing case, the fix that the
+specification now carries, and the test or run that checks it. A test marked
+planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A two-flop reset synchronizer on ``clk_spi`` sees no edges between
+       frames. It is released by the first two edges of the first frame after
+       reset, and the write bit and address bit 6 are lost.
+     - serious
+     - No synchronizer in ``clk_spi``. The frame logic is cleared while
+       ``rst_n`` is low or ``spi_cs_n`` is high and released by the
+       chip-select lead, timed as recovery. The frame-done toggle is outside
+       the ``spi_cs_n`` clear.
+     - Chip bench, a write and a read in the first frame after each reset and
+       a frame cut short (planned)
+   * - R2
+     - The lane had no enable input. Under one reading its sequencer never
+       left OFF, and under the other it never returned to OFF and kept its
+       SRAMs enabled at idle.
+     - serious
+     - Lane input ``run``, with separate clock and run bits per lane in the
+       chip registers. Lane registers are writable whenever the lane clock
+       runs.
+     - Chip bench, coefficient load with the lane on and not running, then
+       start, stop and restart in mid-traffic (planned)
+   * - R3
+     - With two lanes one lane draws (S + L) / (S + 2L) of full load, at least
+       50% against 45%. The sizing rule picked two lanes once a lane passed
+       10,800 cells.
+     - serious
+     - Two lanes excluded. Four lanes only under 7,700 cells a lane with S
+       below 0.64 L, otherwise three.
+     - Trial synthesis cell count in the run records, S / L from the power
+       script (planned)
+   * - R4
+     - With one multiplier over four slots, the Q half of the first corrected
+       mixer output registers at cycle 9 and uses the whole carrier loop
+       budget.
+     - minor
+     - Two 12 x 12 multipliers, one for the I and one for the Q products, so
+       both halves register at cycle 7.
+     - Lane assertions on the latency of both halves, at most 9 cycles, in
+       ``signoff run --only design,bench`` (planned)
+   * - R5
+     - The wrapper tied ``B_DLY``, which the single-port SG13G2 SRAMs do not
+       have, so it fails to elaborate.
+     - minor
+     - The wrapper ties ``A_DLY`` high only.
+     - ``signoff run --only design,bench``
+   * - R6
+     - Root gates reached only about 84% of flops, since the 1,000 shared flops
+       were ungated. At idle they toggle at 115.2 MHz and draw about 15.6% of
+       full load (estimate).
+     - serious
+     - Shared register banks gated by their enables, about 200 flops left
+       ungated, ``adc_capture`` gated while no lane runs.
+     - Gated-flop share on the final netlist and idle over full-load power,
+       own scripts (planned)
+   * - R7
+     - With the lanes off the clock gate stays closed, and BIST reports pass
+       and done for memories it never reached. With a lane running,
+       ``A_BIST_EN`` changes next to an access.
+     - serious
+     - BIST state entered only from OFF, gate enable includes the BIST select,
+       wrapper clock on ``A_MEN`` or ``A_BIST_MEN``, ``A_BIST_EN`` changes with
+       both enables low a cycle either side, ``idle`` includes the BIST
+       enables.
+     - Chip bench, BIST with all lanes off, a BIST request to a running lane,
+       and a planted stuck bit in the SRAM model that must report a fail
+       (planned)
+   * - R8
+     - A ``bit_valid`` registered high on the edge that enters OFF stays high
+       behind the closed gate. The packer then sends a byte with that lane's
+       tag every 8 cycles, and the lock pad stays high.
+     - serious
+     - ``idle`` requires ``bit_valid``, ``lock`` and ``reg_rvalid`` low, and
+       the packer takes bits only from a running lane.
+     - Chip bench, stop a lane in mid-traffic, no byte with its tag after its
+       last bit and its lock pin low (planned)
+   * - R9
+     - Stepping the frequency word from 0x0FFFFF to 0x100000 high byte first
+       runs the NCO at 0x1FFFFF, 1.8 MHz off, for a frame, and the carrier
+       loop slips.
+     - serious
+     - Multi-byte registers written through a shadow applied on the last
+       byte, and multi-byte status captured when its first byte is read.
+     - Chip bench, retune a tracking lane, lock holds and no bit error follows
+       (planned)
+   * - R10
+     - After a soft reset, five bits of an old byte leave with three new bits
+       when the lane runs again.
+     - minor
+     - The packer clears a lane's partial byte and FIFO when the lane stops or
+       is soft-reset.
+     - Chip bench, soft reset in mid-byte, the next byte holds only new bits
+       (planned)
+   * - R11
+     - Lane chains of about 900 flops against shared chains of about 500 break
+       the 10% balance. An idle-high ``spi_cs_n`` holds the SPI flops clear
+       during shift.
+     - serious
+     - Six chains, each a sixth of the shared flops stitched ahead of a lane
+       chain with a lockup latch at the lane entry. ``test_mode`` bypasses the
+       chip-select clear and the reset synchronizers.
+     - Scan shift simulation through every chain, CI floorplan and scan check
+       of chain count and lengths (planned)
+   * - R12
+     - The 512x32 read data arrives 6.45 ns after the clock at the slow corner,
+       6.77 ns with derate, which leaves 1.35 ns, less than a 32-bit compare
+       needs.
+     - serious
+     - Every SRAM's read data is registered beside the macro and used a cycle
+       later.
+     - ``signoff`` setup timing in ``func`` and ``bist`` at the slow corner
+       after placement (planned)
+   * - R13
+     - With halos of 20 to 40 µm the 1,390 x 383 µm lane band reached 67% to
+       77% density.
+     - serious
+     - Band of 1,450 x 393 µm with a 20 µm halo on pin faces, about 57%
+       density, height set again from trial synthesis at 60% at most.
+     - Lane placement and global route with zero overflow, density from the
+       utilization script (planned)
+   * - R14
+     - The plan's cell ceiling read as the size check's limit, which is 1.5
+       times the locked ``cells`` setting.
+     - minor
+     - The specification states both figures.
+     - None needed
+   * - C1
+     - Scan capture runs with ``test_mode`` 1 and ``scan_en`` 0, which no
+       signed-off mode included, so the capture cycle was never timed.
+     - serious
+     - A ``capture`` mode at both levels, with every domain on the 25 MHz test
+       clock and no asynchronous groups, closed at both corners.
+     - ``signoff`` timing in ``capture`` at the slow and fast corners
+       (planned)
+   * - C2
+     - ``spi_cs_n`` may rise up to 40 ns after the 16th edge and cleared the
+       frame's address and data before the core had read them.
+     - serious
+     - The completed frame's command, address and data are held in registers
+       that ``spi_cs_n`` does not clear, stable until the next frame
+       completes. Only the bit counter and the partial frame are cleared.
+     - Chip bench, a write and a read with ``spi_cs_n`` rising 40 ns after the
+       16th edge (planned)
+   * - C3
+     - Clearing ``LANE_ON`` on a running lane never turned it off, because the
+       gate stays open until idle and the sequencer leaves TRACK only when
+       ``run`` falls.
+     - serious
+     - Each lane's ``run`` port is ``LANE_ON`` AND ``LANE_RUN``, and the shared
+       logic uses the same signal.
+     - Chip bench, clear ``LANE_ON`` on a tracking lane, the lane reaches idle
+       and no byte with its tag follows (planned)
