@@ -118,16 +118,16 @@ it is written, and a read returns the clamped value.
 
 The reset values of the single-byte registers are listed below.
 
-==============  ======  ===============================================
+==============  ======  ====================================================
 Register        Reset   Note
-==============  ======  ===============================================
-``DECIM``       0x02
-``CGAIN_ACQ``   0x00    placeholder until the loop settings are fixed
-``CGAIN_TRK``   0x00    placeholder until the loop settings are fixed
-``TGAIN_ACQ``   0x00    placeholder until the loop settings are fixed
-``TGAIN_TRK``   0x00    placeholder until the loop settings are fixed
-``LOCK_TH``     0x00    placeholder until the loop settings are fixed
-==============  ======  ===============================================
+==============  ======  ====================================================
+``DECIM``       0x02    2 Msym/s setting
+``CGAIN_ACQ``   0xC5    carrier loop in ACQUIRE (see the lane front end)
+``CGAIN_TRK``   0xD7    carrier loop in TRACK
+``TGAIN_ACQ``   0xA4    timing loop in ACQUIRE
+``TGAIN_TRK``   0xB5    timing loop in TRACK
+``LOCK_TH``     0x68    104 in-phase symbols of 128 (see the lane back end)
+==============  ======  ====================================================
 
 3.2 Coefficient Load
 --------------------

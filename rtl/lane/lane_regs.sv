@@ -75,12 +75,12 @@ module lane_regs (
   localparam logic [6:0]  DECIM_RESET      = 7'd2;
   localparam logic [23:0] RSTEP_RESET      = 24'h399999;
 
-  // Placeholders until the loop gains and lock threshold are chosen
-  localparam logic [7:0]  CGAIN_ACQ_RESET_PLACEHOLDER = 8'h00;
-  localparam logic [7:0]  CGAIN_TRK_RESET_PLACEHOLDER = 8'h00;
-  localparam logic [7:0]  TGAIN_ACQ_RESET_PLACEHOLDER = 8'h00;
-  localparam logic [7:0]  TGAIN_TRK_RESET_PLACEHOLDER = 8'h00;
-  localparam logic [7:0]  LOCK_TH_RESET_PLACEHOLDER   = 8'h00;
+  // Recommended loop settings for 0.1 to 2 Msym/s
+  localparam logic [7:0]  CGAIN_ACQ_RESET = 8'hC5;
+  localparam logic [7:0]  CGAIN_TRK_RESET = 8'hD7;
+  localparam logic [7:0]  TGAIN_ACQ_RESET = 8'hA4;
+  localparam logic [7:0]  TGAIN_TRK_RESET = 8'hB5;
+  localparam logic [7:0]  LOCK_TH_RESET   = 8'h68;
 
   // ---------------------------------------------------------------------------
   // Write decode
@@ -166,11 +166,11 @@ module lane_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_decim     <= DECIM_RESET;
-      cfg_cgain_acq <= CGAIN_ACQ_RESET_PLACEHOLDER;
-      cfg_cgain_trk <= CGAIN_TRK_RESET_PLACEHOLDER;
-      cfg_tgain_acq <= TGAIN_ACQ_RESET_PLACEHOLDER;
-      cfg_tgain_trk <= TGAIN_TRK_RESET_PLACEHOLDER;
-      cfg_lock_th   <= LOCK_TH_RESET_PLACEHOLDER;
+      cfg_cgain_acq <= CGAIN_ACQ_RESET;
+      cfg_cgain_trk <= CGAIN_TRK_RESET;
+      cfg_tgain_acq <= TGAIN_ACQ_RESET;
+      cfg_tgain_trk <= TGAIN_TRK_RESET;
+      cfg_lock_th   <= LOCK_TH_RESET;
     end else if (reg_write) begin
       case (reg_addr)
         ADDR_DECIM:     cfg_decim     <= decim_clamped;

@@ -1,0 +1,83 @@
+# =============================================================================
+# lane_model.py
+# Full lane model from ADC samples to detected bits
+# =============================================================================
+"""One lane from the start pulse on: LaneFrontEnd, then LaneBackEnd.
+
+step() takes one ADC sample (one four-cycle frame) and returns the bits that
+the lane emits in that frame. The carrier decision of a symbol reaches the
+front end in the frame in which the RTL presents cl_dec_valid, and the
+lock detector moves the sequencer between ACQUIRE and TRACK in that frame
+too, before the decision is applied.
+"""
+
+from lane_back import LaneBackEnd, LOCK_TH_DEFAULT
+from lane_front import FrontConfig, LaneFrontEnd
+from matched_filter_coefficients import matched_filter_words
+from resampler_coefficients import resampler_words
+
+# -----------------------------------------------------------------------------
+# Back-end timing in frames
+# -----------------------------------------------------------------------------
+
+# rs_valid arrives in slot 2. The filter's first coefficient read is in slot 2
+# of the next frame, mf_valid follows in slot 3 of read frame + words / 2 + 1
+# and cl_dec_valid four cycles later.
+RS_SLOT = 2
+
+
+def decision_delay_frames(word_count):
+    pairs = (word_count + 1) // 2
+    first_read = 0 if RS_SLOT < 2 else 1
+    return first_read + pairs + 2
+
+
+# -----------------------------------------------------------------------------
+# Lane
+# -----------------------------------------------------------------------------
+
+class LaneModel:
+    def __init__(self, cfg=None, lock_th=LOCK_TH_DEFAULT, resampler=None, matched=None):
+        self.cfg = cfg if cfg is not None else FrontConfig()
+        matched = matched if matched is not None else matched_filter_words()
+        resampler = resampler if resampler is not None else resampler_words()
+        self.front = LaneFrontEnd(self.cfg, resampler)
+        self.back = LaneBackEnd(matched, lock_th)
+        self.delay = decision_delay_frames(len(self.back.matched_filter.taps))
+        self.frame = 0
+        self.tracking = False
+        self.pending = []
+        self.symbols = 0
+        self.lock_frame = None
+        self.lock_symbol = None
+
+    def step(self, adc_i, adc_q):
+        """One ADC sample; return the list of bits emitted in this frame."""
+        for sample_i, sample_q, ontime in self.front.step(adc_i, adc_q):
+            record = self.back.push(sample_i, sample_q, ontime)
+            if record is not None:
+                self.symbols += 1
+                self.pending.append((self.frame + self.delay, record))
+
+        bits = []
+        while self.pending and self.pending[0][0] == self.frame:
+            record = self.pending.pop(0)[1]
+            self.tracking = bool(record["lock"])
+            if self.tracking and self.lock_frame is None:
+                self.lock_frame = self.frame
+                self.lock_symbol = self.symbols
+            self.front.tracking = self.tracking
+            self.front.apply_decision(record["decision"])
+            if self.tracking and record["bit"] is not None:
+                bits.append(record["bit"])
+        self.frame += 1
+        return bits
+
+
+def demodulate(adc_i, adc_q, cfg=None, lock_th=LOCK_TH_DEFAULT):
+    """Run a whole record; return (bits, lane) with the lane for inspection."""
+    lane = LaneModel(cfg, lock_th)
+    bits = []
+    for sample_i, sample_q in zip(adc_i, adc_q):
+        bits.extend(lane.step(int(sample_i), int(sample_q)))
+    return bits, lane

@@ -1,0 +1,235 @@
+// =============================================================================
+// cic.sv
+// Four-stage CIC decimator with 16-bit scaled output
+// =============================================================================
+
+`default_nettype none
+
+module cic (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        active,
+  input  logic [1:0]  slot,
+
+  input  logic [6:0]  cfg_decim,
+
+  input  logic        mix_valid,
+  input  logic [12:0] mix_i,
+  input  logic [12:0] mix_q,
+
+  output logic        cic_valid,
+  output logic [15:0] cic_i,
+  output logic [15:0] cic_q
+);
+
+  // Registers grow by 4 log2(64) = 24 bits over the 13-bit input. Integrator
+  // and comb wrap-around cancels, so no stage needs more.
+  localparam int WIDTH  = 37;
+  localparam int STAGES = 4;
+
+  logic run;
+
+  assign run = active && !start;
+
+  // ---------------------------------------------------------------------------
+  // Output shift ceil(4 log2 R) - 3
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] octave;
+  logic [6:0] mantissa;
+  logic [2:0] fraction;
+  logic [4:0] shift;
+
+  always_comb begin
+    octave = 3'd1;
+    for (int bit_index = 2; bit_index <= 6; bit_index++) begin
+      if (cfg_decim[bit_index]) begin
+        octave = 3'(bit_index);
+      end
+    end
+  end
+
+  // Mantissa thresholds 64 * 2^(k/4), rounded down, for k = 0 to 3
+  assign mantissa = cfg_decim << (3'd6 - octave);
+  assign fraction = 3'(mantissa > 7'd64) + 3'(mantissa > 7'd76)
+                  + 3'(mantissa > 7'd90) + 3'(mantissa > 7'd107);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else begin
+      shift <= {octave, 2'b00} + {2'b00, fraction} - 5'd3;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage sequencing
+  // ---------------------------------------------------------------------------
+
+  // One adder per channel runs the integrators in slots 2, 3, 0 and 1, and
+  // one subtractor per channel the combs in the same order. Stage k works in
+  // slot k + 2.
+  logic [1:0] stage;
+  logic [3:1] integrate_tag;
+  logic       integrate;
+  logic [6:0] decim_count;
+  logic       decimate;
+  logic       combing;
+  logic       scaling;
+
+  assign stage     = slot + 2'd2;
+  assign integrate = run && (stage == 2'd0 ? mix_valid : integrate_tag[stage]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrate_tag <= '0;
+    end else if (start) begin
+      integrate_tag <= '0;
+    end else begin
+      integrate_tag <= {integrate_tag[2:1], mix_valid && run};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decim_count <= '0;
+      decimate    <= 1'b0;
+    end else if (start) begin
+      decim_count <= '0;
+      decimate    <= 1'b0;
+    end else if (mix_valid && run) begin
+      if (decim_count + 7'd1 >= cfg_decim) begin
+        decim_count <= '0;
+        decimate    <= 1'b1;
+      end else begin
+        decim_count <= decim_count + 7'd1;
+        decimate    <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Integrators
+  // ---------------------------------------------------------------------------
+
+  logic [WIDTH-1:0] integrator_i [STAGES];
+  logic [WIDTH-1:0] integrator_q [STAGES];
+  logic [WIDTH-1:0] addend_i;
+  logic [WIDTH-1:0] addend_q;
+  logic [WIDTH-1:0] integral_i;
+  logic [WIDTH-1:0] integral_q;
+
+  assign addend_i   = (stage == 2'd0) ? {{(WIDTH-13){mix_i[12]}}, mix_i} : integrator_i[stage - 2'd1];
+  assign addend_q   = (stage == 2'd0) ? {{(WIDTH-13){mix_q[12]}}, mix_q} : integrator_q[stage - 2'd1];
+  assign integral_i = integrator_i[stage] + addend_i;
+  assign integral_q = integrator_q[stage] + addend_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < STAGES; index++) begin
+        integrator_i[index] <= '0;
+        integrator_q[index] <= '0;
+      end
+    end else if (start) begin
+      for (int index = 0; index < STAGES; index++) begin
+        integrator_i[index] <= '0;
+        integrator_q[index] <= '0;
+      end
+    end else if (integrate) begin
+      integrator_i[stage] <= integral_i;
+      integrator_q[stage] <= integral_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Combs
+  // ---------------------------------------------------------------------------
+
+  logic [WIDTH-1:0] comb_i;
+  logic [WIDTH-1:0] comb_q;
+  logic [WIDTH-1:0] delay_i [STAGES];
+  logic [WIDTH-1:0] delay_q [STAGES];
+
+  // The last integrator sum of a decimated sample goes straight to the comb
+  // register in slot 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comb_i  <= '0;
+      comb_q  <= '0;
+      combing <= 1'b0;
+    end else if (start) begin
+      comb_i  <= '0;
+      comb_q  <= '0;
+      combing <= 1'b0;
+    end else if (integrate && stage == 2'd3 && decimate) begin
+      comb_i  <= integral_i;
+      comb_q  <= integral_q;
+      combing <= 1'b1;
+    end else if (combing) begin
+      comb_i  <= comb_i - delay_i[stage];
+      comb_q  <= comb_q - delay_q[stage];
+      combing <= stage != 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < STAGES; index++) begin
+        delay_i[index] <= '0;
+        delay_q[index] <= '0;
+      end
+    end else if (start) begin
+      for (int index = 0; index < STAGES; index++) begin
+        delay_i[index] <= '0;
+        delay_q[index] <= '0;
+      end
+    end else if (combing) begin
+      delay_i[stage] <= comb_i;
+      delay_q[stage] <= comb_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shared output shifter: I in slot 2, Q in slot 3
+  // ---------------------------------------------------------------------------
+
+  logic [WIDTH-1:0] scaled;
+
+  assign scaled = $signed(slot == 2'd2 ? comb_i : comb_q) >>> shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaling <= 1'b0;
+    end else if (start) begin
+      scaling <= 1'b0;
+    end else if (combing && stage == 2'd3) begin
+      scaling <= 1'b1;
+    end else if (slot == 2'd3) begin
+      scaling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cic_i     <= '0;
+      cic_q     <= '0;
+      cic_valid <= 1'b0;
+    end else if (start) begin
+      cic_i     <= '0;
+      cic_q     <= '0;
+      cic_valid <= 1'b0;
+    end else begin
+      cic_valid <= scaling && run && slot == 2'd3;
+      if (scaling && run && slot == 2'd2) begin
+        cic_i <= scaled[15:0];
+      end
+      if (scaling && run && slot == 2'd3) begin
+        cic_q <= scaled[15:0];
+      end
+    end
+  end
+
+endmodule
+
+`default_nettype wire
