@@ -1,0 +1,374 @@
+.. =============================================================================
+   testbench.rst
+   Chip testbench, stimulus and test plan
+   =============================================================================
+
+=========================
+Singida-DEMOD Testbench
+=========================
+
+1 Design
+========
+
+The chip testbench ``singida_tb`` drives ``singida_chip`` through its pins only.
+The chip stands once as instance ``dut``. Three board models surround it: an ADC
+pair that plays a looped sample record, an SPI master, and a receiver for the
+output bus that checks every lane's bits against the transmitted sequence. The
+bench is written from the interface specification and never looks inside the
+chip. It needs no DPI and writes no file.
+
+Every run is selected by ``+test=NAME``, optionally with ``+seed=N``. The
+``+period_ns`` plusarg sets the ``clk_core`` period (8.6806 ns). ``spi_sclk``
+runs at 80 ns and toggles only while ``spi_cs_n`` is low.
+
+The bench files are listed in the following table.
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``tb/singida_tb.sv``        top, clock, reset, register access, runs, checks
+``tb/adc_source.sv``        ADC pair model
+``tb/spi_master.sv``        SPI master and response checker
+``tb/byte_receiver.sv``     output bus receiver and per-lane bit checker
+``model/gmsk.py``           GMSK modulator and ADC quantizer
+``model/byte_stream.py``    reference model of the tagged byte stream
+``model/bench_cases.py``    writes the stimulus in ``tests/cases``
+``scripts/run_bench.sh``    Verilator build and run of every run
+``tests/faults/``           planted faults that the bench must catch
+==========================  ==================================================
+
+2 Board Models
+==============
+
+2.1 ADC
+-------
+
+The ADC model launches the next sample of its record a fixed delay after every
+rising edge of ``adc_clk``. The delay is drawn per run between 2 and 14 ns from
+the seed. Until a record is loaded, the model drives random values. The record
+wraps without a seam (section 3).
+
+2.2 SPI Master
+--------------
+
+The master uses mode 0 at the specification's limits. ``spi_cs_n`` falls 40 ns
+before the first rising edge, ``spi_mosi`` changes on falling edges, and
+``spi_miso`` is sampled just before each rising edge. ``spi_cs_n`` rises 20 ns
+after the 16th rising edge unless a run sets 0 or 40 ns, and the next frame
+starts 300 ns after the 16th edge. A frame therefore takes 1,540 ns. A frame cut
+short is followed by 80 ns with ``spi_cs_n`` high.
+
+Every complete frame's response is checked. After a read it must be
+``{1, address, data}``, with data 0xD3 after a read of ``CHIP_ID``, and after a
+write or a chip reset it must be zero. A register read takes two frames, the
+second of which reads ``CHIP_ID``. Multi-byte registers are written lowest byte
+first and read as a pipelined burst from the lowest byte.
+
+2.3 Output Bus Receiver
+-----------------------
+
+The receiver samples ``out_valid``, ``out_lane`` and ``out_data`` on the rising
+edge of ``out_clk`` through a clocking block with a ``#1step`` input skew. The
+bus is launched by the same ``clk_div`` edge, so the skew reads the values that
+were stable before that edge, as the board does. An unknown ``out_valid`` and a
+lane tag of 3 are errors.
+
+Each lane is in one of three states. A silent lane must send no byte. An armed
+lane has its bits checked. A lane that has failed alignment is ignored until it
+is started again.
+
+2.4 Bit Checker
+---------------
+
+Bits are taken from bit 7 of each byte down to bit 0. A session starts when the
+bench starts a lane or resets it. The first 32 bits of a session must match
+exactly one place in the lane's periodic sequence, and every later bit must
+match the sequence from there on. The checker therefore accepts any output
+latency and any 180-degree carrier ambiguity, and rejects a lost, added or
+flipped bit and a stale partial byte from an earlier session.
+
+3 Stimulus
+==========
+
+``model/bench_cases.py`` writes three cases into ``tests/cases``. Each case has
+an ADC record (one ``{q, i}`` word of 24 bits a line), the transmitted bits of
+all three lanes, and a configuration file with the FREQ, DECIM and RSTEP values,
+the record length and the symbol period. The generator is seeded and writes the
+same files on every call.
+
+Every record loops without a seam. It holds a whole number of symbols, the data
+bits turn the phase by a multiple of 2 pi, every carrier makes a whole number of
+cycles, and the modulator sees the bit sequence extended cyclically at both
+ends. Every cyclic 32-bit window of a sequence occurs once, which makes the
+alignment in section 2.4 unique. The noise is part of the record, so it repeats
+too.
+
+The signal-to-noise ratio is the power of one carrier over the complex noise
+power in the whole 28.8 MHz band. The sum of carriers and noise is scaled so that
+its largest I or Q sample is 2047. The cases are given in the following table.
+
+==========  ========  ========================  =====  ======  =======  =====
+Case        Rate      Carriers (lane 0, 1, 2)   DECIM  Record  Period   SNR
+==========  ========  ========================  =====  ======  =======  =====
+workload    2 Msym/s  -9.6, 0, +9.6 MHz         2      14,400  1,000    8 dB
+low_rate    0.1       lane 1 at -1.2 MHz        40     36,864  128      3 dB
+mid_rate    0.5       lane 2 at +3.3 MHz        8      14,400  250      5 dB
+==========  ========  ========================  =====  ======  =======  =====
+
+The record is given in samples and the period in bits per lane. RSTEP is
+0x399999 (3.6) in every case, because DECIM scales with the symbol period. In
+the mid_rate case FREQ is programmed 6 kHz above the carrier, so the carrier loop
+must pull in the difference, and ``FREQ_EST`` must come within 1,200 LSB
+(2.1 kHz) of the carrier. The low_rate case allows 600 LSB.
+
+The coefficient image ``tests/cases/coefficients.hex`` is loaded by broadcast to
+every lane that is on. Words after the last nonzero word of the image are not
+loaded, since the lane does not read them. A load of 268 words takes 1,074
+frames, or 1.65 ms.
+
+4 Common Checks
+===============
+
+Apart from the checks of each run, every run makes the following checks all the
+time.
+
+* Every SPI response, as in section 2.2.
+* Every byte on the output bus, as in sections 2.3 and 2.4.
+* The lock pads. A lane that is stopped or in reset must hold its lock pad low,
+  from 40 core cycles after the frame that stopped it. During a retune or a
+  BIST beside a running lane, the lock pad of that lane must not fall.
+* The ``adc_clk`` period is 4 core periods within 1%, and ``out_clk`` equals
+  ``adc_clk``, from 20 periods after the release of each reset.
+* A watchdog on simulated time ends a run that hangs.
+
+A frame is taken to have acted 40 core cycles after its 16th edge, which covers
+the 24 cycles that the specification allows and the output register. A wait for
+lock or for bits that times out ends the run, because every later step depends
+on it. A run passes when it prints ``BENCH PASS`` as its last line and no line
+with ``BENCH FAIL``.
+
+5 Runs
+======
+
+5.1 Power-Up
+------------
+
+Every run starts with the same reset. ``rst_n`` is pulsed twice, 200 ns low each
+time with 200 ns between. A two-state simulator starts every flop at zero, so
+the synchronized resets inside the chip must rise once and fall again before
+they reset anything. Pads and bus are judged from the middle of the second
+pulse. The first frame starts 200 ns after ``rst_n`` rises.
+
+5.2 Run List
+------------
+
+The runs are listed in the following table. The simulated length is that of a
+passing run with a lane that locks within about 100 symbols.
+
+=========================  ======================================  ==============  =========
+Run                        Checks                                  Covers          Simulated
+=========================  ======================================  ==============  =========
+``test=workload``          throughput, full, one-lane, idle load   R2, R6, R8      2.0 ms
+``test=low_rate``          lane 1 at 0.1 Msym/s, FREQ_EST          rate range      4.5 ms
+``test=mid_rate``          lane 2 at 0.5 Msym/s, carrier pull-in   rate range      2.3 ms
+``test=spi``               register map, frames, chip select       R1, R9, C2      0.41 ms
+``test=bist``              BIST with lanes off and beside a lane   R7              2.0 ms
+``test=lane_control``      start, stop, restart, retune, LANE_ON   R2, R8, R9, C3  2.2 ms
+``test=reset_chip``        chip reset in traffic and frames        R1              2.3 ms
+``test=reset_soft``        soft reset, frame clear in traffic      R10             2.4 ms
+=========================  ======================================  ==============  =========
+
+5.3 Workload
+------------
+
+All three lanes are switched on, programmed and loaded, then started on the
+workload case. When every lane has locked and 96 bits of each have been checked,
+the full-load window opens at the next byte arrival and closes at the first
+byte arrival 100 us later. Lanes 1 and 2 are then stopped and switched off. After
+2 us the one-lane window runs for 40 us between byte arrivals, with
+``LOCK_IDLE`` reading 0x61. Lane 0 is then stopped and switched off, and the idle
+window runs for 40 us while SPI frames read ``LOCK_IDLE`` as 0x70. The bits of
+every lane are checked throughout, no byte of a stopped lane may follow, and
+``OUT_OVERFLOW`` must read 0. The run prints the following lines.
+
+=============================  ===================================================
+Line                           Meaning
+=============================  ===================================================
+``FIGURE bits_per_kcycle``     output bits per 1,000 core cycles at full load
+``FIGURE full_load_start_ns``  first byte arrival of the full-load window
+``FIGURE full_load_end_ns``    last byte arrival of the full-load window
+``FIGURE one_lane_start_ns``   one-lane window, lane 0 running
+``FIGURE one_lane_end_ns``
+``FIGURE idle_start_ns``       idle window, lanes off, SPI frames running
+``FIGURE idle_end_ns``
+=============================  ===================================================
+
+The ideal throughput is 3 x 2 Msym/s over 115.2 MHz, or 52.083 bits per 1,000
+cycles, and the run fails below 51.8. Each lane's rate is measured between its
+own first and last byte in the window and the three rates are added. A locked
+lane emits exactly one bit per symbol, so only the arrival times of the two
+bytes are uncertain. Symbol windows of 56 or 64 cycles move a bit by up to 4
+cycles, the ``clk_div`` launch adds up to 4 and the round robin up to 8, so
+each end is within 16 cycles. Over the 24 byte intervals of a 100 us window
+(11,059 cycles) the error of a lane is at most 0.3%, inside the 0.54% between
+the ideal and the limit.
+
+5.4 Low and Middle Rate
+-----------------------
+
+One lane is switched on, programmed, loaded and started. After lock and 160
+checked bits, ``FREQ_EST`` is compared with the carrier and ``BIT_COUNT`` must
+be at least the number of bits received. The lane is then stopped and must fall
+silent. A lane may take 1,500 symbols to lock.
+
+5.5 SPI and Registers
+---------------------
+
+The first frame after reset writes ``BCAST`` and the next reads it back (R1).
+Every chip register is read at its reset value, and the unused chip addresses
+0x0B and 0x1F read 0. With the lanes off, a lane write is dropped and a lane
+read returns 0. With the lanes on, every lane register is read at its reset
+value, and the unused lane offsets read 0 and ignore writes. ``FREQ`` keeps its
+old value until its highest byte is written and then takes all three bytes at
+once (R9). A broadcast write reaches the addressed lane and every lane in the
+mask that is on, and no lane that is off. ``COEF_ADDR`` advances after every
+fourth ``COEF_DATA`` byte, wraps from 511 to 0, and a write of ``COEF_ADDR``
+clears the byte count.
+
+A write frame is then cut after each of 1 to 15 rising edges, and the frame that
+follows must still return the data of the read before the cut frames. Sixteen
+write and read pairs follow with ``spi_cs_n`` rising 0 ns and 40 ns after the
+16th edge, on writes and on reads (C2). Their start moves across every core
+cycle of a ``clk_div`` period in quarter-cycle steps, so the frame-done crossing
+into ``clk_core`` is met at every phase. The run ends with a check of the read
+pipeline.
+
+5.6 BIST
+--------
+
+A BIST of all three lanes runs with every lane off (R7). ``BIST_CTRL`` must read
+busy after the start, ``BIST_RESULT0`` must read 0 while it runs, a second
+write of ``BIST_CTRL`` while busy must be ignored, and every result must read
+0x01. The lanes are then loaded and lane 1 alone is started. A BIST of all
+three lanes must skip lane 1, report 0x01 for lanes 0 and 2, and leave the lock
+and the bits of lane 1 undisturbed (R7). A last BIST of lane 0 alone must clear
+the results of the others.
+
+5.7 Lane Control
+----------------
+
+The three lanes are loaded while on and not running, then started (R2). Four
+``COEF_DATA`` bytes written to a running lane must be dropped without moving
+``COEF_ADDR``. ``FREQ`` of tracking lane 1 is stepped from 0x000000 to 0xFFFFFF
+and back, lowest byte first. A torn value on the way would be 112 kHz off, and
+the lock pad must stay high and the bits must continue without error (R9).
+Lane 0 is stopped in the middle of a byte. No byte with its tag may follow, its
+lock pad must be low, ``STATUS`` must read OFF and ``LOCK_IDLE`` must show it
+idle (R8). It is then started again and must lock and align afresh (R2). Lane 2
+is turned off by clearing its ``LANE_ON`` bit alone. It must fall silent, drop
+its lock, become idle and read 0, and it must run again with its ``FREQ`` kept
+when the bit is set (C3). ``BIT_COUNT`` of lane 2 is compared with the bits
+received. Finally all lanes are stopped and ``LOCK_IDLE`` must read 0x70.
+
+5.8 Chip Reset
+--------------
+
+The run checks the first frame after every reset: a write and its read back, or
+a read of ``CHIP_ID``, then ``LANE_ON``, ``LANE_RUN`` and ``LOCK_IDLE`` at their
+reset values (R1). The resets are the following.
+
+* Once with all three lanes in traffic, at a random point of a byte.
+* Four times with lane 0 running, at each core cycle after a rising edge of
+  ``adc_clk``, so each step of the ``clk_div`` to ``clk_core`` transfer is hit.
+* 28 times at each core cycle from 0 to 27 after the 16th edge of a write to
+  ``BCAST``. The register must read 0 after the reset, so a frame caught in its
+  crossing never acts after the reset.
+* Together with a soft reset of all lanes, 8 to 30 cycles after that frame.
+* In the middle of a frame that is cut short.
+
+Every reset is 200 ns, the specification's minimum. The coefficient memories
+keep their contents through a chip reset, so at the end the three lanes are
+programmed and started again without a load and must lock and align.
+
+5.9 Soft Reset and Frame Clear
+------------------------------
+
+With the three lanes in traffic, each lane is soft-reset in turn, four symbol
+periods after one of its bytes, so in the middle of a byte. The frame starts at
+a different core cycle of the ``clk_div`` period for each lane. No byte of the
+lane may arrive until it has locked again, and its first 32 bits must align,
+which fails if bits of the old partial byte leave with the new ones (R10). The
+other two lanes must keep their lock and bits. A soft reset returns the lane's
+registers to their reset values. Lane 1 runs at 0 Hz and needs no new FREQ, so
+its first frame after the reset writes ``DECIM`` and reads it back. Lanes 0 and
+2 are stopped, programmed and started again. All three lanes are then reset
+together in the same way.
+
+Write frames to ``LANE_RUN`` and ``SOFT_RESET`` are cut after each of 1 to 15
+edges in traffic, with lead times varied by up to 10 ns. They must change
+nothing, the response must still answer the read before them, and every lane
+must keep its lock and bits. Lastly a soft reset of lane 2 while its clock is
+off must still reset its ``FREQ``.
+
+6 Fault Check
+=============
+
+``tests/faults/sram_stuck_bit.patch`` forces bit 16 of the read data of
+``sram_512x32`` to 1. Memory BIST must then report a coefficient fail
+(``BIST_RESULT`` 0x09), and the bist run must fail. The script applies the patch
+to a copy of ``rtl`` and inverts the verdict.
+
+.. code-block:: sh
+
+   scripts/run_bench.sh --fault tests/faults/sram_stuck_bit.patch --expect-fail bist
+
+7 Running the Bench
+===================
+
+``scripts/run_bench.sh`` builds the bench with Verilator into ``build/bench``
+and runs every entry of its run list, or those whose name contains an argument.
+It prints each run's verdict, wall time and FIGURE lines. Verilator is called
+with the following options.
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module singida_tb --timescale 1ns/1ps \
+       +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -j 3
+
+``-Wno-ASSIGNIN`` is needed because the kit's pad models declare ``pad`` as
+``inout`` while the chip's ports are inputs. The kit's standard-cell models are
+not used. They are built on UDPs and on delayed nets that only a timing
+checker drives, and in Verilator a two-flop synchronizer made of them passes
+its input in a single edge. The script writes behavioural models of the four
+cells that the RTL instantiates (``sg13g2_dfrbpq_1``, ``sg13g2_slgcp_1``,
+``sg13g2_mux2_2``, ``sg13g2_buf_4``) and uses the kit's SRAM and pad models.
+
+8 Status
+========
+
+The results with the current RTL are given in the following table. The wall
+time is for one run on one thread, after a build of about 35 s.
+
+=========================  =======  =========  =========  ====================================
+Run                        Result   Wall time  Simulated  First failure
+=========================  =======  =========  =========  ====================================
+``test=workload``          fail     1.5 s      2.04 ms    lane 1 bits 174 and 175 swapped
+``test=low_rate``          pass     3.5 s      6.09 ms
+``test=mid_rate``          pass     1.5 s      2.57 ms
+``test=spi``               pass     0.4 s      0.41 ms
+``test=bist``              pass     1.6 s      2.03 ms
+``test=lane_control``      fail     1.7 s      2.20 ms    as workload
+``test=reset_chip``        pass     1.6 s      2.40 ms
+``test=reset_soft``        fail     1.7 s      2.62 ms    as workload
+=========================  =======  =========  =========  ====================================
+
+Lanes 0 and 2 of the workload case and both single-lane cases decode without
+error, and ``FREQ_EST`` comes within 184 LSB of the carrier at 0.5 Msym/s and
+8 LSB at 0.1 Msym/s. Lane 1, whose carrier at 0 Hz has a neighbour on either
+side, makes pairs of adjacent bit errors about 170 bits after alignment and
+sends fewer bytes than the other lanes. The lane model in ``model/lane_model.py``
+decodes the same record without a bit error. With the stuck-bit patch the bist
+run fails as it must. The full-load figure of the failing workload run is 51.98
+bits per 1,000 cycles. The retune check (R9) has not yet been seen to pass. The
+carrier loop latency is checked by assertions in the lane RTL and only exercised
+here, and the scan capture mode is not simulated by this bench.

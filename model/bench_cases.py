@@ -1,0 +1,155 @@
+# =============================================================================
+# bench_cases.py
+# Writes the chip testbench stimulus and expected bits
+# =============================================================================
+"""Generate tests/cases/*.hex for the chip testbench.
+
+Every record is periodic: it holds a whole number of symbols, the bit
+sequence advances the phase by a multiple of 2*pi, and every carrier makes a
+whole number of cycles, so the ADC model can loop it without a seam. Every
+cyclic 32-bit window of a bit sequence occurs once, so the bench can align
+the first bits after lock without ambiguity.
+
+Files per case:
+  NAME_adc.hex     one sample a line, {q[11:0], i[11:0]}
+  NAME_bits.hex    one transmitted bit a line, lanes concatenated
+  NAME_config.hex  32-bit words, see CONFIG_FIELDS
+"""
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import byte_stream  # noqa: E402
+import gmsk  # noqa: E402
+
+SAMPLE_RATE = gmsk.SAMPLE_RATE
+CORE_CLOCK = 4 * SAMPLE_RATE
+GUARD_SYMBOLS = gmsk.PULSE_SPAN + 1
+
+CONFIG_FIELDS = [
+    "freq_lane0", "freq_lane1", "freq_lane2",
+    "true_freq_lane0", "true_freq_lane1", "true_freq_lane2",
+    "decim", "rstep", "samples", "bits_per_lane", "symbol_cycles_milli",
+]
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+# Carriers are None for an unused lane. freq_error_hz is added to the word
+# programmed into FREQ, so the carrier loop must pull in the rest.
+
+CASES = {
+    "workload": dict(symbol_rate=2.0e6, symbols=1000, decim=2, snr_db=8.0,
+                     carriers=[-9.6e6, 0.0, 9.6e6], freq_error_hz=0.0, seed=11),
+    "low_rate": dict(symbol_rate=0.1e6, symbols=128, decim=40, snr_db=3.0,
+                     carriers=[None, -1.2e6, None], freq_error_hz=0.0, seed=12),
+    "mid_rate": dict(symbol_rate=0.5e6, symbols=250, decim=8, snr_db=5.0,
+                     carriers=[None, None, 3.3e6], freq_error_hz=6.0e3, seed=13),
+}
+
+
+def freq_word(hz):
+    return int(round(hz * 2 ** 24 / SAMPLE_RATE)) % (1 << 24)
+
+
+def rstep_word(symbol_rate, decim):
+    samples_per_output = SAMPLE_RATE / symbol_rate / 2.0 / decim
+    return int(samples_per_output * 2 ** 20) & 0xFFFFFF
+
+
+# -----------------------------------------------------------------------------
+# Bit sequences
+# -----------------------------------------------------------------------------
+
+def periodic_bits(count, generator):
+    """Random bits whose phase steps sum to a multiple of 2*pi."""
+    while True:
+        bits = generator.integers(0, 2, count)
+        steps = int(np.sum(2 * bits - 1))
+        if steps % 4 != 0:
+            bits[int(generator.integers(0, count))] ^= 1
+            steps = int(np.sum(2 * bits - 1))
+        if steps % 4 == 0 and byte_stream.is_unambiguous(list(bits)):
+            return bits
+
+
+def periodic_signal(bits, symbol_rate, carrier_hz, phase0, timing_offset):
+    samples_per_symbol = SAMPLE_RATE / symbol_rate
+    extended = np.concatenate((bits[-GUARD_SYMBOLS:], bits, bits[:GUARD_SYMBOLS]))
+    first = int(round(GUARD_SYMBOLS * samples_per_symbol))
+    length = int(round(len(bits) * samples_per_symbol))
+    baseband = gmsk.modulate(extended, symbol_rate, timing_offset=timing_offset,
+                             num_samples=first + length, phase0=phase0)
+    n = np.arange(length)
+    carrier = np.exp(2j * math.pi * carrier_hz * n / SAMPLE_RATE)
+    return baseband[first:] * carrier
+
+
+# -----------------------------------------------------------------------------
+# Writer
+# -----------------------------------------------------------------------------
+
+def build_case(name, case, directory):
+    generator = np.random.default_rng(case["seed"])
+    symbol_rate = case["symbol_rate"]
+    symbols = case["symbols"]
+    samples = symbols * SAMPLE_RATE / symbol_rate
+    assert abs(samples - round(samples)) < 1e-6, name
+    samples = int(round(samples))
+
+    signals = []
+    lane_bits = []
+    for carrier in case["carriers"]:
+        bits = periodic_bits(symbols, generator)
+        lane_bits.append(bits)
+        if carrier is None:
+            continue
+        cycles = carrier * samples / SAMPLE_RATE
+        assert abs(cycles - round(cycles)) < 1e-6, (name, carrier)
+        signals.append(periodic_signal(bits, symbol_rate, carrier,
+                                       phase0=generator.uniform(0, 2 * math.pi),
+                                       timing_offset=generator.uniform(0, 1)))
+
+    i, q = gmsk.adc_samples(signals, case["snr_db"], seed=case["seed"])
+
+    adc_lines = ["%06x" % (((int(qv) & 0xFFF) << 12) | (int(iv) & 0xFFF))
+                 for iv, qv in zip(i, q)]
+    (directory / f"{name}_adc.hex").write_text("\n".join(adc_lines) + "\n")
+
+    bit_lines = ["%x" % bit for bits in lane_bits for bit in bits]
+    (directory / f"{name}_bits.hex").write_text("\n".join(bit_lines) + "\n")
+
+    programmed = [0 if c is None else freq_word(c + case["freq_error_hz"])
+                  for c in case["carriers"]]
+    true_words = [0 if c is None else freq_word(c) for c in case["carriers"]]
+    symbol_cycles = int(round(1000 * CORE_CLOCK / symbol_rate))
+    values = programmed + true_words + [
+        case["decim"], rstep_word(symbol_rate, case["decim"]), samples, symbols,
+        symbol_cycles,
+    ]
+    assert len(values) == len(CONFIG_FIELDS)
+    config_lines = ["%08x  // %s" % (value, field)
+                    for value, field in zip(values, CONFIG_FIELDS)]
+    (directory / f"{name}_config.hex").write_text("\n".join(config_lines) + "\n")
+    return samples
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    root = pathlib.Path(__file__).resolve().parent.parent
+    parser.add_argument("--out", type=pathlib.Path, default=root / "tests" / "cases")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name, case in CASES.items():
+        samples = build_case(name, case, args.out)
+        print(f"{name}: {samples} samples, {case['symbols']} bits per lane")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1128 @@
+// =============================================================================
+// singida_tb.sv
+// Self-checking chip testbench for Singida-DEMOD
+// =============================================================================
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module singida_tb;
+
+  // ---------------------------------------------------------------------------
+  // Chip registers
+  // ---------------------------------------------------------------------------
+
+  localparam logic [6:0] CHIP_ID      = 7'h00;
+  localparam logic [6:0] LANE_ON      = 7'h01;
+  localparam logic [6:0] LANE_RUN     = 7'h02;
+  localparam logic [6:0] SOFT_RESET   = 7'h03;
+  localparam logic [6:0] BCAST        = 7'h04;
+  localparam logic [6:0] LOCK_IDLE    = 7'h05;
+  localparam logic [6:0] BIST_CTRL    = 7'h06;
+  localparam logic [6:0] BIST_RESULT0 = 7'h07;
+  localparam logic [6:0] OUT_OVERFLOW = 7'h0A;
+
+  // Lane register offsets
+  localparam logic [4:0] STATUS    = 5'h00;
+  localparam logic [4:0] FREQ      = 5'h01;
+  localparam logic [4:0] DECIM     = 5'h04;
+  localparam logic [4:0] RSTEP     = 5'h05;
+  localparam logic [4:0] COEF_ADDR = 5'h10;
+  localparam logic [4:0] COEF_DATA = 5'h12;
+  localparam logic [4:0] FREQ_EST  = 5'h14;
+  localparam logic [4:0] BIT_COUNT = 5'h18;
+
+  // ---------------------------------------------------------------------------
+  // Bench constants
+  // ---------------------------------------------------------------------------
+
+  localparam int  LANES            = 3;
+  localparam real RESET_LOW_NS     = 200.0;
+  localparam real RESET_TO_SPI_NS  = 200.0;
+  localparam real FULL_LOAD_NS     = 100000.0;
+  localparam real ONE_LANE_NS      = 40000.0;
+  localparam real IDLE_NS          = 40000.0;
+  localparam int  LOCK_SYMBOLS     = 1500;
+  localparam int  CHECK_BITS       = 96;
+  localparam real BITS_PER_KCYCLE  = 51.8;
+  localparam int  COEF_WORDS       = 512;
+  localparam int  SETTLE_CYCLES    = 40;
+
+  // ---------------------------------------------------------------------------
+  // Pins and models
+  // ---------------------------------------------------------------------------
+
+  logic        clk_core;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  wire  [11:0] adc_i;
+  wire  [11:0] adc_q;
+  wire         adc_clk;
+  wire  [7:0]  out_data;
+  wire  [1:0]  out_lane;
+  wire         out_valid;
+  wire         out_clk;
+  wire         spi_sclk;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire  [2:0]  lock;
+
+  singida_chip dut (
+    .adc_i     (adc_i),
+    .adc_clk   (adc_clk),
+    .adc_q     (adc_q),
+    .out_data  (out_data),
+    .out_lane  (out_lane),
+    .out_valid (out_valid),
+    .out_clk   (out_clk),
+    .clk_core  (clk_core),
+    .rst_n     (rst_n),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .lock      (lock)
+  );
+
+  adc_source u_adc (
+    .adc_clk (adc_clk),
+    .adc_i   (adc_i),
+    .adc_q   (adc_q)
+  );
+
+  spi_master u_spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  byte_receiver u_rx (
+    .out_clk   (out_clk),
+    .out_valid (out_valid),
+    .out_lane  (out_lane),
+    .out_data  (out_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  real         period_ns;
+  string       test_name;
+  int          seed;
+  int          errors;
+  real         watchdog_ns;
+  logic [2:0]  lane_on_value;
+  logic [2:0]  lane_run_value;
+  logic [31:0] config_words [16];
+  logic [31:0] coefficients [COEF_WORDS];
+  int          coefficient_count;
+  real         symbol_ns;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %0.1f ns", message, $realtime);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_spi.errors + u_rx.errors;
+  endfunction
+
+  task automatic finish_run();
+    $display("simulated %0.1f us", $realtime / 1000.0);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clock and watchdog
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    period_ns = 8.6806;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pad monitors
+  // ---------------------------------------------------------------------------
+  // lock_low: the pad must stay low (stopped lane, reset). lock_held: the pad
+  // must not fall (retune, BIST beside a running lane).
+
+  logic [2:0] lock_low;
+  logic [2:0] lock_held;
+  int         lock_reports;
+
+  always @(lock or lock_low or lock_held) begin
+    for (int k = 0; k < LANES; k++) begin
+      if ((lock_low[k] && lock[k] !== 1'b0) || (lock_held[k] && lock[k] !== 1'b1)) begin
+        if (lock_reports < 8)
+          fail($sformatf("lock[%0d] is %b", k, lock[k]));
+        else
+          errors++;
+        lock_reports++;
+      end
+    end
+  end
+
+  // Divided clock period, while rst_n stays high
+  real adc_clk_rise_ns;
+  real reset_rise_ns;
+
+  always @(posedge adc_clk) begin
+    real measured;
+    measured = $realtime - adc_clk_rise_ns;
+    if (rst_n && adc_clk_rise_ns > reset_rise_ns + 20.0 * period_ns) begin
+      if (measured < 3.99 * period_ns || measured > 4.01 * period_ns)
+        fail($sformatf("adc_clk period %0.3f ns", measured));
+      if (out_clk !== adc_clk)
+        fail("out_clk and adc_clk differ");
+    end
+    adc_clk_rise_ns = $realtime;
+  end
+
+  // ---------------------------------------------------------------------------
+  // SPI access
+  // ---------------------------------------------------------------------------
+
+  task automatic spi_write(input logic [6:0] address, input logic [7:0] data);
+    logic [15:0] response;
+    u_spi.transfer({1'b1, address, data}, 16, response);
+  endtask
+
+  // A read returns its data in the next frame, which reads CHIP_ID
+  task automatic spi_read(input logic [6:0] address, output logic [7:0] data);
+    logic [15:0] response;
+    u_spi.transfer({1'b0, address, 8'h00}, 16, response);
+    u_spi.transfer({1'b0, CHIP_ID, 8'h00}, 16, response);
+    data = response[7:0];
+  endtask
+
+  // Consecutive addresses, pipelined one frame apart
+  task automatic spi_read_bytes(input logic [6:0] address, input int count,
+                                output logic [31:0] value);
+    logic [15:0] response;
+    value = '0;
+    u_spi.transfer({1'b0, address, 8'h00}, 16, response);
+    for (int n = 1; n <= count; n++) begin
+      logic [6:0] next;
+      next = (n < count) ? 7'(address + n) : CHIP_ID;
+      u_spi.transfer({1'b0, next, 8'h00}, 16, response);
+      value[8 * (n - 1) +: 8] = response[7:0];
+    end
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [7:0] expected,
+                                 input string name);
+    logic [7:0] data;
+    spi_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %02h, expected %02h", name, data, expected));
+  endtask
+
+  function automatic logic [6:0] lane_address(input int lane, input logic [4:0] offset);
+    return 7'(32 + 32 * lane) | 7'(offset);
+  endfunction
+
+  task automatic lane_write(input int lane, input logic [4:0] offset, input logic [7:0] data);
+    spi_write(lane_address(lane, offset), data);
+  endtask
+
+  // Lowest byte first, so the value applies as a whole on the last
+  task automatic lane_write_bytes(input int lane, input logic [4:0] offset, input int count,
+                                  input logic [31:0] value);
+    for (int n = 0; n < count; n++)
+      lane_write(lane, 5'(offset + n), value[8 * n +: 8]);
+  endtask
+
+  task automatic lane_read_bytes(input int lane, input logic [4:0] offset, input int count,
+                                 output logic [31:0] value);
+    spi_read_bytes(lane_address(lane, offset), count, value);
+  endtask
+
+  task automatic expect_lane(input int lane, input logic [4:0] offset, input int count,
+                             input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    lane_read_bytes(lane, offset, count, value);
+    if (value !== expected)
+      fail($sformatf("lane %0d %s reads %0h, expected %0h", lane, name, value, expected));
+  endtask
+
+  task automatic set_lane_on(input logic [2:0] value);
+    lane_on_value = value;
+    spi_write(LANE_ON, {5'b0, value});
+  endtask
+
+  task automatic set_lane_run(input logic [2:0] value);
+    lane_run_value = value;
+    spi_write(LANE_RUN, {5'b0, value});
+  endtask
+
+  // Time after a frame's last edge by which the core has acted on it
+  task automatic wait_frame_done();
+    real target;
+    target = u_spi.last_edge_ns + SETTLE_CYCLES * period_ns;
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  // Next frame starts offset_ns after a rising edge of adc_clk
+  task automatic align_frame(input real offset_ns);
+    real wait_ns;
+    wait_ns = u_spi.ready_ns() - $realtime;
+    if (wait_ns > 0.0)
+      #(wait_ns);
+    @(posedge adc_clk);
+    #(offset_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // The lock check starts 1 ns after rst_n falls, once the reset has acted
+  task automatic chip_reset(input real low_ns);
+    rst_n = 1'b0;
+    u_spi.forget();
+    u_rx.silence_all();
+    lock_held      = 3'b000;
+    lane_on_value  = 3'b000;
+    lane_run_value = 3'b000;
+    #(1.0);
+    lock_low = 3'b111;
+    #(low_ns - 1.0);
+    rst_n = 1'b1;
+    reset_rise_ns = $realtime;
+  endtask
+
+  // First frame may start RESET_TO_SPI_NS after the rising edge of rst_n
+  task automatic wait_after_reset();
+    real target;
+    target = reset_rise_ns + RESET_TO_SPI_NS;
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  // rst_n is pulsed twice. A two-state simulator starts every flop at zero,
+  // so the synchronized resets inside the chip must first rise and then fall
+  // again to reset anything. Pads are judged only from the middle of the
+  // final pulse, because a random start state holds until the reset acts.
+  task automatic power_up();
+    rst_n          = 1'b1;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    lock_low       = 3'b000;
+    lock_held      = 3'b000;
+    lock_reports   = 0;
+    lane_on_value  = 3'b000;
+    lane_run_value = 3'b000;
+    reset_rise_ns  = 0.0;
+    #(1.0);
+    rst_n = 1'b0;
+    #(RESET_LOW_NS);
+    rst_n = 1'b1;
+    #(RESET_LOW_NS);
+    rst_n = 1'b0;
+    #(RESET_LOW_NS / 2.0);
+    lock_low = 3'b111;
+    u_rx.enabled = 1'b1;
+    #(RESET_LOW_NS / 2.0 + 0.37 * period_ns);
+    rst_n = 1'b1;
+    reset_rise_ns = $realtime;
+    wait_after_reset();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases and lane setup
+  // ---------------------------------------------------------------------------
+
+  task automatic load_case(input string name);
+    for (int n = 0; n < 16; n++)
+      config_words[n] = '0;
+    $readmemh({"tests/cases/", name, "_config.hex"}, config_words, 0, 10);
+    if (config_words[8] == 0 || config_words[9] == 0) begin
+      fail({"case ", name, " has no configuration"});
+      return;
+    end
+    u_adc.load({"tests/cases/", name, "_adc.hex"}, int'(config_words[8]));
+    u_rx.load({"tests/cases/", name, "_bits.hex"}, int'(config_words[9]));
+    symbol_ns = real'(config_words[10]) / 1000.0 * period_ns;
+  endtask
+
+  function automatic logic [23:0] case_freq(input int lane);
+    return config_words[lane][23:0];
+  endfunction
+
+  function automatic logic [23:0] case_true_freq(input int lane);
+    return config_words[3 + lane][23:0];
+  endfunction
+
+  task automatic program_lane(input int lane);
+    lane_write_bytes(lane, FREQ, 3, config_words[lane]);
+    lane_write(lane, DECIM, config_words[6][7:0]);
+    lane_write_bytes(lane, RSTEP, 3, config_words[7]);
+  endtask
+
+  // Words after the last nonzero one are taken as unused by the lane
+  task automatic read_coefficients();
+    for (int n = 0; n < COEF_WORDS; n++)
+      coefficients[n] = '0;
+    $readmemh("tests/cases/coefficients.hex", coefficients);
+    coefficient_count = 0;
+    for (int n = 0; n < COEF_WORDS; n++)
+      if (coefficients[n] != 0)
+        coefficient_count = n + 1;
+    if (coefficient_count == 0)
+      fail("tests/cases/coefficients.hex is missing or empty");
+  endtask
+
+  // Broadcast to every lane that is on, with every lane OFF
+  task automatic load_coefficients();
+    read_coefficients();
+    spi_write(BCAST, {5'b0, lane_on_value});
+    lane_write_bytes(0, COEF_ADDR, 2, 32'h0);
+    for (int n = 0; n < coefficient_count; n++)
+      for (int b = 0; b < 4; b++)
+        lane_write(0, COEF_DATA, coefficients[n][8 * b +: 8]);
+    spi_write(BCAST, 8'h00);
+    for (int k = 0; k < LANES; k++)
+      if (lane_on_value[k])
+        expect_lane(k, COEF_ADDR, 2, 32'(coefficient_count % 512), "COEF_ADDR after load");
+  endtask
+
+  task automatic start_lanes(input logic [2:0] lanes);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        u_rx.start_lane(k);
+        lock_low[k] = 1'b0;
+      end
+    set_lane_run(lane_run_value | lanes);
+  endtask
+
+  // Once the core has acted, a stopped lane sends no byte and its lock is low
+  task automatic stop_lanes(input logic [2:0] lanes, input bit clock_too);
+    set_lane_run(lane_run_value & ~lanes);
+    if (clock_too)
+      set_lane_on(lane_on_value & ~lanes);
+    wait_frame_done();
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        u_rx.silence_lane(k);
+        lock_low[k] = 1'b1;
+      end
+  endtask
+
+  // Later steps depend on a wait, so a failed one ends the run
+  task automatic wait_lock(input logic [2:0] lanes, input real timeout_ns, input string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while ((lock & lanes) != lanes && $realtime < deadline)
+      #(200.0);
+    if ((lock & lanes) != lanes) begin
+      fail($sformatf("%s: lock %b, waited for %b", what, lock, lanes));
+      finish_run();
+    end
+  endtask
+
+  // Every lane in the mask has aligned and checked at least bits_wanted bits.
+  // A lane whose first bits matched nowhere ends the wait at once.
+  task automatic wait_bits(input logic [2:0] lanes, input int bits_wanted,
+                           input real timeout_ns, input string what);
+    real deadline;
+    bit  done;
+    bit  lost;
+    deadline = $realtime + timeout_ns;
+    done = 1'b0;
+    lost = 1'b0;
+    while (!done && !lost && $realtime < deadline) begin
+      done = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        if (lanes[k] && !(u_rx.aligned[k] && u_rx.received[k] >= bits_wanted))
+          done = 1'b0;
+        if (lanes[k] && !u_rx.armed[k])
+          lost = 1'b1;
+      end
+      if (!done && !lost)
+        #(500.0);
+    end
+    if (!done) begin
+      for (int k = 0; k < LANES; k++)
+        if (lanes[k] && !(u_rx.aligned[k] && u_rx.received[k] >= bits_wanted))
+          fail($sformatf("%s: lane %0d has %0d bits, aligned %b, lock %b",
+                         what, k, u_rx.received[k], u_rx.aligned[k], lock[k]));
+      finish_run();
+    end
+  endtask
+
+  function automatic real lock_timeout_ns();
+    return LOCK_SYMBOLS * symbol_ns;
+  endfunction
+
+  // Lanes on, programmed from the case, coefficients loaded, then started
+  task automatic bring_up(input logic [2:0] lanes);
+    set_lane_on(lanes);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        program_lane(k);
+        expect_lane(k, STATUS, 1, 32'h0, "STATUS before start");
+      end
+    load_coefficients();
+    start_lanes(lanes);
+    wait_lock(lanes, lock_timeout_ns(), "acquisition");
+    wait_bits(lanes, CHECK_BITS, lock_timeout_ns(), "first bits");
+  endtask
+
+  task automatic wait_bytes(input int lane, input int count, input real timeout_ns);
+    int  target;
+    real deadline;
+    target = u_rx.bytes[lane] + count;
+    deadline = $realtime + timeout_ns;
+    while (u_rx.bytes[lane] < target && $realtime < deadline)
+      @(u_rx.byte_seen);
+    if (u_rx.bytes[lane] < target) begin
+      fail($sformatf("lane %0d sent no byte", lane));
+      finish_run();
+    end
+  endtask
+
+  // Signed distance of two frequency words, modulo 2^24
+  function automatic int freq_distance(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] difference;
+    difference = a - b;
+    return int'(signed'(difference));
+  endfunction
+
+  task automatic expect_freq_est(input int lane, input int tolerance);
+    logic [31:0] value;
+    int          distance;
+    lane_read_bytes(lane, FREQ_EST, 3, value);
+    distance = freq_distance(value[23:0], case_true_freq(lane));
+    if (distance > tolerance || distance < -tolerance)
+      fail($sformatf("lane %0d FREQ_EST %06h is %0d from the carrier %06h",
+                     lane, value[23:0], distance, case_true_freq(lane)));
+    else
+      $display("lane %0d FREQ_EST %06h, %0d from the carrier", lane, value[23:0], distance);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Workload
+  // ---------------------------------------------------------------------------
+  // Windows run from one byte arrival to another. The rate is summed over the
+  // lanes, each taken between its own first and last byte in the window.
+
+  task automatic test_workload();
+    real full_start_ns;
+    real full_end_ns;
+    real one_start_ns;
+    real one_end_ns;
+    real idle_start_ns;
+    real idle_end_ns;
+    real rate;
+    logic [7:0] data;
+
+    watchdog_ns = 4.0e6 + 2.0 * lock_timeout_ns();
+    bring_up(3'b111);
+
+    // Full load
+    @(u_rx.byte_seen);
+    full_start_ns = $realtime;
+    u_rx.open_window();
+    #(FULL_LOAD_NS);
+    @(u_rx.byte_seen);
+    full_end_ns = $realtime;
+    u_rx.close_window();
+
+    rate = 0.0;
+    for (int k = 0; k < LANES; k++) begin
+      real lane_rate;
+      lane_rate = 1000.0 * u_rx.window_rate(k, period_ns);
+      $display("lane %0d: %0d bytes in window, %0.3f bits per 1000 cycles",
+               k, u_rx.window_bytes[k], lane_rate);
+      rate += lane_rate;
+    end
+    if (rate < BITS_PER_KCYCLE)
+      fail($sformatf("bits_per_kcycle %0.3f is below %0.1f", rate, BITS_PER_KCYCLE));
+
+    // One lane
+    stop_lanes(3'b110, 1'b1);
+    #(2000.0);
+    expect_register(LOCK_IDLE, 8'h61, "LOCK_IDLE with lane 0 alone");
+    @(u_rx.byte_seen);
+    one_start_ns = $realtime;
+    #(ONE_LANE_NS);
+    @(u_rx.byte_seen);
+    one_end_ns = $realtime;
+
+    // Idle with SPI frames running
+    stop_lanes(3'b001, 1'b1);
+    #(2000.0);
+    idle_start_ns = $realtime;
+    while ($realtime < idle_start_ns + IDLE_NS)
+      expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE at idle");
+    idle_end_ns = $realtime;
+    expect_register(OUT_OVERFLOW, 8'h00, "OUT_OVERFLOW");
+
+    $display("FIGURE bits_per_kcycle %0.3f", rate);
+    $display("FIGURE full_load_start_ns %0.1f", full_start_ns);
+    $display("FIGURE full_load_end_ns %0.1f", full_end_ns);
+    $display("FIGURE one_lane_start_ns %0.1f", one_start_ns);
+    $display("FIGURE one_lane_end_ns %0.1f", one_end_ns);
+    $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Single lane at another rate
+  // ---------------------------------------------------------------------------
+
+  task automatic test_rate(input int lane, input int tolerance);
+    logic [31:0] count;
+
+    watchdog_ns = 3.0e6 + 2.0 * lock_timeout_ns() + (CHECK_BITS + 64) * symbol_ns;
+    bring_up(3'(1 << lane));
+    wait_bits(3'(1 << lane), CHECK_BITS + 64, (CHECK_BITS + 64) * symbol_ns * 1.2, "later bits");
+    expect_freq_est(lane, tolerance);
+
+    lane_read_bytes(lane, BIT_COUNT, 2, count);
+    if (count < 32'(CHECK_BITS + 64))
+      fail($sformatf("lane %0d BIT_COUNT %0d is below the %0d bits received",
+                     lane, count, CHECK_BITS + 64));
+    stop_lanes(3'(1 << lane), 1'b0);
+    #(20.0 * symbol_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SPI and register map
+  // ---------------------------------------------------------------------------
+
+  task automatic test_spi();
+    logic [15:0] response;
+    logic [31:0] value;
+    logic [7:0]  data;
+
+    watchdog_ns = 2.0e6;
+
+    // Write in the first frame after reset, then read it back
+    spi_write(BCAST, 8'h05);
+    expect_register(BCAST, 8'h05, "BCAST written in the first frame");
+    spi_write(BCAST, 8'h00);
+
+    // Reset values
+    expect_register(CHIP_ID, 8'hD3, "CHIP_ID");
+    expect_register(LANE_ON, 8'h00, "LANE_ON");
+    expect_register(LANE_RUN, 8'h00, "LANE_RUN");
+    expect_register(SOFT_RESET, 8'h00, "SOFT_RESET");
+    expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE");
+    expect_register(BIST_CTRL, 8'h00, "BIST_CTRL");
+    for (int k = 0; k < LANES; k++)
+      expect_register(7'(BIST_RESULT0 + k), 8'h00, "BIST_RESULT");
+    expect_register(OUT_OVERFLOW, 8'h00, "OUT_OVERFLOW");
+    expect_register(7'h0B, 8'h00, "unused chip address 0x0B");
+    expect_register(7'h1F, 8'h00, "unused chip address 0x1F");
+
+    // Lanes off: writes dropped, reads zero
+    lane_write_bytes(1, FREQ, 3, 32'h123456);
+    expect_lane(1, DECIM, 1, 32'h0, "DECIM with the lane off");
+    set_lane_on(3'b111);
+    expect_lane(1, FREQ, 3, 32'h0, "FREQ written while off");
+
+    // Lane reset values
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, STATUS, 1, 32'h00, "STATUS");
+      expect_lane(k, FREQ, 3, 32'h000000, "FREQ");
+      expect_lane(k, DECIM, 1, 32'h02, "DECIM");
+      expect_lane(k, RSTEP, 3, 32'h399999, "RSTEP");
+      expect_lane(k, COEF_ADDR, 2, 32'h0000, "COEF_ADDR");
+      expect_lane(k, COEF_DATA, 1, 32'h00, "COEF_DATA");
+      expect_lane(k, FREQ_EST, 3, 32'h000000, "FREQ_EST");
+      expect_lane(k, BIT_COUNT, 2, 32'h0000, "BIT_COUNT");
+    end
+    expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE with lanes on");
+
+    // Unused lane offsets read zero and ignore writes
+    for (int offset = 5'h0D; offset <= 5'h1F; offset++) begin
+      if (offset inside {5'h10, 5'h11, 5'h12, 5'h14, 5'h15, 5'h16, 5'h18, 5'h19})
+        continue;
+      lane_write(2, 5'(offset), 8'hA5);
+      expect_lane(2, 5'(offset), 1, 32'h0, $sformatf("unused offset %02h", offset));
+    end
+
+    // Shadowed write applies on its highest byte
+    lane_write(0, FREQ, 8'h11);
+    lane_write(0, 5'(FREQ + 1), 8'h22);
+    expect_lane(0, FREQ, 3, 32'h000000, "FREQ before its high byte");
+    lane_write(0, 5'(FREQ + 2), 8'h33);
+    expect_lane(0, FREQ, 3, 32'h332211, "FREQ after its high byte");
+
+    // Broadcast reaches the lanes in the mask that are on
+    spi_write(BCAST, 8'h06);
+    lane_write(0, DECIM, 8'h10);
+    expect_lane(0, DECIM, 1, 32'h10, "DECIM lane 0 by address");
+    expect_lane(1, DECIM, 1, 32'h10, "DECIM lane 1 by broadcast");
+    expect_lane(2, DECIM, 1, 32'h10, "DECIM lane 2 by broadcast");
+    set_lane_on(3'b011);
+    lane_write(1, DECIM, 8'h20);
+    set_lane_on(3'b111);
+    expect_lane(1, DECIM, 1, 32'h20, "DECIM lane 1 by address");
+    expect_lane(2, DECIM, 1, 32'h10, "DECIM broadcast to a lane that is off");
+    spi_write(BCAST, 8'h00);
+    lane_write(2, DECIM, 8'h08);
+    expect_lane(1, DECIM, 1, 32'h20, "DECIM lane 1 without broadcast");
+
+    // Coefficient address counting and wrap
+    lane_write_bytes(1, COEF_ADDR, 2, 32'h01FF);
+    expect_lane(1, COEF_ADDR, 2, 32'h01FF, "COEF_ADDR");
+    for (int b = 0; b < 3; b++)
+      lane_write(1, COEF_DATA, 8'h00);
+    expect_lane(1, COEF_ADDR, 2, 32'h01FF, "COEF_ADDR after three bytes");
+    lane_write(1, COEF_DATA, 8'h00);
+    expect_lane(1, COEF_ADDR, 2, 32'h0000, "COEF_ADDR after wrap");
+    lane_write(1, COEF_DATA, 8'h00);
+    lane_write_bytes(1, COEF_ADDR, 2, 32'h0040);
+    for (int b = 0; b < 4; b++)
+      lane_write(1, COEF_DATA, 8'h00);
+    expect_lane(1, COEF_ADDR, 2, 32'h0041, "COEF_ADDR byte count cleared by address write");
+
+    // Frames cut after each number of edges change nothing
+    spi_write(BCAST, 8'h00);
+    u_spi.transfer({1'b0, BCAST, 8'h00}, 16, response);
+    for (int edges = 1; edges < 16; edges++)
+      u_spi.transfer({1'b1, BCAST, 8'h07}, edges, response);
+    u_spi.transfer({1'b0, CHIP_ID, 8'h00}, 16, response);
+    if (response !== 16'h8400)
+      fail($sformatf("response after cut frames %04h, expected 8400", response));
+
+    // cs_n rising 0 and 40 ns after the 16th edge, across the core clock phase
+    for (int step = 0; step < 16; step++) begin
+      align_frame(period_ns * (step % 4) + period_ns * (step / 4) / 4.0 + 0.01);
+      u_spi.tail_ns = (step < 8) ? 0.0 : 40.0;
+      spi_write(BCAST, 8'(step % 8));
+      u_spi.tail_ns = (step < 8) ? 40.0 : 0.0;
+      spi_read(BCAST, data);
+      if (data !== 8'(step % 8))
+        fail($sformatf("BCAST %02h after step %0d of the cs_n sweep", data, step));
+    end
+    u_spi.tail_ns = 20.0;
+    spi_write(BCAST, 8'h00);
+
+    // Read pipeline: each frame answers the one before
+    u_spi.transfer({1'b0, LANE_ON, 8'h00}, 16, response);
+    u_spi.transfer({1'b0, lane_address(1, DECIM), 8'h00}, 16, response);
+    if (response !== {1'b1, LANE_ON, 8'h07})
+      fail($sformatf("pipelined LANE_ON response %04h", response));
+    u_spi.transfer({1'b1, BCAST, 8'h00}, 16, response);
+    if (response !== {1'b1, lane_address(1, DECIM), 8'h20})
+      fail($sformatf("pipelined DECIM response %04h", response));
+    u_spi.transfer({1'b0, CHIP_ID, 8'h00}, 16, response);
+    if (response !== 16'h0000)
+      fail($sformatf("response after a write %04h", response));
+    u_spi.transfer({1'b0, CHIP_ID, 8'h00}, 16, response);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BIST
+  // ---------------------------------------------------------------------------
+
+  task automatic run_bist(input logic [2:0] lanes, input logic [7:0] expected [3],
+                          input bit try_busy_write);
+    logic [7:0] data;
+    real        deadline;
+    bit         seen_busy;
+
+    spi_write(BIST_CTRL, {1'b1, 4'b0, lanes});
+    spi_read(BIST_CTRL, data);
+    seen_busy = data[7];
+    if (!data[7])
+      fail("BIST_CTRL not busy after start");
+    expect_register(BIST_RESULT0, 8'h00, "BIST_RESULT0 while busy");
+    if (try_busy_write)
+      spi_write(BIST_CTRL, 8'h81);
+
+    deadline = $realtime + 2.0e6;
+    while (data[7] && $realtime < deadline)
+      spi_read(BIST_CTRL, data);
+    if (data[7])
+      fail("BIST still busy");
+    if (data !== {5'b0, lanes})
+      fail($sformatf("BIST_CTRL %02h after BIST, expected %02h", data, lanes));
+    // A skipped lane may or may not report done
+    for (int k = 0; k < LANES; k++) begin
+      spi_read(7'(BIST_RESULT0 + k), data);
+      if (expected[k][1] ? (data[7:1] !== expected[k][7:1]) : (data !== expected[k]))
+        fail($sformatf("BIST_RESULT%0d reads %02h, expected %02h", k, data, expected[k]));
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [7:0] expected [3];
+
+    watchdog_ns = 7.0e6 + 2.0 * lock_timeout_ns();
+
+    // All lanes off: the BIST select opens their clocks
+    expected = '{8'h01, 8'h01, 8'h01};
+    run_bist(3'b111, expected, 1'b1);
+    expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE after BIST");
+
+    // Lane 1 running: skipped, and its traffic continues undisturbed
+    bring_up(3'b111);
+    stop_lanes(3'b101, 1'b1);
+    wait_bits(3'b010, u_rx.received[1] + 16, 64.0 * symbol_ns, "lane 1 before BIST");
+    lock_held = 3'b010;
+    expected = '{8'h01, 8'h02, 8'h01};
+    run_bist(3'b111, expected, 1'b0);
+    wait_bits(3'b010, u_rx.received[1] + 32, 64.0 * symbol_ns, "lane 1 after BIST");
+    lock_held = 3'b000;
+
+    // Lane 0 alone again, so results of the others clear
+    expected = '{8'h01, 8'h00, 8'h00};
+    run_bist(3'b001, expected, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lane control
+  // ---------------------------------------------------------------------------
+
+  task automatic retune(input int lane, input logic [23:0] value);
+    int checked_before;
+    checked_before = u_rx.checked[lane];
+    lock_held[lane] = 1'b1;
+    lane_write_bytes(lane, FREQ, 3, 32'(value));
+    wait_bits(3'(1 << lane), u_rx.received[lane] + 48, 96.0 * symbol_ns, "after retune");
+    expect_lane(lane, FREQ, 3, 32'(value), "FREQ after retune");
+    lock_held[lane] = 1'b0;
+    if (u_rx.checked[lane] < checked_before + 48)
+      fail($sformatf("lane %0d checked no bits after retune", lane));
+  endtask
+
+  task automatic test_lane_control();
+    logic [31:0] value;
+    logic [7:0]  data;
+    int          bits_before;
+
+    watchdog_ns = 6.0e6 + 6.0 * lock_timeout_ns();
+    bring_up(3'b111);
+
+    // Coefficient bytes to a running lane are dropped and not counted
+    lane_write_bytes(2, COEF_ADDR, 2, 32'h0005);
+    for (int b = 0; b < 4; b++)
+      lane_write(2, COEF_DATA, 8'hFF);
+    expect_lane(2, COEF_ADDR, 2, 32'h0005, "COEF_ADDR of a running lane");
+
+    // Retune a tracking lane across byte boundaries of FREQ
+    retune(1, 24'hFFFFFF);
+    retune(1, 24'h000000);
+
+    // Stop lane 0 in mid-traffic, then restart it
+    wait_bytes(0, 1, 20.0 * symbol_ns);
+    #(3.0 * symbol_ns);
+    stop_lanes(3'b001, 1'b0);
+    #(16.0 * symbol_ns);
+    expect_lane(0, STATUS, 1, 32'h00, "STATUS of a stopped lane");
+    spi_read(LOCK_IDLE, data);
+    if (data[4] !== 1'b1 || data[0] !== 1'b0)
+      fail($sformatf("LOCK_IDLE %02h after lane 0 stopped", data));
+    start_lanes(3'b001);
+    wait_lock(3'b001, lock_timeout_ns(), "restart");
+    wait_bits(3'b001, CHECK_BITS, lock_timeout_ns(), "bits after restart");
+
+    // Clearing LANE_ON alone stops a running lane, and setting it restarts it
+    wait_bytes(2, 1, 20.0 * symbol_ns);
+    #(5.0 * symbol_ns);
+    set_lane_on(3'b011);
+    wait_frame_done();
+    u_rx.silence_lane(2);
+    lock_low[2] = 1'b1;
+    #(16.0 * symbol_ns);
+    spi_read(LOCK_IDLE, data);
+    if (data[6] !== 1'b1 || data[2] !== 1'b0)
+      fail($sformatf("LOCK_IDLE %02h after LANE_ON[2] cleared", data));
+    expect_lane(2, STATUS, 1, 32'h00, "STATUS read with the clock off");
+    u_rx.start_lane(2);
+    lock_low[2] = 1'b0;
+    set_lane_on(3'b111);
+    wait_lock(3'b100, lock_timeout_ns(), "LANE_ON set again");
+    wait_bits(3'b100, CHECK_BITS, lock_timeout_ns(), "bits after LANE_ON");
+    expect_lane(2, FREQ, 3, 32'(case_freq(2)), "FREQ kept while the clock was off");
+
+    // Bit counter against the bytes received
+    bits_before = u_rx.received[2];
+    lane_read_bytes(2, BIT_COUNT, 2, value);
+    if (int'(value) < bits_before || int'(value) > bits_before + 8 * 6 + 8)
+      fail($sformatf("lane 2 BIT_COUNT %0d against %0d bits received", value, bits_before));
+
+    // Everything off at the end
+    stop_lanes(3'b111, 1'b1);
+    #(2000.0);
+    expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE after all stopped");
+    expect_register(OUT_OVERFLOW, 8'h00, "OUT_OVERFLOW");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Chip reset
+  // ---------------------------------------------------------------------------
+
+  // Registers at reset, with the first frame after reset a write or a read
+  task automatic check_after_reset(input bit write_first);
+    logic [7:0] data;
+    wait_after_reset();
+    if (write_first) begin
+      spi_write(BCAST, 8'h03);
+      expect_register(BCAST, 8'h03, "BCAST written in the first frame");
+      spi_write(BCAST, 8'h00);
+    end else begin
+      expect_register(CHIP_ID, 8'hD3, "CHIP_ID read in the first frame");
+      expect_register(BCAST, 8'h00, "BCAST after reset");
+    end
+    expect_register(LANE_ON, 8'h00, "LANE_ON after reset");
+    expect_register(LANE_RUN, 8'h00, "LANE_RUN after reset");
+    expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE after reset");
+  endtask
+
+  task automatic test_reset_chip();
+    logic [15:0] response;
+    logic [7:0]  data;
+
+    watchdog_ns = 8.0e6 + 4.0 * lock_timeout_ns();
+    check_after_reset(1'b1);
+
+    // Reset in mid-traffic from a random point of a byte
+    bring_up(3'b111);
+    #(real'($urandom_range(0, 8000)) / 1000.0 * symbol_ns);
+    chip_reset(RESET_LOW_NS);
+    check_after_reset(1'b0);
+
+    // Reset at each core cycle of the clk_div frame with samples flowing
+    for (int phase = 0; phase < 4; phase++) begin
+      set_lane_on(3'b001);
+      program_lane(0);
+      start_lanes(3'b001);
+      #(2000.0 + real'($urandom_range(0, 1000)));
+      @(posedge adc_clk);
+      #(phase * period_ns + 0.5 + real'($urandom_range(0, 100)) / 100.0 * (period_ns - 1.0));
+      chip_reset(RESET_LOW_NS);
+      check_after_reset(phase % 2 == 0);
+    end
+
+    // Reset at each core cycle after the last edge of a frame, which must not
+    // act after the reset
+    for (int cycle = 0; cycle < 28; cycle++) begin
+      align_frame(real'($urandom_range(1, 399)) / 100.0 * period_ns);
+      fork
+        u_spi.transfer({1'b1, BCAST, 8'h05}, 16, response);
+        begin
+          #(40.0 + 15.0 * 80.0 + cycle * period_ns);
+          chip_reset(RESET_LOW_NS);
+        end
+      join
+      wait_after_reset();
+      expect_register(BCAST, 8'h00, $sformatf("BCAST after reset %0d cycles into the frame", cycle));
+    end
+
+    // Chip reset, soft resets and a cut frame together
+    set_lane_on(3'b111);
+    for (int k = 0; k < LANES; k++)
+      program_lane(k);
+    start_lanes(3'b111);
+    #(20.0 * symbol_ns);
+    fork
+      spi_write(SOFT_RESET, 8'h07);
+      begin
+        #(40.0 + 15.0 * 80.0 + real'($urandom_range(8, 30)) * period_ns);
+        chip_reset(RESET_LOW_NS);
+      end
+    join
+    fork
+      u_spi.transfer({1'b1, LANE_ON, 8'h07}, 9, response);
+      begin
+        #(40.0 + 4.0 * 80.0);
+        chip_reset(RESET_LOW_NS);
+      end
+    join
+    check_after_reset(1'b1);
+
+    // Full operation after it all: coefficients survive a chip reset
+    set_lane_on(3'b111);
+    for (int k = 0; k < LANES; k++)
+      program_lane(k);
+    start_lanes(3'b111);
+    wait_lock(3'b111, lock_timeout_ns(), "acquisition after resets");
+    wait_bits(3'b111, CHECK_BITS, lock_timeout_ns(), "bits after resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Soft reset and SPI frame clear
+  // ---------------------------------------------------------------------------
+
+  // Soft reset in the middle of a byte. The lane's registers return to reset
+  // values, so lanes away from 0 Hz are stopped, programmed and started again.
+  task automatic soft_reset_lanes(input logic [2:0] lanes, input int phase);
+    logic [2:0] reprogram;
+    int         lane;
+
+    lane = lanes[0] ? 0 : (lanes[1] ? 1 : 2);
+    wait_bytes(lane, 1, 20.0 * symbol_ns);
+    #(4.0 * symbol_ns);
+    align_frame(phase * period_ns + 0.3);
+    spi_write(SOFT_RESET, {5'b0, lanes});
+    wait_frame_done();
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        u_rx.silence_lane(k);
+      end
+
+    // First frame after the soft reset reaches the lane
+    reprogram = '0;
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k] && case_freq(k) != 0)
+        reprogram[k] = 1'b1;
+    if (reprogram != 0) begin
+      set_lane_run(lane_run_value & ~reprogram);
+      for (int k = 0; k < LANES; k++)
+        if (reprogram[k])
+          program_lane(k);
+    end else begin
+      lane_write(lane, DECIM, 8'h03);
+      expect_lane(lane, DECIM, 1, 32'h03, "DECIM written after soft reset");
+      lane_write(lane, DECIM, config_words[6][7:0]);
+    end
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        expect_lane(k, DECIM, 1, config_words[6], "DECIM after soft reset");
+        expect_lane(k, FREQ, 3, 32'(case_freq(k)), "FREQ after soft reset");
+      end
+
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        u_rx.start_lane(k);
+        lock_low[k] = 1'b0;
+      end
+    if (reprogram != 0)
+      set_lane_run(lane_run_value | reprogram);
+  endtask
+
+  task automatic test_reset_soft();
+    logic [15:0] response;
+    logic [7:0]  data;
+    logic [2:0]  others;
+
+    watchdog_ns = 6.0e6 + 8.0 * lock_timeout_ns();
+    bring_up(3'b111);
+
+    // Each lane alone, the others must run on undisturbed
+    for (int k = 0; k < LANES; k++) begin
+      others = 3'b111 & ~3'(1 << k);
+      lock_held = others;
+      soft_reset_lanes(3'(1 << k), k);
+      wait_lock(3'(1 << k), lock_timeout_ns(), "relock after soft reset");
+      wait_bits(3'(1 << k), CHECK_BITS, lock_timeout_ns(), "bits after soft reset");
+      lock_held = 3'b000;
+    end
+
+    // All three together
+    soft_reset_lanes(3'b111, 3);
+    wait_lock(3'b111, lock_timeout_ns(), "relock after soft reset of all lanes");
+    wait_bits(3'b111, CHECK_BITS, lock_timeout_ns(), "bits after soft reset of all lanes");
+
+    // SPI frames cut after each edge in mid-traffic change nothing
+    lock_held = 3'b111;
+    u_spi.transfer({1'b0, LANE_RUN, 8'h00}, 16, response);
+    for (int edges = 1; edges < 16; edges++) begin
+      u_spi.extra_lead_ns = real'($urandom_range(0, 100)) / 10.0;
+      u_spi.transfer({1'b1, LANE_RUN, 8'h00}, edges, response);
+      u_spi.transfer({1'b1, SOFT_RESET, 8'h07}, edges, response);
+    end
+    u_spi.extra_lead_ns = 0.0;
+    u_spi.transfer({1'b0, CHIP_ID, 8'h00}, 16, response);
+    if (response !== 16'h8207)
+      fail($sformatf("response after cut frames %04h, expected 8207", response));
+    wait_bits(3'b111, u_rx.received[0] + 32, 64.0 * symbol_ns, "bits after cut frames");
+    lock_held = 3'b000;
+
+    // Soft reset of a lane that is off still resets its registers
+    stop_lanes(3'b100, 1'b1);
+    spi_write(SOFT_RESET, 8'h04);
+    wait_frame_done();
+    set_lane_on(3'b111);
+    expect_lane(2, FREQ, 3, 32'h0, "FREQ after soft reset with the clock off");
+    stop_lanes(3'b011, 1'b1);
+    #(2000.0);
+    expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE at the end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    errors      = 0;
+    watchdog_ns = 0.0;
+    seed        = 1;
+    symbol_ns   = 500.0;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    u_adc.launch_ns = 2.0 + real'($urandom_range(0, 120)) / 10.0;
+    power_up();
+
+    case (test_name)
+      "workload": begin
+        load_case("workload");
+        test_workload();
+      end
+      "low_rate": begin
+        load_case("low_rate");
+        test_rate(1, 600);
+      end
+      "mid_rate": begin
+        load_case("mid_rate");
+        test_rate(2, 1200);
+      end
+      "spi": begin
+        test_spi();
+      end
+      "bist": begin
+        load_case("workload");
+        test_bist();
+      end
+      "lane_control": begin
+        load_case("workload");
+        test_lane_control();
+      end
+      "reset_chip": begin
+        load_case("workload");
+        test_reset_chip();
+      end
+      "reset_soft": begin
+        load_case("workload");
+        test_reset_soft();
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    finish_run();
+  end
+
+endmodule
+
+`default_nettype wire
