@@ -1,0 +1,126 @@
+# =============================================================================
+# Makefile
+# Synthesis, floorplan and placement of lane and chip
+# =============================================================================
+include flow/flow.mk
+
+.PHONY: synth-lane floorplan-lane place-lane abstract-lane
+.PHONY: synth-chip floorplan-chip place-chip
+.PHONY: ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
+
+# -----------------------------------------------------------------------------
+# Lane
+# -----------------------------------------------------------------------------
+synth-lane:     build/lane/synth.v
+floorplan-lane: build/lane/4_pdn.odb
+place-lane:     build/lane/5_place.odb
+abstract-lane:  build/lane/demod_lane.lef
+
+LANE_SDC := flow/lane/func.sdc flow/lane/ports.sdc
+
+$(STAMPS)/lane_synth.sum: $(LANE_RTL) designs/lane.json flow/lane/synth.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_floorplan.sum: flow/lane/floorplan.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_pins.sum: flow/lane/pins.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_macros.sum: flow/lane/macros.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_pdn.sum: flow/lane/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_place.sum: flow/lane/place.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_abstract.sum: flow/lane/abstract.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/lane/synth.v: $(STAMPS)/lane_synth.sum
+	@mkdir -p build/lane/logs build/lane/reports
+	RTL_FILES="$(LANE_RTL)" $(YOSYS) -c flow/lane/synth.tcl > build/lane/logs/0_synth.log 2>&1 \
+	    || (tail -20 build/lane/logs/0_synth.log; exit 1)
+	@grep -E "Chip area| cells$$" build/lane/reports/synth_stat.txt
+
+build/lane/1_floorplan.odb: build/lane/synth.v $(STAMPS)/lane_floorplan.sum
+	$(call openroad_stage,flow/lane/floorplan.tcl,1_floorplan)
+	@cat build/lane/reports/floorplan.txt
+
+build/lane/2_pins.odb: build/lane/1_floorplan.odb $(STAMPS)/lane_pins.sum
+	$(call openroad_stage,flow/lane/pins.tcl,2_pins)
+
+build/lane/3_macros.odb: build/lane/2_pins.odb $(STAMPS)/lane_macros.sum
+	$(call openroad_stage,flow/lane/macros.tcl,3_macros)
+
+build/lane/4_pdn.odb: build/lane/3_macros.odb $(STAMPS)/lane_pdn.sum
+	$(call openroad_stage,flow/lane/pdn.tcl,4_pdn)
+
+build/lane/5_place.odb: build/lane/4_pdn.odb $(STAMPS)/lane_place.sum
+	$(call openroad_stage,flow/lane/place.tcl,5_place)
+	@cat build/lane/reports/place_summary.txt
+
+# Each corner's view is written in a session of its own, because a session
+# with several corners gives every view the slow clock-to-output.
+build/lane/demod_lane.lef: build/lane/5_place.odb $(STAMPS)/lane_abstract.sum
+	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_fast,CORNER=fast)
+	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_typical,CORNER=typical)
+	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_slow,CORNER=slow)
+
+# -----------------------------------------------------------------------------
+# Chip
+# -----------------------------------------------------------------------------
+synth-chip:     build/chip/synth.v
+floorplan-chip: build/chip/4_pdn.odb
+place-chip:     build/chip/5_place.odb
+
+CHIP_SDC   := flow/chip/func.sdc
+LANE_VIEWS := build/lane/demod_lane.lef
+
+$(STAMPS)/chip_synth.sum: $(CHIP_RTL) designs/chip.json designs/lane.json flow/chip/synth.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_floorplan.sum: flow/chip/floorplan.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_macros.sum: flow/chip/macros.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_pdn.sum: flow/chip/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_place.sum: flow/chip/place.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/chip/synth.v: $(STAMPS)/chip_synth.sum
+	@mkdir -p build/chip/logs build/chip/reports
+	RTL_FILES="$(CHIP_RTL)" LANE_FILES="$(LANE_RTL)" $(YOSYS) -c flow/chip/synth.tcl > build/chip/logs/0_synth.log 2>&1 \
+	    || (tail -20 build/chip/logs/0_synth.log; exit 1)
+	@grep -E "Chip area| cells$$" build/chip/reports/synth_stat.txt
+
+build/chip/1_floorplan.odb: build/chip/synth.v $(LANE_VIEWS) $(STAMPS)/chip_floorplan.sum
+	$(call openroad_stage,flow/chip/floorplan.tcl,1_floorplan)
+	@cat build/chip/reports/floorplan.txt
+
+build/chip/3_macros.odb: build/chip/1_floorplan.odb $(STAMPS)/chip_macros.sum
+	$(call openroad_stage,flow/chip/macros.tcl,3_macros)
+
+build/chip/4_pdn.odb: build/chip/3_macros.odb $(STAMPS)/chip_pdn.sum
+	$(call openroad_stage,flow/chip/pdn.tcl,4_pdn)
+
+build/chip/5_place.odb: build/chip/4_pdn.odb $(STAMPS)/chip_place.sum
+	$(call openroad_stage,flow/chip/place.tcl,5_place)
+	@cat build/chip/reports/place_summary.txt
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+ci: ci-signoff-lane ci-signoff-chip ci-early check-floorplan
+
+ci-signoff-lane:
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench --out build/flow/ci/lane
+
+ci-signoff-chip:
+	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench --out build/flow/ci/chip
+
+ci-early: build/lane/5_place.odb build/lane/demod_lane.lef build/chip/synth.v
+	$(SIGNOFF) run signoff/lane.toml --early build/lane/5_place.odb --out build/flow/ci/lane_early
+	$(SIGNOFF) run signoff/chip.toml --early build/chip/synth.v --out build/flow/ci/chip_early
+
+check-floorplan: build/lane/5_place.odb build/chip/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py build/lane/5_place.odb build/chip/5_place.odb
+
+clean-flow:
+	rm -rf build/lane build/chip $(STAMPS)

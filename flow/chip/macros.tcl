@@ -1,0 +1,85 @@
+# =============================================================================
+# macros.tcl
+# Lane bands and the north-east keep-out
+# =============================================================================
+set level      chip
+set top        singida_chip
+set checkpoint build/chip/1_floorplan.odb
+source flow/load.tcl
+
+set core [$block getCoreArea]
+set um   [expr {double($dbu)}]
+
+# -----------------------------------------------------------------------------
+# Lanes by query, lane 0 to the south
+# -----------------------------------------------------------------------------
+set lane_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "demod_lane"} {
+        lappend lane_names [$inst getName]
+    }
+}
+set lanes [lmap name [lsort -dictionary $lane_names] { $block findInst $name }]
+
+# -----------------------------------------------------------------------------
+# Bands
+# -----------------------------------------------------------------------------
+# Bands start 50 um in from the west edge and 30 um up from the south edge,
+# 15 um apart. Origins snap to the row and site grid, so that the lanes' own
+# tracks and pins fall on the chip's tracks.
+set west_strip  50.0
+set south_strip 30.0
+set lane_gap    15.0
+set row_height  3.78
+set site_width  0.48
+
+set x [expr {[$core xMin] / $um + ceil($west_strip / $site_width) * $site_width}]
+set y [expr {[$core yMin] / $um + ceil($south_strip / $row_height) * $row_height}]
+foreach inst $lanes {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    set height [expr {[[$inst getMaster] getHeight] / $um}]
+    set y [expr {$y + ceil(($height + $lane_gap) / $row_height) * $row_height}]
+}
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+# The monitor reserve at the north-east corner takes no cell and no wire on
+# any layer below TopMetal2, so every lower layer gets an obstruction and the
+# rows are cut back to its west edge.
+set keep_out [expr {round(300.0 * $dbu)}]
+set keep_x0  [expr {[$core xMax] - $keep_out}]
+set keep_y0  [expr {[$core yMax] - $keep_out}]
+set keep_x1  [$core xMax]
+set keep_y1  [$core yMax]
+
+odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} {
+        continue
+    }
+    if {[$layer getName] in {TopMetal2 TopVia2}} {
+        continue
+    }
+    odb::dbObstruction_create $block $layer $keep_x0 $keep_y0 $keep_x1 $keep_y1
+}
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_y0 || [$box xMax] <= $keep_x0} {
+        continue
+    }
+    set site  [$row getSite]
+    set sites [expr {($keep_x0 - [$box xMin]) / [$site getWidth]}]
+    set name  [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+
+cut_rows -halo_width_x 2 -halo_width_y 2
+write_db build/chip/3_macros.odb

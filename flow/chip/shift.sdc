@@ -1,0 +1,34 @@
+# =============================================================================
+# shift.sdc
+# Chip constraints in scan shift
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Test clock
+# -----------------------------------------------------------------------------
+set test_period 40.0
+create_clock -name clk_core -period $test_period [get_ports clk_core]
+
+# The test muxes put clk_core on the divided branch, so the forwarded pads
+# carry clk_core itself. The generated clocks take the clk_core port as their
+# source, because OpenSTA did not finish with the mux output as the source.
+create_generated_clock -name adc_clk -divide_by 1 -source [get_ports clk_core] [get_ports adc_clk]
+create_generated_clock -name out_clk -divide_by 1 -source [get_ports clk_core] [get_ports out_clk]
+
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Shift holds test_mode and scan_en high, which moves every domain onto
+# clk_core, bypasses the reset synchronizers and opens the clock gates.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] test_ports.sdc]

@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py
+# Floorplan, pin, layer and scan rules on placed databases
+# =============================================================================
+import os
+import re
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    if os.environ.get("CHECK_FLOORPLAN_INSIDE"):
+        sys.exit("check_floorplan: OpenROAD's Python has no odb module")
+    os.environ["CHECK_FLOORPLAN_INSIDE"] = "1"
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]])
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+LANE_DENSITY_MAX = 0.60
+HALO_UM = 20.0
+KEEP_OUT_UM = 300.0
+LANE_SCAN_CHAINS = 2
+MEMORY_ORDER = [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+]
+WEST_PORTS = r"^(clk|rst_n|run|lock|idle|test_mode|smp_\w+|reg_\w+|bist_\w+|scan_\w+)(\[\d+\])?$"
+EAST_PORTS = r"^bit_\w+$"
+LANE_SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+CHIP_SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+LOWER_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
+
+class Report:
+    def __init__(self, key):
+        self.key = key
+        self.failed = {}
+        self.passed = []
+
+    def item(self, name, ok, text):
+        (self.passed.append(name) if ok else self.failed.__setitem__(name, text))
+        print(f"{'PASS' if ok else 'FAIL'}  {self.key}/{name}: {text}")
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def area_um2(box, dbu):
+    return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / dbu / dbu
+
+
+def routing_layers(script):
+    """The signal layer range that a placement script hands the router."""
+    text = (ROOT / script).read_text()
+    found = re.search(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", text)
+    if not found:
+        return None
+    names = [f"Metal{n}" for n in range(1, 6)] + ["TopMetal1", "TopMetal2"]
+    return names[names.index(found[1]):names.index(found[2]) + 1]
+
+
+# -----------------------------------------------------------------------------
+# Lane
+# -----------------------------------------------------------------------------
+def check_lane(block, report):
+    dbu = block.getDbUnitsPerMicron()
+    die, core = block.getDieArea(), block.getCoreArea()
+    insts = list(block.getInsts())
+    memories = [inst for inst in insts if inst.getMaster().isBlock()]
+    cells = [inst for inst in insts if inst.getMaster().isCore()]
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+
+    cell_area = sum(area_um2(inst.getBBox(), dbu) for inst in cells)
+    blocked = sum(area_um2(inst.getBBox(), dbu) for inst in memories) + sum(area_um2(box, dbu) for box in blockages)
+    density = cell_area / (area_um2(core, dbu) - blocked)
+    report.item("density", density <= LANE_DENSITY_MAX, f"free-area density {100 * density:.1f}% (at most {100 * LANE_DENSITY_MAX:.0f}%)")
+
+    masters = [inst.getMaster().getName() for inst in sorted(memories, key=lambda inst: inst.getBBox().xMin())]
+    report.item("memory_order", masters == MEMORY_ORDER, f"west to east {masters}")
+    orients = {inst.getName(): inst.getOrient() for inst in memories}
+    report.item("memory_orientation", all(o in ("R0", "MX") for o in orients.values()), f"{orients}")
+    north = [inst.getName() for inst in memories if inst.getBBox().yMax() != core.yMax()]
+    report.item("memory_north_edge", not north, f"{len(memories) - len(north)} of {len(memories)} flush with the core's north edge")
+
+    halo = round(HALO_UM * dbu)
+    missing = []
+    for inst in memories:
+        box = inst.getBBox()
+        face = odb.Rect(box.xMin(), box.yMin() - halo, box.xMax(), box.yMin())
+        covered = [b for b in blockages if b.xMin() <= face.xMin() and b.xMax() >= face.xMax() and b.yMin() <= face.yMin() and b.yMax() >= face.yMax()]
+        if not covered:
+            missing.append(inst.getName())
+    report.item("memory_halo", not missing, f"{HALO_UM:g} um halo on every pin face" + (f", missing at {missing}" if missing else ""))
+    intruders = [cell.getName() for cell in cells if any(overlaps(cell.getBBox(), box) for box in blockages)
+                 or any(overlaps(cell.getBBox(), inst.getBBox()) for inst in memories)]
+    report.item("keep_out", not intruders, f"{len(intruders)} cells in halos, gaps or memories" + (f": {intruders[:5]}" if intruders else ""))
+
+    wrong_side, pin_layers, supply_layers = [], set(), set()
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    supply_layers.add(layer)
+                    continue
+                pin_layers.add(layer)
+                if re.match(WEST_PORTS, name) and box.xMin() != die.xMin():
+                    wrong_side.append(name)
+                elif re.match(EAST_PORTS, name) and box.xMax() != die.xMax():
+                    wrong_side.append(name)
+                elif not re.match(WEST_PORTS, name) and not re.match(EAST_PORTS, name):
+                    wrong_side.append(name)
+    report.item("pin_sides", not wrong_side, f"{len(wrong_side)} signal pins off their edge" + (f": {wrong_side[:5]}" if wrong_side else ""))
+    report.item("pin_layers", pin_layers <= set(LANE_SIGNAL_LAYERS), f"signal pins on {sorted(pin_layers)}")
+    report.item("supply_pins", supply_layers == {"TopMetal1"}, f"supply pins on {sorted(supply_layers)}")
+
+    layers = routing_layers("flow/lane/place.tcl")
+    report.item("routing_layers", layers == LANE_SIGNAL_LAYERS, f"flow routes lane signals on {layers}")
+
+    scan_in = [b.getName() for b in block.getBTerms() if re.match(r"^scan_in(\[\d+\])?$", b.getName())]
+    scan_out = [b.getName() for b in block.getBTerms() if re.match(r"^scan_out(\[\d+\])?$", b.getName())]
+    report.item("scan_ports", len(scan_in) == len(scan_out) == LANE_SCAN_CHAINS,
+                f"{len(scan_in)} scan inputs and {len(scan_out)} outputs (chains: {LANE_SCAN_CHAINS})")
+    scan_flops = [inst.getName() for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdfrbp")]
+    flops = [inst.getName() for inst in insts if re.match(r"sg13g2_s?dfrbp", inst.getMaster().getName())]
+    report.item("scan_flops", flops and len(scan_flops) == len(flops), f"{len(scan_flops)} of {len(flops)} flops are scan flops")
+
+
+# -----------------------------------------------------------------------------
+# Chip
+# -----------------------------------------------------------------------------
+def check_chip(block, report):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    keep = odb.Rect(core.xMax() - round(KEEP_OUT_UM * dbu), core.yMax() - round(KEEP_OUT_UM * dbu), core.xMax(), core.yMax())
+
+    inside = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isPad() and overlaps(inst.getBBox(), keep)]
+    report.item("keep_out_cells", not inside, f"{len(inside)} instances in the north-east keep-out" + (f": {inside[:5]}" if inside else ""))
+    wires = set()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    layer = box.getTechVia().getBottomLayer().getName() if box.getTechVia() else "via"
+                else:
+                    layer = box.getTechLayer().getName()
+                if layer in LOWER_LAYERS and overlaps(box, keep):
+                    wires.add(layer)
+    report.item("keep_out_wires", not wires, f"supply wires below TopMetal2 in the keep-out: {sorted(wires)}")
+    shut = {layer.getName() for obstruction in block.getObstructions() for layer in [obstruction.getBBox().getTechLayer()]
+            if obstruction.getBBox().xMin() <= keep.xMin() and obstruction.getBBox().yMin() <= keep.yMin()}
+    report.item("keep_out_layers", set(LOWER_LAYERS) <= shut, f"routing obstructions in the keep-out on {sorted(shut)}")
+
+    lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "demod_lane"), key=lambda inst: inst.getName())
+    ys = [inst.getBBox().yMin() for inst in lanes]
+    report.item("lane_order", ys == sorted(ys) and len(lanes) == 3, f"{[inst.getName() for inst in lanes]} from south to north")
+    report.item("lane_orientation", all(inst.getOrient() in ("R0", "MX") for inst in lanes), f"{[inst.getOrient() for inst in lanes]}")
+
+    layers = routing_layers("flow/chip/place.tcl")
+    report.item("routing_layers", layers == CHIP_SIGNAL_LAYERS, f"flow routes chip signals on {layers}")
+
+
+# -----------------------------------------------------------------------------
+# Open items
+# -----------------------------------------------------------------------------
+def pending_rows(key):
+    """Items of this script that signoff/pending lists as not met yet."""
+    rows = {}
+    path = ROOT / "signoff" / "pending"
+    for line in path.read_text().splitlines() if path.exists() else []:
+        parts = line.split(None, 1)
+        if parts and parts[0].startswith(f"{key}/"):
+            rows[parts[0]] = parts[1] if len(parts) > 1 else ""
+    return rows
+
+
+def main(paths):
+    if not paths:
+        sys.exit("usage: check_floorplan.py DATABASE.odb ...")
+    failed = False
+    for path in paths:
+        if not Path(path).exists():
+            print(f"FAIL  {path}: no such database")
+            failed = True
+            continue
+        db = odb.read_db(odb.dbDatabase.create(), path)
+        block = db.getChip().getBlock()
+        level = "lane" if block.getName() == "demod_lane" else "chip"
+        report = Report(f"floorplan_{level}")
+        (check_lane if level == "lane" else check_chip)(block, report)
+
+        listed = pending_rows(report.key)
+        for name in report.failed:
+            key = f"{report.key}/{name}"
+            if key in listed:
+                print(f"OPEN  {key}: listed in signoff/pending ({listed[key]})")
+            else:
+                failed = True
+        for key in listed:
+            if key.split("/", 1)[1] not in report.failed:
+                print(f"FAIL  {key}: listed in signoff/pending but met; remove the row")
+                failed = True
+    print("FLOORPLAN CHECK FAIL" if failed else "FLOORPLAN CHECK PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

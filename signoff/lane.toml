@@ -1,0 +1,94 @@
+# =============================================================================
+# lane.toml
+# Sign-off configuration of the hardened demodulator lane
+# =============================================================================
+include = "signoff/lane.limits.toml"
+design  = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+odb   = "build/lane/final.odb"
+gds   = "build/lane/final.gds"
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+# The kit's corners, each with the pad library of the same process corner,
+# which the chip bench around the lane needs.
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# -----------------------------------------------------------------------------
+# Timing modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/lane/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/lane/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["flow/lane/capture.sdc"]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The lane clock comes from a root clock gate and its buffer in the chip.
+[[timing.port]]
+name    = "clk"
+driver  = "sg13g2_buf_8"
+
+# Chip registers drive and sample every other port across about 1.5 mm of
+# wire from the north and east strips, so 40% of the period is left outside.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10.0
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Test logic
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the two lane chains are stitched after placement and work only with scan_en and test_mode high"
