@@ -124,8 +124,8 @@ Register        Reset   Note
 ``DECIM``       0x02    2 Msym/s setting
 ``CGAIN_ACQ``   0xC5    carrier loop in ACQUIRE (see the lane front end)
 ``CGAIN_TRK``   0xD7    carrier loop in TRACK
-``TGAIN_ACQ``   0xA4    timing loop in ACQUIRE
-``TGAIN_TRK``   0xB5    timing loop in TRACK
+``TGAIN_ACQ``   0xD3    timing loop in ACQUIRE
+``TGAIN_TRK``   0xE5    timing loop in TRACK
 ``LOCK_TH``     0x68    104 in-phase symbols of 128 (see the lane back end)
 ==============  ======  ====================================================
 

@@ -218,17 +218,25 @@ DECIM         0x02       R, 2 to 64, clamped by lane_regs
 RSTEP         0x399999   U4.20, CIC samples per 2-sps output, at least 1.0
 CGAIN_ACQ     0xC5       [3:0] P for the kick 2^(23-P), [7:4] I (section 6)
 CGAIN_TRK     0xD7       as CGAIN_ACQ
-TGAIN_ACQ     0xA4       [3:0] P for the kick 2^(19-P), [7:4] I (section 7)
-TGAIN_TRK     0xB5       as TGAIN_ACQ
+TGAIN_ACQ     0xD3       [3:0] P for the kick 2^(19-P), [7:4] I (section 7)
+TGAIN_TRK     0xE5       as TGAIN_ACQ
 ============= ========== ============================================================
 
 The recommended configuration for a symbol rate Rs is R = ceil(3.6 MHz / Rs)
 and RSTEP = floor(2^20 x 14.4 MHz / (Rs R)), which gives 2 to 4 CIC samples
 per output and RSTEP x DECIM of at least 7.2. The reset gains are the
 recommended settings for every rate from 0.1 to 2 Msym/s. In acquisition the
-carrier kick is 5.6 degrees and the timing kick 1/32 CIC sample. In tracking
-they are 1.4 degrees and 1/64 CIC sample, with integral steps two times
-smaller.
+carrier kick is 5.6 degrees and the timing kick 1/16 CIC sample, and the
+timing integral step is 2^-14 CIC sample. In tracking they are 1.4 degrees and
+1/64 CIC sample, with integral steps two times smaller.
+
+The timing integral steps are small because the symbol rate of a signal is
+known to within the oscillator tolerances, so the integrator has little to
+track, while with larger steps the detector noise drives it. With the earlier
+gains 0xA4 and 0xB5 (integral steps 2^-11 and 2^-12) the integrator of a lane
+on the workload record could wander to about 15,000 in 2^-20 units during
+acquisition and stay there, so the timing phase drifted by about 0.0035
+symbol per symbol until it crossed half a symbol and the lane lost bits.
 
 The gains were chosen by closed-loop runs of the model at 2, 0.5 and 0.1
 Msym/s with the bench signal-to-noise ratios, with a stand-in carrier
@@ -237,16 +245,27 @@ place of the carrier loop. With the reset gains the residual phase error of
 that detector settled to 9 to 11 degrees rms in every case.
 
 The reset gains were then run in the full-lane model, with the lane's own
-carrier loop, on the three chip bench records, each looped three times. The
-results are listed below. The RTL of the whole lane was not run on them.
+carrier loop, on the chip bench records. The start sample of a record matters,
+so each record was started at several samples. The workload record was run
+for each of its three carriers from 15 start samples (311 + 977 k), each run
+looping the record three times; mid_rate (4 loops) and low_rate (5 loops) from
+3 start samples each. A run fails if any 32-bit block of its bits has an
+error or is out of sequence. The results are listed below.
 
-=========== ====== ===================== ==================================
-Record      Rs     Lock after (symbols)  Bit errors after the first third
-=========== ====== ===================== ==================================
-workload    2 M    134                   0 of 1,911
-mid_rate    0.5 M  261                   0 of 327
-low_rate    0.1 M  261                   0 of 83
-=========== ====== ===================== ==================================
+=========== ====== ====== ========================= ========================
+Record      Rs     Runs   Failed, TGAIN 0xA4/0xB5   Failed, TGAIN 0xD3/0xE5
+=========== ====== ====== ========================= ========================
+workload    2 M    45     21                        0
+mid_rate    0.5 M  3      0                         0
+low_rate    0.1 M  3      0                         0
+=========== ====== ====== ========================= ========================
+
+With 0xD3/0xE5 the lock detector first reported lock after 128 to 384
+symbols. The whole-lane RTL runs lane 1 of the workload record from sample
+6204, the first sample that lane takes in the chip bench workload run, in
+``tests/unit/lane/back_lane_run.sh``. Its resampler outputs, carrier
+decisions and Viterbi bits equal the model's, and it decodes with no bit
+error with the reset gains and fails with 0xA4/0xB5.
 
 9 Coefficients
 --------------

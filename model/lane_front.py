@@ -44,8 +44,8 @@ OUTPUT_SHIFT = 6
 # Recommended gains, also the register reset values
 CGAIN_ACQ_RESET = 0xC5
 CGAIN_TRK_RESET = 0xD7
-TGAIN_ACQ_RESET = 0xA4
-TGAIN_TRK_RESET = 0xB5
+TGAIN_ACQ_RESET = 0xD3
+TGAIN_TRK_RESET = 0xE5
 
 
 def wrap(value, bits):

@@ -6,9 +6,11 @@
 
 step() takes one ADC sample (one four-cycle frame) and returns the bits that
 the lane emits in that frame. The carrier decision of a symbol reaches the
-front end in the frame in which the RTL presents cl_dec_valid, and the
-lock detector moves the sequencer between ACQUIRE and TRACK in that frame
-too, before the decision is applied.
+front end in the frame in which the RTL presents cl_dec_valid. The lock
+detector moves the sequencer between ACQUIRE and TRACK in that frame too, in
+the decision cycle itself, so the decision still uses the carrier gains of
+the previous state and the timing loop uses the new gains from the next
+frame on.
 """
 
 from lane_back import LaneBackEnd, LOCK_TH_DEFAULT
@@ -62,12 +64,14 @@ class LaneModel:
         bits = []
         while self.pending and self.pending[0][0] == self.frame:
             record = self.pending.pop(0)[1]
+            # The carrier gains of this decision were sampled the cycle
+            # before, when the sequencer had not yet seen the lock change
+            self.front.apply_decision(record["decision"])
             self.tracking = bool(record["lock"])
             if self.tracking and self.lock_frame is None:
                 self.lock_frame = self.frame
                 self.lock_symbol = self.symbols
             self.front.tracking = self.tracking
-            self.front.apply_decision(record["decision"])
             if self.tracking and record["bit"] is not None:
                 bits.append(record["bit"])
         self.frame += 1

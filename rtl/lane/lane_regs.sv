@@ -78,8 +78,8 @@ module lane_regs (
   // Recommended loop settings for 0.1 to 2 Msym/s
   localparam logic [7:0]  CGAIN_ACQ_RESET = 8'hC5;
   localparam logic [7:0]  CGAIN_TRK_RESET = 8'hD7;
-  localparam logic [7:0]  TGAIN_ACQ_RESET = 8'hA4;
-  localparam logic [7:0]  TGAIN_TRK_RESET = 8'hB5;
+  localparam logic [7:0]  TGAIN_ACQ_RESET = 8'hD3;
+  localparam logic [7:0]  TGAIN_TRK_RESET = 8'hE5;
   localparam logic [7:0]  LOCK_TH_RESET   = 8'h68;
 
   // ---------------------------------------------------------------------------

@@ -82,5 +82,52 @@ replay_case rate_2m   PASS
 replay_case rate_100k PASS
 replay_case rate_2m   FAIL --corrupt
 
+# Lane 1 of the chip workload record (carrier at 0 Hz between neighbours at
+# -9.6 and +9.6 MHz) from sample 6204, the first sample the lane takes in the
+# chip bench run, against the lane model output by output. The earlier
+# timing gains 0xA4/0xB5 let the timing phase drift through half a symbol.
+record_case() {
+    local name=$1
+    local want=$2
+    shift 2
+    python3 tests/unit/lane/lane_record.py vectors --out $out/$name "$@" > $out/$name.model.log 2>&1 \
+        || { echo "FAIL $name: vectors"; cat $out/$name.model.log; failed=$((failed + 1)); return; }
+    $out/obj/Vtb_back_lane +vectors=$out/$name > $out/$name.log 2>&1
+    local verdict
+    verdict=$(grep -E "^BENCH (PASS|FAIL)" $out/$name.log | tail -1)
+    if [ "$verdict" == "BENCH $want" ]; then
+        echo "ok   $name: $(cat $out/$name.model.log); $(grep RESULT $out/$name.log)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: expected BENCH $want, got '${verdict:-nothing}'; $(cat $out/$name.model.log); $(grep RESULT $out/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+record_compare() {
+    local name=$1
+    local want=$2
+    shift 2
+    if python3 tests/unit/lane/lane_record.py compare $out/$name/trace.txt $out/$name/model_trace.txt "$@" \
+            > $out/$name.compare.log 2>&1; then
+        local result=PASS
+    else
+        local result=FAIL
+    fi
+    if [ $result == $want ]; then
+        echo "ok   $name compare: $(cat $out/$name.compare.log)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name compare: expected $want; $(cat $out/$name.compare.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+record_case    workload_lane1          PASS --case workload --lane 1 --start 6204 --loops 3
+record_compare workload_lane1          PASS
+record_compare workload_lane1          FAIL --corrupt
+record_case    workload_lane1_old_gain FAIL --case workload --lane 1 --start 6204 --loops 3 --tgain 0xA4 0xB5
+record_compare workload_lane1_old_gain PASS
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

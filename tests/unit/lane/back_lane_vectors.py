@@ -75,7 +75,8 @@ def main():
             handle.write(f"{int(bit)}\n")
     with open(os.path.join(args.out, "config.txt"), "w") as handle:
         handle.write(f"{len(adc_i)} {len(bits)} {decim} {rstep} {args.cgain[0]} {args.cgain[1]} "
-                     f"{lane_back.LOCK_TH_DEFAULT} {SAMPLE_RATE / args.rate:.4f}\n")
+                     f"{lane_back.LOCK_TH_DEFAULT} {SAMPLE_RATE / args.rate:.4f} "
+                     f"{cfg.tgain_acq} {cfg.tgain_trk} {cfg.freq}\n")
 
 
 if __name__ == "__main__":

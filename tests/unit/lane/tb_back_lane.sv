@@ -57,6 +57,9 @@ module tb_back_lane;
   int          cgain_trk;
   int          lock_th;
   real         samples_per_symbol;
+  int          tgain_acq;
+  int          tgain_trk;
+  int          freq;
   string       dir;
 
   initial begin
@@ -70,8 +73,9 @@ module tb_back_lane;
       $display("BENCH FAIL: no config.txt");
       $finish;
     end
-    void'($fscanf(handle, "%d %d %d %d %d %d %d %f", sample_count, symbol_count, decim, rstep,
-                  cgain_acq, cgain_trk, lock_th, samples_per_symbol));
+    void'($fscanf(handle, "%d %d %d %d %d %d %d %f %d %d %d", sample_count, symbol_count, decim,
+                  rstep, cgain_acq, cgain_trk, lock_th, samples_per_symbol, tgain_acq, tgain_trk,
+                  freq));
     $fclose(handle);
     $readmemh({dir, "/adc.hex"}, adc);
     $readmemh({dir, "/bits.hex"}, reference);
@@ -148,13 +152,18 @@ module tb_back_lane;
     rst_n = 1'b1;
     repeat (10) @(posedge clk);
 
-    // Rate and loop settings, highest byte last
+    // Carrier, rate and loop settings, highest byte last
+    write_reg(5'h01, freq[7:0]);
+    write_reg(5'h02, freq[15:8]);
+    write_reg(5'h03, freq[23:16]);
     write_reg(5'h04, 8'(decim));
     write_reg(5'h05, rstep[7:0]);
     write_reg(5'h06, rstep[15:8]);
     write_reg(5'h07, rstep[23:16]);
     write_reg(5'h08, 8'(cgain_acq));
     write_reg(5'h09, 8'(cgain_trk));
+    write_reg(5'h0A, 8'(tgain_acq));
+    write_reg(5'h0B, 8'(tgain_trk));
     write_reg(5'h0C, 8'(lock_th));
 
     // Coefficients from word 0
@@ -166,8 +175,14 @@ module tb_back_lane;
       end
     end
 
-    // Run, one sample every four cycles. The first sample follows the start
-    // pulse, so the record lines up with the model's first frame.
+    // One strobe in OFF aligns the frame slot, so that the first sample after
+    // the start pulse is taken and the record lines up with the model's first
+    // frame. Then run, one sample every four cycles.
+    @(negedge clk);
+    smp_valid = 1'b1;
+    @(negedge clk);
+    smp_valid = 1'b0;
+    repeat (2) @(negedge clk);
     @(negedge clk);
     run = 1'b1;
     repeat (7) @(negedge clk);
