@@ -72,8 +72,9 @@
       "+test=spi",
       "+test=bist",
       "+test=lane_control",
-      "+test=reset_chip",
-      "+test=reset_soft"
+      "+test=reset_chip +seed=1",
+      "+test=reset_chip +seed=7",
+      "+test=reset_soft +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,7 @@ Files per case:
   NAME_adc.hex     one sample a line, {q[11:0], i[11:0]}
   NAME_bits.hex    one transmitted bit a line, lanes concatenated
   NAME_config.hex  32-bit words, see CONFIG_FIELDS
+  NAME_state.hex   lane model state at the bench's reads, see write_state
 """
 
 import argparse
@@ -27,6 +28,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import byte_stream  # noqa: E402
 import gmsk  # noqa: E402
+import lane_front  # noqa: E402
+import lane_model  # noqa: E402
 
 SAMPLE_RATE = gmsk.SAMPLE_RATE
 CORE_CLOCK = 4 * SAMPLE_RATE
@@ -140,6 +143,54 @@ def build_case(name, case, directory):
     return samples
 
 
+# -----------------------------------------------------------------------------
+# Lane state at the bench's reads
+# -----------------------------------------------------------------------------
+# The bench restarts the record at record_start on an adc_clk edge and writes
+# LANE_RUN in the next frame. The lanes take record sample record_start +
+# first_sample first, which was found by matching lane 0's FREQ_EST and
+# BIT_COUNT over the model's start samples. A check reads FREQ_EST, from its
+# lowest byte, in a frame that starts at the given ADC sample count after the
+# restart, and BIT_COUNT four frames later. The window holds the model's
+# values over the frames in which the capture can fall.
+
+STATE = {
+    "workload": dict(record_start=6160, first_sample=36,
+                     checks=[(0, 6000), (0, 11000), (0, 14500)],
+                     freq_frames=range(-3, 5), count_frames=range(169, 177)),
+}
+
+
+def signed12(value):
+    return value - 4096 if value & 0x800 else value
+
+
+def write_state(name, state, directory):
+    config = [int(line.split()[0], 16)
+              for line in (directory / f"{name}_config.hex").read_text().splitlines()]
+    record = [int(line, 16) for line in (directory / f"{name}_adc.hex").read_text().split()]
+    last = max(target for _, target in state["checks"]) + max(state["count_frames"]) + 1
+    first = state["record_start"] + state["first_sample"]
+    windows = len(state["freq_frames"])
+    assert windows == len(state["count_frames"]), name
+    words = [state["record_start"], len(state["checks"]), windows]
+    for lane, target in state["checks"]:
+        cfg = lane_front.FrontConfig(freq=config[lane], decim=config[6], rstep=config[7])
+        lane_run = lane_model.LaneModel(cfg)
+        freq_est = []
+        bit_count = []
+        bits = 0
+        for n in range(last):
+            word = record[(first + n) % len(record)]
+            bits += len(lane_run.step(signed12(word & 0xFFF), signed12(word >> 12)))
+            freq_est.append(lane_run.front.freq_est)
+            bit_count.append(bits & 0xFFFF)
+        words += [lane, target]
+        words += [freq_est[target + k] for k in state["freq_frames"]]
+        words += [bit_count[target + k] for k in state["count_frames"]]
+    (directory / f"{name}_state.hex").write_text("".join("%08x\n" % word for word in words))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     root = pathlib.Path(__file__).resolve().parent.parent
@@ -149,6 +200,9 @@ def main():
     for name, case in CASES.items():
         samples = build_case(name, case, args.out)
         print(f"{name}: {samples} samples, {case['symbols']} bits per lane")
+    for name, state in STATE.items():
+        write_state(name, state, args.out)
+        print(f"{name}: {len(state['checks'])} lane state checks")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
 
-WORK=build/bench
+WORK=${BENCH_WORK:-build/bench}
 PERIOD_NS=8.6806
 RUNS=(
   "+test=workload"
@@ -125,7 +125,7 @@ printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 failures=0
 total_start=$(date +%s.%N)
 for run in "${RUNS[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$run" | sed 's/ +verilator+[^ ]*//g; s/^+//; s/ +/,/g')
   if [ ${#SELECTED[@]} -gt 0 ]; then
     match=0
     for wanted in "${SELECTED[@]}"; do

@@ -19,6 +19,7 @@ module adc_source (
   int          index;
   real         launch_ns;
   bit          random_fill;
+  int          launched;
 
   initial begin
     adc_i       = '0;
@@ -27,6 +28,7 @@ module adc_source (
     index       = 0;
     launch_ns   = 7.0;
     random_fill = 1'b1;
+    launched    = 0;
   end
 
   // Record of {q, i} words, one per line
@@ -39,6 +41,14 @@ module adc_source (
     length      = samples;
     index       = 0;
     random_fill = 1'b0;
+  endtask
+
+  // Record sample of the next launch, counted from 0 again. Called after a
+  // rising edge of adc_clk and before the launch delay, it takes effect at
+  // that edge.
+  task automatic restart(input int sample);
+    index    = sample % length;
+    launched = 0;
   endtask
 
   // Random bus values until a record is loaded
@@ -62,6 +72,7 @@ module adc_source (
       adc_q <= record[index][23:12];
       index <= (index + 1 == length) ? 0 : index + 1;
     end
+    launched <= launched + 1;
   end
 
 endmodule

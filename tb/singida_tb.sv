@@ -27,10 +27,14 @@ module singida_tb;
   localparam logic [4:0] FREQ      = 5'h01;
   localparam logic [4:0] DECIM     = 5'h04;
   localparam logic [4:0] RSTEP     = 5'h05;
+  localparam logic [4:0] GAINS     = 5'h08;
   localparam logic [4:0] COEF_ADDR = 5'h10;
   localparam logic [4:0] COEF_DATA = 5'h12;
   localparam logic [4:0] FREQ_EST  = 5'h14;
   localparam logic [4:0] BIT_COUNT = 5'h18;
+
+  // CGAIN_ACQ, CGAIN_TRK, TGAIN_ACQ, TGAIN_TRK, LOCK_TH
+  localparam logic [7:0] GAIN_RESET [5] = '{8'hC5, 8'hD7, 8'hD3, 8'hE5, 8'h68};
 
   // ---------------------------------------------------------------------------
   // Bench constants
@@ -47,6 +51,7 @@ module singida_tb;
   localparam real BITS_PER_KCYCLE  = 51.8;
   localparam int  COEF_WORDS       = 512;
   localparam int  SETTLE_CYCLES    = 40;
+  localparam int  STATE_WORDS      = 2048;
 
   // ---------------------------------------------------------------------------
   // Pins and models
@@ -123,6 +128,9 @@ module singida_tb;
   logic [31:0] coefficients [COEF_WORDS];
   int          coefficient_count;
   real         symbol_ns;
+  bit          record_start;
+  logic [31:0] state_words [STATE_WORDS];
+  int          state_checks;
 
   task automatic fail(input string message);
     errors++;
@@ -184,9 +192,14 @@ module singida_tb;
     end
   end
 
-  // Divided clock period, while rst_n stays high
+  // Divided clock period, while rst_n stays high. Both divided clocks rise
+  // with a rising edge of clk_core.
   real adc_clk_rise_ns;
   real reset_rise_ns;
+  real clk_core_rise_ns;
+
+  always @(posedge clk_core)
+    clk_core_rise_ns = $realtime;
 
   always @(posedge adc_clk) begin
     real measured;
@@ -196,6 +209,9 @@ module singida_tb;
         fail($sformatf("adc_clk period %0.3f ns", measured));
       if (out_clk !== adc_clk)
         fail("out_clk and adc_clk differ");
+      if (clk_core !== 1'b1 || $realtime - clk_core_rise_ns > 1.0)
+        fail($sformatf("adc_clk rises %0.3f ns after a rising edge of clk_core",
+                       $realtime - clk_core_rise_ns));
     end
     adc_clk_rise_ns = $realtime;
   end
@@ -486,6 +502,10 @@ module singida_tb;
         expect_lane(k, STATUS, 1, 32'h0, "STATUS before start");
       end
     load_coefficients();
+    if (record_start) begin
+      align_frame(0.5);
+      u_adc.restart(int'(state_words[0]));
+    end
     start_lanes(lanes);
     wait_lock(lanes, lock_timeout_ns(), "acquisition");
     wait_bits(lanes, CHECK_BITS, lock_timeout_ns(), "first bits");
@@ -524,6 +544,75 @@ module singida_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lane state against the model
+  // ---------------------------------------------------------------------------
+  // NAME_state.hex holds the record sample at which the lanes start, the
+  // number of checks and the window, then per check the lane, the ADC sample
+  // count after the restart at which its read frames start, and the model's
+  // FREQ_EST and BIT_COUNT at each frame of the window.
+
+  task automatic load_state(input string name);
+    for (int n = 0; n < STATE_WORDS; n++)
+      state_words[n] = '0;
+    $readmemh({"tests/cases/", name, "_state.hex"}, state_words);
+    state_checks = int'(state_words[1]);
+    if (state_checks == 0 || state_words[2] == 0)
+      fail({"case ", name, " has no lane state"});
+    record_start = 1'b1;
+  endtask
+
+  function automatic int state_base(input int check);
+    return 3 + check * (2 + 2 * int'(state_words[2]));
+  endfunction
+
+  // FREQ_EST and BIT_COUNT, each read from its lowest byte, must equal the
+  // model's value at one frame of the window
+  task automatic check_state(input int check);
+    int          base;
+    int          lane;
+    int          values;
+    int          target;
+    logic [31:0] freq_est;
+    logic [31:0] bit_count;
+    int          freq_at;
+    int          count_at;
+
+    base   = state_base(check);
+    lane   = int'(state_words[base]);
+    target = int'(state_words[base + 1]);
+    values = int'(state_words[2]);
+    if (check >= state_checks) begin
+      fail($sformatf("no lane state check %0d", check));
+      return;
+    end
+    if (u_adc.launched >= target)
+      fail($sformatf("lane state check %0d at sample %0d is late", check, u_adc.launched));
+    wait (u_adc.launched >= target);
+    align_frame(0.5);
+    lane_read_bytes(lane, FREQ_EST, 3, freq_est);
+    lane_read_bytes(lane, BIT_COUNT, 2, bit_count);
+
+    freq_at  = -1;
+    count_at = -1;
+    for (int n = 0; n < values; n++) begin
+      if (freq_est[23:0] === state_words[base + 2 + n][23:0] && freq_at < 0)
+        freq_at = n;
+      if (bit_count[15:0] === state_words[base + 2 + values + n][15:0] && count_at < 0)
+        count_at = n;
+    end
+    if (freq_at < 0)
+      fail($sformatf("lane %0d FREQ_EST %06h at sample %0d is none of the model's %06h to %06h",
+                     lane, freq_est[23:0], target, state_words[base + 2][23:0],
+                     state_words[base + 1 + values][23:0]));
+    if (count_at < 0)
+      fail($sformatf("lane %0d BIT_COUNT %0d at sample %0d is none of the model's %0d to %0d",
+                     lane, bit_count[15:0], target, state_words[base + 2 + values][15:0],
+                     state_words[base + 1 + 2 * values][15:0]));
+    $display("lane %0d state at sample %0d: FREQ_EST %06h (frame %0d), BIT_COUNT %0d (frame %0d)",
+             lane, target, freq_est[23:0], freq_at, bit_count[15:0], count_at);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Workload
   // ---------------------------------------------------------------------------
   // Windows run from one byte arrival to another. The rate is summed over the
@@ -541,6 +630,7 @@ module singida_tb;
 
     watchdog_ns = 4.0e6 + 2.0 * lock_timeout_ns();
     bring_up(3'b111);
+    check_state(0);
 
     // Full load
     @(u_rx.byte_seen);
@@ -550,6 +640,7 @@ module singida_tb;
     @(u_rx.byte_seen);
     full_end_ns = $realtime;
     u_rx.close_window();
+    check_state(1);
 
     rate = 0.0;
     for (int k = 0; k < LANES; k++) begin
@@ -571,6 +662,7 @@ module singida_tb;
     #(ONE_LANE_NS);
     @(u_rx.byte_seen);
     one_end_ns = $realtime;
+    check_state(2);
 
     // Idle with SPI frames running
     stop_lanes(3'b001, 1'b1);
@@ -642,8 +734,14 @@ module singida_tb;
     // Lanes off: writes dropped, reads zero
     lane_write_bytes(1, FREQ, 3, 32'h123456);
     expect_lane(1, DECIM, 1, 32'h0, "DECIM with the lane off");
+    for (int k = 0; k < LANES; k += 2) begin
+      lane_write(k, DECIM, 8'h10);
+      expect_lane(k, DECIM, 1, 32'h0, "DECIM written with the lane off");
+    end
     set_lane_on(3'b111);
     expect_lane(1, FREQ, 3, 32'h0, "FREQ written while off");
+    for (int k = 0; k < LANES; k += 2)
+      expect_lane(k, DECIM, 1, 32'h02, "DECIM written while off");
 
     // Lane reset values
     for (int k = 0; k < LANES; k++) begin
@@ -655,7 +753,17 @@ module singida_tb;
       expect_lane(k, COEF_DATA, 1, 32'h00, "COEF_DATA");
       expect_lane(k, FREQ_EST, 3, 32'h000000, "FREQ_EST");
       expect_lane(k, BIT_COUNT, 2, 32'h0000, "BIT_COUNT");
+      for (int n = 0; n < 5; n++)
+        expect_lane(k, 5'(GAINS + n), 1, 32'(GAIN_RESET[n]), "gain or LOCK_TH");
     end
+
+    // Gains and LOCK_TH read back what was written, then their reset values
+    for (int k = 0; k < LANES; k++)
+      for (int n = 0; n < 5; n++) begin
+        lane_write(k, 5'(GAINS + n), 8'(8'h3C + 8'h11 * n + k));
+        expect_lane(k, 5'(GAINS + n), 1, 32'(8'h3C + 8'h11 * n + k), "gain or LOCK_TH written");
+        lane_write(k, 5'(GAINS + n), GAIN_RESET[n]);
+      end
     expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE with lanes on");
 
     // Unused lane offsets read zero and ignore writes
@@ -1077,6 +1185,8 @@ module singida_tb;
     watchdog_ns = 0.0;
     seed        = 1;
     symbol_ns   = 500.0;
+    record_start = 1'b0;
+    state_checks = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
@@ -1088,6 +1198,7 @@ module singida_tb;
     case (test_name)
       "workload": begin
         load_case("workload");
+        load_state("workload");
         test_workload();
       end
       "low_rate": begin
