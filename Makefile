@@ -1,12 +1,15 @@
 # =============================================================================
 # Makefile
-# Synthesis, floorplan and placement of lane and chip
+# Synthesis, floorplan, placement and global route of lane and chip
 # =============================================================================
 include flow/flow.mk
 
-.PHONY: synth-lane floorplan-lane place-lane abstract-lane
-.PHONY: synth-chip floorplan-chip place-chip
-.PHONY: ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
+.PHONY: synth-lane floorplan-lane place-lane timing-lane groute-lane abstract-lane
+.PHONY: synth-chip floorplan-chip place-chip timing-chip groute-chip
+.PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
+
+# Timing modes, each reported after placement at the slow corner.
+MODES := func shift bist capture
 
 # -----------------------------------------------------------------------------
 # Lane
@@ -14,13 +17,18 @@ include flow/flow.mk
 synth-lane:     build/lane/synth.v
 floorplan-lane: build/lane/4_pdn.odb
 place-lane:     build/lane/5_place.odb
+timing-lane:    $(MODES:%=build/lane/reports/place_%.txt)
+groute-lane:    build/lane/6_groute.odb
 abstract-lane:  build/lane/demod_lane.lef
 
 LANE_SDC := flow/lane/func.sdc flow/lane/ports.sdc
 
 $(STAMPS)/lane_synth.sum: $(LANE_RTL) designs/lane.json flow/lane/synth.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(STAMPS)/lane_floorplan.sum: flow/lane/floorplan.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+# The band follows from the chip's core, which the lane's content and the
+# chip's shared logic size together. The chip's netlist holds the lane as a
+# black box, so it does not wait for the lane.
+$(STAMPS)/lane_floorplan.sum: flow/lane/floorplan.tcl $(LANE_SDC) build/chip/synth.v $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_pins.sum: flow/lane/pins.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -29,6 +37,10 @@ $(STAMPS)/lane_macros.sum: flow/lane/macros.tcl $(FLOW_COMMON) FORCE
 $(STAMPS)/lane_pdn.sum: flow/lane/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_place.sum: flow/lane/place.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_timing.sum: flow/lane/timing.tcl $(MODES:%=flow/lane/%.sdc) $(LANE_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_groute.sum: flow/lane/groute.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_abstract.sum: flow/lane/abstract.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -56,6 +68,15 @@ build/lane/5_place.odb: build/lane/4_pdn.odb $(STAMPS)/lane_place.sum
 	$(call openroad_stage,flow/lane/place.tcl,5_place)
 	@cat build/lane/reports/place_summary.txt
 
+# A session keeps the constraints that it reads, so each mode has its own.
+build/lane/reports/place_%.txt: build/lane/5_place.odb $(STAMPS)/lane_timing.sum
+	$(call openroad_stage,flow/lane/timing.tcl,5_timing_$*,MODE=$*)
+	@head -1 $@
+
+build/lane/6_groute.odb: build/lane/5_place.odb $(STAMPS)/lane_groute.sum
+	$(call openroad_stage,flow/lane/groute.tcl,6_groute)
+	@cat build/lane/reports/groute_congestion.txt build/lane/reports/groute_summary.txt
+
 # Each corner's view is written in a session of its own, because a session
 # with several corners gives every view the slow clock-to-output.
 build/lane/demod_lane.lef: build/lane/5_place.odb $(STAMPS)/lane_abstract.sum
@@ -69,6 +90,8 @@ build/lane/demod_lane.lef: build/lane/5_place.odb $(STAMPS)/lane_abstract.sum
 synth-chip:     build/chip/synth.v
 floorplan-chip: build/chip/4_pdn.odb
 place-chip:     build/chip/5_place.odb
+timing-chip:    $(MODES:%=build/chip/reports/place_%.txt)
+groute-chip:    build/chip/6_groute.odb
 
 CHIP_SDC   := flow/chip/func.sdc
 LANE_VIEWS := build/lane/demod_lane.lef
@@ -82,6 +105,10 @@ $(STAMPS)/chip_macros.sum: flow/chip/macros.tcl $(FLOW_COMMON) FORCE
 $(STAMPS)/chip_pdn.sum: flow/chip/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_place.sum: flow/chip/place.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_timing.sum: flow/chip/timing.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_groute.sum: flow/chip/groute.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/chip/synth.v: $(STAMPS)/chip_synth.sum
@@ -104,10 +131,32 @@ build/chip/5_place.odb: build/chip/4_pdn.odb $(STAMPS)/chip_place.sum
 	$(call openroad_stage,flow/chip/place.tcl,5_place)
 	@cat build/chip/reports/place_summary.txt
 
+build/chip/reports/place_%.txt: build/chip/5_place.odb $(STAMPS)/chip_timing.sum
+	$(call openroad_stage,flow/chip/timing.tcl,5_timing_$*,MODE=$*)
+	@head -1 $@
+
+build/chip/6_groute.odb: build/chip/5_place.odb $(STAMPS)/chip_groute.sum
+	$(call openroad_stage,flow/chip/groute.tcl,6_groute)
+	@cat build/chip/reports/groute_congestion.txt build/chip/reports/groute_summary.txt
+
+# -----------------------------------------------------------------------------
+# Layout pictures
+# -----------------------------------------------------------------------------
+pictures: build/lane/lane_place.png build/chip/chip_place.png
+
+$(STAMPS)/picture.sum: flow/picture.tcl scripts/layout_picture.py $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/lane/lane_place.png: build/lane/5_place.odb $(STAMPS)/picture.sum
+	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=lane)
+
+build/chip/chip_place.png: build/chip/5_place.odb $(LANE_VIEWS) $(STAMPS)/picture.sum
+	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=chip)
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: ci-signoff-lane ci-signoff-chip ci-early check-floorplan
+ci: ci-signoff-lane ci-signoff-chip ci-early check-floorplan groute-lane groute-chip
 
 ci-signoff-lane:
 	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench --out build/flow/ci/lane

@@ -14,6 +14,9 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad -exit -no_init -no_splash
 SIGNOFF  ?= signoff
 
+# The layout pictures need KLayout's Python modules.
+export PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 # -----------------------------------------------------------------------------
 # Sources
 # -----------------------------------------------------------------------------
@@ -42,9 +45,12 @@ endef
 FORCE:
 
 # Each OpenROAD stage keeps its log and fails the target when the tool fails.
-# Arguments: script, log name, optional environment settings.
+# Logs and reports go under the target's level, build/LEVEL, wherever in it
+# the target lies. Arguments: script, log name, optional environment settings.
+level_dir = $(word 1,$(subst /, ,$(1)))/$(word 2,$(subst /, ,$(1)))/
+
 define openroad_stage
-	@mkdir -p $(dir $@)logs $(dir $@)reports
-	$(3) $(OPENROAD) $(1) > $(dir $@)logs/$(2).log 2>&1 || (tail -20 $(dir $@)logs/$(2).log; exit 1)
-	@grep -h -E "^\[(ERROR|WARNING) (GPL|DPL|PDN|PPL|RSZ)" $(dir $@)logs/$(2).log | sort | uniq -c | head -5 || true
+	@mkdir -p $(call level_dir,$@)logs $(call level_dir,$@)reports
+	$(3) $(OPENROAD) $(1) > $(call level_dir,$@)logs/$(2).log 2>&1 || (tail -20 $(call level_dir,$@)logs/$(2).log; exit 1)
+	@grep -h -E "^\[(ERROR|WARNING) (GPL|DPL|PDN|PPL|RSZ|GRT)" $(call level_dir,$@)logs/$(2).log | sort | uniq -c | head -5 || true
 endef

@@ -24,6 +24,21 @@ ROOT = Path(__file__).resolve().parent.parent
 LANE_DENSITY_MAX = 0.60
 HALO_UM = 20.0
 KEEP_OUT_UM = 300.0
+CORE_UTILIZATION = 0.53
+UTILIZATION_SLACK = 0.015
+TREE_AND_REPAIR = 1.15
+WEST_STRIP_UM = 50.0
+SIDE_STRIPS_UM = 100.0
+KEEP_OUT_MARGIN_UM = 10.0
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+PLAIN_FLOP = "sg13g2_dfrbpq_1"
+# Shared logic by strip, first match first, as flow/chip/place.tcl places it.
+STRIP_PATTERNS = [
+    ("north", [r"u_core\.u_clock_reset\.", r"u_core\.u_spi_slave\.", r"u_core\.u_chip_regs\.", r"u_core\.u_mbist\."]),
+    ("south", [r"u_core\.u_adc_capture\.adc_q_"]),
+    ("west", [r"u_core\.u_adc_capture\.", r"u_core\.u_lane_clock_gate\."]),
+    ("east", [r"u_core\.u_byte_packer\.", r"core_out_"]),
+]
 LANE_SCAN_CHAINS = 2
 MEMORY_ORDER = [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
@@ -54,6 +69,32 @@ def overlaps(a, b):
 
 def area_um2(box, dbu):
     return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / dbu / dbu
+
+
+def is_flop(master):
+    return re.match(r"sg13g2_s?dfrbp", master.getName()) is not None
+
+
+def lane_content(block):
+    """A lane's cells after scan, tree and repair, and its memories, in um2.
+
+    Placement has the repair but neither scan nor the tree yet: every flop
+    counts at its scan twin's size, and the cells take the 15% that sized the
+    core for the tree and repair."""
+    dbu = block.getDbUnitsPerMicron()
+    db = block.getDataBase()
+    scan, plain = db.findMaster(SCAN_FLOP), db.findMaster(PLAIN_FLOP)
+    scan_step = (scan.getWidth() - plain.getWidth()) * plain.getHeight() / dbu / dbu
+    cells = memories = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            memories += area_um2(inst.getBBox(), dbu)
+        elif master.isCore():
+            cells += area_um2(inst.getBBox(), dbu)
+            if is_flop(master) and not master.getName().startswith("sg13g2_sdfrbp"):
+                cells += scan_step
+    return cells * TREE_AND_REPAIR + memories
 
 
 def routing_layers(script):
@@ -137,10 +178,68 @@ def check_lane(block, report):
 # -----------------------------------------------------------------------------
 # Chip
 # -----------------------------------------------------------------------------
-def check_chip(block, report):
+def check_chip(block, report, lane_block):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     keep = odb.Rect(core.xMax() - round(KEEP_OUT_UM * dbu), core.yMax() - round(KEEP_OUT_UM * dbu), core.xMax(), core.yMax())
+    site = next(iter(block.getRows())).getSite().getWidth()
+
+    # Utilization over the whole core, keep-out included, flat: the lanes'
+    # cells and memories and the shared cells, each after scan, tree and
+    # repair as the core was sized.
+    lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "demod_lane"), key=lambda inst: inst.getName())
+    shared = sum(area_um2(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isCore())
+    core_area = area_um2(core, dbu)
+    if lane_block is None:
+        report.item("utilization", False, "no lane database given, so the lanes' content is unknown")
+    else:
+        content = len(lanes) * lane_content(lane_block) + shared * TREE_AND_REPAIR
+        placed = len(lanes) * sum(area_um2(inst.getBBox(), dbu) for inst in lane_block.getInsts()
+                                  if inst.getMaster().isCore() or inst.getMaster().isBlock()) + shared
+        utilization = content / core_area
+        report.item("utilization", abs(utilization - CORE_UTILIZATION) <= UTILIZATION_SLACK + 1e-9,
+                    f"{100 * utilization:.1f}% after scan, tree and repair ({100 * CORE_UTILIZATION:.0f} +- {100 * UTILIZATION_SLACK:.1f}); "
+                    f"{100 * placed / core_area:.1f}% as placed")
+    square = abs(core.dx() - core.dy()) < site
+    report.item("core_square", square, f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
+
+    # Lane bands span the core between the west and east strips, and stack
+    # under the keep-out row with its margin.
+    spans = [((inst.getBBox().xMin() - core.xMin()) / dbu, (core.xMax() - inst.getBBox().xMax()) / dbu) for inst in lanes]
+    spanning = bool(lanes) and all(WEST_STRIP_UM <= west < WEST_STRIP_UM + site / dbu
+                                   and SIDE_STRIPS_UM <= west + east < SIDE_STRIPS_UM + site / dbu for west, east in spans)
+    report.item("lane_span", spanning, "west and east strips " + ", ".join(f"{west:.2f} + {east:.2f} um" for west, east in spans)
+                + f" (west {WEST_STRIP_UM:g}, both {SIDE_STRIPS_UM:g} um, within a site)")
+    top = max((inst.getBBox().yMax() for inst in lanes), default=core.yMax())
+    margin = (keep.yMin() - top) / dbu
+    report.item("lane_stack", margin >= KEEP_OUT_MARGIN_UM, f"{margin:.2f} um from the top lane to the keep-out row (at least {KEEP_OUT_MARGIN_UM:g})")
+
+    # Shared logic in the strips of the plan, by hierarchical name.
+    if not lanes:
+        report.item("shared_strips", False, "no lanes, so no strips around them")
+    else:
+        x0 = min(inst.getBBox().xMin() for inst in lanes)
+        x1 = max(inst.getBBox().xMax() for inst in lanes)
+        y0 = min(inst.getBBox().yMin() for inst in lanes)
+        strips = {
+            "north": odb.Rect(core.xMin(), keep.yMin(), keep.xMin(), core.yMax()),
+            "west": odb.Rect(core.xMin(), core.yMin(), x0, keep.yMin()),
+            "south": odb.Rect(x0, core.yMin(), x1, y0),
+            "east": odb.Rect(x1, core.yMin(), core.xMax(), keep.yMin()),
+        }
+        counts, astray = {name: 0 for name in strips}, []
+        for inst in block.getInsts():
+            if not inst.getMaster().isCore():
+                continue
+            strip = next((name for name, patterns in STRIP_PATTERNS if any(re.match(p, inst.getName()) for p in patterns)), None)
+            if strip is None:
+                continue
+            counts[strip] += 1
+            box, bound = inst.getBBox(), strips[strip]
+            if not (bound.xMin() <= box.xMin() and box.xMax() <= bound.xMax() and bound.yMin() <= box.yMin() and box.yMax() <= bound.yMax()):
+                astray.append(f"{inst.getName()} ({strip})")
+        report.item("shared_strips", all(counts.values()) and not astray,
+                    f"named cells by strip {counts}, {len(astray)} outside their strip" + (f": {astray[:5]}" if astray else ""))
 
     inside = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isPad() and overlaps(inst.getBBox(), keep)]
     report.item("keep_out_cells", not inside, f"{len(inside)} instances in the north-east keep-out" + (f": {inside[:5]}" if inside else ""))
@@ -159,7 +258,6 @@ def check_chip(block, report):
             if obstruction.getBBox().xMin() <= keep.xMin() and obstruction.getBBox().yMin() <= keep.yMin()}
     report.item("keep_out_layers", set(LOWER_LAYERS) <= shut, f"routing obstructions in the keep-out on {sorted(shut)}")
 
-    lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "demod_lane"), key=lambda inst: inst.getName())
     ys = [inst.getBBox().yMin() for inst in lanes]
     report.item("lane_order", ys == sorted(ys) and len(lanes) == 3, f"{[inst.getName() for inst in lanes]} from south to north")
     report.item("lane_orientation", all(inst.getOrient() in ("R0", "MX") for inst in lanes), f"{[inst.getOrient() for inst in lanes]}")
@@ -186,6 +284,7 @@ def main(paths):
     if not paths:
         sys.exit("usage: check_floorplan.py DATABASE.odb ...")
     failed = False
+    blocks = []
     for path in paths:
         if not Path(path).exists():
             print(f"FAIL  {path}: no such database")
@@ -193,9 +292,15 @@ def main(paths):
             continue
         db = odb.read_db(odb.dbDatabase.create(), path)
         block = db.getChip().getBlock()
-        level = "lane" if block.getName() == "demod_lane" else "chip"
+        blocks.append(("lane" if block.getName() == "demod_lane" else "chip", block))
+    lane_block = next((block for level, block in blocks if level == "lane"), None)
+
+    for level, block in blocks:
         report = Report(f"floorplan_{level}")
-        (check_lane if level == "lane" else check_chip)(block, report)
+        if level == "lane":
+            check_lane(block, report)
+        else:
+            check_chip(block, report, lane_block)
 
         listed = pending_rows(report.key)
         for name in report.failed:

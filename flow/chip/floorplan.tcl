@@ -18,6 +18,14 @@ unset_dont_touch $div_buffer
 # -----------------------------------------------------------------------------
 # Core size
 # -----------------------------------------------------------------------------
+# The lane floorplan sets the core side at 53% utilization and spans its
+# bands across that core, so the chip takes the side from there.
+set core_file [open build/lane/reports/core.txt]
+set lane_core [string trim [read $core_file]]
+close $core_file
+set core_side    [dict get $lane_core core_side]
+set lane_content [dict get $lane_core lane_content]
+
 set lane_master [[ord::get_db] findMaster demod_lane]
 set lane_width  [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
@@ -31,45 +39,51 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set lane_file [open build/lane/reports/content.txt]
-set lane_content [string trim [read $lane_file]]
-close $lane_file
 
 # The lanes stack from the south strip (30 um) with 15 um between bands, and
 # the 300 um keep-out row sits above them with a 10 um margin. West and east
-# strips take 50 um each.
+# strips take 100 um together. Strip and gap snap up to the row grid, as the
+# bands are placed.
+set row_height   3.78
 set keep_out     300.0
-set south_strip  30.0
-set lane_gap     15.0
+set south_strip  [expr {ceil(30.0 / $row_height) * $row_height}]
+set lane_gap     [expr {ceil(15.0 / $row_height) * $row_height}]
 set side_strips  100.0
 set stack_height [expr {$south_strip + $lane_count * $lane_height + ($lane_count - 1) * $lane_gap + 10.0 + $keep_out}]
 set stack_width  [expr {$lane_width + $side_strips}]
 
-# Cells, memories and the keep-out at 53% of the whole core.
-set content_area [expr {$cell_area * 1.15 + $lane_count * $lane_content}]
-set util_side    [expr {sqrt($content_area / 0.53)}]
-
-set row_height 3.78
-set core_side  [expr {ceil(max($stack_height, $stack_width, $util_side) / $row_height) * $row_height}]
-set utilization [expr {$content_area / ($core_side * $core_side)}]
-
 # Pad (180 um), bond pad and seal ring (140 um) and core ring (30 um) on
 # every side.
-set ring      350.0
-set die_side  [expr {ceil(($core_side + 2 * $ring) / 10.0) * 10.0}]
-set core_edge [expr {($die_side - $core_side) / 2}]
+set ring     350.0
+set die_side [expr {ceil(($core_side + 2 * $ring) / 10.0) * 10.0}]
+
+# The core's corner sits on the site grid across and on the row grid up, as
+# rows need. Its width is whole sites, a fraction of a site short of its
+# height at most.
+set site_width  0.48
+set core_x      [expr {round(($die_side - $core_side) / 2 / $site_width) * $site_width}]
+set core_y      [expr {round(($die_side - $core_side) / 2 / $row_height) * $row_height}]
+set core_width  [expr {floor($core_side / $site_width + 1e-6) * $site_width}]
+if {$stack_width > $core_width + 0.005 || $stack_height > $core_side + 0.005} {
+    error "the lane stack of [format %.2f $stack_width] x [format %.2f $stack_height] um does not fit a core of [format %.2f $core_width] x [format %.2f $core_side] um"
+}
+
+# Cells, memories and the keep-out against the whole core.
+set content_area [expr {$cell_area * 1.15 + $lane_count * $lane_content}]
+set utilization  [expr {$content_area / ($core_width * $core_side)}]
 
 set report [open build/chip/reports/floorplan.txt w]
-puts $report [format "%-28s %10.1f um" "side from lane stack" [expr {max($stack_height, $stack_width)}]]
-puts $report [format "%-28s %10.1f um" "side at 53%" $util_side]
-puts $report [format "%-28s %10.1f um" "core side" $core_side]
+puts $report [format "%-28s %10.1f um" "lane stack width" $stack_width]
+puts $report [format "%-28s %10.1f um" "lane stack height" $stack_height]
+puts $report [format "%-28s %10.2f um" "core width" $core_width]
+puts $report [format "%-28s %10.2f um" "core height" $core_side]
 puts $report [format "%-28s %10.1f %%" "core utilization" [expr {100.0 * $utilization}]]
 puts $report [format "%-28s %10.1f um" "die side" $die_side]
 close $report
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_side $die_side] \
-    -core_area [list $core_edge $core_edge [expr {$core_edge + $core_side}] [expr {$core_edge + $core_side}]]
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_side}]]
 source flow/tracks.tcl
 
 # -----------------------------------------------------------------------------

@@ -46,14 +46,15 @@ foreach inst $lanes {
 # -----------------------------------------------------------------------------
 # The monitor reserve at the north-east corner takes no cell and no wire on
 # any layer below TopMetal2, so every lower layer gets an obstruction and the
-# rows are cut back to its west edge.
+# rows are cut back to its west edge. Without rows no cell can stand there,
+# and a placement blockage as well would count against every region of the
+# global placer, wherever the region lies.
 set keep_out [expr {round(300.0 * $dbu)}]
 set keep_x0  [expr {[$core xMax] - $keep_out}]
 set keep_y0  [expr {[$core yMax] - $keep_out}]
 set keep_x1  [$core xMax]
 set keep_y1  [$core yMax]
 
-odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
 set tech [ord::get_db_tech]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} {

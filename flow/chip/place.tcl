@@ -25,9 +25,125 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_dont_use [get_lib_cells -quiet $dont_use]
 
 # -----------------------------------------------------------------------------
+# Strips of the plan
+# -----------------------------------------------------------------------------
+# The strips lie around the placed lanes: west and east of them, south of
+# them, and north in the keep-out's row, up to the keep-out.
+set core     [$block getCoreArea]
+set keep_out [expr {round(300.0 * $dbu)}]
+set lane_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "demod_lane"} {
+        lappend lane_boxes [$inst getBBox]
+    }
+}
+set lanes_x0 [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMin }]]
+set lanes_y0 [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box yMin }]]
+set lanes_x1 [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMax }]]
+set north_y0 [expr {[$core yMax] - $keep_out}]
+
+set strip_boxes [dict create \
+    north [list [$core xMin] $north_y0 [expr {[$core xMax] - $keep_out}] [$core yMax]] \
+    west  [list [$core xMin] [$core yMin] $lanes_x0 $north_y0] \
+    south [list $lanes_x0 [$core yMin] $lanes_x1 $lanes_y0] \
+    east  [list $lanes_x1 [$core yMin] [$core xMax] $north_y0]]
+
+# -----------------------------------------------------------------------------
+# Shared logic by hierarchy
+# -----------------------------------------------------------------------------
+# Cells go to the strip of the first pattern that their name matches, so the
+# Q half of adc_capture goes south ahead of the rest of the module. The
+# output registers of the pads are named after their nets in the top.
+set strip_patterns {
+    north {u_core.u_clock_reset.* u_core.u_spi_slave.* u_core.u_chip_regs.* u_core.u_mbist.*}
+    south {u_core.u_adc_capture.adc_q_*}
+    west  {u_core.u_adc_capture.* u_core.u_lane_clock_gate.*}
+    east  {u_core.u_byte_packer.* core_out_*}
+}
+set strip_of {}
+set unnamed  {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+        continue
+    }
+    foreach {strip patterns} $strip_patterns {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set strip_of $inst $strip
+                break
+            }
+        }
+        if {[dict exists $strip_of $inst]} {
+            break
+        }
+    }
+    if {![dict exists $strip_of $inst]} {
+        lappend unnamed $inst
+    }
+}
+
+# Only flops and the cells inside wrappers keep hierarchical names. A
+# module's logic gates, and the output registers named after their nets in
+# the parent, join the strip of most of the cells that they share a net with,
+# until no cell changes. Nets of more than 16 pins, such as clocks and
+# resets, are left out.
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $unnamed {
+        if {[dict exists $strip_of $inst]} {
+            continue
+        }
+        set votes {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [dict exists $strip_of $neighbour]} {
+                    dict incr votes [dict get $strip_of $neighbour]
+                }
+            }
+        }
+        if {[dict size $votes]} {
+            set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+            dict set strip_of $inst [lindex $ranked 0]
+            set changed 1
+        }
+    }
+}
+
+set strip_counts {}
+dict for {strip box} $strip_boxes {
+    set region [odb::dbRegion_create $block $strip]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    odb::dbGroup_create $region $strip
+    dict set strip_counts $strip 0
+}
+dict for {inst strip} $strip_of {
+    [$block findGroup $strip] addInst $inst
+    dict incr strip_counts $strip
+}
+set loose [lmap inst $unnamed { expr {[dict exists $strip_of $inst] ? [continue] : [$inst getName]} }]
+puts "cells by strip: $strip_counts; in none: $loose"
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 global_placement -density 0.65
+
+# Repair buffers join no group, and legal placement keeps every other cell
+# out of all regions. The regions have set where the shared logic lies, so
+# they go before repair.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # -----------------------------------------------------------------------------
 # Design repair and legal placement
@@ -40,7 +156,9 @@ repair_design
 
 # A setup repair here shows whether the netlist can close at all. The buffers
 # of repair_design are all of the smallest size until this step sizes them.
-repair_timing -setup -repair_tns 100 -max_utilization 75
+# The lanes' outlines alone take three quarters of the core, so the area
+# limit stands above the lane's.
+repair_timing -setup -repair_tns 100 -max_utilization 85
 detailed_placement
 check_placement -verbose
 

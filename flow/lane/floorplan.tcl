@@ -1,6 +1,6 @@
 # =============================================================================
 # floorplan.tcl
-# Lane band outline sized from the synthesized netlist
+# Chip core side from the netlists, and the lane band across that core
 # =============================================================================
 set level lane
 set top   demod_lane
@@ -42,43 +42,105 @@ set scan_area   [expr {$flops * double($scan_flop - $plain_flop) / $dbu * $row_h
 set final_area  [expr {($cell_area + $scan_area) * 1.15}]
 
 # -----------------------------------------------------------------------------
-# Band height at 60% free-area density
+# Core side at 53% utilization
 # -----------------------------------------------------------------------------
+# The chip's core holds the lanes and the shared logic at 53% of its whole
+# area, keep-out included, and the lane band follows from that core. The
+# chip's netlist, which holds the lane as a black box, gives the lane count
+# and the shared cells, which take 15% more for the tree and repair.
+set netlist [open build/chip/synth.v]
+set chip_text [read $netlist]
+close $netlist
+set lane_count  0
+set shared_area 0.0
+foreach {line master_name} [regexp -all -inline -line {^\s*(\w+)\s+\S+\s*\($} $chip_text] {
+    if {$master_name eq $top} {
+        incr lane_count
+        continue
+    }
+    if {[string match sg13g2_IOPad* $master_name]} {
+        continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "the chip netlist uses $master_name, which no loaded library holds"
+    }
+    set shared_area [expr {$shared_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {$lane_count == 0} {
+    error "the chip netlist holds no $top"
+}
+
+set utilization  0.53
+set lane_content [expr {$final_area + $sram_area}]
+set content_area [expr {$lane_count * $lane_content + 1.15 * $shared_area}]
+set core_side    [expr {ceil(sqrt($content_area / $utilization) / $row_height) * $row_height}]
+
+# -----------------------------------------------------------------------------
+# Band across the core
+# -----------------------------------------------------------------------------
+# Bands span the core between the west and east strips (100 um together).
+# They stack from the south strip (30 um), 15 um apart, under a 10 um margin
+# and the 300 um keep-out row. Strip and gap snap up to the row grid, as the
+# chip places them. The core's width is whole sites, and a millionth of a
+# site keeps an exact multiple from rounding down a whole site.
 set site_width   0.48
+set side_strips  100.0
+set core_width   [expr {floor($core_side / $site_width + 1e-6) * $site_width}]
+set south_strip  [expr {ceil(30.0 / $row_height) * $row_height}]
+set lane_gap     [expr {ceil(15.0 / $row_height) * $row_height}]
+set stack_room   [expr {$core_side - $south_strip - ($lane_count - 1) * $lane_gap - 10.0 - 300.0}]
+set band_width   [expr {floor(($core_width - $side_strips) / $site_width) * $site_width}]
+set band_height  [expr {floor($stack_room / $lane_count / $row_height) * $row_height}]
+
+# Rows start one row up from the die's lower edge, where the row grid puts
+# them, and end three tracks short of its upper edge. Two sites at each side
+# keep the rails' and straps' ends inside the die, so that nothing of the
+# lane pokes into a neighbour.
+set margin_x      [expr {2 * $site_width}]
+set margin_bottom $row_height
+set margin_top    1.26
+set rows_width    [expr {$band_width - 2 * $margin_x}]
+set rows_height   [expr {$band_height - $margin_bottom - $margin_top}]
+
 set halo         20.0
 set sram_gap     10.0
-set density      0.60
-set band_width   [expr {floor(1450.0 / $site_width) * $site_width}]
 set blocked_area [expr {$sram_area + $sram_width * $halo + ($sram_count - 1) * $sram_gap * ($sram_tallest + $halo)}]
-set band_height  [expr {($final_area / $density + $blocked_area) / $band_width}]
-set band_height  [expr {max(ceil($band_height / $row_height), ceil(($sram_tallest + $halo) / $row_height) + 20) * $row_height}]
-set free_density [expr {$final_area / ($band_width * $band_height - $blocked_area)}]
+if {$rows_height < $sram_tallest + $halo + 20 * $row_height} {
+    error "a band of [format %.2f $band_height] um leaves fewer than 20 rows under the memories"
+}
+set free_density [expr {$final_area / ($rows_width * $rows_height - $blocked_area)}]
 
 set report [open build/lane/reports/floorplan.txt w]
 puts $report [format "%-28s %12.0f um2" "standard cells" $cell_area]
 puts $report [format "%-28s %12d"       "flops" $flops]
 puts $report [format "%-28s %12.0f um2" "after scan, tree, repair" $final_area]
+puts $report [format "%-28s %12.0f um2" "memories" $sram_area]
 puts $report [format "%-28s %12.0f um2" "memories, halos, gaps" $blocked_area]
+puts $report [format "%-28s %12.0f um2" "shared cells of the chip" $shared_area]
+puts $report [format "%-28s %12.2f um" "chip core height at 53%" $core_side]
+puts $report [format "%-28s %12.2f um" "chip core width" $core_width]
 puts $report [format "%-28s %12.2f um" "band width" $band_width]
 puts $report [format "%-28s %12.2f um" "band height" $band_height]
-puts $report [format "%-28s %12.1f %%" "free-area density" [expr {100.0 * $free_density}]]
+puts $report [format "%-28s %12.1f %%" "free-area density, estimate" [expr {100.0 * $free_density}]]
+if {$free_density > 0.60} {
+    puts $report "The free-area density is above the plan's 60%, because the requirement's"
+    puts $report "53% core utilization sets the band. Global-route overflow judges it."
+}
 close $report
 
-# The chip sizes its core from what the three lanes hold.
-set content [open build/lane/reports/content.txt w]
-puts $content [format "%.0f" [expr {$final_area + $sram_area}]]
+# The chip takes its core side and the lanes' content from here.
+set content [open build/lane/reports/core.txt w]
+puts $content [format "lane_content %.0f" $lane_content]
+puts $content [format "core_side    %.2f" $core_side]
 close $content
 
 # -----------------------------------------------------------------------------
 # Outline, rows and tracks
 # -----------------------------------------------------------------------------
-# A margin of two sites and three tracks keeps the rails' and straps' ends
-# inside the die, so that nothing of the lane pokes into a neighbour.
-set margin_x [expr {2 * $site_width}]
-set margin_y 1.26
 initialize_floorplan -site CoreSite \
-    -die_area  [list 0 0 $band_width [expr {$band_height + 2 * $margin_y}]] \
-    -core_area [list $margin_x $margin_y [expr {$band_width - $margin_x}] [expr {$band_height + $margin_y}]]
+    -die_area  [list 0 0 $band_width $band_height] \
+    -core_area [list $margin_x $margin_bottom [expr {$band_width - $margin_x}] [expr {$band_height - $margin_top}]]
 source flow/tracks.tcl
 
 write_db build/lane/1_floorplan.odb
