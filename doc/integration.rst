@@ -13,16 +13,16 @@ Singida-DEMOD Integration
 Singida-DEMOD is handed over as a complete die in IHP SG13G2, with its pad ring
 and seal ring. The top module is ``singida_chip``, which places the kit I/O cells
 around the core ``singida_core``. The core contains the shared logic and three
-instances of the hardened lane ``demod_lane``. The outline below is the first
-estimate and is fixed at RTL freeze.
+instances of the hardened lane ``demod_lane``. The outline below follows from the
+trial synthesis at 53% core utilization and is fixed at RTL freeze.
 
 ================  =================================
 Item              Size
 ================  =================================
-core              1,550 x 1,550 µm (estimate)
-die               2,250 x 2,250 µm (estimate)
-core to die edge  350 µm a side (estimate)
-lane instances    3, each 1,450 x 393 µm (estimate)
+core              1,768.8 x 1,769.0 µm
+die               2,470 x 2,470 µm
+core to die edge  350 µm a side
+lane instances    3, each 1,668.5 x 464.9 µm
 ================  =================================
 
 The die edge adds 180 µm of pad, 140 µm of bond-pad and seal-ring offset and
@@ -123,8 +123,8 @@ total at full-load power                               1.6%
 
 A 300 x 300 µm region at the northeast corner of the core is reserved for the
 process and temperature monitor that this product line carries. In core
-coordinates from the lower-left corner it spans x 1,250 to 1,550 µm and
-y 1,250 to 1,550 µm. The region holds no cell, pin or wire on any layer below
+coordinates from the lower-left corner it spans x 1,468.8 to 1,768.8 µm and
+y 1,469.0 to 1,769.0 µm. The region holds no cell, pin or wire on any layer below
 TopMetal2, and only the chip power grid on TopMetal2 crosses it. The monitor and
 its connections are added at integration.
 

@@ -37,7 +37,7 @@ Lanes                 3
 Symbol rate per lane  0.1 to 2 Msym/s
 Lane throughput       at most one bit per 57.6 core cycles
 Memories              nine single-port SRAMs, three per lane
-Standard cells        about 32,000 (estimate)
+Standard cells        about 63,000 (trial synthesis)
 Pads                  62, of which 48 are signal pads
 ====================  ======================================
 
@@ -54,10 +54,10 @@ times. The chip level holds the pad ring, the shared logic and the three lane
 instances. The levels are listed below with their cell budgets.
 
 =====  ================================  =====================  ================  ============
-Level  Top module                        Configuration          Planned cells     Cell ceiling
+Level  Top module                        Configuration          Trial synthesis   Cell ceiling
 =====  ================================  =====================  ================  ============
-lane   ``demod_lane``                    ``signoff/lane.toml``  9,000 (estimate)  18,000
-chip   ``singida_chip`` (pads and core)  ``signoff/chip.toml``  5,000 (estimate)  10,000
+lane   ``demod_lane``                    ``signoff/lane.toml``  20,537            18,000
+chip   ``singida_chip`` (pads and core)  ``signoff/chip.toml``  1,472             10,000
 =====  ================================  =====================  ================  ============
 
 The cell ceiling is the locked ``cells`` setting of each level. The size check
@@ -377,35 +377,45 @@ power of one running lane.
 * Otherwise ``LANES`` stays 3, and a cell count off the estimate corrects the
   planned size.
 
-``LANES`` is 3.
+``LANES`` is 3. The trial synthesis gave 20,537 cells a lane, far above the
+7,700-cell limit for four lanes, so the rule keeps three. The planned size is
+corrected from the first estimate to the counts given below.
 
-.. note::
+=====================  ===============  ==================
+Level                  First estimate   Trial synthesis
+=====================  ===============  ==================
+lane                   9,000            20,537
+shared logic           5,000            1,472 with pads
+whole chip             32,000           about 63,000
+=====================  ===============  ==================
 
-   The trial synthesis cell counts and power ratio behind this decision are
-   recorded in the run records.
+The lane is larger because the kit has no full-adder cell, so the CIC's sixteen
+37-bit registers and the lane's four multipliers are built from simple gates.
+The locked ceiling of 18,000 cells a lane is met by the size check, which
+allows 1.5 times that setting. No function was cut or added. The counts are
+recorded in the run records (run 01).
 
 7 Floorplan
 ===========
 
 The core is square. Its size follows from 53% utilization of standard cells and
-macros over the whole core, keep-out included. The cell area uses an average of
-21.5 µm² a cell (one cell in five a scan flop of about 64 µm²) plus 15% for the
-clock tree and repair. The first estimate is derived below.
+macros over the whole core, keep-out included. The content is counted from the
+trial synthesis, with every flop at the size of its scan flop and 15% added for
+the clock tree and repair.
 
-==============================================  ====================
-Item                                            Area
-==============================================  ====================
-nine SRAMs, 3 x (79,720 + 49,488 + 28,127) µm²  0.472 mm²
-32,000 cells x 21.5 µm² x 1.15                  0.791 mm² (estimate)
-total at 53% utilization, 1.263 mm² / 0.53      2.38 mm² (estimate)
-==============================================  ====================
+=================================================  ====================
+Item                                               Area
+=================================================  ====================
+three lanes, 3 x (382,777 + 157,336) µm²           1.620 mm² (estimate)
+shared cells, 29,564 µm² x 1.15                    0.034 mm² (estimate)
+core at 53% utilization, 1.654 mm² / 0.53          3.13 mm² (estimate)
+=================================================  ====================
 
-The first core is 1,550 µm square (2.40 mm², estimate). Each side adds 180 µm of pad,
-140 µm of bond-pad and seal-ring offset and about 30 µm for the core ring, so the
-die is 1,550 + 2 x 350 = 2,250 µm square (estimate). A side holds at most 17 pads
-of 80 µm, which is 1,360 µm against the 2,250 - 2 x 320 = 1,610 µm between the
-corners. The trial synthesis replaces the cell estimate, and the outline is fixed
-at RTL freeze.
+The core is therefore 1,768.8 x 1,769.0 µm, on whole sites and rows. Each side
+adds 180 µm of pad, 140 µm of bond-pad and seal-ring offset and about 30 µm for
+the core ring, so the die is 2,470 µm square. A side holds at most 17 pads of
+80 µm, which is 1,360 µm against the 2,470 - 2 x 320 = 1,830 µm between the
+corners. The outline is fixed at RTL freeze.
 
 7.1 Regions
 -----------
@@ -413,47 +423,51 @@ at RTL freeze.
 The layout follows the data flow from west to east. The regions are listed below
 in µm from the core's lower-left corner.
 
-===========  =========================================  ===================================================
-Region       Extent                                     Contents
-===========  =========================================  ===================================================
-keep-out     x 1,250 to 1,550, y 1,250 to 1,550         reserve for the process and temperature monitor
-north strip  x 0 to 1,250, y 1,250 to 1,550             ``clock_reset``, ``spi_slave``, ``chip_regs``,
-                                                        ``mbist``, clock root
-west strip   x 0 to 45, y 0 to 1,250                    ``adc_capture`` for I, sample bus, lane clock gates
-south strip  y 0 to 30                                  ``adc_capture`` for Q
-lanes        x 50 to 1,500, bands at y 30, 438 and 846  ``u_lane0`` (south), ``u_lane1``, ``u_lane2``
-east strip   x 1,505 to 1,550, y 0 to 1,250             ``byte_packer`` and output registers
-===========  =========================================  ===================================================
+===========  ===================================================  ====================================================================
+Region       Extent                                               Contents
+===========  ===================================================  ====================================================================
+keep-out     x 1,468.8 to 1,768.8, y 1,469.0 to 1,769.0           reserve for the process and temperature monitor
+north strip  x 0 to 1,468.8, y 1,469.0 to 1,769.0                 ``clock_reset``, ``spi_slave``, ``chip_regs``, ``mbist``, clock root
+west strip   x 0 to 50.4, y 0 to 1,469.0                          ``adc_capture`` for I, lane clock gates
+south strip  x 50.4 to 1,718.9, y 0 to 30.2                       ``adc_capture`` for Q
+lanes        x 50.4 to 1,718.9, bands at y 30.2, 510.3 and 990.4  ``u_lane0`` (south), ``u_lane1``, ``u_lane2``
+east strip   x 1,718.9 to 1,768.8, y 0 to 1,469.0                 ``byte_packer`` and output registers
+===========  ===================================================  ====================================================================
 
-The keep-out holds no cell, pin or wire on any layer below TopMetal2. Each lane
-band is 1,450 x 393 µm, and the bands are 15 µm apart, so the top band ends at
-y 1,239. The north strip is sparse because the keep-out fixes its height and the
-lanes are identical.
+The keep-out holds no cell, row, pin or wire on any layer below TopMetal2. The
+shared logic is held to its strips during global placement by regions that the
+placement script finds by hierarchy name.
 
 7.2 Lane band
 -------------
 
-The band density is derived below for the estimated lane of 9,000 cells.
+The lane band spans the core less the west and east strips, and its height
+follows from the stack of three bands, 15 µm apart, under the keep-out row. The
+band density is derived below.
 
-================================================  ====================
-Item                                              Area
-================================================  ====================
-band, 1,450 x 393 µm                              0.570 mm²
-three SRAMs                                       0.157 mm²
-20 µm halo on pin faces and 10 µm between macros  0.025 mm²
-free area, 0.570 - 0.157 - 0.025                  0.388 mm²
-lane cells, 9,000 x 21.5 µm² x 1.15               0.223 mm² (estimate)
-density, 0.223 / 0.388                            57% (estimate)
-================================================  ====================
+=================================================  ====================
+Item                                               Area
+=================================================  ====================
+band, 1,668.5 x 464.9 µm                           0.776 mm²
+three SRAMs with halos and gaps                    0.183 mm²
+free area, 0.776 - 0.183                           0.593 mm²
+lane cells after scan, tree and repair             0.383 mm² (estimate)
+density, 0.383 / 0.593                             65.6% (estimate)
+=================================================  ====================
 
-The trial synthesis sets the band height again and keeps the free-area density
-at or below 60%. The three SRAMs sit side by side along the band's north edge in
-R0, with pins facing south into the lane logic. From the west they are the sample
-buffer, the coefficients and the survivors, in data-flow order. The clock,
-sample, register, BIST, ``run``, ``lock`` and ``idle`` pins are on the lane's west
-edge, and the ``bit_`` pins on its east edge. The sample bus therefore runs in the
-west channel and never crosses an SRAM strip. Macros keep R0 or MX, and every
-placement is made by scripts that find macros and pins by query.
+The plan aimed at 60% at most, to keep the lane routable. The requirement's
+53% core utilization takes priority, so the lane is judged by its global route
+instead, which must show no overflow. After placement the density is 52.7%,
+and the global route has no overflow on any layer (run 04).
+
+The three SRAMs sit side by side along the band's north edge in R0, with pins
+facing south into the lane logic and a 20 µm halo on their pin faces. From the
+west they are the sample buffer, the coefficients and the survivors, in
+data-flow order. The clock, sample, register, BIST, ``run``, ``lock`` and
+``idle`` pins are on the lane's west edge, and the ``bit_`` pins on its east
+edge. The sample bus therefore runs in the west channel and never crosses an
+SRAM strip. Macros keep R0 or MX, and every placement is made by scripts that
+find macros and pins by query.
 
 7.3 Metal use
 -------------
