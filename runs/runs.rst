@@ -1,0 +1,27 @@
+==========
+Run Table
+==========
+
+Every flow run that decided something is listed below, with its record. Timing
+is setup at the slow corner (1.08 V, 125 C) with 5% derate and 0.26 ns of
+setup uncertainty, in ``func`` mode, with ideal clocks until a clock tree is
+built. Hold before the clock tree is indicative only. Area is the standard-cell
+area of the level, without memories or lanes. No run has reached detailed
+routing, so no DRC count exists yet.
+
+===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
+Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Record
+===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
+01   lane   synthesis      dcf51e2 *  -         -         -          -         -    -            ``01_trial_synthesis.rst``
+02a  lane   placement      dcf51e2 *  -0.121    -0.979    -0.596     not run   -    336,014      ``02_lane_first_placement.rst``
+02b  lane   placement      973f1cc    -0.151    -6.259    -0.639     0         -    306,111      ``02_lane_first_placement.rst``
+03   chip   placement      973f1cc    -0.021    -0.055    +0.228     not run   -    not kept     ``03_chip_first_placement.rst``
+04a  lane   global route   6cd29d9    -0.902    -80.41    -0.639     0         -    305,362      ``04_floorplan_resize.rst``
+04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -    30,794       ``04_floorplan_resize.rst``
+===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
+
+Runs marked * used the RTL of that commit with an earlier draft of the flow
+scripts that 973f1cc committed. Run 02b's global route was made outside the
+flow, so its slack is the placement figure.
+Run 04a's slack is after global route with its parasitics (-0.213 ns after
+placement). Run 05 is a bench run, recorded in ``05_timing_loop_gains.rst``.
