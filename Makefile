@@ -159,10 +159,10 @@ build/chip/chip_place.png: build/chip/5_place.odb $(LANE_VIEWS) $(STAMPS)/pictur
 ci: ci-signoff-lane ci-signoff-chip ci-early check-floorplan groute-lane groute-chip
 
 ci-signoff-lane:
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench --out build/flow/ci/lane
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants --out build/flow/ci/lane
 
 ci-signoff-chip:
-	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench --out build/flow/ci/chip
+	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench,mutants,faults --out build/flow/ci/chip
 
 ci-early: build/lane/5_place.odb build/lane/demod_lane.lef build/chip/synth.v
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/5_place.odb --out build/flow/ci/lane_early

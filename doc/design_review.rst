@@ -12,8 +12,9 @@ Singida-DEMOD Design Review
 
 The plan was checked before design work by working concrete failing cases
 through it. Each finding below gives its failing case, the fix that the
-specification now carries, and the test or run that checks it. A test marked
-planned does not exist yet.
+specification now carries, and the test or run that checks it. The runs are
+recorded in the run table, and the bench runs are described in the testbench
+document. A test marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,9 @@ planned does not exist yet.
        ``rst_n`` is low or ``spi_cs_n`` is high and released by the
        chip-select lead, timed as recovery. The frame-done toggle is outside
        the ``spi_cs_n`` clear.
-     - Chip bench, a write and a read in the first frame after each reset and
-       a frame cut short (planned)
+     - Chip bench runs ``test=spi``, ``test=reset_chip`` and
+       ``test=reset_soft``: a write and a read in the first frame after each
+       reset, and a frame cut short
    * - R2
      - The lane had no enable input. Under one reading its sequencer never
        left OFF, and under the other it never returned to OFF and kept its
@@ -43,8 +45,9 @@ planned does not exist yet.
      - Lane input ``run``, with separate clock and run bits per lane in the
        chip registers. Lane registers are writable whenever the lane clock
        runs.
-     - Chip bench, coefficient load with the lane on and not running, then
-       start, stop and restart in mid-traffic (planned)
+     - Chip bench runs ``test=workload`` and ``test=lane_control``:
+       coefficient load with the lane on and not running, then start, stop
+       and restart in mid-traffic
    * - R3
      - With two lanes one lane draws (S + L) / (S + 2L) of full load, at least
        50% against 45%. The sizing rule picked two lanes once a lane passed
@@ -52,8 +55,8 @@ planned does not exist yet.
      - serious
      - Two lanes excluded. Four lanes only under 7,700 cells a lane with S
        below 0.64 L, otherwise three.
-     - Trial synthesis cell count in the run records, S / L from the power
-       script (planned)
+     - Trial synthesis, run 01: 20,537 cells a lane, so ``LANES`` stays 3.
+       S / L from the power script (planned)
    * - R4
      - With one multiplier over four slots, the Q half of the first corrected
        mixer output registers at cycle 9 and uses the whole carrier loop
@@ -61,8 +64,8 @@ planned does not exist yet.
      - minor
      - Two 12 x 12 multipliers, one for the I and one for the Q products, so
        both halves register at cycle 7.
-     - Lane assertions on the latency of both halves, at most 9 cycles, in
-       ``signoff run --only design,bench`` (planned)
+     - Assertions in ``nco`` (first three cycles) and ``mixer`` (last four,
+       both halves), run in every chip bench run. The latency is 7 cycles
    * - R5
      - The wrapper tied ``B_DLY``, which the single-port SG13G2 SRAMs do not
        have, so it fails to elaborate.
@@ -87,9 +90,9 @@ planned does not exist yet.
        wrapper clock on ``A_MEN`` or ``A_BIST_MEN``, ``A_BIST_EN`` changes with
        both enables low a cycle either side, ``idle`` includes the BIST
        enables.
-     - Chip bench, BIST with all lanes off, a BIST request to a running lane,
-       and a planted stuck bit in the SRAM model that must report a fail
-       (planned)
+     - Chip bench run ``test=bist``: BIST with all lanes off and a request
+       to a running lane. A planted stuck bit
+       (``tests/faults/sram_stuck_bit.patch``) makes it fail
    * - R8
      - A ``bit_valid`` registered high on the edge that enters OFF stays high
        behind the closed gate. The packer then sends a byte with that lane's
@@ -97,8 +100,9 @@ planned does not exist yet.
      - serious
      - ``idle`` requires ``bit_valid``, ``lock`` and ``reg_rvalid`` low, and
        the packer takes bits only from a running lane.
-     - Chip bench, stop a lane in mid-traffic, no byte with its tag after its
-       last bit and its lock pin low (planned)
+     - Chip bench run ``test=lane_control``: a lane stopped in mid-traffic
+       sends no byte with its tag after its last bit, and its lock pin stays
+       low
    * - R9
      - Stepping the frequency word from 0x0FFFFF to 0x100000 high byte first
        runs the NCO at 0x1FFFFF, 1.8 MHz off, for a frame, and the carrier
@@ -106,16 +110,16 @@ planned does not exist yet.
      - serious
      - Multi-byte registers written through a shadow applied on the last
        byte, and multi-byte status captured when its first byte is read.
-     - Chip bench, retune a tracking lane, lock holds and no bit error follows
-       (planned)
+     - Chip bench runs ``test=lane_control`` (retune of a tracking lane, lock
+       holds, no bit error) and ``test=spi`` (shadowed read-back)
    * - R10
      - After a soft reset, five bits of an old byte leave with three new bits
        when the lane runs again.
      - minor
      - The packer clears a lane's partial byte and FIFO when the lane stops or
        is soft-reset.
-     - Chip bench, soft reset in mid-byte, the next byte holds only new bits
-       (planned)
+     - Chip bench run ``test=reset_soft``: soft reset in mid-byte, the next
+       byte holds only new bits
    * - R11
      - Lane chains of about 900 flops against shared chains of about 500 break
        the 10% balance. An idle-high ``spi_cs_n`` holds the SPI flops clear
@@ -133,16 +137,20 @@ planned does not exist yet.
      - serious
      - Every SRAM's read data is registered beside the macro and used a cycle
        later.
-     - ``signoff`` setup timing in ``func`` and ``bist`` at the slow corner
-       after placement (planned)
+     - Lane timing after placement in ``func`` and ``bist`` at the slow
+       corner, run 04 (-0.213 ns, no SRAM read path among the worst). The
+       ``signoff`` timing check is planned
    * - R13
      - With halos of 20 to 40 µm the 1,390 x 383 µm lane band reached 67% to
        77% density.
      - serious
-     - Band of 1,450 x 393 µm with a 20 µm halo on pin faces, about 57%
-       density, height set again from trial synthesis at 60% at most.
-     - Lane placement and global route with zero overflow, density from the
-       utilization script (planned)
+     - A 20 µm halo on pin faces only, and the band set again from trial
+       synthesis. The requirement's 53% core utilization now fixes the band
+       at 1,668.5 x 464.9 µm, about 66% density after the clock tree
+       (estimate), above the 60% aimed at, so routability is judged by
+       global-route overflow.
+     - Run 04: lane density 52.7% after placement, global route with no
+       overflow on any layer
    * - R14
      - The plan's cell ceiling read as the size check's limit, which is 1.5
        times the locked ``cells`` setting.
@@ -155,8 +163,9 @@ planned does not exist yet.
      - serious
      - A ``capture`` mode at both levels, with every domain on the 25 MHz test
        clock and no asynchronous groups, closed at both corners.
-     - ``signoff`` timing in ``capture`` at the slow and fast corners
-       (planned)
+     - ``capture`` SDC at both levels. Run 04: setup met after placement at
+       the slow corner (lane +19.0 ns, chip +14.5 ns). Hold at both corners
+       after the clock tree and the ``signoff`` timing check are planned
    * - C2
      - ``spi_cs_n`` may rise up to 40 ns after the 16th edge and cleared the
        frame's address and data before the core had read them.
@@ -164,8 +173,8 @@ planned does not exist yet.
      - The completed frame's command, address and data are held in registers
        that ``spi_cs_n`` does not clear, stable until the next frame
        completes. Only the bit counter and the partial frame are cleared.
-     - Chip bench, a write and a read with ``spi_cs_n`` rising 40 ns after the
-       16th edge (planned)
+     - Chip bench run ``test=spi``: writes and reads with ``spi_cs_n`` rising
+       0 and 40 ns after the 16th edge
    * - C3
      - Clearing ``LANE_ON`` on a running lane never turned it off, because the
        gate stays open until idle and the sequencer leaves TRACK only when
@@ -173,5 +182,5 @@ planned does not exist yet.
      - serious
      - Each lane's ``run`` port is ``LANE_ON`` AND ``LANE_RUN``, and the shared
        logic uses the same signal.
-     - Chip bench, clear ``LANE_ON`` on a tracking lane, the lane reaches idle
-       and no byte with its tag follows (planned)
+     - Chip bench run ``test=lane_control``: ``LANE_ON`` cleared alone on a
+       tracking lane, the lane falls silent and its lock pin low

@@ -154,3 +154,12 @@ reason = "loaded in clk_core during the frame gap and held while spi_sclk shifts
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "the six chains are stitched after placement and work only with scan_en and test_mode high"
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+# A stuck read-data bit in a coefficient SRAM must make memory BIST report a
+# fail, so the bench must fail.
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench"
