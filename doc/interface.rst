@@ -350,6 +350,9 @@ Words 0 to 255 hold the resampler taps, with tap t of phase p at word 8p + t
 (p from 0 to 31, t from 0 to 7). Words 256 to 511 hold the matched filter taps,
 laid out as the lane back-end document gives. One coefficient set serves every
 symbol rate. A word costs four SPI frames, so only the words in use need loading.
+A lane started on an image without a last-word flag, such as the one a BIST
+leaves, reads the first 20 matched-filter words each symbol, and its bits are
+meaningless until a proper image is loaded.
 
 8 Concurrent Requests
 =====================

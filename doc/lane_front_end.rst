@@ -88,7 +88,9 @@ the position k of the leading one of R and the mantissa m = R 2^(6-k) as
 The ADC sample of frame f arrives with ``smp_valid`` in slot 0. The schedule of
 one sample through the units is shown below. Frames are counted from the first
 sample strobe after the ``start`` cycle, and a strobe in the ``start`` cycle is
-ignored.
+ignored. When the slot counter was not aligned before the run, as in the chip
+when no lane ran, that first strobe can come in any slot; the mixer takes it
+and the NCO counts it as frame 0, and the counter loads 1 after it.
 
 ======================== ============================ =================================================
 Unit                     Frame, slot                  Work
@@ -262,10 +264,11 @@ low_rate    0.1 M  3      0                         0
 
 With 0xD3/0xE5 the lock detector first reported lock after 128 to 384
 symbols. The whole-lane RTL runs lane 1 of the workload record from sample
-6204, the first sample that lane takes in the chip bench workload run, in
-``tests/unit/lane/back_lane_run.sh``. Its resampler outputs, carrier
-decisions and Viterbi bits equal the model's, and it decodes with no bit
-error with the reset gains and fails with 0xA4/0xB5.
+6204, and all three lanes from sample 6196, where they start in the chip
+bench workload run, in ``tests/unit/lane/back_lane_run.sh``. Their resampler
+outputs, carrier decisions and Viterbi bits equal the model's, and lane 1
+from 6204 decodes with no bit error with the reset gains and fails with
+0xA4/0xB5.
 
 9 Coefficients
 --------------

@@ -46,6 +46,8 @@ def saturate(value, limit):
 
 class MatchedFilter:
     def __init__(self, words):
+        # A set ends with the word whose bit 31 is set or with word
+        # MAX_WORDS - 1, whatever that word's bit 31 says.
         self.taps = []
         for word in words[:MAX_WORDS]:
             code, position, select, last = decode_word(word)

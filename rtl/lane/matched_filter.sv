@@ -118,9 +118,16 @@ module matched_filter (
   logic       capture_a;
   logic       capture_b;
   logic       word_a_last;
+  logic       word_b_last;
 
   assign capture_a  = read_d2 && slot == 2'd0;
   assign capture_b  = read_d2 && slot == 2'd1 && !word_a_last;
+
+  // The word count reaches MAX_WORDS only with the read of word B of the
+  // tenth pair, which returns in slot 1 while the count still holds. That
+  // word ends the set whatever its bit 31 says, so an image without a last
+  // flag still gives one output per symbol.
+  assign word_b_last = coef_rdata[31] || word_count == 5'(MAX_WORDS);
   assign stop_reads = (capture_b && coef_rdata[31]) || word_a_last || word_count == 5'(MAX_WORDS);
   assign issue_read = (slot == 2'd1 && (reading || trigger) && !stop_reads)
                    || (slot == 2'd2 && coef_mf_read && word_count != 5'(MAX_WORDS));
@@ -208,7 +215,7 @@ module matched_filter (
         b_coef     <= coef_rdata[15:0];
         b_position <= coef_rdata[19:16];
         b_filter   <= coef_rdata[20];
-        b_last     <= coef_rdata[31];
+        b_last     <= word_b_last;
       end
       if (slot == 2'd3) begin
         word_a_last <= 1'b0;

@@ -32,6 +32,25 @@ module mixer (
   logic               sample_valid;
   logic               product_valid;
 
+  // The first strobe of a run comes in any slot when the counter was not
+  // aligned before it. It is taken in any slot, since it is frame 0 as the
+  // NCO counts it, and the counter loads 1 after it, so the rest of its frame
+  // runs as if it had come in slot 0. Later strobes are taken in slot 0 only.
+  logic               first_pending;
+  logic               take_first;
+
+  assign take_first = first_pending && smp_valid && active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pending <= 1'b0;
+    end else if (start) begin
+      first_pending <= 1'b1;
+    end else if (take_first || !active) begin
+      first_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_i     <= '0;
@@ -41,7 +60,7 @@ module mixer (
       sample_i     <= '0;
       sample_q     <= '0;
       sample_valid <= 1'b0;
-    end else if (slot == 2'd0) begin
+    end else if (slot == 2'd0 || take_first) begin
       sample_valid <= smp_valid && active;
       if (smp_valid && active) begin
         sample_i <= smp_i;

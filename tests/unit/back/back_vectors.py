@@ -38,7 +38,7 @@ DECISION_DELAY = 4
 AMPLITUDE = 8000.0
 
 
-def closed_loop(bits, ebn0_db, offset_turns, seed, lock_th):
+def closed_loop(bits, ebn0_db, offset_turns, seed, lock_th, words):
     """Return the 2-sps stream and the per-symbol model records."""
     generator = np.random.default_rng(seed)
     signal = gmsk.modulate(bits, 1.0, sample_rate=2.0, phase0=2.0 * math.pi * generator.random())
@@ -47,7 +47,7 @@ def closed_loop(bits, ebn0_db, offset_turns, seed, lock_th):
     signal = signal + math.sqrt(noise_power / 2.0) * (
         generator.standard_normal(len(signal)) + 1j * generator.standard_normal(len(signal)))
 
-    back_end = lane_back.LaneBackEnd(matched_filter_words(), lock_th)
+    back_end = lane_back.LaneBackEnd(words, lock_th)
     phase = 0.0
     frequency = 0.0
     pending = []
@@ -85,6 +85,31 @@ def bit_errors_after_lock(bits, records):
         if best is None or errors < best:
             best = errors
     return lock_index, best
+
+
+# -----------------------------------------------------------------------------
+# Coefficient images
+# -----------------------------------------------------------------------------
+
+LAST_BIT = 1 << 31
+EXTRA_POSITIONS = (7, 6, 5, 4, 3, 2, 1, 0)
+EXTRA_CODE = 24
+BEYOND_CODE = 0x4000
+
+
+def no_last_image():
+    """24 words and no last flag: the set, then 8 small taps, then 4 large.
+
+    The filter must end the set with word 19, so the small taps count and
+    the large taps from word 20 on must never reach the outputs.
+    """
+    words = [word & ~LAST_BIT for word in matched_filter_words()]
+    for index, position in enumerate(EXTRA_POSITIONS):
+        code = EXTRA_CODE if index % 2 == 0 else -EXTRA_CODE
+        words.append((code & 0xFFFF) | (position << 16) | ((index % 2) << 20))
+    for position in range(4):
+        words.append(BEYOND_CODE | (position << 16))
+    return words
 
 
 # -----------------------------------------------------------------------------
@@ -135,13 +160,16 @@ def main():
     parser.add_argument("--slot", type=int, default=1)
     parser.add_argument("--lock-th", type=int, default=lane_back.LOCK_TH_DEFAULT)
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
+    parser.add_argument("--no-last", action="store_true",
+                        help="coefficient image of 24 words without a last flag")
     parser.add_argument("--allow-errors", action="store_true",
                         help="low Eb/N0 run: only the RTL match is checked")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     bits = np.random.default_rng(args.seed).integers(0, 2, args.symbols)
-    stream, records = closed_loop(bits, args.ebn0, args.offset, args.seed, args.lock_th)
+    words = no_last_image() if args.no_last else matched_filter_words()
+    stream, records = closed_loop(bits, args.ebn0, args.offset, args.seed, args.lock_th, words)
     gaps = cycle_gaps(len(stream), args.rate, args.seed, args.slot)
 
     lock_index, errors = bit_errors_after_lock(bits, records)
@@ -153,7 +181,6 @@ def main():
                for (i, q, ontime), gap in zip(stream, gaps)],
               "gap[16], ontime[4], q[16], i[16]")
 
-    words = matched_filter_words()
     write_hex(os.path.join(args.out, "coef.hex"),
               [f"{word:08x}" for word in words],
               "matched-filter words from address 256")

@@ -68,6 +68,9 @@ run_case fast_8db      PASS --rate 2e6 --symbols 1500 --ebn0 8 --offset -0.004 -
 run_case slow_12db     PASS --rate 1e5 --symbols 600 --ebn0 12 --offset 0.01 --seed 2 --slot 3
 run_case fast_slot2    PASS --rate 2e6 --symbols 800 --ebn0 12 --offset 0.002 --seed 5 --slot 2
 
+# An image without a last flag: word 19 ends the set, 20 reads a symbol
+run_case no_last       PASS --rate 1e6 --symbols 800 --ebn0 12 --offset 0.004 --seed 6 --slot 2 --no-last
+
 # A corrupted expected bit must fail the testbench
 run_case corrupted_bit FAIL --rate 2e6 --symbols 1500 --ebn0 12 --offset 0.004 --seed 1 --slot 1 --corrupt
 

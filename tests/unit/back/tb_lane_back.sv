@@ -34,7 +34,7 @@ module tb_lane_back;
   logic [51:0]  stimulus [MAX_SAMPLES];
   logic [103:0] expected [MAX_SYMBOLS];
   logic [3:0]   expected_bits [MAX_SYMBOLS * 2];
-  logic [31:0]  coef_words [20];
+  logic [31:0]  coef_words [32];
   int           sample_count;
   int           symbol_count;
   int           bit_count;

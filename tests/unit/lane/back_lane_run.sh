@@ -83,16 +83,20 @@ replay_case rate_100k PASS
 replay_case rate_2m   FAIL --corrupt
 
 # Lane 1 of the chip workload record (carrier at 0 Hz between neighbours at
-# -9.6 and +9.6 MHz) from sample 6204, the first sample the lane takes in the
-# chip bench run, against the lane model output by output. The earlier
-# timing gains 0xA4/0xB5 let the timing phase drift through half a symbol.
+# -9.6 and +9.6 MHz) from sample 6204 against the lane model output by
+# output. The earlier timing gains 0xA4/0xB5 let the timing phase drift
+# through half a symbol. The second argument after the verdict is the
+# first_slot plusarg of the testbench, or - for a strobe in OFF.
 record_case() {
     local name=$1
     local want=$2
-    shift 2
+    local slot=$3
+    shift 3
+    local plusargs=""
+    [ "$slot" != "-" ] && plusargs="+first_slot=$slot"
     python3 tests/unit/lane/lane_record.py vectors --out $out/$name "$@" > $out/$name.model.log 2>&1 \
         || { echo "FAIL $name: vectors"; cat $out/$name.model.log; failed=$((failed + 1)); return; }
-    $out/obj/Vtb_back_lane +vectors=$out/$name > $out/$name.log 2>&1
+    $out/obj/Vtb_back_lane +vectors=$out/$name $plusargs > $out/$name.log 2>&1
     local verdict
     verdict=$(grep -E "^BENCH (PASS|FAIL)" $out/$name.log | tail -1)
     if [ "$verdict" == "BENCH $want" ]; then
@@ -123,11 +127,18 @@ record_compare() {
     fi
 }
 
-record_case    workload_lane1          PASS --case workload --lane 1 --start 6204 --loops 3
+record_case    workload_lane1          PASS - --case workload --lane 1 --start 6204 --loops 3
 record_compare workload_lane1          PASS
 record_compare workload_lane1          FAIL --corrupt
-record_case    workload_lane1_old_gain FAIL --case workload --lane 1 --start 6204 --loops 3 --tgain 0xA4 0xB5
+record_case    workload_lane1_old_gain FAIL - --case workload --lane 1 --start 6204 --loops 3 --tgain 0xA4 0xB5
 record_compare workload_lane1_old_gain PASS
+
+# The three lanes of the chip bench workload run, which start on record
+# sample 6196 with no strobe in OFF, so that strobe comes in slot 2
+for lane in 0 1 2; do
+    record_case    workload_6196_lane$lane PASS 2 --case workload --lane $lane --start 6196 --loops 3
+    record_compare workload_6196_lane$lane PASS
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -60,6 +60,7 @@ module tb_back_lane;
   int          tgain_acq;
   int          tgain_trk;
   int          freq;
+  int          first_slot;
   string       dir;
 
   initial begin
@@ -77,6 +78,9 @@ module tb_back_lane;
                   rstep, cgain_acq, cgain_trk, lock_th, samples_per_symbol, tgain_acq, tgain_trk,
                   freq));
     $fclose(handle);
+    if (!$value$plusargs("first_slot=%d", first_slot)) begin
+      first_slot = -1;
+    end
     $readmemh({dir, "/adc.hex"}, adc);
     $readmemh({dir, "/bits.hex"}, reference);
     $readmemh("tests/cases/coefficients.hex", coefficients);
@@ -175,17 +179,26 @@ module tb_back_lane;
       end
     end
 
-    // One strobe in OFF aligns the frame slot, so that the first sample after
-    // the start pulse is taken and the record lines up with the model's first
-    // frame. Then run, one sample every four cycles.
-    @(negedge clk);
-    smp_valid = 1'b1;
-    @(negedge clk);
-    smp_valid = 1'b0;
-    repeat (2) @(negedge clk);
+    // One strobe in OFF aligns the frame slot. With +first_slot=N there is
+    // none, as in the chip, whose strobes stop while no lane runs, and the
+    // first strobe after the start comes in slot N. Either way the first
+    // sample after the start pulse is the model's first frame. Then run, one
+    // sample every four cycles.
+    if (first_slot < 0) begin
+      @(negedge clk);
+      smp_valid = 1'b1;
+      @(negedge clk);
+      smp_valid = 1'b0;
+      repeat (2) @(negedge clk);
+    end
     @(negedge clk);
     run = 1'b1;
     repeat (7) @(negedge clk);
+    if (first_slot >= 0) begin
+      while (u_dut.slot != 2'(first_slot - 1)) begin
+        @(negedge clk);
+      end
+    end
     run_cycle = cycle;
     for (int n = 0; n < sample_count; n++) begin
       @(negedge clk);
