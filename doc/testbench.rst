@@ -159,11 +159,31 @@ with ``BENCH FAIL``.
 5.1 Power-Up
 ------------
 
-Every run starts with the same reset. ``rst_n`` is pulsed twice, 200 ns low each
-time with 200 ns between. A two-state simulator starts every flop at zero, so
-the synchronized resets inside the chip must rise once and fall again before
-they reset anything. Pads and bus are judged from the middle of the second
-pulse. The first frame starts 200 ns after ``rst_n`` rises.
+Every run starts with the same reset, built so that it also acts in a
+simulation that starts every flop at a random value. A simulated flop keeps its
+start value until its reset net falls or it is clocked with the reset low, while
+the chip resets on the level. From a random start a reset net may be low at time
+zero and never fall: a soft-reset flop that starts at 1 holds a lane's reset low
+while the lane clock is gated off. The sequence is the following.
+
+* ``rst_n`` is driven high at time zero and low 1 ns later, before the first
+  ``clk_core`` edge, with ``spi_cs_n`` low. The pin reset and the SPI frame reset
+  fall, and the first core edge resets every ``clk_core`` flop, the soft-reset
+  and gate-enable flops included. ``spi_cs_n`` rises 1 ns later.
+* At least 200 ns later ``rst_n`` rises 0.37 core periods after a rising edge of
+  ``clk_core`` and falls again 1.9 periods later. The core synchronizer has
+  released on the second edge (specification section 5.1), so every lane reset
+  rises and falls, and the gate-enable flops have not yet been clocked with the
+  reset released, so no lane clock runs.
+* After another 200 ns low and 200 ns high, in which every domain has left
+  reset, ``rst_n`` falls for the last time, as in a chip reset (section 5.8),
+  and rises 200 ns plus 0.37 periods later.
+
+Pads and bus are judged from 1 ns after the last fall. The first frame starts
+200 ns after ``rst_n`` rises. With ``rst_n`` left high in place of the short
+pulse, three of six random starts of the spi run ended in a lane assertion
+before the last pulse, and with ``spi_cs_n`` high at time zero three of six
+failed their first frame.
 
 5.2 Run List
 ------------
@@ -178,11 +198,17 @@ Run                        Checks                                  Covers       
 ``test=low_rate``          lane 1 at 0.1 Msym/s, FREQ_EST          rate range      4.5 ms
 ``test=mid_rate``          lane 2 at 0.5 Msym/s, carrier pull-in   rate range      2.3 ms
 ``test=spi``               register map, frames, chip select       R1, R9, C2      0.41 ms
-``test=bist``              BIST with lanes off and beside a lane   R7              2.0 ms
+``test=bist``              BIST off, beside a lane, erased image   R7              4.1 ms
 ``test=lane_control``      start, stop, restart, retune, LANE_ON   R2, R8, R9, C3  2.2 ms
 ``test=reset_chip``        chip reset in traffic and frames        R1              2.3 ms
 ``test=reset_soft``        soft reset, frame clear in traffic      R10             2.4 ms
 =========================  ======================================  ==============  =========
+
+``test=reset_chip`` runs with seeds 1 and 7 and ``test=reset_soft`` with seed 2
+from Verilator's start of zeros. ``test=reset_chip`` with seed 3 and
+``test=reset_soft`` with seed 5 run from a random start, with
+``+verilator+rand+reset+2 +verilator+seed+N`` for the same N, so their
+power-up (section 5.1) starts from a random state.
 
 5.3 Workload
 ------------
@@ -281,6 +307,20 @@ three lanes must skip lane 1, report 0x01 for lanes 0 and 2, and leave the lock
 and the bits of lane 1 undisturbed (R7). A last BIST of lane 0 alone must clear
 the results of the others.
 
+A BIST leaves every coefficient word of a tested lane at zero (chip logic
+section 6.2, where element 4 writes 0 and every bit written equals
+``bist_data``), and a lane runs on that image until it is reloaded (interface
+section 8). With zero taps every filter output is zero, so no symbol counts as
+in phase and the lock detector never reaches ``LOCK_TH`` (lane back-end section
+6). Lanes 0 and 2 are therefore switched on and started without a reload while
+lane 1 runs. From the time the start frame has acted, their lock pads must stay
+low and they must send no byte for three lock windows (384 symbols), and then
+``STATUS`` must read 0x02 (ACQUIRE, no lock) and ``BIT_COUNT`` 0. All lanes are
+then stopped, and lanes 0 and 2 are loaded and started again and must lock and
+align. With the BIST port registers of ``mbist`` never loaded, so that the test
+writes nothing, the lanes locked on the old image and the run failed on the
+bytes and ``BIT_COUNT`` of the erased lanes.
+
 5.7 Lane Control
 ----------------
 
@@ -373,22 +413,47 @@ cells that the RTL instantiates (``sg13g2_dfrbpq_1``, ``sg13g2_slgcp_1``,
 8 Status
 ========
 
-The results with the current RTL are given in the following table. The wall
-time is for one run on one thread, after a build of about 31 s. All nine runs
-take 13.5 s together.
+The results with the committed RTL and the matched filter that ends a set at
+word 275 are given in the following table. The wall time is for one run on one
+thread, on a shared machine, after a build of about 48 s. All eleven runs take
+28.4 s together.
 
 =========================  =======  =========
 Run                        Result   Wall time
 =========================  =======  =========
-``test=workload``          pass     1.4 s
-``test=low_rate``          pass     2.6 s
-``test=mid_rate``          pass     1.1 s
-``test=spi``               pass     0.3 s
-``test=bist``              pass     1.3 s
-``test=lane_control``      pass     1.5 s
-``test=reset_chip``        pass     1.5 s, 1.8 s (seeds 1 and 7)
-``test=reset_soft``        pass     1.9 s
+``test=workload``          pass     2.7 s
+``test=low_rate``          pass     3.8 s
+``test=mid_rate``          pass     2.0 s
+``test=spi``               pass     0.5 s
+``test=bist``              pass     4.9 s
+``test=lane_control``      pass     1.9 s
+``test=reset_chip``        pass     2.5 s, 1.9 s (seeds 1 and 7), 2.6 s (seed 3, random start)
+``test=reset_soft``        pass     2.3 s (seed 2), 3.1 s (seed 5, random start)
 =========================  =======  =========
+
+The sign-off mutant check (``signoff run signoff/chip.toml --only mutants``)
+catches 19 of 30 mutants over all modules and 17 of 20 in control logic, below
+the 26 required over all modules. The survivors are the following.
+
+* 2 (lane 2 resampler ``advance`` never reset): ``start`` clears it before its
+  first use, so no start state reaches the pins. Unobservable at the pins.
+* 5 (lane 1 Viterbi ``decisions`` never reset): the proof of equivalence did
+  not finish in time in this run, and no run caught it.
+* 4 (lane 0 mixer operand bit), 8 (lane 1 ``lane_quiet`` ignores
+  ``reg_busy``), 14 (``OUT_OVERFLOW`` never cleared by its read), 19 (lane 1
+  STOPPING counter bit) and 21 (lane 0 BIST read select): no test yet. No run
+  overflows the output FIFO, so ``OUT_OVERFLOW`` reads 0 with or without its
+  clear.
+* 27 (lane 0 gate-enable flop stuck at 1): the lane clock then keeps running.
+  No test yet; no pin effect has been found.
+* 28, 29 and 30 (reset synchronizer bypass, SPI clock mux, ``scan_en`` pad):
+  test mode only. The bench holds ``test_mode`` and ``scan_en`` low.
+* Control 90 and 104 (lane 2 resampler) and 98 (lane 1 timing loop): no test
+  yet. The lanes still lock and decode without error, and lanes 1 and 2 are
+  not in the state check (below).
+
+Mutant 16 (``mbist`` port registers never load) is caught by the erased-image
+check of section 5.6.
 
 Open items:
 
@@ -397,14 +462,13 @@ Open items:
   11,800 within 8 frames. Their ``FREQ_EST`` values move in steps of 0x80, so
   a window match alone says little, and these lanes are left out of the state
   check until the difference is understood.
-* With Verilator's random start (``+verilator+rand+reset+2``) the lane
-  assertion ``bist_access_in_state`` fired at 230 ns in the reset_soft run
-  with seed 2, between the two power-up pulses, when the reset has not yet
-  acted on the lanes. Runs with a random start need a power-up whose first
-  high phase ends before the lanes are clocked; they are not in the run list.
-* Started on coefficients erased by BIST, which section 8 of the interface
-  allows, a lane fired the matched filter assertion "symbol trigger while the
-  previous symbol runs". An all-zero image holds no last matched filter word,
-  so this is taken as outside the back-end layout and not checked.
+* ``test=reset_chip`` with seed 2 (from zeros and from a random start) and
+  seed 11 (from zeros) failed in a sweep of seeds 1 to 12: after the chip
+  resets, lane 1 (seed 2) made bit errors about 40 bits after it aligned, and
+  lane 2 (seed 11) did not align. These seeds are not in the run list.
+* When a lane that was locked before it stopped is started again, its lock
+  pad rises for two core cycles about 37 ns after the 16th edge of the
+  ``LANE_RUN`` frame, before the new session has counted a window. The bench
+  judges lock pads from 40 core cycles after a frame, so no run fails on it.
 * The scan capture mode is not simulated by this bench, and the carrier loop
   latency is checked by assertions in the lane RTL only.

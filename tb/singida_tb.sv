@@ -47,6 +47,7 @@ module singida_tb;
   localparam real ONE_LANE_NS      = 40000.0;
   localparam real IDLE_NS          = 40000.0;
   localparam int  LOCK_SYMBOLS     = 1500;
+  localparam real LOCK_WINDOW      = 128.0;
   localparam int  CHECK_BITS       = 96;
   localparam real BITS_PER_KCYCLE  = 51.8;
   localparam int  COEF_WORDS       = 512;
@@ -338,10 +339,19 @@ module singida_tb;
       #(target - $realtime);
   endtask
 
-  // rst_n is pulsed twice. A two-state simulator starts every flop at zero,
-  // so the synchronized resets inside the chip must first rise and then fall
-  // again to reset anything. Pads are judged only from the middle of the
-  // final pulse, because a random start state holds until the reset acts.
+  // A simulated flop keeps its start state until its reset net falls or it is
+  // clocked with the reset low, while the chip resets on the level. From a
+  // random start a reset net may already be low, so the first two pulses
+  // bring every one of them high and low once:
+  // - rst_n falls 1 ns after time zero, before the first clk_core edge, with
+  //   spi_cs_n low, so the pin reset and the frame reset fall at once and
+  //   every clk_core flop is reset by the first edge;
+  // - rst_n is then high for two core edges, until the synchronized core
+  //   reset has risen and the soft resets are clear, and falls before the
+  //   gate-enable flops can open a lane clock, so every lane reset falls;
+  // - after a full release every domain has run out of reset, and the last
+  //   pulse resets every flop at once. Pads and bus are judged from 1 ns
+  //   after it falls, as in chip_reset.
   task automatic power_up();
     rst_n          = 1'b1;
     test_mode      = 1'b0;
@@ -352,18 +362,27 @@ module singida_tb;
     lane_on_value  = 3'b000;
     lane_run_value = 3'b000;
     reset_rise_ns  = 0.0;
+
+    // Pin and frame resets
     #(1.0);
     rst_n = 1'b0;
-    #(RESET_LOW_NS);
+    #(1.0);
+    u_spi.deselect();
+    #(RESET_LOW_NS - 1.0);
+
+    // Two core edges high, the second 0.27 periods before the fall
+    @(posedge clk_core);
+    #(0.37 * period_ns);
     rst_n = 1'b1;
-    #(RESET_LOW_NS);
+    #(1.9 * period_ns);
     rst_n = 1'b0;
-    #(RESET_LOW_NS / 2.0);
-    lock_low = 3'b111;
-    u_rx.enabled = 1'b1;
-    #(RESET_LOW_NS / 2.0 + 0.37 * period_ns);
+    #(RESET_LOW_NS);
     rst_n = 1'b1;
-    reset_rise_ns = $realtime;
+    #(RESET_LOW_NS);
+
+    // Judged reset
+    u_rx.enabled = 1'b1;
+    chip_reset(RESET_LOW_NS + 0.37 * period_ns);
     wait_after_reset();
   endtask
 
@@ -883,7 +902,7 @@ module singida_tb;
   task automatic test_bist();
     logic [7:0] expected [3];
 
-    watchdog_ns = 7.0e6 + 2.0 * lock_timeout_ns();
+    watchdog_ns = 8.0e6 + 4.0 * lock_timeout_ns();
 
     // All lanes off: the BIST select opens their clocks
     expected = '{8'h01, 8'h01, 8'h01};
@@ -903,6 +922,25 @@ module singida_tb;
     // Lane 0 alone again, so results of the others clear
     expected = '{8'h01, 8'h00, 8'h00};
     run_bist(3'b001, expected, 1'b0);
+
+    // BIST leaves every coefficient word of a tested lane at 0, so lanes 0
+    // and 2, started without a reload, see no symbol in phase. They must
+    // stay in ACQUIRE, unlocked and silent, for three lock windows. Their
+    // lock pads are judged once the start frame has acted.
+    set_lane_on(3'b111);
+    lock_low = 3'b000;
+    set_lane_run(3'b111);
+    wait_frame_done();
+    lock_low = 3'b101;
+    #(3.0 * LOCK_WINDOW * symbol_ns);
+    expect_lane(0, STATUS, 1, 32'h02, "STATUS on the image left by BIST");
+    expect_lane(0, BIT_COUNT, 2, 32'h0, "BIT_COUNT on the image left by BIST");
+    expect_lane(2, STATUS, 1, 32'h02, "STATUS on the image left by BIST");
+    expect_lane(2, BIT_COUNT, 2, 32'h0, "BIT_COUNT on the image left by BIST");
+
+    // Reloaded, the same lanes lock and align again
+    stop_lanes(3'b111, 1'b1);
+    bring_up(3'b101);
   endtask
 
   // ---------------------------------------------------------------------------

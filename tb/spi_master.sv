@@ -35,7 +35,7 @@ module spi_master (
 
   initial begin
     spi_sclk         = 1'b0;
-    spi_cs_n         = 1'b1;
+    spi_cs_n         = 1'b0;
     spi_mosi         = 1'b0;
     last_edge_ns     = -1.0e9;
     last_rise_ns     = -1.0e9;
@@ -47,6 +47,12 @@ module spi_master (
     tail_ns          = 20.0;
     extra_lead_ns    = 0.0;
   end
+
+  // spi_cs_n starts low, so that the frame reset falls with the first fall
+  // of rst_n, and rises once the bench has pulled rst_n low
+  task automatic deselect();
+    spi_cs_n = 1'b1;
+  endtask
 
   // Chip reset clears the completed-frame registers behind the response
   task automatic forget();
