@@ -97,6 +97,12 @@ second strobe on. The counter keeps running when ``smp_valid`` stops and is
 cleared by reset. It is not aligned before the first strobe after a reset or
 after the lane clock was stopped.
 
+``demod_lane`` holds five copies of this counter, one each for the NCO,
+mixer, CIC, resampler and matched filter, so that the selects of each unit
+hang on a slot net of their own. They load and count like ``slot`` and equal
+it in every cycle. The sample buffer, timing loop, carrier loop and the
+coefficient SRAM port use ``lane_ctrl``'s ``slot``.
+
 3 Registers
 ===========
 

@@ -186,6 +186,43 @@ module demod_lane (
   );
 
   // ---------------------------------------------------------------------------
+  // Frame slot copies
+  // ---------------------------------------------------------------------------
+
+  // The units with wide slot-selected datapaths count the frame slot in
+  // registers of their own, each the same counter as lane_ctrl's. One shared
+  // register would drive the selects of all of them through long buffer
+  // chains across the lane. keep stops synthesis from merging the copies.
+  logic [1:0]  slot_nco;
+  logic [1:0]  slot_mixer;
+  logic [1:0]  slot_cic;
+  logic [1:0]  slot_resampler;
+  logic [1:0]  slot_matched_filter;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_nco            <= 2'd0;
+      slot_mixer          <= 2'd0;
+      slot_cic            <= 2'd0;
+      slot_resampler      <= 2'd0;
+      slot_matched_filter <= 2'd0;
+    end else if (smp_valid) begin
+      slot_nco            <= 2'd1;
+      slot_mixer          <= 2'd1;
+      slot_cic            <= 2'd1;
+      slot_resampler      <= 2'd1;
+      slot_matched_filter <= 2'd1;
+    end else begin
+      slot_nco            <= slot_nco + 2'd1;
+      slot_mixer          <= slot_mixer + 2'd1;
+      slot_cic            <= slot_cic + 2'd1;
+      slot_resampler      <= slot_resampler + 2'd1;
+      slot_matched_filter <= slot_matched_filter + 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Front end
   // ---------------------------------------------------------------------------
 
@@ -195,7 +232,7 @@ module demod_lane (
     .start         (start),
     .active        (active),
     .tracking      (tracking),
-    .slot          (slot),
+    .slot          (slot_nco),
     .smp_valid     (smp_valid),
     .cfg_freq      (cfg_freq),
     .cfg_decim     (cfg_decim),
@@ -212,7 +249,7 @@ module demod_lane (
     .rst_n     (rst_n),
     .start     (start),
     .active    (active),
-    .slot      (slot),
+    .slot      (slot_mixer),
     .smp_valid (smp_valid),
     .smp_i     (smp_i),
     .smp_q     (smp_q),
@@ -227,7 +264,7 @@ module demod_lane (
     .rst_n     (rst_n),
     .start     (start),
     .active    (active),
-    .slot      (slot),
+    .slot      (slot_cic),
     .cfg_decim (cfg_decim),
     .mix_valid (mix_valid),
     .mix_i     (mix_i),
@@ -262,7 +299,7 @@ module demod_lane (
     .rst_n        (rst_n),
     .start        (start),
     .active       (active),
-    .slot         (slot),
+    .slot         (slot_resampler),
     .timing_step  (timing_step),
     .step_taken   (step_taken),
     .buf_written  (buf_written),
@@ -306,7 +343,7 @@ module demod_lane (
     .start        (start),
     .active       (active),
     .tracking     (tracking),
-    .slot         (slot),
+    .slot         (slot_matched_filter),
     .rs_valid     (rs_valid),
     .rs_i         (rs_i),
     .rs_q         (rs_q),

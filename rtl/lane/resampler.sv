@@ -308,13 +308,16 @@ module resampler (
 
   logic signed [26:0] accumulator_i;
   logic signed [26:0] accumulator_q;
-  logic signed [26:0] accumulator_sum;
+  logic signed [26:0] sum_i;
+  logic signed [26:0] sum_q;
   logic               channel_q;
   logic               finishing;
 
-  assign channel_q       = slot == 2'd3 || slot == 2'd0;
-  assign accumulator_sum = (product_load ? 27'sd0 : (channel_q ? accumulator_q : accumulator_i))
-                         + 27'(product);
+  // One adder per channel, so the slot only picks the register written and
+  // stays off the adder inputs.
+  assign channel_q = slot == 2'd3 || slot == 2'd0;
+  assign sum_i     = (product_load ? 27'sd0 : accumulator_i) + 27'(product);
+  assign sum_q     = (product_load ? 27'sd0 : accumulator_q) + 27'(product);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -328,10 +331,10 @@ module resampler (
     end else begin
       finishing <= product_valid && product_last;
       if (product_valid && !channel_q) begin
-        accumulator_i <= accumulator_sum;
+        accumulator_i <= sum_i;
       end
       if (product_valid && channel_q) begin
-        accumulator_q <= accumulator_sum;
+        accumulator_q <= sum_q;
       end
     end
   end

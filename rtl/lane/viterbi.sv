@@ -59,6 +59,7 @@ module viterbi (
   // once both have been read, with state 2 parked in place 1 until the last
   // step, so a single holding register is enough.
   logic [2:0]         acs_step;
+  logic [2:0]         acs_step_next;
   logic [PM_BITS-1:0] metric [4];
   logic [PM_BITS-1:0] metric_hold;
   logic [PM_BITS-1:0] old_even;
@@ -70,60 +71,90 @@ module viterbi (
   logic [PM_BITS-1:0] difference;
   logic [PM_BITS-1:0] survivor;
   logic               choose_odd;
-  logic               newest;
-  logic               previous;
+  logic               newest_even;
+  logic               newest_odd;
+  logic               previous_old_even;
+  logic               previous_old_odd;
+  logic               previous_pick_even;
+  logic               previous_pick_odd;
   logic [3:0]         decisions;
   logic               acs_done;
 
   // Steps 1 to 4 handle states 0, 2, 1 and 3
-  assign newest   = acs_step == 3'd2 || acs_step == 3'd4;
-  assign previous = acs_step == 3'd3 || acs_step == 3'd4;
+  always_comb begin
+    if (start) begin
+      acs_step_next = '0;
+    end else if (metric_valid && active) begin
+      acs_step_next = 3'd1;
+    end else if (acs_step == 3'd5) begin
+      acs_step_next = '0;
+    end else if (acs_step != 3'd0) begin
+      acs_step_next = acs_step + 3'd1;
+    end else begin
+      acs_step_next = acs_step;
+    end
+  end
 
-  assign old_even = previous ? metric[2] : metric[0];
-  assign old_odd  = previous ? metric[3] : metric[1];
+  // Newest (steps 2 and 4) and previous (steps 3 and 4) are decoded a cycle
+  // ahead, one copy per operand, since a single decode of the step would
+  // drive every select bit of both candidates through a long buffer chain.
+  // keep stops synthesis from merging the equal copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acs_step           <= '0;
+      newest_even        <= 1'b0;
+      newest_odd         <= 1'b0;
+      previous_old_even  <= 1'b0;
+      previous_old_odd   <= 1'b0;
+      previous_pick_even <= 1'b0;
+      previous_pick_odd  <= 1'b0;
+    end else begin
+      acs_step           <= acs_step_next;
+      newest_even        <= acs_step_next == 3'd2 || acs_step_next == 3'd4;
+      newest_odd         <= acs_step_next == 3'd2 || acs_step_next == 3'd4;
+      previous_old_even  <= acs_step_next == 3'd3 || acs_step_next == 3'd4;
+      previous_old_odd   <= acs_step_next == 3'd3 || acs_step_next == 3'd4;
+      previous_pick_even <= acs_step_next == 3'd3 || acs_step_next == 3'd4;
+      previous_pick_odd  <= acs_step_next == 3'd3 || acs_step_next == 3'd4;
+    end
+  end
+
+  assign old_even = previous_old_even ? metric[2] : metric[0];
+  assign old_odd  = previous_old_odd ? metric[3] : metric[1];
 
   // Branch b[n] * (x0 +- x1); a negative b[n] inverts the branch and adds
   // one through the carry.
   logic [16:0] pick_even;
   logic [16:0] pick_odd;
 
-  assign pick_even   = previous ? branch_minus : branch_plus;
-  assign pick_odd    = previous ? branch_plus : branch_minus;
-  assign branch_even = PM_BITS'($signed(pick_even)) ^ {PM_BITS{newest}};
-  assign branch_odd  = PM_BITS'($signed(pick_odd)) ^ {PM_BITS{newest}};
+  assign pick_even   = previous_pick_even ? branch_minus : branch_plus;
+  assign pick_odd    = previous_pick_odd ? branch_plus : branch_minus;
+  assign branch_even = PM_BITS'($signed(pick_even)) ^ {PM_BITS{newest_even}};
+  assign branch_odd  = PM_BITS'($signed(pick_odd)) ^ {PM_BITS{newest_odd}};
 
   // Metrics wrap; the spread between states stays below 2^18, so the sign
   // of the difference orders them.
-  assign candidate_even = old_even + branch_even + PM_BITS'(newest);
-  assign candidate_odd  = old_odd + branch_odd + PM_BITS'(newest);
+  assign candidate_even = old_even + branch_even + PM_BITS'(newest_even);
+  assign candidate_odd  = old_odd + branch_odd + PM_BITS'(newest_odd);
   assign difference     = candidate_even - candidate_odd;
   assign choose_odd     = difference[PM_BITS-1];
   assign survivor       = choose_odd ? candidate_odd : candidate_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acs_step    <= '0;
       metric_hold <= '0;
       decisions   <= '0;
       for (int s = 0; s < 4; s++) begin
         metric[s] <= '0;
       end
     end else if (start) begin
-      acs_step    <= '0;
       metric_hold <= '0;
       decisions   <= '0;
       for (int s = 0; s < 4; s++) begin
         metric[s] <= '0;
       end
     end else begin
-      if (metric_valid && active) begin
-        acs_step <= 3'd1;
-      end else if (acs_step == 3'd5) begin
-        acs_step <= '0;
-      end else if (acs_step != 3'd0) begin
-        acs_step <= acs_step + 3'd1;
-      end
-
       case (acs_step)
         3'd1: begin
           metric_hold  <= survivor;
