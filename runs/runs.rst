@@ -18,8 +18,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 03   chip   placement      973f1cc    -0.021    -0.055    +0.228     not run   -    not kept     ``03_chip_first_placement.rst``
 04a  lane   global route   6cd29d9    -0.902    -80.41    -0.639     0         -    305,362      ``04_floorplan_resize.rst``
 04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -    30,794       ``04_floorplan_resize.rst``
-06a  lane   global route   8e11626 *  -0.605    -17.14    -0.639     0         -    not kept     ``06_lane_select_fanout.rst``
-06b  lane   global route   8e11626 *  -0.607    -26.00    -0.639     0         -    not kept     ``06_lane_select_fanout.rst``
+06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
+06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -27,5 +27,5 @@ scripts that 973f1cc committed. Runs 06a and 06b used the RTL files that
 8e11626 committed, in a working tree that also held the matched-filter change
 of 5cfb9fe; their placement slack was -0.127 and -0.176 ns. Run 02b's global route was
 made outside the flow, so its slack is the placement figure.
-Run 04a's slack is after global route with its parasitics (-0.213 ns after
+Hold marked n/r was not recorded. Run 04a's slack is after global route with its parasitics (-0.213 ns after
 placement). Run 05 is a bench run, recorded in ``05_timing_loop_gains.rst``.
