@@ -413,23 +413,37 @@ cells that the RTL instantiates (``sg13g2_dfrbpq_1``, ``sg13g2_slgcp_1``,
 8 Status
 ========
 
-The results with the committed RTL and the matched filter that ends a set at
-word 275 are given in the following table. The wall time is for one run on one
-thread, on a shared machine, after a build of about 48 s. All eleven runs take
-28.4 s together.
+The results with the committed RTL are given in the following table. The lane's
+first sample is now taken in whatever frame slot it arrives, as the lane
+datasheets specify, so restarted lanes begin on other record samples than
+before. From two of those starts the lane makes short bursts of bit errors
+about 40 to 90 bits after lock. The lane model makes the same errors from the
+same start samples (8,094 for lane 0 after the chip reset, 8,487 for lane 2
+after its soft reset), so the RTL follows the model and the fault lies in the
+margin of the loops while they still pull in after the switch to the tracking
+gains. These runs stay in the list as failures. A lock confirmed over two
+windows cured both starts in the model but broke another start (8,127), so it
+was not taken.
 
-=========================  =======  =========
-Run                        Result   Wall time
-=========================  =======  =========
-``test=workload``          pass     2.7 s
-``test=low_rate``          pass     3.8 s
-``test=mid_rate``          pass     2.0 s
-``test=spi``               pass     0.5 s
-``test=bist``              pass     4.9 s
-``test=lane_control``      pass     1.9 s
-``test=reset_chip``        pass     2.5 s, 1.9 s (seeds 1 and 7), 2.6 s (seed 3, random start)
-``test=reset_soft``        pass     2.3 s (seed 2), 3.1 s (seed 5, random start)
-=========================  =======  =========
+=========================  =======  ==========================================
+Run                        Result   Note
+=========================  =======  ==========================================
+``test=workload``          pass     ``bits_per_kcycle`` 52.11
+``test=low_rate``          pass
+``test=mid_rate``          pass
+``test=spi``               pass
+``test=bist``              pass
+``test=lane_control``      pass
+``test=reset_chip``        fail     seed 1 fails (lane 0, 2 bit errors); seeds 7 and 3 pass
+``test=reset_soft``        fail     seeds 2 and 5 fail (lane 2, 12 bit errors)
+=========================  =======  ==========================================
+
+All eleven runs take about 25 s together on a shared machine, after a build of
+about 48 s.
+
+The figures below come from the last full mutant draw, made before the first-
+sample change, when every run passed. The mutant check cannot run while a run
+fails.
 
 The sign-off mutant check (``signoff run signoff/chip.toml --only mutants``)
 catches 19 of 30 mutants over all modules and 17 of 20 in control logic, below
@@ -457,11 +471,9 @@ check of section 5.6.
 
 Open items:
 
-* With the start sample that fits lane 0 (6,196), the model does not give the
-  ``FREQ_EST`` read from lane 1 at sample 11,400 or from lane 2 at 6,800 and
-  11,800 within 8 frames. Their ``FREQ_EST`` values move in steps of 0x80, so
-  a window match alone says little, and these lanes are left out of the state
-  check until the difference is understood.
+* Lanes 1 and 2 are not in the state check yet. Their first sample was
+  dropped while the NCO counted it, which the first-sample change has cured,
+  and the lane model now equals the RTL for all three lanes from sample 6,196.
 * ``test=reset_chip`` with seed 2 (from zeros and from a random start) and
   seed 11 (from zeros) failed in a sweep of seeds 1 to 12: after the chip
   resets, lane 1 (seed 2) made bit errors about 40 bits after it aligned, and
