@@ -28,4 +28,5 @@ scripts that 973f1cc committed. Runs 06a and 06b used the RTL files that
 of 5cfb9fe; their placement slack was -0.127 and -0.176 ns. Run 02b's global route was
 made outside the flow, so its slack is the placement figure.
 Hold marked n/r was not recorded. Run 04a's slack is after global route with its parasitics (-0.213 ns after
-placement). Run 05 is a bench run, recorded in ``05_timing_loop_gains.rst``.
+placement). Runs 05 and 07 are bench runs, recorded in ``05_timing_loop_gains.rst`` and
+``07_restart_error_bursts.rst``.
