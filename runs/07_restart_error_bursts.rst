@@ -12,8 +12,9 @@ Once the mixer took a lane's first sample in whatever slot it arrives (commit
     fail run/test=reset_chip,seed=1: BENCH FAIL lane 0 bit 42 of session 7 is 1 at 2443762.9 ns
     fail run/test=reset_soft,seed=2: BENCH FAIL lane 2 bit 43 of session 3 is 0 at 2386188.4 ns
 
-Before the change the same runs passed, because a restarted lane then began
-one sample later.
+Before the change the same runs passed, because the old mixer shifted lock and
+bit timing in the earlier sessions, so the later restarts began on other
+record samples.
 
 2 Diagnosis
 ===========
