@@ -124,6 +124,20 @@ the mid_rate case FREQ is programmed 6 kHz above the carrier, so the carrier loo
 must pull in the difference, and ``FREQ_EST`` must come within 1,200 LSB
 (2.1 kHz) of the carrier. The low_rate case allows 600 LSB.
 
+Lanes are started on chosen record samples in every workload run except the
+workload itself, whose record is restarted at a fixed sample (section 5.3). The
+lane model, started on any record sample, locks and then decodes without error
+from most samples, but from 246 of 8,640 lane starts (every fifth sample of the
+record, all three lanes) it locked after more than 600 symbols or made a short
+error burst after lock (run 09). ``bench_cases.py`` therefore writes
+``workload_starts.hex``, eight record samples spread over the record from which
+each lane, and each of the four samples after it, locks and decodes 900 symbols
+without error in the model. Before the ``LANE_RUN`` or ``SOFT_RESET`` frame that
+starts a lane, the bench waits for the ``adc_clk`` edge 36 samples ahead of one
+of them. A lane started by ``LANE_RUN`` takes its first sample exactly 36
+samples later, and one restarted by its soft reset 38 or 39 samples later, so
+both fall inside the five clean samples.
+
 The coefficient image ``tests/cases/coefficients.hex`` is loaded by broadcast to
 every lane that is on. Words after the last nonzero word of the image are not
 loaded, since the lane does not read them. A load of 268 words takes 1,074

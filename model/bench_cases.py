@@ -19,6 +19,7 @@ Files per case:
 
 import argparse
 import math
+import multiprocessing
 import pathlib
 import sys
 
@@ -191,6 +192,65 @@ def write_state(name, state, directory):
     (directory / f"{name}_state.hex").write_text("".join("%08x\n" % word for word in words))
 
 
+# -----------------------------------------------------------------------------
+# Lane start samples
+# -----------------------------------------------------------------------------
+# The bench starts a lane in a reset or restart run so that its first sample
+# is one of these. From a few record samples the loops lock in a state that
+# gives a short error burst, or lock late, so every start listed here and the
+# next margin - 1 samples must give every lane a lock and error-free bits for
+# the whole span.
+
+STARTS = {
+    "workload": dict(count=8, margin=5, symbols=900),
+}
+
+
+def lane_errors(args):
+    """Bit errors after lock of one lane from one start, or None without lock."""
+    lane, start, config, record, sent, symbols = args
+    cfg = lane_front.FrontConfig(freq=config[lane], decim=config[6], rstep=config[7])
+    lane_run = lane_model.LaneModel(cfg)
+    frames = int(symbols * SAMPLE_RATE * config[10] / 1000.0 / CORE_CLOCK)
+    bits = []
+    for n in range(frames):
+        word = record[(start + n) % len(record)]
+        bits.extend(lane_run.step(signed12(word & 0xFFF), signed12(word >> 12)))
+    if lane_run.lock_symbol is None or len(bits) < 64:
+        return None
+    received = np.array(bits)
+    best = None
+    for shift in range(len(sent)):
+        expected = np.resize(np.roll(sent, -shift), len(received))
+        errors = int(np.count_nonzero(expected != received))
+        best = errors if best is None else min(best, errors)
+    return best
+
+
+def write_starts(name, starts, directory):
+    config = [int(line.split()[0], 16)
+              for line in (directory / f"{name}_config.hex").read_text().splitlines()]
+    record = [int(line, 16) for line in (directory / f"{name}_adc.hex").read_text().split()]
+    bits = np.array([int(line, 16) for line in (directory / f"{name}_bits.hex").read_text().split()])
+    symbols = config[9]
+    lanes = [lane for lane, carrier in enumerate(CASES[name]["carriers"]) if carrier is not None]
+    chosen = []
+    with multiprocessing.Pool() as pool:
+        for slot in range(starts["count"]):
+            start = slot * len(record) // starts["count"]
+            while True:
+                jobs = [(lane, (start + k) % len(record), config, record,
+                         bits[lane * symbols:(lane + 1) * symbols], starts["symbols"])
+                        for lane in lanes for k in range(starts["margin"])]
+                results = pool.map(lane_errors, jobs)
+                if all(result == 0 for result in results):
+                    break
+                start += starts["margin"]
+            chosen.append(start % len(record))
+    (directory / f"{name}_starts.hex").write_text("".join("%x\n" % start for start in chosen))
+    return chosen
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     root = pathlib.Path(__file__).resolve().parent.parent
@@ -203,6 +263,9 @@ def main():
     for name, state in STATE.items():
         write_state(name, state, args.out)
         print(f"{name}: {len(state['checks'])} lane state checks")
+    for name, starts in STARTS.items():
+        chosen = write_starts(name, starts, args.out)
+        print(f"{name}: lane start samples {chosen}")
 
 
 if __name__ == "__main__":

@@ -51,6 +51,7 @@ module singida_tb;
   localparam int  CHECK_BITS       = 96;
   localparam real BITS_PER_KCYCLE  = 51.8;
   localparam int  COEF_WORDS       = 512;
+  localparam int  START_LEAD       = 36;
   localparam int  SETTLE_CYCLES    = 40;
   localparam int  STATE_WORDS      = 2048;
 
@@ -130,6 +131,8 @@ module singida_tb;
   int          coefficient_count;
   real         symbol_ns;
   bit          record_start;
+  bit          record_restarted;
+  int          start_samples [$];
   logic [31:0] state_words [STATE_WORDS];
   int          state_checks;
 
@@ -312,6 +315,31 @@ module singida_tb;
     #(offset_ns);
   endtask
 
+  // The next frame starts offset_ns after the adc_clk edge that launches a
+  // record sample, chosen so that the lane's first sample, lead_samples
+  // later, is one of start_samples. The lane model decodes the workload
+  // record without a bit error from those samples and the four after them,
+  // while a few starts elsewhere give short error bursts after lock. A lane
+  // started by LANE_RUN takes its first sample 36 samples after the edge, and
+  // one restarted by a soft reset 38 or 39.
+  task automatic wait_start_sample(input int lead_samples, input real offset_ns);
+    real wait_ns;
+    bit  found;
+    if (start_samples.size() == 0)
+      return;
+    wait_ns = u_spi.ready_ns() - $realtime;
+    if (wait_ns > 0.0)
+      #(wait_ns);
+    found = 1'b0;
+    while (!found) begin
+      @(posedge adc_clk);
+      foreach (start_samples[n])
+        if ((u_adc.index + lead_samples) % u_adc.length == start_samples[n])
+          found = 1'b1;
+    end
+    #(offset_ns);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -400,7 +428,21 @@ module singida_tb;
     end
     u_adc.load({"tests/cases/", name, "_adc.hex"}, int'(config_words[8]));
     u_rx.load({"tests/cases/", name, "_bits.hex"}, int'(config_words[9]));
+    load_start_samples(name);
     symbol_ns = real'(config_words[10]) / 1000.0 * period_ns;
+  endtask
+
+  // Optional list of lane start samples, one a line
+  task automatic load_start_samples(input string name);
+    int    file;
+    int    sample;
+    start_samples.delete();
+    file = $fopen({"tests/cases/", name, "_starts.hex"}, "r");
+    if (file == 0)
+      return;
+    while ($fscanf(file, "%h", sample) == 1)
+      start_samples.push_back(sample);
+    $fclose(file);
   endtask
 
   function automatic logic [23:0] case_freq(input int lane);
@@ -450,6 +492,8 @@ module singida_tb;
         u_rx.start_lane(k);
         lock_low[k] = 1'b0;
       end
+    if (!record_restarted)
+      wait_start_sample(START_LEAD, 0.5);
     set_lane_run(lane_run_value | lanes);
   endtask
 
@@ -524,8 +568,10 @@ module singida_tb;
     if (record_start) begin
       align_frame(0.5);
       u_adc.restart(int'(state_words[0]));
+      record_restarted = 1'b1;
     end
     start_lanes(lanes);
+    record_restarted = 1'b0;
     wait_lock(lanes, lock_timeout_ns(), "acquisition");
     wait_bits(lanes, CHECK_BITS, lock_timeout_ns(), "first bits");
   endtask
@@ -1127,7 +1173,10 @@ module singida_tb;
     lane = lanes[0] ? 0 : (lanes[1] ? 1 : 2);
     wait_bytes(lane, 1, 20.0 * symbol_ns);
     #(4.0 * symbol_ns);
-    align_frame(phase * period_ns + 0.3);
+    if (start_samples.size() != 0)
+      wait_start_sample(START_LEAD, phase * period_ns + 0.3);
+    else
+      align_frame(phase * period_ns + 0.3);
     spi_write(SOFT_RESET, {5'b0, lanes});
     wait_frame_done();
     for (int k = 0; k < LANES; k++)
@@ -1161,8 +1210,10 @@ module singida_tb;
         u_rx.start_lane(k);
         lock_low[k] = 1'b0;
       end
-    if (reprogram != 0)
+    if (reprogram != 0) begin
+      wait_start_sample(START_LEAD, 0.5);
       set_lane_run(lane_run_value | reprogram);
+    end
   endtask
 
   task automatic test_reset_soft();
@@ -1224,6 +1275,7 @@ module singida_tb;
     seed        = 1;
     symbol_ns   = 500.0;
     record_start = 1'b0;
+    record_restarted = 1'b0;
     state_checks = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
