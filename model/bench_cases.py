@@ -157,7 +157,8 @@ def build_case(name, case, directory):
 
 STATE = {
     "workload": dict(record_start=6160, first_sample=36,
-                     checks=[(0, 6000), (0, 11000), (0, 14500)],
+                     checks=[(0, 6000), (1, 6500), (2, 7000),
+                             (0, 11000), (1, 11500), (2, 12000), (0, 14500)],
                      freq_frames=range(-3, 5), count_frames=range(169, 177)),
 }
 

@@ -52,6 +52,7 @@ module singida_tb;
   localparam real BITS_PER_KCYCLE  = 51.8;
   localparam int  COEF_WORDS       = 512;
   localparam int  START_LEAD       = 36;
+  localparam real LOCK_QUIET_SYMBOLS = 100.0;
   localparam int  SETTLE_CYCLES    = 40;
   localparam int  STATE_WORDS      = 2048;
 
@@ -181,6 +182,7 @@ module singida_tb;
   // must not fall (retune, BIST beside a running lane).
 
   logic [2:0] lock_low;
+  int         sessions [LANES];
   logic [2:0] lock_held;
   int         lock_reports;
 
@@ -354,6 +356,8 @@ module singida_tb;
     lane_run_value = 3'b000;
     #(1.0);
     lock_low = 3'b111;
+    for (int k = 0; k < LANES; k++)
+      sessions[k]++;
     #(low_ns - 1.0);
     rst_n = 1'b1;
     reset_rise_ns = $realtime;
@@ -486,12 +490,31 @@ module singida_tb;
         expect_lane(k, COEF_ADDR, 2, 32'(coefficient_count % 512), "COEF_ADDR after load");
   endtask
 
-  task automatic start_lanes(input logic [2:0] lanes);
+  // A lane cannot lock within its first lock window, so its pad must stay low
+  // for the first LOCK_QUIET_SYMBOLS of a session. The release is dropped if
+  // the session has ended by then.
+  task automatic hold_lock_low(input logic [2:0] lanes);
     for (int k = 0; k < LANES; k++)
       if (lanes[k]) begin
-        u_rx.start_lane(k);
-        lock_low[k] = 1'b0;
+        lock_low[k] = 1'b1;
+        sessions[k]++;
+        fork
+          automatic int lane = k;
+          automatic int session = sessions[k];
+          begin
+            #(LOCK_QUIET_SYMBOLS * symbol_ns);
+            if (sessions[lane] == session)
+              lock_low[lane] = 1'b0;
+          end
+        join_none
       end
+  endtask
+
+  task automatic start_lanes(input logic [2:0] lanes);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        u_rx.start_lane(k);
+    hold_lock_low(lanes);
     if (!record_restarted)
       wait_start_sample(START_LEAD, 0.5);
     set_lane_run(lane_run_value | lanes);
@@ -507,6 +530,7 @@ module singida_tb;
       if (lanes[k]) begin
         u_rx.silence_lane(k);
         lock_low[k] = 1'b1;
+        sessions[k]++;
       end
   endtask
 
@@ -695,7 +719,8 @@ module singida_tb;
 
     watchdog_ns = 4.0e6 + 2.0 * lock_timeout_ns();
     bring_up(3'b111);
-    check_state(0);
+    for (int check = 0; check < 3; check++)
+      check_state(check);
 
     // Full load
     @(u_rx.byte_seen);
@@ -705,7 +730,8 @@ module singida_tb;
     @(u_rx.byte_seen);
     full_end_ns = $realtime;
     u_rx.close_window();
-    check_state(1);
+    for (int check = 3; check < 6; check++)
+      check_state(check);
 
     rate = 0.0;
     for (int k = 0; k < LANES; k++) begin
@@ -727,7 +753,7 @@ module singida_tb;
     #(ONE_LANE_NS);
     @(u_rx.byte_seen);
     one_end_ns = $realtime;
-    check_state(2);
+    check_state(6);
 
     // Idle with SPI frames running
     stop_lanes(3'b001, 1'b1);
@@ -1043,13 +1069,14 @@ module singida_tb;
     wait_frame_done();
     u_rx.silence_lane(2);
     lock_low[2] = 1'b1;
+    sessions[2]++;
     #(16.0 * symbol_ns);
     spi_read(LOCK_IDLE, data);
     if (data[6] !== 1'b1 || data[2] !== 1'b0)
       fail($sformatf("LOCK_IDLE %02h after LANE_ON[2] cleared", data));
     expect_lane(2, STATUS, 1, 32'h00, "STATUS read with the clock off");
     u_rx.start_lane(2);
-    lock_low[2] = 1'b0;
+    hold_lock_low(3'b100);
     set_lane_on(3'b111);
     wait_lock(3'b100, lock_timeout_ns(), "LANE_ON set again");
     wait_bits(3'b100, CHECK_BITS, lock_timeout_ns(), "bits after LANE_ON");
@@ -1206,10 +1233,9 @@ module singida_tb;
       end
 
     for (int k = 0; k < LANES; k++)
-      if (lanes[k]) begin
+      if (lanes[k])
         u_rx.start_lane(k);
-        lock_low[k] = 1'b0;
-      end
+    hold_lock_low(lanes);
     if (reprogram != 0) begin
       wait_start_sample(START_LEAD, 0.5);
       set_lane_run(lane_run_value | reprogram);

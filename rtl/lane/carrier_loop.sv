@@ -181,7 +181,7 @@ module carrier_loop (
       lock_count   <= '0;
       window_count <= '0;
       lock_detect  <= 1'b0;
-    end else if (start) begin
+    end else if (start || !active) begin
       lock_count   <= '0;
       window_count <= '0;
       lock_detect  <= 1'b0;
