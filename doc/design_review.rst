@@ -184,3 +184,21 @@ document. A test marked planned does not exist yet.
        logic uses the same signal.
      - Chip bench run ``test=lane_control``: ``LANE_ON`` cleared alone on a
        tracking lane, the lane falls silent and its lock pin low
+   * - C4
+     - A lane started again after a locked session raised its lock pad for
+       two core cycles and passed through TRACK for one, because the lock
+       detector kept its last verdict until the start pulse.
+     - minor
+     - The lock detector is cleared whenever the lane is inactive.
+     - Every chip bench run that starts a lane: the lock pad must stay low for
+       the first 100 symbols of each session. The check failed on the earlier
+       RTL in ``test=lane_control``
+   * - C5
+     - From 2.8% of the workload record's samples (246 of 8,640 lane starts)
+       the lane model, and so the lane, locks after more than 600 symbols or
+       makes a short bit-error burst after lock, at 8 dB signal-to-noise ratio.
+     - moderate
+     - None yet. Gain and lock-threshold changes tried in the model did not
+       remove it (run 09). The bench starts lanes only on record samples that
+       the model decodes cleanly.
+     - ``model/restart_sweep.py`` (run 09). Open

@@ -160,6 +160,9 @@ STATE = {
                      checks=[(0, 6000), (1, 6500), (2, 7000),
                              (0, 11000), (1, 11500), (2, 12000), (0, 14500)],
                      freq_frames=range(-3, 5), count_frames=range(169, 177)),
+    "mid_rate": dict(record_start=6000, first_sample=36,
+                     checks=[(2, 28000), (2, 31000)],
+                     freq_frames=range(-3, 5), count_frames=range(169, 177)),
 }
 
 

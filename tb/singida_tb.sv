@@ -784,6 +784,8 @@ module singida_tb;
     bring_up(3'(1 << lane));
     wait_bits(3'(1 << lane), CHECK_BITS + 64, (CHECK_BITS + 64) * symbol_ns * 1.2, "later bits");
     expect_freq_est(lane, tolerance);
+    for (int check = 0; check < state_checks; check++)
+      check_state(check);
 
     lane_read_bytes(lane, BIT_COUNT, 2, count);
     if (count < 32'(CHECK_BITS + 64))
@@ -848,13 +850,29 @@ module singida_tb;
         expect_lane(k, 5'(GAINS + n), 1, 32'(GAIN_RESET[n]), "gain or LOCK_TH");
     end
 
-    // Gains and LOCK_TH read back what was written, then their reset values
-    for (int k = 0; k < LANES; k++)
-      for (int n = 0; n < 5; n++) begin
+    // Every writable lane register reads back its own pattern once all of
+    // them are written, then returns to its reset value
+    for (int k = 0; k < LANES; k++) begin
+      for (int n = 0; n < 5; n++)
         lane_write(k, 5'(GAINS + n), 8'(8'h3C + 8'h11 * n + k));
+      lane_write_bytes(k, FREQ, 3, 32'h5A3C96 + 32'(k));
+      lane_write_bytes(k, RSTEP, 3, 32'h2C5A96 + 32'(k));
+      lane_write_bytes(k, COEF_ADDR, 2, 32'h0155 + 32'(k));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int n = 0; n < 5; n++)
         expect_lane(k, 5'(GAINS + n), 1, 32'(8'h3C + 8'h11 * n + k), "gain or LOCK_TH written");
+      expect_lane(k, FREQ, 3, 32'h5A3C96 + 32'(k), "FREQ written");
+      expect_lane(k, RSTEP, 3, 32'h2C5A96 + 32'(k), "RSTEP written");
+      expect_lane(k, COEF_ADDR, 2, 32'h0155 + 32'(k), "COEF_ADDR written");
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int n = 0; n < 5; n++)
         lane_write(k, 5'(GAINS + n), GAIN_RESET[n]);
-      end
+      lane_write_bytes(k, FREQ, 3, 32'h000000);
+      lane_write_bytes(k, RSTEP, 3, 32'h399999);
+      lane_write_bytes(k, COEF_ADDR, 2, 32'h0000);
+    end
     expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE with lanes on");
 
     // Unused lane offsets read zero and ignore writes
@@ -1323,6 +1341,7 @@ module singida_tb;
       end
       "mid_rate": begin
         load_case("mid_rate");
+        load_state("mid_rate");
         test_rate(2, 1200);
       end
       "spi": begin
