@@ -148,6 +148,18 @@ module lane_bist (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The lane clock can stop across a reset, so $past could reach back to
+  // values from before it. The checks start four edges after the reset.
+  logic [2:0] edges_after_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edges_after_reset <= '0;
+    end else if (edges_after_reset != 3'd4) begin
+      edges_after_reset <= edges_after_reset + 3'd1;
+    end
+  end
+
   logic enables_low;
 
   assign enables_low = !(|mem_enable) && !(|bist_mem_enable);
@@ -155,11 +167,11 @@ module lane_bist (
   // Written as plain expressions without implication, so simulators with
   // partial SVA support can still parse the file.
   bist_enable_quiet : assert property (
-    @(posedge clk) !rst_n || !$changed(bist_enable) || (enables_low && $past(enables_low))
+    @(posedge clk) !rst_n || edges_after_reset != 3'd4 || !$changed(bist_enable) || (enables_low && $past(enables_low))
   ) else $error("A_BIST_EN changed next to an SRAM access");
 
   bist_access_in_state : assert property (
-    @(posedge clk) !rst_n || !(|bist_mem_enable) || (in_bist && bist_enable)
+    @(posedge clk) !rst_n || edges_after_reset != 3'd4 || !(|bist_mem_enable) || (in_bist && bist_enable)
   ) else $error("BIST access outside the BIST state");
 
 endmodule

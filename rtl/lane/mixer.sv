@@ -171,6 +171,18 @@ module mixer (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The lane clock can stop across a reset, so $past could reach back to
+  // values from before it. The checks start four edges after the reset.
+  logic [2:0] edges_after_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edges_after_reset <= '0;
+    end else if (edges_after_reset != 3'd4) begin
+      edges_after_reset <= edges_after_reset + 3'd1;
+    end
+  end
+
   // Carrier loop latency, second half: the output registered in slot 1 holds
   // the products of the table values of four and three cycles before. With
   // the three cycles asserted in nco this gives 7 cycles from decision to
@@ -189,7 +201,7 @@ module mixer (
     expected_mix = total[23:11];
   endfunction
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || edges_after_reset != 3'd4)
     (mix_valid && !$past(start, 1) && !$past(start, 2) && !$past(start, 3) && !$past(start, 4)) |->
       (mix_i == expected_mix($past(sample_i, 2), $past(sample_q, 2),
                              $past(nco_wave, 4), $past(nco_wave, 3), 1'b0)) &&

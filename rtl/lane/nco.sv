@@ -324,21 +324,33 @@ module nco (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The lane clock can stop across a reset, so $past could reach back to
+  // values from before it. The checks start four edges after the reset.
+  logic [2:0] edges_after_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edges_after_reset <= '0;
+    end else if (edges_after_reset != 3'd4) begin
+      edges_after_reset <= edges_after_reset + 3'd1;
+    end
+  end
+
   // Carrier loop latency, first half: a decision in slot 3 reaches the phase
   // two cycles later, and the table holds cosine and sine of that phase three
   // and four cycles after the decision. The mixer asserts the other four.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || edges_after_reset != 3'd4)
     cl_dec_valid |-> slot == 2'd3);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || edges_after_reset != 3'd4)
     ($past(decision_taken, 2) && $past(phase_update)) |->
       ($past(kick) != '0) && (phase == $past(phase) + $past(freq_est) + $past(kick)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || edges_after_reset != 3'd4)
     ($past(decision_taken, 3) && $past(phase_update, 2) && active && !$past(start)) |->
       nco_wave == wave_of({$past(phase[23:22]) + 2'd1, $past(phase[21:15])}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || edges_after_reset != 3'd4)
     ($past(decision_taken, 4) && $past(phase_update, 3) && active && !$past(start)) |->
       nco_wave == wave_of($past(phase[23:15], 2)));
 
