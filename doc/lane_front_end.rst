@@ -28,7 +28,9 @@ resampler coefficients come from ``model/resampler_coefficients.py``.
 
 The units and the signals between them are listed below. Clock, reset,
 ``start``, ``active``, ``tracking`` and ``slot`` reach every unit and are left
-out of the table.
+out of the table. ``smp_valid`` also reaches the NCO, mixer, CIC and
+resampler. The CIC and resampler use it only to form the next slot, from which
+they register their slot decodes one cycle ahead.
 
 ========================== ============== ===== =================================================
 Signal                     From           Width Meaning

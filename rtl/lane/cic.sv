@@ -11,6 +11,7 @@ module cic (
   input  logic        start,
   input  logic        active,
   input  logic [1:0]  slot,
+  input  logic        smp_valid,
 
   input  logic [6:0]  cfg_decim,
 
@@ -70,7 +71,42 @@ module cic (
   // One adder per channel runs the integrators in slots 2, 3, 0 and 1, and
   // one subtractor per channel the combs in the same order. Stage k works in
   // slot k + 2.
-  logic [1:0] stage;
+  logic [1:0] slot_next;
+  logic [1:0] stage_next;
+  logic [3:0] stage_decode;
+
+  assign slot_next    = smp_valid ? 2'd1 : slot + 2'd1;
+  assign stage_next   = slot_next + 2'd2;
+  assign stage_decode = 4'b0001 << stage_next;
+
+  // The stage is registered one-hot a cycle ahead from the next slot, which
+  // follows the lane's slot counter exactly, and each register bank gets a
+  // copy of its own. A decode of slot would drive about 200 select bits
+  // through a long buffer chain ahead of the 37-bit adders. keep stops
+  // synthesis from merging the equal copies.
+  logic [3:0] stage_control;
+  logic [3:0] stage_integrator_i;
+  logic [3:0] stage_integrator_q;
+  logic [3:0] stage_delay_i;
+  logic [3:0] stage_delay_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_control      <= 4'b0100;
+      stage_integrator_i <= 4'b0100;
+      stage_integrator_q <= 4'b0100;
+      stage_delay_i      <= 4'b0100;
+      stage_delay_q      <= 4'b0100;
+    end else begin
+      stage_control      <= stage_decode;
+      stage_integrator_i <= stage_decode;
+      stage_integrator_q <= stage_decode;
+      stage_delay_i      <= stage_decode;
+      stage_delay_q      <= stage_decode;
+    end
+  end
+
   logic [3:1] integrate_tag;
   logic       integrate;
   logic [6:0] decim_count;
@@ -78,8 +114,7 @@ module cic (
   logic       combing;
   logic       scaling;
 
-  assign stage     = slot + 2'd2;
-  assign integrate = run && (stage == 2'd0 ? mix_valid : integrate_tag[stage]);
+  assign integrate = run && |(stage_control & {integrate_tag, mix_valid});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,15 +150,31 @@ module cic (
 
   logic [WIDTH-1:0] integrator_i [STAGES];
   logic [WIDTH-1:0] integrator_q [STAGES];
+  logic [WIDTH-1:0] current_i;
+  logic [WIDTH-1:0] current_q;
   logic [WIDTH-1:0] addend_i;
   logic [WIDTH-1:0] addend_q;
   logic [WIDTH-1:0] integral_i;
   logic [WIDTH-1:0] integral_q;
 
-  assign addend_i   = (stage == 2'd0) ? {{(WIDTH-13){mix_i[12]}}, mix_i} : integrator_i[stage - 2'd1];
-  assign addend_q   = (stage == 2'd0) ? {{(WIDTH-13){mix_q[12]}}, mix_q} : integrator_q[stage - 2'd1];
-  assign integral_i = integrator_i[stage] + addend_i;
-  assign integral_q = integrator_q[stage] + addend_q;
+  // Stage 0 adds the mixer output, stage k the new sum of stage k - 1
+  always_comb begin
+    current_i = '0;
+    current_q = '0;
+    addend_i  = {WIDTH{stage_integrator_i[0]}} & {{(WIDTH-13){mix_i[12]}}, mix_i};
+    addend_q  = {WIDTH{stage_integrator_q[0]}} & {{(WIDTH-13){mix_q[12]}}, mix_q};
+    for (int index = 0; index < STAGES; index++) begin
+      current_i |= {WIDTH{stage_integrator_i[index]}} & integrator_i[index];
+      current_q |= {WIDTH{stage_integrator_q[index]}} & integrator_q[index];
+    end
+    for (int index = 1; index < STAGES; index++) begin
+      addend_i |= {WIDTH{stage_integrator_i[index]}} & integrator_i[index-1];
+      addend_q |= {WIDTH{stage_integrator_q[index]}} & integrator_q[index-1];
+    end
+  end
+
+  assign integral_i = current_i + addend_i;
+  assign integral_q = current_q + addend_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,8 +188,14 @@ module cic (
         integrator_q[index] <= '0;
       end
     end else if (integrate) begin
-      integrator_i[stage] <= integral_i;
-      integrator_q[stage] <= integral_q;
+      for (int index = 0; index < STAGES; index++) begin
+        if (stage_integrator_i[index]) begin
+          integrator_i[index] <= integral_i;
+        end
+        if (stage_integrator_q[index]) begin
+          integrator_q[index] <= integral_q;
+        end
+      end
     end
   end
 
@@ -150,6 +207,17 @@ module cic (
   logic [WIDTH-1:0] comb_q;
   logic [WIDTH-1:0] delay_i [STAGES];
   logic [WIDTH-1:0] delay_q [STAGES];
+  logic [WIDTH-1:0] delayed_i;
+  logic [WIDTH-1:0] delayed_q;
+
+  always_comb begin
+    delayed_i = '0;
+    delayed_q = '0;
+    for (int index = 0; index < STAGES; index++) begin
+      delayed_i |= {WIDTH{stage_delay_i[index]}} & delay_i[index];
+      delayed_q |= {WIDTH{stage_delay_q[index]}} & delay_q[index];
+    end
+  end
 
   // The last integrator sum of a decimated sample goes straight to the comb
   // register in slot 1.
@@ -162,14 +230,14 @@ module cic (
       comb_i  <= '0;
       comb_q  <= '0;
       combing <= 1'b0;
-    end else if (integrate && stage == 2'd3 && decimate) begin
+    end else if (integrate && stage_control[3] && decimate) begin
       comb_i  <= integral_i;
       comb_q  <= integral_q;
       combing <= 1'b1;
     end else if (combing) begin
-      comb_i  <= comb_i - delay_i[stage];
-      comb_q  <= comb_q - delay_q[stage];
-      combing <= stage != 2'd3;
+      comb_i  <= comb_i - delayed_i;
+      comb_q  <= comb_q - delayed_q;
+      combing <= !stage_control[3];
     end
   end
 
@@ -185,8 +253,14 @@ module cic (
         delay_q[index] <= '0;
       end
     end else if (combing) begin
-      delay_i[stage] <= comb_i;
-      delay_q[stage] <= comb_q;
+      for (int index = 0; index < STAGES; index++) begin
+        if (stage_delay_i[index]) begin
+          delay_i[index] <= comb_i;
+        end
+        if (stage_delay_q[index]) begin
+          delay_q[index] <= comb_q;
+        end
+      end
     end
   end
 
@@ -194,18 +268,19 @@ module cic (
   // Shared output shifter: I in slot 2, Q in slot 3
   // ---------------------------------------------------------------------------
 
+  // Slot 2 is stage 0 and slot 3 is stage 1
   logic [WIDTH-1:0] scaled;
 
-  assign scaled = $signed(slot == 2'd2 ? comb_i : comb_q) >>> shift;
+  assign scaled = $signed(stage_control[0] ? comb_i : comb_q) >>> shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scaling <= 1'b0;
     end else if (start) begin
       scaling <= 1'b0;
-    end else if (combing && stage == 2'd3) begin
+    end else if (combing && stage_control[3]) begin
       scaling <= 1'b1;
-    end else if (slot == 2'd3) begin
+    end else if (stage_control[1]) begin
       scaling <= 1'b0;
     end
   end
@@ -220,11 +295,11 @@ module cic (
       cic_q     <= '0;
       cic_valid <= 1'b0;
     end else begin
-      cic_valid <= scaling && run && slot == 2'd3;
-      if (scaling && run && slot == 2'd2) begin
+      cic_valid <= scaling && run && stage_control[1];
+      if (scaling && run && stage_control[0]) begin
         cic_i <= scaled[15:0];
       end
-      if (scaling && run && slot == 2'd3) begin
+      if (scaling && run && stage_control[1]) begin
         cic_q <= scaled[15:0];
       end
     end

@@ -11,6 +11,7 @@ module resampler (
   input  logic        start,
   input  logic        active,
   input  logic [1:0]  slot,
+  input  logic        smp_valid,
 
   input  logic [24:0] timing_step,
   output logic        step_taken,
@@ -37,6 +38,39 @@ module resampler (
   assign run = active && !start;
 
   // ---------------------------------------------------------------------------
+  // Slot decodes
+  // ---------------------------------------------------------------------------
+
+  // The slot is registered one-hot a cycle ahead from the next slot, which
+  // follows the lane's slot counter exactly. The multiplier operand selects
+  // get copies of their own, so no decode or long buffer chain sits ahead
+  // of the multiplier. keep stops synthesis from merging the equal copies.
+  logic [1:0] slot_next;
+  logic [3:0] slot_decode;
+  logic [3:0] in_slot;
+  logic [3:0] sample_slot;
+  logic       coef_pair_a;
+  logic       valid_pair_a;
+
+  assign slot_next   = smp_valid ? 2'd1 : slot + 2'd1;
+  assign slot_decode = 4'b0001 << slot_next;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_slot      <= 4'b0001;
+      sample_slot  <= 4'b0001;
+      coef_pair_a  <= 1'b0;
+      valid_pair_a <= 1'b0;
+    end else begin
+      in_slot      <= slot_decode;
+      sample_slot  <= slot_decode;
+      coef_pair_a  <= slot_decode[3] || slot_decode[1];
+      valid_pair_a <= slot_decode[3] || slot_decode[1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Position and start decision
   // ---------------------------------------------------------------------------
 
@@ -54,7 +88,7 @@ module resampler (
   logic        [4:0]  phase;
 
   assign position_sum = {6'b0, fraction} + {1'b0, timing_step};
-  assign begin_output = run && slot == 2'd2 && !requesting && available > 10'sd0;
+  assign begin_output = run && in_slot[2] && !requesting && available > 10'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +153,7 @@ module resampler (
       buf_read    <= 1'b1;
       buf_addr    <= index - 8'(TAPS - 1);
       request_tap <= '0;
-    end else if (requesting && (slot == 2'd2 || slot == 2'd3)) begin
+    end else if (requesting && (in_slot[2] || in_slot[3])) begin
       requesting  <= request_tap != 3'd6;
       buf_read    <= 1'b1;
       buf_addr    <= buf_addr + 8'd1;
@@ -191,7 +225,7 @@ module resampler (
       valid_a    <= 1'b0;
       first_pair <= 1'b0;
       last_pair  <= 1'b0;
-    end else if (slot == 2'd2) begin
+    end else if (in_slot[2]) begin
       valid_a <= read_valid_delay[1];
       if (read_valid_delay[1]) begin
         coef_a     <= coef_rdata[15:0];
@@ -211,7 +245,7 @@ module resampler (
       valid_b    <= 1'b0;
     end else if (start) begin
       valid_b    <= 1'b0;
-    end else if (slot == 2'd3) begin
+    end else if (in_slot[3]) begin
       valid_b <= read_valid_delay[1];
       if (read_valid_delay[1]) begin
         coef_b     <= coef_rdata[15:0];
@@ -243,22 +277,17 @@ module resampler (
   logic               product_load;
   logic               product_last;
 
-  always_comb begin
-    case (slot)
-      2'd3:    operand_sample = sample_i_a;
-      2'd0:    operand_sample = sample_i_b;
-      2'd1:    operand_sample = sample_q_a;
-      default: operand_sample = sample_q_b;
-    endcase
-  end
-
-  assign operand_coef = (slot == 2'd3 || slot == 2'd1) ? coef_a : coef_b;
+  assign operand_sample = ({16{sample_slot[3]}} & sample_i_a)
+                        | ({16{sample_slot[0]}} & sample_i_b)
+                        | ({16{sample_slot[1]}} & sample_q_a)
+                        | ({16{sample_slot[2]}} & sample_q_b);
+  assign operand_coef   = coef_pair_a ? coef_a : coef_b;
   assign sample_high  = operand_sample[15:8];
   assign sample_low   = {1'b0, operand_sample[7:0]};
 
   logic operand_valid;
 
-  assign operand_valid = run && ((slot == 2'd3 || slot == 2'd1) ? valid_a : valid_b);
+  assign operand_valid = run && (valid_pair_a ? valid_a : valid_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,8 +302,8 @@ module resampler (
       multiply_last <= 1'b0;
     end else begin
       multiply      <= operand_valid;
-      multiply_load <= operand_valid && first_pair && (slot == 2'd3 || slot == 2'd1);
-      multiply_last <= operand_valid && last_pair && slot == 2'd2;
+      multiply_load <= operand_valid && first_pair && (in_slot[3] || in_slot[1]);
+      multiply_last <= operand_valid && last_pair && in_slot[2];
       if (operand_valid) begin
         partial_high <= operand_coef * sample_high;
         partial_low  <= operand_coef * sample_low;
@@ -315,7 +344,7 @@ module resampler (
 
   // One adder per channel, so the slot only picks the register written and
   // stays off the adder inputs.
-  assign channel_q = slot == 2'd3 || slot == 2'd0;
+  assign channel_q = in_slot[3] || in_slot[0];
   assign sum_i     = (product_load ? 27'sd0 : accumulator_i) + 27'(product);
   assign sum_q     = (product_load ? 27'sd0 : accumulator_q) + 27'(product);
 

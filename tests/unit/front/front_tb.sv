@@ -107,7 +107,7 @@ module front_tb;
   );
 
   cic u_cic (
-    .clk, .rst_n, .start, .active, .slot, .cfg_decim,
+    .clk, .rst_n, .start, .active, .slot, .smp_valid, .cfg_decim,
     .mix_valid, .mix_i, .mix_q, .cic_valid, .cic_i, .cic_q
   );
 
@@ -118,7 +118,7 @@ module front_tb;
   );
 
   resampler u_resampler (
-    .clk, .rst_n, .start, .active, .slot, .timing_step, .step_taken,
+    .clk, .rst_n, .start, .active, .slot, .smp_valid, .timing_step, .step_taken,
     .buf_written, .buf_read, .buf_addr, .buf_rdata,
     .coef_rs_read, .coef_rs_addr, .coef_rdata,
     .rs_valid, .rs_i, .rs_q, .rs_ontime
