@@ -103,10 +103,10 @@ hang on a slot net of their own. They load and count like ``slot`` and equal
 it in every cycle. The sample buffer, timing loop, carrier loop and the
 coefficient SRAM port use ``lane_ctrl``'s ``slot``.
 
-The CIC and resampler also form the next slot from their copy and
-``smp_valid`` by the same rule, and register their decodes of it one-hot, one
-copy for each group of wide selects. These registers are reset to the decode
-of slot 0, so they equal the decode of the copy in every cycle.
+The CIC, resampler and matched filter also form the next slot from their copy
+and ``smp_valid`` by the same rule, and register their decodes of it one-hot,
+one copy for each group of wide selects. These registers are reset to the
+decode of slot 0, so they equal the decode of the copy in every cycle.
 
 3 Registers
 ===========

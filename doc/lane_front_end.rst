@@ -30,7 +30,8 @@ The units and the signals between them are listed below. Clock, reset,
 ``start``, ``active``, ``tracking`` and ``slot`` reach every unit and are left
 out of the table. ``smp_valid`` also reaches the NCO, mixer, CIC and
 resampler. The CIC and resampler use it only to form the next slot, from which
-they register their slot decodes one cycle ahead.
+they register their slot decodes one cycle ahead. The resampler also
+registers its multiplier operands one cycle ahead in the same way.
 
 ========================== ============== ===== =================================================
 Signal                     From           Width Meaning

@@ -31,7 +31,10 @@ module cic (
 
   logic run;
 
-  assign run = active && !start;
+  // Every register that uses run clears on start first, so run leaves start
+  // out. The start register drives long buffer chains across the lane, which
+  // then stay off the datapath selects.
+  assign run = active;
 
   // ---------------------------------------------------------------------------
   // Output shift ceil(4 log2 R) - 3
@@ -71,78 +74,96 @@ module cic (
   // One adder per channel runs the integrators in slots 2, 3, 0 and 1, and
   // one subtractor per channel the combs in the same order. Stage k works in
   // slot k + 2.
-  logic [1:0] slot_next;
-  logic [1:0] stage_next;
-  logic [3:0] stage_decode;
-
-  assign slot_next    = smp_valid ? 2'd1 : slot + 2'd1;
-  assign stage_next   = slot_next + 2'd2;
-  assign stage_decode = 4'b0001 << stage_next;
 
   // The stage is registered one-hot a cycle ahead from the next slot, which
-  // follows the lane's slot counter exactly, and each register bank gets a
+  // follows the lane's slot counter exactly, and each operand select gets a
   // copy of its own. A decode of slot would drive about 200 select bits
   // through a long buffer chain ahead of the 37-bit adders. keep stops
-  // synthesis from merging the equal copies.
+  // synthesis from merging the equal copies. smp_valid comes late from the
+  // chip, so it picks the next stage last.
+  logic [3:0] stage_decode;
+
+  assign stage_decode = smp_valid ? 4'b1000 : 4'b0001 << (slot + 2'd3);
+
   logic [3:0] stage_control;
-  logic [3:0] stage_integrator_i;
-  logic [3:0] stage_integrator_q;
+  logic [3:0] stage_current_i;
+  logic [3:0] stage_current_q;
+  logic [3:0] stage_addend_i;
+  logic [3:0] stage_addend_q;
   logic [3:0] stage_delay_i;
   logic [3:0] stage_delay_q;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_control      <= 4'b0100;
-      stage_integrator_i <= 4'b0100;
-      stage_integrator_q <= 4'b0100;
-      stage_delay_i      <= 4'b0100;
-      stage_delay_q      <= 4'b0100;
+      stage_control   <= 4'b0100;
+      stage_current_i <= 4'b0100;
+      stage_current_q <= 4'b0100;
+      stage_addend_i  <= 4'b0100;
+      stage_addend_q  <= 4'b0100;
+      stage_delay_i   <= 4'b0100;
+      stage_delay_q   <= 4'b0100;
     end else begin
-      stage_control      <= stage_decode;
-      stage_integrator_i <= stage_decode;
-      stage_integrator_q <= stage_decode;
-      stage_delay_i      <= stage_decode;
-      stage_delay_q      <= stage_decode;
+      stage_control   <= stage_decode;
+      stage_current_i <= stage_decode;
+      stage_current_q <= stage_decode;
+      stage_addend_i  <= stage_decode;
+      stage_addend_q  <= stage_decode;
+      stage_delay_i   <= stage_decode;
+      stage_delay_q   <= stage_decode;
     end
   end
 
   logic [3:1] integrate_tag;
+  logic [3:1] integrate_tag_next;
   logic       integrate;
   logic [6:0] decim_count;
+  logic [6:0] decim_count_next;
   logic       decimate;
+  logic       decimate_next;
+  logic       comb_ready;
+  logic       comb_load;
   logic       combing;
   logic       scaling;
 
   assign integrate = run && |(stage_control & {integrate_tag, mix_valid});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      integrate_tag <= '0;
-    end else if (start) begin
-      integrate_tag <= '0;
-    end else begin
-      integrate_tag <= {integrate_tag[2:1], mix_valid && run};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decim_count <= '0;
-      decimate    <= 1'b0;
-    end else if (start) begin
-      decim_count <= '0;
-      decimate    <= 1'b0;
+  always_comb begin
+    integrate_tag_next = {integrate_tag[2:1], mix_valid && run};
+    decim_count_next   = decim_count;
+    decimate_next      = decimate;
+    if (start) begin
+      integrate_tag_next = '0;
+      decim_count_next   = '0;
+      decimate_next      = 1'b0;
     end else if (mix_valid && run) begin
       if (decim_count + 7'd1 >= cfg_decim) begin
-        decim_count <= '0;
-        decimate    <= 1'b1;
+        decim_count_next = '0;
+        decimate_next    = 1'b1;
       end else begin
-        decim_count <= decim_count + 7'd1;
-        decimate    <= 1'b0;
+        decim_count_next = decim_count + 7'd1;
+        decimate_next    = 1'b0;
       end
     end
   end
+
+  // The comb load of stage 3 is prepared a cycle ahead, so the tag and
+  // decimation logic stays off the comb selects.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrate_tag <= '0;
+      decim_count   <= '0;
+      decimate      <= 1'b0;
+      comb_ready    <= 1'b0;
+    end else begin
+      integrate_tag <= integrate_tag_next;
+      decim_count   <= decim_count_next;
+      decimate      <= decimate_next;
+      comb_ready    <= stage_decode[3] && integrate_tag_next[3] && decimate_next;
+    end
+  end
+
+  assign comb_load = run && comb_ready;
 
   // ---------------------------------------------------------------------------
   // Integrators
@@ -161,15 +182,15 @@ module cic (
   always_comb begin
     current_i = '0;
     current_q = '0;
-    addend_i  = {WIDTH{stage_integrator_i[0]}} & {{(WIDTH-13){mix_i[12]}}, mix_i};
-    addend_q  = {WIDTH{stage_integrator_q[0]}} & {{(WIDTH-13){mix_q[12]}}, mix_q};
+    addend_i  = {WIDTH{stage_addend_i[0]}} & {{(WIDTH-13){mix_i[12]}}, mix_i};
+    addend_q  = {WIDTH{stage_addend_q[0]}} & {{(WIDTH-13){mix_q[12]}}, mix_q};
     for (int index = 0; index < STAGES; index++) begin
-      current_i |= {WIDTH{stage_integrator_i[index]}} & integrator_i[index];
-      current_q |= {WIDTH{stage_integrator_q[index]}} & integrator_q[index];
+      current_i |= {WIDTH{stage_current_i[index]}} & integrator_i[index];
+      current_q |= {WIDTH{stage_current_q[index]}} & integrator_q[index];
     end
     for (int index = 1; index < STAGES; index++) begin
-      addend_i |= {WIDTH{stage_integrator_i[index]}} & integrator_i[index-1];
-      addend_q |= {WIDTH{stage_integrator_q[index]}} & integrator_q[index-1];
+      addend_i |= {WIDTH{stage_addend_i[index]}} & integrator_i[index-1];
+      addend_q |= {WIDTH{stage_addend_q[index]}} & integrator_q[index-1];
     end
   end
 
@@ -189,10 +210,8 @@ module cic (
       end
     end else if (integrate) begin
       for (int index = 0; index < STAGES; index++) begin
-        if (stage_integrator_i[index]) begin
+        if (stage_control[index]) begin
           integrator_i[index] <= integral_i;
-        end
-        if (stage_integrator_q[index]) begin
           integrator_q[index] <= integral_q;
         end
       end
@@ -230,7 +249,7 @@ module cic (
       comb_i  <= '0;
       comb_q  <= '0;
       combing <= 1'b0;
-    end else if (integrate && stage_control[3] && decimate) begin
+    end else if (comb_load) begin
       comb_i  <= integral_i;
       comb_q  <= integral_q;
       combing <= 1'b1;

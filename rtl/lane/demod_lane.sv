@@ -346,6 +346,7 @@ module demod_lane (
     .active       (active),
     .tracking     (tracking),
     .slot         (slot_matched_filter),
+    .smp_valid    (smp_valid),
     .rs_valid     (rs_valid),
     .rs_i         (rs_i),
     .rs_q         (rs_q),

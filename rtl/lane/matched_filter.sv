@@ -12,6 +12,7 @@ module matched_filter (
   input  logic        active,
   input  logic        tracking,
   input  logic [1:0]  slot,
+  input  logic        smp_valid,
 
   // Resampler stream
   input  logic        rs_valid,
@@ -39,6 +40,35 @@ module matched_filter (
   localparam int OUT_SHIFT   = 4;
 
   localparam logic [ACC_BITS-1:0] ACC_ROUNDING = ACC_BITS'(1 << (OUT_SHIFT - 1));
+
+  // ---------------------------------------------------------------------------
+  // Slot decodes
+  // ---------------------------------------------------------------------------
+
+  // The slot is registered one-hot a cycle ahead from the next slot, which
+  // follows the lane's slot counter exactly. The tap select and the I or Q
+  // line select get copies of their own, and keep stops synthesis from
+  // merging them. smp_valid comes late from the chip, so it picks the next
+  // slot last.
+  logic [3:0] slot_decode;
+  logic [3:0] in_slot;
+  logic [3:0] tap_slot;
+  logic       quadrature_slot;
+
+  assign slot_decode = smp_valid ? 4'b0010 : 4'b0001 << (slot + 2'd1);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_slot         <= 4'b0001;
+      tap_slot        <= 4'b0001;
+      quadrature_slot <= 1'b0;
+    end else begin
+      in_slot         <= slot_decode;
+      tap_slot        <= slot_decode;
+      quadrature_slot <= slot_decode[1] || slot_decode[3];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Delay line
@@ -120,8 +150,8 @@ module matched_filter (
   logic       word_a_last;
   logic       word_b_last;
 
-  assign capture_a  = read_d2 && slot == 2'd0;
-  assign capture_b  = read_d2 && slot == 2'd1 && !word_a_last;
+  assign capture_a  = read_d2 && in_slot[0];
+  assign capture_b  = read_d2 && in_slot[1] && !word_a_last;
 
   // The word count reaches MAX_WORDS only with the read of word B of the
   // tenth pair, which returns in slot 1 while the count still holds. That
@@ -129,8 +159,8 @@ module matched_filter (
   // flag still gives one output per symbol.
   assign word_b_last = coef_rdata[31] || word_count == 5'(MAX_WORDS);
   assign stop_reads = (capture_b && coef_rdata[31]) || word_a_last || word_count == 5'(MAX_WORDS);
-  assign issue_read = (slot == 2'd1 && (reading || trigger) && !stop_reads)
-                   || (slot == 2'd2 && coef_mf_read && word_count != 5'(MAX_WORDS));
+  assign issue_read = (in_slot[1] && (reading || trigger) && !stop_reads)
+                   || (in_slot[2] && coef_mf_read && word_count != 5'(MAX_WORDS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,7 +191,7 @@ module matched_filter (
 
       if (trigger) begin
         reading <= 1'b1;
-      end else if (slot == 2'd1 && stop_reads) begin
+      end else if (in_slot[1] && stop_reads) begin
         reading <= 1'b0;
       end
 
@@ -204,20 +234,20 @@ module matched_filter (
       word_a_last <= 1'b0;
       b_valid     <= 1'b0;
     end else begin
-      if (slot == 2'd0) begin
+      if (in_slot[0]) begin
         a_valid     <= capture_a;
         word_a_last <= capture_a && coef_rdata[31];
         a_position  <= coef_rdata[19:16];
         a_filter    <= coef_rdata[20];
       end
-      if (slot == 2'd1) begin
+      if (in_slot[1]) begin
         b_valid    <= capture_b;
         b_coef     <= coef_rdata[15:0];
         b_position <= coef_rdata[19:16];
         b_filter   <= coef_rdata[20];
         b_last     <= word_b_last;
       end
-      if (slot == 2'd3) begin
+      if (in_slot[3]) begin
         word_a_last <= 1'b0;
       end
     end
@@ -236,28 +266,28 @@ module matched_filter (
   logic        load_filter;
   logic        load_last;
 
+  assign tap_position = ({4{tap_slot[0]}} & coef_rdata[19:16])
+                      | ({4{tap_slot[1]}} & a_position)
+                      | ({4{tap_slot[2] || tap_slot[3]}} & b_position);
+
   always_comb begin
-    case (slot)
-      2'd0: begin
-        tap_position = coef_rdata[19:16];
+    case (1'b1)
+      in_slot[0]: begin
         load_operand = capture_a;
         load_filter  = coef_rdata[20];
         load_last    = 1'b0;
       end
-      2'd1: begin
-        tap_position = a_position;
+      in_slot[1]: begin
         load_operand = a_valid;
         load_filter  = a_filter;
         load_last    = word_a_last;
       end
-      2'd2: begin
-        tap_position = b_position;
+      in_slot[2]: begin
         load_operand = b_valid;
         load_filter  = b_filter;
         load_last    = 1'b0;
       end
       default: begin
-        tap_position = b_position;
         load_operand = b_valid;
         load_filter  = b_filter;
         load_last    = b_last;
@@ -266,7 +296,7 @@ module matched_filter (
   end
 
   assign tap_index  = tap_position + {2'b00, shifts};
-  assign tap_sample = slot[0] ? line_q[tap_index] : line_i[tap_index];
+  assign tap_sample = quadrature_slot ? line_q[tap_index] : line_i[tap_index];
 
   logic [15:0] mul_sample;
   logic [15:0] mul_coef;
@@ -288,14 +318,14 @@ module matched_filter (
     end else begin
       op_valid      <= load_operand;
       op_filter     <= load_filter;
-      op_quadrature <= slot[0];
+      op_quadrature <= in_slot[1] || in_slot[3];
       op_last       <= load_last;
       if (load_operand) begin
         mul_sample <= tap_sample;
       end
-      if (slot == 2'd0 && capture_a) begin
+      if (in_slot[0] && capture_a) begin
         mul_coef <= coef_rdata[15:0];
-      end else if (slot == 2'd2 && b_valid) begin
+      end else if (in_slot[2] && b_valid) begin
         mul_coef <= b_coef;
       end
     end
@@ -418,7 +448,7 @@ module matched_filter (
   logic final_seen;
 
   assign final_now = product_valid && product_last && product_quadrature;
-  assign finished  = slot == 2'd2 && (final_now || final_seen);
+  assign finished  = in_slot[2] && (final_now || final_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

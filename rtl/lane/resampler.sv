@@ -35,37 +35,32 @@ module resampler (
 
   logic run;
 
-  assign run = active && !start;
+  // Every register that uses run clears on start first, so run leaves start
+  // out. The start register drives long buffer chains across the lane, which
+  // then stay off the datapath selects.
+  assign run = active;
 
   // ---------------------------------------------------------------------------
   // Slot decodes
   // ---------------------------------------------------------------------------
 
   // The slot is registered one-hot a cycle ahead from the next slot, which
-  // follows the lane's slot counter exactly. The multiplier operand selects
-  // get copies of their own, so no decode or long buffer chain sits ahead
-  // of the multiplier. keep stops synthesis from merging the equal copies.
-  logic [1:0] slot_next;
+  // follows the lane's slot counter exactly. The operand valid select gets a
+  // copy of its own, and keep stops synthesis from merging it. smp_valid
+  // comes late from the chip, so it picks the next slot last.
   logic [3:0] slot_decode;
   logic [3:0] in_slot;
-  logic [3:0] sample_slot;
-  logic       coef_pair_a;
   logic       valid_pair_a;
 
-  assign slot_next   = smp_valid ? 2'd1 : slot + 2'd1;
-  assign slot_decode = 4'b0001 << slot_next;
+  assign slot_decode = smp_valid ? 4'b0010 : 4'b0001 << (slot + 2'd1);
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_slot      <= 4'b0001;
-      sample_slot  <= 4'b0001;
-      coef_pair_a  <= 1'b0;
       valid_pair_a <= 1'b0;
     end else begin
       in_slot      <= slot_decode;
-      sample_slot  <= slot_decode;
-      coef_pair_a  <= slot_decode[3] || slot_decode[1];
       valid_pair_a <= slot_decode[3] || slot_decode[1];
     end
   end
@@ -198,6 +193,11 @@ module resampler (
   logic               valid_b;
   logic               first_pair;
   logic               last_pair;
+  logic               load_a;
+  logic               load_b;
+
+  assign load_a = !start && in_slot[2] && read_valid_delay[1];
+  assign load_b = !start && in_slot[3] && read_valid_delay[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,6 +265,12 @@ module resampler (
   // floor(c * x / 256).
   logic signed [15:0] operand_coef;
   logic signed [15:0] operand_sample;
+  logic signed [15:0] coef_a_next;
+  logic signed [15:0] sample_i_a_next;
+  logic signed [15:0] sample_q_a_next;
+  logic signed [15:0] coef_b_next;
+  logic signed [15:0] sample_i_b_next;
+  logic signed [15:0] sample_q_b_next;
   logic signed [7:0]  sample_high;
   logic signed [8:0]  sample_low;
   logic signed [23:0] partial_high;
@@ -277,11 +283,34 @@ module resampler (
   logic               product_load;
   logic               product_last;
 
-  assign operand_sample = ({16{sample_slot[3]}} & sample_i_a)
-                        | ({16{sample_slot[0]}} & sample_i_b)
-                        | ({16{sample_slot[1]}} & sample_q_a)
-                        | ({16{sample_slot[2]}} & sample_q_b);
-  assign operand_coef   = coef_pair_a ? coef_a : coef_b;
+  // The operands are registered a cycle ahead, from the next slot and the
+  // capture registers' next values, so the multiplier starts at a register
+  // and not behind the slot select.
+  assign coef_a_next     = load_a ? coef_rdata[15:0]  : coef_a;
+  assign sample_i_a_next = load_a ? buf_rdata[15:0]   : sample_i_a;
+  assign sample_q_a_next = load_a ? buf_rdata[31:16]  : sample_q_a;
+  assign coef_b_next     = load_b ? coef_rdata[15:0]  : coef_b;
+  assign sample_i_b_next = load_b ? buf_rdata[15:0]   : sample_i_b;
+  assign sample_q_b_next = load_b ? buf_rdata[31:16]  : sample_q_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sample <= '0;
+      operand_coef   <= '0;
+    end else begin
+      if (smp_valid) begin
+        operand_sample <= sample_q_a_next;
+        operand_coef   <= coef_a_next;
+      end else begin
+        operand_sample <= ({16{in_slot[2]}} & sample_i_a_next)
+                        | ({16{in_slot[3]}} & sample_i_b_next)
+                        | ({16{in_slot[0]}} & sample_q_a_next)
+                        | ({16{in_slot[1]}} & sample_q_b_next);
+        operand_coef   <= (in_slot[2] || in_slot[0]) ? coef_a_next : coef_b_next;
+      end
+    end
+  end
+
   assign sample_high  = operand_sample[15:8];
   assign sample_low   = {1'b0, operand_sample[7:0]};
 

@@ -95,7 +95,7 @@ module tb_lane_back;
   assign cfg_lock_th = 8'(lock_th);
 
   matched_filter u_matched_filter (
-    .clk, .rst_n, .start, .active, .tracking(1'b0), .slot,
+    .clk, .rst_n, .start, .active, .tracking(1'b0), .slot, .smp_valid(1'b0),
     .rs_valid, .rs_i, .rs_q, .rs_ontime,
     .coef_mf_read, .coef_mf_addr, .coef_rdata,
     .mf_valid, .mf_c0_i, .mf_c0_q, .mf_c1_i, .mf_c1_q
