@@ -285,7 +285,12 @@ module resampler (
 
   // The operands are registered a cycle ahead, from the next slot and the
   // capture registers' next values, so the multiplier starts at a register
-  // and not behind the slot select.
+  // and not behind the slot select. The operands of a step without a strobe
+  // are kept as nets of their own, so that synthesis leaves smp_valid, which
+  // comes late from the chip, as the last select.
+  (* keep *) logic signed [15:0] step_sample;
+  (* keep *) logic signed [15:0] step_coef;
+
   assign coef_a_next     = load_a ? coef_rdata[15:0]  : coef_a;
   assign sample_i_a_next = load_a ? buf_rdata[15:0]   : sample_i_a;
   assign sample_q_a_next = load_a ? buf_rdata[31:16]  : sample_q_a;
@@ -293,21 +298,22 @@ module resampler (
   assign sample_i_b_next = load_b ? buf_rdata[15:0]   : sample_i_b;
   assign sample_q_b_next = load_b ? buf_rdata[31:16]  : sample_q_b;
 
+  assign step_sample = ({16{in_slot[2]}} & sample_i_a_next)
+                     | ({16{in_slot[3]}} & sample_i_b_next)
+                     | ({16{in_slot[0]}} & sample_q_a_next)
+                     | ({16{in_slot[1]}} & sample_q_b_next);
+  assign step_coef   = (in_slot[2] || in_slot[0]) ? coef_a_next : coef_b_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_sample <= '0;
       operand_coef   <= '0;
+    end else if (smp_valid) begin
+      operand_sample <= sample_q_a_next;
+      operand_coef   <= coef_a_next;
     end else begin
-      if (smp_valid) begin
-        operand_sample <= sample_q_a_next;
-        operand_coef   <= coef_a_next;
-      end else begin
-        operand_sample <= ({16{in_slot[2]}} & sample_i_a_next)
-                        | ({16{in_slot[3]}} & sample_i_b_next)
-                        | ({16{in_slot[0]}} & sample_q_a_next)
-                        | ({16{in_slot[1]}} & sample_q_b_next);
-        operand_coef   <= (in_slot[2] || in_slot[0]) ? coef_a_next : coef_b_next;
-      end
+      operand_sample <= step_sample;
+      operand_coef   <= step_coef;
     end
   end
 
