@@ -20,6 +20,10 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -    30,794       ``04_floorplan_resize.rst``
 06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
 06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
+08a  lane   global route   44ebe3f    -0.612    -25.93    -0.639     0         -    308,751      ``08_lane_slot_decodes.rst``
+08b  lane   global route   72aaafc    +0.046    0         -0.639     0         -    307,900      ``08_lane_slot_decodes.rst``
+08c  lane   global route   13cb794 *  +0.071    0         -0.639     0         -    307,488      ``08_lane_slot_decodes.rst``
+08d  lane   global route   30c9d89    +0.347    0         -0.638     0         -    307,869      ``08_lane_slot_decodes.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -30,3 +34,8 @@ made outside the flow, so its slack is the placement figure.
 Hold marked n/r was not recorded. Run 04a's slack is after global route with its parasitics (-0.213 ns after
 placement). Runs 05 and 07 are bench runs, recorded in ``05_timing_loop_gains.rst`` and
 ``07_restart_error_bursts.rst``.
+Run 08a is the control for record 08 on the RTL of 44ebe3f, and a second run
+of it gave the same figures. Run 08c used the RTL of
+13cb794 before its comments were revised. The placement slack of runs 08a to
+08d was -0.150, +0.073, +0.059 and +0.282 ns. Record 08 also lists three runs
+made on uncommitted trees.
