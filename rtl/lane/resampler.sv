@@ -11,6 +11,7 @@ module resampler (
   input  logic        start,
   input  logic        active,
   input  logic [1:0]  slot,
+  input  logic        smp_valid,
 
   input  logic [24:0] timing_step,
   output logic        step_taken,
@@ -34,7 +35,35 @@ module resampler (
 
   logic run;
 
-  assign run = active && !start;
+  // Every register that uses run clears on start first, so run leaves start
+  // out. The start register drives long buffer chains across the lane, which
+  // then stay off the datapath selects.
+  assign run = active;
+
+  // ---------------------------------------------------------------------------
+  // Slot decodes
+  // ---------------------------------------------------------------------------
+
+  // The slot is registered one-hot a cycle ahead from the next slot, which
+  // follows the lane's slot counter exactly. The operand valid select gets a
+  // copy of its own, and keep stops synthesis from merging it. smp_valid
+  // comes late from the chip, so it picks the next slot last.
+  logic [3:0] slot_decode;
+  logic [3:0] in_slot;
+  logic       valid_pair_a;
+
+  assign slot_decode = smp_valid ? 4'b0010 : 4'b0001 << (slot + 2'd1);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_slot      <= 4'b0001;
+      valid_pair_a <= 1'b0;
+    end else begin
+      in_slot      <= slot_decode;
+      valid_pair_a <= slot_decode[3] || slot_decode[1];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Position and start decision
@@ -54,7 +83,7 @@ module resampler (
   logic        [4:0]  phase;
 
   assign position_sum = {6'b0, fraction} + {1'b0, timing_step};
-  assign begin_output = run && slot == 2'd2 && !requesting && available > 10'sd0;
+  assign begin_output = run && in_slot[2] && !requesting && available > 10'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +148,7 @@ module resampler (
       buf_read    <= 1'b1;
       buf_addr    <= index - 8'(TAPS - 1);
       request_tap <= '0;
-    end else if (requesting && (slot == 2'd2 || slot == 2'd3)) begin
+    end else if (requesting && (in_slot[2] || in_slot[3])) begin
       requesting  <= request_tap != 3'd6;
       buf_read    <= 1'b1;
       buf_addr    <= buf_addr + 8'd1;
@@ -164,6 +193,11 @@ module resampler (
   logic               valid_b;
   logic               first_pair;
   logic               last_pair;
+  logic               load_a;
+  logic               load_b;
+
+  assign load_a = !start && in_slot[2] && read_valid_delay[1];
+  assign load_b = !start && in_slot[3] && read_valid_delay[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,7 +225,7 @@ module resampler (
       valid_a    <= 1'b0;
       first_pair <= 1'b0;
       last_pair  <= 1'b0;
-    end else if (slot == 2'd2) begin
+    end else if (in_slot[2]) begin
       valid_a <= read_valid_delay[1];
       if (read_valid_delay[1]) begin
         coef_a     <= coef_rdata[15:0];
@@ -211,7 +245,7 @@ module resampler (
       valid_b    <= 1'b0;
     end else if (start) begin
       valid_b    <= 1'b0;
-    end else if (slot == 2'd3) begin
+    end else if (in_slot[3]) begin
       valid_b <= read_valid_delay[1];
       if (read_valid_delay[1]) begin
         coef_b     <= coef_rdata[15:0];
@@ -231,6 +265,12 @@ module resampler (
   // floor(c * x / 256).
   logic signed [15:0] operand_coef;
   logic signed [15:0] operand_sample;
+  logic signed [15:0] coef_a_next;
+  logic signed [15:0] sample_i_a_next;
+  logic signed [15:0] sample_q_a_next;
+  logic signed [15:0] coef_b_next;
+  logic signed [15:0] sample_i_b_next;
+  logic signed [15:0] sample_q_b_next;
   logic signed [7:0]  sample_high;
   logic signed [8:0]  sample_low;
   logic signed [23:0] partial_high;
@@ -243,22 +283,46 @@ module resampler (
   logic               product_load;
   logic               product_last;
 
-  always_comb begin
-    case (slot)
-      2'd3:    operand_sample = sample_i_a;
-      2'd0:    operand_sample = sample_i_b;
-      2'd1:    operand_sample = sample_q_a;
-      default: operand_sample = sample_q_b;
-    endcase
+  // The operands are registered a cycle ahead, from the next slot and the
+  // capture registers' next values, so the multiplier starts at a register
+  // and not behind the slot select. The operands of a step without a strobe
+  // are kept as nets of their own, so that synthesis leaves smp_valid, which
+  // comes late from the chip, as the last select.
+  (* keep *) logic signed [15:0] step_sample;
+  (* keep *) logic signed [15:0] step_coef;
+
+  assign coef_a_next     = load_a ? coef_rdata[15:0]  : coef_a;
+  assign sample_i_a_next = load_a ? buf_rdata[15:0]   : sample_i_a;
+  assign sample_q_a_next = load_a ? buf_rdata[31:16]  : sample_q_a;
+  assign coef_b_next     = load_b ? coef_rdata[15:0]  : coef_b;
+  assign sample_i_b_next = load_b ? buf_rdata[15:0]   : sample_i_b;
+  assign sample_q_b_next = load_b ? buf_rdata[31:16]  : sample_q_b;
+
+  assign step_sample = ({16{in_slot[2]}} & sample_i_a_next)
+                     | ({16{in_slot[3]}} & sample_i_b_next)
+                     | ({16{in_slot[0]}} & sample_q_a_next)
+                     | ({16{in_slot[1]}} & sample_q_b_next);
+  assign step_coef   = (in_slot[2] || in_slot[0]) ? coef_a_next : coef_b_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sample <= '0;
+      operand_coef   <= '0;
+    end else if (smp_valid) begin
+      operand_sample <= sample_q_a_next;
+      operand_coef   <= coef_a_next;
+    end else begin
+      operand_sample <= step_sample;
+      operand_coef   <= step_coef;
+    end
   end
 
-  assign operand_coef = (slot == 2'd3 || slot == 2'd1) ? coef_a : coef_b;
   assign sample_high  = operand_sample[15:8];
   assign sample_low   = {1'b0, operand_sample[7:0]};
 
   logic operand_valid;
 
-  assign operand_valid = run && ((slot == 2'd3 || slot == 2'd1) ? valid_a : valid_b);
+  assign operand_valid = run && (valid_pair_a ? valid_a : valid_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,8 +337,8 @@ module resampler (
       multiply_last <= 1'b0;
     end else begin
       multiply      <= operand_valid;
-      multiply_load <= operand_valid && first_pair && (slot == 2'd3 || slot == 2'd1);
-      multiply_last <= operand_valid && last_pair && slot == 2'd2;
+      multiply_load <= operand_valid && first_pair && (in_slot[3] || in_slot[1]);
+      multiply_last <= operand_valid && last_pair && in_slot[2];
       if (operand_valid) begin
         partial_high <= operand_coef * sample_high;
         partial_low  <= operand_coef * sample_low;
@@ -315,7 +379,7 @@ module resampler (
 
   // One adder per channel, so the slot only picks the register written and
   // stays off the adder inputs.
-  assign channel_q = slot == 2'd3 || slot == 2'd0;
+  assign channel_q = in_slot[3] || in_slot[0];
   assign sum_i     = (product_load ? 27'sd0 : accumulator_i) + 27'(product);
   assign sum_q     = (product_load ? 27'sd0 : accumulator_q) + 27'(product);
 
