@@ -3,6 +3,7 @@
 # Synthesis, floorplan, placement and global route of lane and chip
 # =============================================================================
 include flow/flow.mk
+include flow/own.mk
 
 .PHONY: synth-lane floorplan-lane place-lane timing-lane groute-lane abstract-lane
 .PHONY: synth-chip floorplan-chip place-chip timing-chip groute-chip

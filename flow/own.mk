@@ -1,0 +1,67 @@
+# =============================================================================
+# own.mk
+# Project checks outside the sign-off command
+# =============================================================================
+.PHONY: own own-reset own-scan own-selftest
+
+OWN      := scripts/own
+OWN_WORK := build/own
+
+own: own-reset own-scan
+
+# -----------------------------------------------------------------------------
+# Reset simulation
+# -----------------------------------------------------------------------------
+RESET_LANE_NETLIST ?= build/lane/synth.v
+RESET_CHIP_NETLIST ?= build/chip/synth.v
+
+own-reset: $(RESET_LANE_NETLIST) $(RESET_CHIP_NETLIST)
+	$(PYTHON) $(OWN)/reset_sim.py lane --netlist $(RESET_LANE_NETLIST)
+	$(PYTHON) $(OWN)/reset_sim.py chip --netlist $(RESET_CHIP_NETLIST) --netlist $(RESET_LANE_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+# The scan stages write each level's chains and scan netlist. A chip chain
+# runs through a lane chain, so the chip run reads the lane's files too.
+SCAN_LANE_CHAINS  ?= build/lane/scan_chains.json
+SCAN_LANE_NETLIST ?= build/lane/scan.v
+SCAN_CHIP_CHAINS  ?= build/chip/scan_chains.json
+SCAN_CHIP_NETLIST ?= build/chip/scan.v
+
+own-scan:
+	$(PYTHON) $(OWN)/scan_shift.py $(SCAN_LANE_CHAINS) $(SCAN_LANE_NETLIST)
+	$(PYTHON) $(OWN)/scan_shift.py $(SCAN_CHIP_CHAINS) $(SCAN_CHIP_NETLIST) $(SCAN_LANE_NETLIST) \
+	    --lane-chains $(SCAN_LANE_CHAINS)
+
+# -----------------------------------------------------------------------------
+# Checks on bad inputs
+# -----------------------------------------------------------------------------
+# Each check must fail on a copy of its input with one planted fault, and
+# fail for that fault, not for a missing file.
+SELFTEST := $(OWN_WORK)/selftest
+
+define expect_fail
+	@mkdir -p $(SELFTEST)
+	@if $(1) > $(SELFTEST)/$(2).log 2>&1; then \
+	    tail -5 $(SELFTEST)/$(2).log; echo "SELFTEST FAIL: $(2) passed on a bad input"; exit 1; fi
+	@grep -q "$(3)" $(SELFTEST)/$(2).log || \
+	    (tail -5 $(SELFTEST)/$(2).log; echo "SELFTEST FAIL: $(2) failed for another reason"; exit 1)
+	@grep -h "FAIL" $(SELFTEST)/$(2).log | tail -1
+	@echo "selftest $(2): failed as expected"
+endef
+
+own-selftest: build/lane/synth.v
+	@mkdir -p $(SELFTEST)
+
+	@# Reset: the bit_data flop of the lane with its reset pin tied off
+	sed '/\\bit_data\$$_DFF_PN0_ *(/,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' build/lane/synth.v > $(SELFTEST)/lane_no_reset.v
+	@! cmp -s build/lane/synth.v $(SELFTEST)/lane_no_reset.v || (echo "SELFTEST FAIL: reset fault not planted"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/reset_sim.py lane --netlist $(SELFTEST)/lane_no_reset.v --work $(SELFTEST)/reset,reset,bit_data first unknown)
+
+	@# Scan: the sample netlist as it is, then with a cut chain and with two cells swapped
+	$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample.json tests/cases/scan_sample.v --work $(SELFTEST)/scan_good
+	sed 's/\.SCD(\\count\[1\] )/.SCD(1'"'"'b0)/' tests/cases/scan_sample.v > $(SELFTEST)/scan_cut.v
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample.json $(SELFTEST)/scan_cut.v --work $(SELFTEST)/scan_cut,scan_cut,1 of 2 chains do not shift)
+	sed 's/"delay\[0\]\$$_DFF_PN0_", "delay\[1\]\$$_DFF_PN0_"/"delay[1]$$_DFF_PN0_", "delay[0]$$_DFF_PN0_"/' tests/cases/scan_sample.json > $(SELFTEST)/scan_swapped.json
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py $(SELFTEST)/scan_swapped.json tests/cases/scan_sample.v --work $(SELFTEST)/scan_swapped,scan_swapped,off the described order)

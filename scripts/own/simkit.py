@@ -1,0 +1,92 @@
+# =============================================================================
+# simkit.py
+# Kit cell models and Icarus runs for gate-level simulation
+# =============================================================================
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CELLS = KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"
+PRIMITIVES = KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"
+PADS = KIT / "sg13g2_io" / "verilog" / "sg13g2_io.v"
+SRAM = KIT / "sg13g2_sram" / "verilog"
+SRAM_CORE = SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+CLOCK_TO_OUTPUT_NS = 0.1
+
+
+def fail(tag, text):
+    print(f"{tag} FAIL: {text}")
+    sys.exit(1)
+
+
+def need(tag, path):
+    path = Path(path)
+    if not path.is_file():
+        fail(tag, f"missing input {path}")
+    return path
+
+
+def cell_models(tag, work):
+    """Run-time copy of the kit's cell models that Icarus accepts.
+
+    Icarus rejects an ifnone on an edge-sensitive path, so those two-line
+    entries are dropped. Every edge-triggered path to a flop or latch output
+    gets a small delay, because the kit gives zero, and with zero a flop
+    behind a deeper clock buffer chain or a clock gate sees its neighbour's
+    new value on the same edge. Clock gates and buffers keep zero delay."""
+    need(tag, CELLS)
+    need(tag, PRIMITIVES)
+    text = re.sub(r"^\s*ifnone\s*\n[^\n]*\n", "", CELLS.read_text(), flags=re.M)
+    text, delayed = re.subn(r"(\((?:posedge|negedge) \w+ => \((?:Q|Q_N) :[^)]*\)\)\s*=\s*)\(0\.0,0\.0\)",
+                            rf"\1({CLOCK_TO_OUTPUT_NS},{CLOCK_TO_OUTPUT_NS})", text)
+    if not delayed:
+        fail(tag, f"no edge-triggered path found to delay in {CELLS}")
+    work.mkdir(parents=True, exist_ok=True)
+    copy = work / "sg13g2_stdcell_icarus.v"
+    copy.write_text(text)
+    return [copy, PRIMITIVES]
+
+
+def memory_models(tag, netlists):
+    """The kit SRAM models of every macro that the netlists instantiate."""
+    names = set()
+    for netlist in netlists:
+        names |= set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", Path(netlist).read_text(), flags=re.M))
+    models = [need(tag, SRAM / f"{name}.v") for name in sorted(names)]
+    return ([need(tag, SRAM_CORE)] if models else []) + models
+
+
+def module_ports(tag, netlist, top):
+    """Ports of a module in a Yosys netlist as (direction, name, width)."""
+    text = Path(netlist).read_text()
+    found = re.search(rf"^module {re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, flags=re.M | re.S)
+    if not found:
+        fail(tag, f"module {top} not found in {netlist}")
+    ports = []
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", found[2], flags=re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+        ports.append((direction, name, width))
+    if not ports:
+        fail(tag, f"no ports parsed for {top} in {netlist}")
+    return ports
+
+
+def icarus(tag, work, top, sources, defines=(), plusargs=(), timeout=1800):
+    """Compile and run one bench; returns its output lines."""
+    binary = work / f"{top}.vvp"
+    command = ["iverilog", "-g2012", "-gspecify", "-DFUNCTIONAL", *[f"-D{d}" for d in defines],
+               "-s", top, "-o", str(binary), *map(str, sources)]
+    built = subprocess.run(command, capture_output=True, text=True)
+    (work / "compile.log").write_text(built.stdout + built.stderr)
+    if built.returncode != 0:
+        print("\n".join(line for line in built.stderr.splitlines() if "Timing checks" not in line)[-3000:])
+        fail(tag, f"iverilog failed, see {work / 'compile.log'}")
+    ran = subprocess.run(["vvp", "-n", str(binary), *plusargs], capture_output=True, text=True, timeout=timeout)
+    (work / "sim.log").write_text(ran.stdout + ran.stderr)
+    if ran.returncode != 0:
+        print(ran.stdout[-2000:], ran.stderr[-2000:])
+        fail(tag, f"vvp failed, see {work / 'sim.log'}")
+    return ran.stdout.splitlines()
