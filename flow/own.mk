@@ -2,12 +2,12 @@
 # own.mk
 # Project checks outside the sign-off command
 # =============================================================================
-.PHONY: own own-reset own-scan own-selftest
+.PHONY: own own-reset own-scan own-power own-gating own-selftest
 
 OWN      := scripts/own
 OWN_WORK := build/own
 
-own: own-reset own-scan
+own: own-reset own-scan own-power own-gating
 
 # -----------------------------------------------------------------------------
 # Reset simulation
@@ -35,6 +35,27 @@ own-scan:
 	    --lane-chains $(SCAN_LANE_CHAINS)
 
 # -----------------------------------------------------------------------------
+# Power and clock gating
+# -----------------------------------------------------------------------------
+# Parasitics are optional, so the synthesized netlists serve until the
+# routed ones exist.
+POWER_CHIP_NETLIST ?= build/chip/synth.v
+POWER_LANE_NETLIST ?= build/lane/synth.v
+POWER_CHIP_SPEF    ?=
+POWER_LANE_SPEF    ?=
+POWER_ARGS = --chip-netlist $(POWER_CHIP_NETLIST) --lane-netlist $(POWER_LANE_NETLIST) \
+    $(if $(POWER_CHIP_SPEF),--chip-spef $(POWER_CHIP_SPEF)) $(if $(POWER_LANE_SPEF),--lane-spef $(POWER_LANE_SPEF))
+
+own-power: $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
+	$(PYTHON) $(OWN)/power.py $(POWER_ARGS)
+
+own-gating: $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
+	$(PYTHON) $(OWN)/clock_gating.py $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
+
+$(OWN_WORK)/power/workload.vcd:
+	$(PYTHON) $(OWN)/power.py --trace-only
+
+# -----------------------------------------------------------------------------
 # Checks on bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on a copy of its input with one planted fault, and
@@ -51,7 +72,7 @@ define expect_fail
 	@echo "selftest $(2): failed as expected"
 endef
 
-own-selftest: build/lane/synth.v
+own-selftest: build/lane/synth.v build/chip/synth.v $(OWN_WORK)/power/workload.vcd
 	@mkdir -p $(SELFTEST)
 
 	@# Reset: the bit_data flop of the lane with its reset pin tied off
@@ -65,3 +86,13 @@ own-selftest: build/lane/synth.v
 	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample.json $(SELFTEST)/scan_cut.v --work $(SELFTEST)/scan_cut,scan_cut,1 of 2 chains do not shift)
 	sed 's/"delay\[0\]\$$_DFF_PN0_", "delay\[1\]\$$_DFF_PN0_"/"delay[1]$$_DFF_PN0_", "delay[0]$$_DFF_PN0_"/' tests/cases/scan_sample.json > $(SELFTEST)/scan_swapped.json
 	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py $(SELFTEST)/scan_swapped.json tests/cases/scan_sample.v --work $(SELFTEST)/scan_swapped,scan_swapped,off the described order)
+
+	@# Power and gating: every clock gate of both netlists made a buffer
+	perl -0pe '$(UNGATE)' build/chip/synth.v > $(SELFTEST)/chip_ungated.v
+	perl -0pe '$(UNGATE)' build/lane/synth.v > $(SELFTEST)/lane_ungated.v
+	@! grep -q sg13g2_slgcp $(SELFTEST)/chip_ungated.v $(SELFTEST)/lane_ungated.v || (echo "SELFTEST FAIL: gates left"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/clock_gating.py $(SELFTEST)/chip_ungated.v $(SELFTEST)/lane_ungated.v,gating,of flops behind a clock gate)
+	$(call expect_fail,$(PYTHON) $(OWN)/power.py --vcd $(OWN_WORK)/power/workload.vcd --chip-netlist $(SELFTEST)/chip_ungated.v \
+	    --lane-netlist $(SELFTEST)/lane_ungated.v --work $(SELFTEST)/power,power,missed: idle over full load)
+
+UNGATE := s/sg13g2_slgcp_1 (\S+)\s*\(\s*\.CLK\(([^)]*)\),\s*\.GATE\([^)]*\),\s*\.GCLK\(([^)]*)\),\s*\.SCE\([^)]*\)\s*\);/sg13g2_buf_1 $$1 (.A($$2), .X($$3));/g
