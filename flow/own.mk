@@ -2,12 +2,12 @@
 # own.mk
 # Project checks outside the sign-off command
 # =============================================================================
-.PHONY: own own-reset own-scan own-power own-gating own-selftest
+.PHONY: own own-reset own-scan own-power own-gating own-skew own-floorplan own-selftest
 
 OWN      := scripts/own
 OWN_WORK := build/own
 
-own: own-reset own-scan own-power own-gating
+own: own-reset own-scan own-power own-gating own-skew own-floorplan
 
 # -----------------------------------------------------------------------------
 # Reset simulation
@@ -56,11 +56,38 @@ $(OWN_WORK)/power/workload.vcd:
 	$(PYTHON) $(OWN)/power.py --trace-only
 
 # -----------------------------------------------------------------------------
+# Utilization and lane density
+# -----------------------------------------------------------------------------
+# The floorplan check reports both, so this runs it on the latest databases.
+FLOORPLAN_LANE_DB ?= build/lane/5_place.odb
+FLOORPLAN_CHIP_DB ?= build/chip/5_place.odb
+
+own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
+
+# -----------------------------------------------------------------------------
+# Port-register skew
+# -----------------------------------------------------------------------------
+SKEW_DB   ?= build/lane/7_cts.odb
+SKEW_SPEF ?=
+
+own-skew:
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF) CORNER=slow $(OPENROAD) $(OWN)/port_skew.tcl
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF) CORNER=fast $(OPENROAD) $(OWN)/port_skew.tcl
+
+# A database of its own, so the check can be tried before the lane flow
+# builds a clock tree.
+$(OWN_WORK)/trial/7_cts.odb: build/lane/5_place.odb $(OWN)/skew_trial_tree.tcl
+	@mkdir -p $(@D)
+	TRIAL_DB=$@ $(OPENROAD) $(OWN)/skew_trial_tree.tcl > $(@D)/skew_trial_tree.log 2>&1 || (tail -20 $(@D)/skew_trial_tree.log; exit 1)
+
+# -----------------------------------------------------------------------------
 # Checks on bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on a copy of its input with one planted fault, and
 # fail for that fault, not for a missing file.
 SELFTEST := $(OWN_WORK)/selftest
+comma    := ,
 
 define expect_fail
 	@mkdir -p $(SELFTEST)
@@ -72,7 +99,8 @@ define expect_fail
 	@echo "selftest $(2): failed as expected"
 endef
 
-own-selftest: build/lane/synth.v build/chip/synth.v $(OWN_WORK)/power/workload.vcd
+own-selftest: build/lane/synth.v build/chip/synth.v build/lane/5_place.odb build/chip/5_place.odb \
+              $(OWN_WORK)/power/workload.vcd $(OWN_WORK)/trial/7_cts.odb
 	@mkdir -p $(SELFTEST)
 
 	@# Reset: the bit_data flop of the lane with its reset pin tied off
@@ -94,5 +122,15 @@ own-selftest: build/lane/synth.v build/chip/synth.v $(OWN_WORK)/power/workload.v
 	$(call expect_fail,$(PYTHON) $(OWN)/clock_gating.py $(SELFTEST)/chip_ungated.v $(SELFTEST)/lane_ungated.v,gating,of flops behind a clock gate)
 	$(call expect_fail,$(PYTHON) $(OWN)/power.py --vcd $(OWN_WORK)/power/workload.vcd --chip-netlist $(SELFTEST)/chip_ungated.v \
 	    --lane-netlist $(SELFTEST)/lane_ungated.v --work $(SELFTEST)/power,power,missed: idle over full load)
+
+	@# Floorplan: a lane with a fifth of its core blocked, and a chip without its lane
+	GOOD_DB=build/lane/5_place.odb BAD_DB=$(SELFTEST)/lane_blocked.odb $(OPENROAD) $(OWN)/density_fault.tcl
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py $(SELFTEST)/lane_blocked.odb,density,FAIL  floorplan_lane/density)
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py build/chip/5_place.odb,utilization,FAIL  floorplan_chip/utilization)
+
+	@# Skew: the trial tree as it is, then with the lock register on the clock root
+	$(MAKE) --no-print-directory own-skew SKEW_DB=$(OWN_WORK)/trial/7_cts.odb
+	GOOD_DB=$(OWN_WORK)/trial/7_cts.odb BAD_DB=$(SELFTEST)/lane_skewed.odb $(OPENROAD) $(OWN)/skew_fault.tcl
+	$(call expect_fail,SKEW_DB=$(SELFTEST)/lane_skewed.odb CORNER=slow $(OPENROAD) $(OWN)/port_skew.tcl,skew,from the mean$(comma) over)
 
 UNGATE := s/sg13g2_slgcp_1 (\S+)\s*\(\s*\.CLK\(([^)]*)\),\s*\.GATE\([^)]*\),\s*\.GCLK\(([^)]*)\),\s*\.SCE\([^)]*\)\s*\);/sg13g2_buf_1 $$1 (.A($$2), .X($$3));/g

@@ -75,12 +75,26 @@ def is_flop(master):
     return re.match(r"sg13g2_s?dfrbp", master.getName()) is not None
 
 
+def is_cell(master):
+    """A standard cell that holds logic, so neither filler nor decap."""
+    return master.isCore() and master.getType() != "CORE_SPACER"
+
+
+def growth(block):
+    """Cell area still to come from the tree and repair.
+
+    A block whose clock tree is built already holds both."""
+    built = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
+    return 1.0 if built else TREE_AND_REPAIR
+
+
 def lane_content(block):
     """A lane's cells after scan, tree and repair, and its memories, in um2.
 
     Placement has the repair but neither scan nor the tree yet: every flop
     counts at its scan twin's size, and the cells take the 15% that sized the
-    core for the tree and repair."""
+    core for the tree and repair until the tree is built. Fillers and decaps
+    do not count."""
     dbu = block.getDbUnitsPerMicron()
     db = block.getDataBase()
     scan, plain = db.findMaster(SCAN_FLOP), db.findMaster(PLAIN_FLOP)
@@ -90,11 +104,11 @@ def lane_content(block):
         master = inst.getMaster()
         if master.isBlock():
             memories += area_um2(inst.getBBox(), dbu)
-        elif master.isCore():
+        elif is_cell(master):
             cells += area_um2(inst.getBBox(), dbu)
             if is_flop(master) and not master.getName().startswith("sg13g2_sdfrbp"):
                 cells += scan_step
-    return cells * TREE_AND_REPAIR + memories
+    return cells * growth(block) + memories
 
 
 def routing_layers(script):
@@ -115,7 +129,7 @@ def check_lane(block, report):
     die, core = block.getDieArea(), block.getCoreArea()
     insts = list(block.getInsts())
     memories = [inst for inst in insts if inst.getMaster().isBlock()]
-    cells = [inst for inst in insts if inst.getMaster().isCore()]
+    cells = [inst for inst in insts if is_cell(inst.getMaster())]
     blockages = [blockage.getBBox() for blockage in block.getBlockages()]
 
     cell_area = sum(area_um2(inst.getBBox(), dbu) for inst in cells)
@@ -188,14 +202,14 @@ def check_chip(block, report, lane_block):
     # cells and memories and the shared cells, each after scan, tree and
     # repair as the core was sized.
     lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "demod_lane"), key=lambda inst: inst.getName())
-    shared = sum(area_um2(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isCore())
+    shared = sum(area_um2(inst.getBBox(), dbu) for inst in block.getInsts() if is_cell(inst.getMaster()))
     core_area = area_um2(core, dbu)
     if lane_block is None:
         report.item("utilization", False, "no lane database given, so the lanes' content is unknown")
     else:
-        content = len(lanes) * lane_content(lane_block) + shared * TREE_AND_REPAIR
+        content = len(lanes) * lane_content(lane_block) + shared * growth(block)
         placed = len(lanes) * sum(area_um2(inst.getBBox(), dbu) for inst in lane_block.getInsts()
-                                  if inst.getMaster().isCore() or inst.getMaster().isBlock()) + shared
+                                  if is_cell(inst.getMaster()) or inst.getMaster().isBlock()) + shared
         utilization = content / core_area
         report.item("utilization", abs(utilization - CORE_UTILIZATION) <= UTILIZATION_SLACK + 1e-9,
                     f"{100 * utilization:.1f}% after scan, tree and repair ({100 * CORE_UTILIZATION:.0f} +- {100 * UTILIZATION_SLACK:.1f}); "
