@@ -33,17 +33,28 @@ def cell_models(tag, work):
     """Run-time copy of the kit's cell models that Icarus accepts.
 
     Icarus rejects an ifnone on an edge-sensitive path, so those two-line
-    entries are dropped. Every edge-triggered path to a flop or latch output
-    gets a small delay, because the kit gives zero, and with zero a flop
-    behind a deeper clock buffer chain or a clock gate sees its neighbour's
-    new value on the same edge. Clock gates and buffers keep zero delay."""
+    entries are dropped. The output buffers of every flop and latch get a
+    small delay, because with none a flop behind a clock buffer or gate can
+    take its neighbour's new value on the same edge, depending on event
+    order. Clock gates and combinational cells keep zero delay. The delay is
+    put on the primitives, since specify paths slow Icarus down eightfold."""
     need(tag, CELLS)
     need(tag, PRIMITIVES)
     text = re.sub(r"^\s*ifnone\s*\n[^\n]*\n", "", CELLS.read_text(), flags=re.M)
-    text, delayed = re.subn(r"(\((?:posedge|negedge) \w+ => \((?:Q|Q_N) :[^)]*\)\)\s*=\s*)\(0\.0,0\.0\)",
-                            rf"\1({CLOCK_TO_OUTPUT_NS},{CLOCK_TO_OUTPUT_NS})", text)
+    delayed = 0
+
+    def delay(module):
+        nonlocal delayed
+        body = module[0]
+        if not re.search(r"^\s*ihp_(dff|latch)", body, flags=re.M) or re.search(r"module sg13g2_s?lgcp", body):
+            return body
+        body, count = re.subn(r"^(\s*)(buf|not)\s*\((Q|Q_N),", rf"\1\2 #({CLOCK_TO_OUTPUT_NS}) (\3,", body, flags=re.M)
+        delayed += count
+        return body
+
+    text = re.sub(r"^module .*?^endmodule", delay, text, flags=re.M | re.S)
     if not delayed:
-        fail(tag, f"no edge-triggered path found to delay in {CELLS}")
+        fail(tag, f"no flop output found to delay in {CELLS}")
     work.mkdir(parents=True, exist_ok=True)
     copy = work / "sg13g2_stdcell_icarus.v"
     copy.write_text(text)
@@ -77,7 +88,7 @@ def module_ports(tag, netlist, top):
 def icarus(tag, work, top, sources, defines=(), plusargs=(), timeout=1800):
     """Compile and run one bench; returns its output lines."""
     binary = work / f"{top}.vvp"
-    command = ["iverilog", "-g2012", "-gspecify", "-DFUNCTIONAL", *[f"-D{d}" for d in defines],
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", *[f"-D{d}" for d in defines],
                "-s", top, "-o", str(binary), *map(str, sources)]
     built = subprocess.run(command, capture_output=True, text=True)
     (work / "compile.log").write_text(built.stdout + built.stderr)
