@@ -26,5 +26,6 @@ describe the lane and the shared logic in detail.
    lane_control
    chip_logic
    testbench
+   own_checks
    integration
    design_review

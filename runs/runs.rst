@@ -29,4 +29,5 @@ of 5cfb9fe; their placement slack was -0.127 and -0.176 ns. Run 02b's global rou
 made outside the flow, so its slack is the placement figure.
 Hold marked n/r was not recorded. Run 04a's slack is after global route with its parasitics (-0.213 ns after
 placement). Runs 05 and 07 are bench runs, recorded in ``05_timing_loop_gains.rst`` and
-``07_restart_error_bursts.rst``.
+``07_restart_error_bursts.rst``. Run 08 is the first run of the project's own
+checks, recorded in ``08_own_checks.rst``.
