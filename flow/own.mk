@@ -108,12 +108,20 @@ own-selftest: build/lane/synth.v build/chip/synth.v build/lane/5_place.odb build
 	@! cmp -s build/lane/synth.v $(SELFTEST)/lane_no_reset.v || (echo "SELFTEST FAIL: reset fault not planted"; exit 1)
 	$(call expect_fail,$(PYTHON) $(OWN)/reset_sim.py lane --netlist $(SELFTEST)/lane_no_reset.v --work $(SELFTEST)/reset,reset,bit_data first unknown)
 
-	@# Scan: the sample netlist as it is, then with a cut chain and with two cells swapped
+	@# Scan: the sample lane as it is, then with a cut chain and with two cells swapped
 	$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample.json tests/cases/scan_sample.v --work $(SELFTEST)/scan_good
 	sed 's/\.SCD(\\count\[1\] )/.SCD(1'"'"'b0)/' tests/cases/scan_sample.v > $(SELFTEST)/scan_cut.v
 	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample.json $(SELFTEST)/scan_cut.v --work $(SELFTEST)/scan_cut,scan_cut,1 of 2 chains do not shift)
 	sed 's/"delay\[0\]\$$_DFF_PN0_", "delay\[1\]\$$_DFF_PN0_"/"delay[1]$$_DFF_PN0_", "delay[0]$$_DFF_PN0_"/' tests/cases/scan_sample.json > $(SELFTEST)/scan_swapped.json
 	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py $(SELFTEST)/scan_swapped.json tests/cases/scan_sample.v --work $(SELFTEST)/scan_swapped,scan_swapped,off the described order)
+
+	@# Scan through a lane: the chip sample as it is, then with its lane segments swapped
+	$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample_chip.json tests/cases/scan_sample_chip.v tests/cases/scan_sample.v \
+	    --lane-chains tests/cases/scan_sample.json --work $(SELFTEST)/scan_chip_good
+	sed 's/scan_in\[0\]->scan_out\[0\]/SEGMENT/; s/scan_in\[1\]->scan_out\[1\]/scan_in[0]->scan_out[0]/; s/SEGMENT/scan_in[1]->scan_out[1]/' \
+	    tests/cases/scan_sample_chip.json > $(SELFTEST)/scan_chip_swapped.json
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py $(SELFTEST)/scan_chip_swapped.json tests/cases/scan_sample_chip.v tests/cases/scan_sample.v \
+	    --lane-chains tests/cases/scan_sample.json --work $(SELFTEST)/scan_chip_swapped,scan_chip_swapped,off the described order)
 
 	@# Power and gating: every clock gate of both netlists made a buffer
 	perl -0pe '$(UNGATE)' build/chip/synth.v > $(SELFTEST)/chip_ungated.v
