@@ -20,7 +20,226 @@ so a check never passes without having run. ``make own`` runs all six.
 
 The checks are listed in the following table.
 
-=================  ==========================================================  ====================================
+=================  ====================================  ================================
+Target             Check                                 Limit
+=================  ====================================  ================================
+``own-reset``      four-state reset simulation           no output X or Z after reset
+``own-scan``       shift through every scan chain        every chain shifts as described
+``own-power``      idle, one-lane and full-load power    section 4.3
+``own-gating``     flops behind a clock gate             at least 90%
+``own-floorplan``  core utilization and lane density     53% +- 1.5%, lane at most 60%
+``own-skew``       clock arrival at lane port registers  300 ps from the mean (section 7)
+=================  ====================================  ================================
+
+The inputs are make variables, listed below with their defaults, so the same
+targets run on the synthesized netlists now and on the routed databases and
+netlists later. The clock gating check reads the power netlists.
+
+======================  ===============================
+Variable                Default
+======================  ===============================
+``RESET_LANE_NETLIST``  ``build/lane/synth.v``
+``RESET_CHIP_NETLIST``  ``build/chip/synth.v``
+``SCAN_LANE_CHAINS``    ``build/lane/scan_chains.json``
+``SCAN_LANE_NETLIST``   ``build/lane/scan.v``
+``SCAN_CHIP_CHAINS``    ``build/chip/scan_chains.json``
+``SCAN_CHIP_NETLIST``   ``build/chip/scan.v``
+``POWER_CHIP_NETLIST``  ``build/chip/synth.v``
+``POWER_LANE_NETLIST``  ``build/lane/synth.v``
+``POWER_CHIP_SPEF``     none
+``POWER_LANE_SPEF``     none
+``FLOORPLAN_LANE_DB``   ``build/lane/5_place.odb``
+``FLOORPLAN_CHIP_DB``   ``build/chip/5_place.odb``
+``SKEW_DB``             ``build/lane/7_cts.odb``
+``SKEW_SPEF``           none
+======================  ===============================
+
+``make own-selftest`` feeds every check a copy of its input with one planted
+fault and requires it to fail for that fault (section 8).
+
+2 Reset Simulation
+==================
+
+``scripts/own/reset_sim.py`` simulates a synthesized netlist in Icarus from an
+all-unknown start. The lane netlist runs alone, and the chip netlist runs with
+the lane netlist under its three lane instances. The kit's standard-cell, SRAM
+and pad models are used. The script writes a run-time copy of the cell models
+under ``build/own`` with two changes: the ``ifnone`` entries on edge-sensitive
+paths are removed, because Icarus rejects them, and every flop and latch
+output takes a 0.1 ns delay. Without that delay a flop behind a clock buffer
+or gate can take its neighbour's new value on the same edge.
+
+Each level is reset once at its minimum length (specification section 5) with
+the clock running, as given below. All other inputs are held low, except
+``spi_cs_n``, which is held high.
+
+=====  ===============  ==================================================  =========================
+Level  Reset            Sequence                                            Outputs checked after it
+=====  ===============  ==================================================  =========================
+lane   lane soft reset  ``rst_n`` low from 0.3 ns after a ``clk`` edge for  200 cycles
+                        exactly 8 cycles
+chip   chip reset       ``rst_n`` low from 1 ns to 201 ns                   400 cycles
+=====  ===============  ==================================================  =========================
+
+Every output port is sampled on both clock edges from the release on, and the
+check fails on any bit that is X or Z. At the chip these are the pad outputs
+(``lock``, ``adc_clk``, ``out_data``, ``out_lane``, ``out_valid``,
+``out_clk`` and ``spi_miso``). At the lane they are every output port. The
+script also counts the changes of each output, which shows that the forwarded
+clocks start.
+
+3 Scan Shift Simulation
+=======================
+
+``scripts/own/scan_shift.py`` takes the chain description that a scan stage
+writes as ``build/LEVEL/scan_chains.json`` and the scan netlist of that stage.
+The fields of the description are given below.
+
+================  ===============================================================
+Field             Meaning
+================  ===============================================================
+``level``         ``lane`` or ``chip``
+``scan_enable``   port held high during the shift (``scan_en``)
+``test_mode``     port held high during the shift (``test_mode``)
+``name``          chain name
+``scan_in``       chain input port bit, for example ``scan_in[0]`` or ``adc_i[0]``
+``scan_out``      chain output port bit
+``clock``         SDC clock or port that shifts the chain
+``cells``         scan flop instances in shift order from ``scan_in``
+``lockups``       lockup latch instances on the chain
+``lane_segment``  chip only, the lane chain that follows the chip cells, as
+                  ``u_core.u_lane0 scan_in[0]->scan_out[0]``
+================  ===============================================================
+
+A chip chain with a ``lane_segment`` continues with the cells of that lane
+chain, taken from the lane's description. Before simulating, the script checks
+that every listed cell is a scan flop of the netlist, that no cell is listed
+twice and that every scan flop lies on a chain.
+
+The clock runs at 25 MHz. Inputs whose names end in ``_n`` are held high and
+all others low, apart from the scan enable and test mode. Every chain is
+loaded at once with its own seeded random pattern of 2N + 32 bits, where N is
+the length of the longest chain. The scan input changes on the falling edge,
+and the scan output is read on the falling edge. After edge c the output must
+equal the bit that entered at edge c - n + 1, where n is the length of the
+chain, so a chain that is cut, too long, too short or inverted fails. After N
+edges every listed cell must hold the bit that the described order puts there,
+so a chain that shifts but is described out of order fails as well.
+
+4 Power
+=======
+
+4.1 Activity
+------------
+
+``scripts/own/power.py`` first runs the workload run of the chip bench
+(``scripts/run_bench.sh workload``) and takes the three windows from its
+FIGURE lines. It then builds the same bench again with tracing, under a small
+top module ``scripts/own/power_trace.sv``, and runs it with a VCD from the start
+of the full-load window to the end of the run. The traced run must pass and
+print the same FIGURE lines.
+
+The trace is of the RTL. Every flop of the netlists is named after the
+register bit that it holds, so the script finds that bit in the VCD and gives
+the flop's Q pin the toggle rate and the share of time high that the bit had
+in each window. The bits of an unpacked array are numbered through all its
+elements in the netlist, element 0 lowest. Kit flops that the RTL instantiates
+directly take their model's Q. The check fails if fewer than 95% of the flops
+are matched. The chip inputs take their activity from the trace as well.
+
+4.2 Power Report
+----------------
+
+OpenSTA reads both netlists at the typical corner (1.2 V, 25 C), with SPEF
+files when they are given, and reports power for each window. Only
+``clk_core`` is defined as a clock. The divided clock and the SPI clock take
+their activity from the trace through the flops that drive them, because
+``spi_sclk`` toggles only during frames and a defined SPI clock would run all
+the time.
+
+Standard-cell power is the sum of the sequential, combinational and clock
+groups, without SRAMs and pads. A lane's standard-cell power is its instance's
+power less its three SRAMs. Shared power S is the chip's standard-cell power
+less the three lanes. L is the mean power of the three lanes in the full-load
+window.
+
+4.3 Limits
+----------
+
+The limits are the specification's (section 8) and are given below.
+
+=========================================  ================================
+Figure                                     Limit
+=========================================  ================================
+idle power over full-load power            at most 0.15
+one-lane power over full-load power        at most 0.45
+S / L                                      below 0.64
+SRAMs enabled in the idle window           none
+SRAMs enabled in the one-lane window       those of ``u_lane0`` only
+=========================================  ================================
+
+An SRAM counts as enabled when its ``A_MEN`` or ``A_BIST_MEN`` is high at any
+time in the window.
+
+4.4 Weaknesses
+--------------
+
+The flops carry the activity of the RTL registers, but every combinational
+net, including each clock gate's enable, takes the activity that OpenSTA
+propagates from them with its probability model. Glitches are not counted,
+and correlated signals are treated as independent. The clock gate outputs
+follow the propagated enable, so a gate whose enable is a function of several
+flops may open more or less often than in the trace. On the synthesized
+netlists no wire is loaded, so switching power is low until the routed SPEF
+files are given. The ratios, not the absolute figures, are the targets.
+
+5 Clock Gating
+==============
+
+``scripts/own/clock_gating.py`` follows the clock pin of every flop of the chip
+back through buffers, inverters, multiplexers and the lane boundary. A flop is
+behind a clock gate when every path back reaches a ``sg13g2_slgcp`` or
+``sg13g2_lgcp`` cell before it reaches a pad, a port or a flop output (the
+divider). The check lists the flops by unit and the ungated ones by clock
+source, and fails below 90% or when a trace ends on an undriven net.
+
+6 Utilization and Lane Density
+==============================
+
+``scripts/check_floorplan.py`` already measures both figures, so
+``own-floorplan`` runs it on the databases that the variables name. Before the
+clock tree the utilization counts every flop at the size of its scan flop and
+adds 15% for the tree and repair, as the core was sized (specification section
+7). Once the database holds a tree (instances named ``clkbuf_``) the cells are
+counted as they are. Fillers and decaps never count. The lane density is the
+standard-cell area over the lane core less its SRAMs, halos and gaps.
+
+7 Port-Register Skew
+====================
+
+``scripts/own/port_skew.tcl`` reads a lane database with a clock tree in
+OpenROAD, with the ``func`` constraints, propagated clocks and either the
+given SPEF or placement parasitics. The port registers are the flops that
+launch to a lane output, or capture from a sample, register, BIST or ``run``
+input, through logic alone. Reset, clock and test inputs reach every flop and
+are left out.
+
+The lane's timing views give its ports one clock latency, so a port register
+far from the others takes margin from the chip paths to and from it. Every
+port register must therefore lie within 300 ps of the mean clock arrival of all
+port registers, or within 2% of the period where that is larger. The check
+runs at the slow and the fast corner and fails when the database has no buffer
+in the clock network.
+
+8 Fault Checks
+==============
+
+``make own-selftest`` plants one fault in a copy of each input under
+``build/own/selftest`` and requires the check to fail with the message given
+below. A check that fails for any other reason, such as a missing file, fails
+the self-test.
+
+===========  ==========================================================  ====================================
 Check        Planted fault                                               Failure expected
 ===========  ==========================================================  ====================================
 reset        lane ``bit_data`` flop with ``RESET_B`` tied high           ``bit_data first unknown``
