@@ -16,7 +16,8 @@ in ``flow/own.mk``. It reads the netlists or databases that the flow writes,
 prints the files that it read and its figures, and exits non-zero when its
 target is missed. A missing file, an unparsed report or a design without the
 structure that the check needs (no clock tree, no chain) also fails the check,
-so a check never passes without having run. ``make own`` runs all six.
+so a check never passes without having run. ``make -k own`` runs all six
+and goes on past a failing one.
 
 The checks are listed in the following table.
 

@@ -120,7 +120,8 @@ def main():
         simkit.fail(TAG, f"{level['top']} has no port {level['clock']} or {level['reset']}")
     (work / "reset_bench.v").write_text(bench(level, ports))
 
-    sources = [work / "reset_bench.v", *netlists, *simkit.cell_models(TAG, work), *simkit.memory_models(TAG, netlists)]
+    sources = [work / "reset_bench.v", *netlists, *simkit.cell_models(TAG, work), *simkit.memory_models(TAG, netlists),
+               *simkit.bond_pads(TAG, work, netlists)]
     if args.level == "chip":
         sources.append(simkit.need(TAG, simkit.PADS))
     for source in sources:

@@ -180,7 +180,8 @@ def main():
         simkit.fail(TAG, f"{len(problems)} problems in the chain description against the netlist")
     (work / "scan_bench.v").write_text("\n".join(lines) + "\n")
 
-    sources = [work / "scan_bench.v", *netlists, *simkit.cell_models(TAG, work), *simkit.memory_models(TAG, netlists)]
+    sources = [work / "scan_bench.v", *netlists, *simkit.cell_models(TAG, work), *simkit.memory_models(TAG, netlists),
+               *simkit.bond_pads(TAG, work, netlists)]
     if any(master.startswith("sg13g2_IOPad") for master in leaves.values()):
         sources.append(simkit.need(TAG, simkit.PADS))
     output = simkit.icarus(TAG, work, "scan_bench", sources)

@@ -70,6 +70,22 @@ def memory_models(tag, netlists):
     return ([need(tag, SRAM_CORE)] if models else []) + models
 
 
+def bond_pads(tag, work, netlists):
+    """Empty models of the bond pads that a placed chip netlist lists.
+
+    The bond pads have a layout view and no simulation model in the kit,
+    and they only touch the pad net."""
+    names = set()
+    for netlist in netlists:
+        names |= set(re.findall(r"^\s*(bondpad_\w+)\s", Path(netlist).read_text(), flags=re.M))
+    if not names:
+        return []
+    work.mkdir(parents=True, exist_ok=True)
+    stubs = work / "bond_pads.v"
+    stubs.write_text("".join(f"module {name} (inout pad);\nendmodule\n" for name in sorted(names)))
+    return [stubs]
+
+
 def module_ports(tag, netlist, top):
     """Ports of a module in a Yosys netlist as (direction, name, width)."""
     text = Path(netlist).read_text()
