@@ -52,6 +52,7 @@ own-power: $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
 own-gating: $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
 	$(PYTHON) $(OWN)/clock_gating.py $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
 
+# The self-test reads the trace of the last power run, or makes one.
 $(OWN_WORK)/power/workload.vcd:
 	$(PYTHON) $(OWN)/power.py --trace-only
 
@@ -88,6 +89,9 @@ $(OWN_WORK)/trial/7_cts.odb: build/lane/5_place.odb $(OWN)/skew_trial_tree.tcl
 # fail for that fault, not for a missing file.
 SELFTEST := $(OWN_WORK)/selftest
 comma    := ,
+
+# Every clock gate becomes a buffer from its clock to its output.
+UNGATE := s/sg13g2_slgcp_1 (\S+)\s*\(\s*\.CLK\(([^)]*)\),\s*\.GATE\([^)]*\),\s*\.GCLK\(([^)]*)\),\s*\.SCE\([^)]*\)\s*\);/sg13g2_buf_1 $$1 (.A($$2), .X($$3));/g
 
 define expect_fail
 	@mkdir -p $(SELFTEST)
@@ -141,4 +145,3 @@ own-selftest: build/lane/synth.v build/chip/synth.v build/lane/5_place.odb build
 	GOOD_DB=$(OWN_WORK)/trial/7_cts.odb BAD_DB=$(SELFTEST)/lane_skewed.odb $(OPENROAD) $(OWN)/skew_fault.tcl
 	$(call expect_fail,SKEW_DB=$(SELFTEST)/lane_skewed.odb CORNER=slow $(OPENROAD) $(OWN)/port_skew.tcl,skew,from the mean$(comma) over)
 
-UNGATE := s/sg13g2_slgcp_1 (\S+)\s*\(\s*\.CLK\(([^)]*)\),\s*\.GATE\([^)]*\),\s*\.GCLK\(([^)]*)\),\s*\.SCE\([^)]*\)\s*\);/sg13g2_buf_1 $$1 (.A($$2), .X($$3));/g

@@ -157,7 +157,7 @@ def read_vcd(path, windows):
             if head == "b":
                 bits, code = line[1:].split()
                 new = int(bits.replace("x", "0").replace("z", "0"), 2)
-            elif head in "01xz" and line[:1] != "" and len(line) > 1:
+            elif head in ("0", "1", "x", "z"):
                 code = line[1:].strip()
                 new = 1 if head == "1" else 0
             else:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # reset_sim.py
-# Four-state reset simulation of a synthesized netlist
+# Four-state reset simulation of a gate-level netlist
 # =============================================================================
 import argparse
 import sys
