@@ -304,6 +304,7 @@ def main(paths):
             print(f"FAIL  {path}: no such database")
             failed = True
             continue
+        print(f"read  {path}")
         db = odb.read_db(odb.dbDatabase.create(), path)
         block = db.getChip().getBlock()
         blocks.append(("lane" if block.getName() == "demod_lane" else "chip", block))

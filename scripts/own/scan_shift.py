@@ -78,6 +78,14 @@ def main():
     work = Path(args.work or f"build/own/scan_{level}")
     work.mkdir(parents=True, exist_ok=True)
 
+    # Names written by STA escape their brackets, those of the database do not.
+    def plain(name):
+        return name.replace("\\[", "[").replace("\\]", "]")
+
+    for chain in chains:
+        chain["cells"] = [plain(cell) for cell in chain["cells"]]
+        chain["lockups"] = [plain(latch) for latch in chain.get("lockups", [])]
+
     # Lane segments of chip chains
     for chain in chains:
         if "lane_segment" not in chain:
@@ -90,8 +98,8 @@ def main():
         if len(inner) != 1:
             simkit.fail(TAG, f"{args.lane_chains} has no chain {segment[2]} -> {segment[3]} for {chain['name']}")
         print(f"{chain['name']} runs through {segment[1]} {inner[0]['name']} ({len(inner[0]['cells'])} cells) from {args.lane_chains}")
-        chain["cells"] = chain["cells"] + [f"{segment[1]}/{cell}" for cell in inner[0]["cells"]]
-        chain["lockups"] = chain.get("lockups", []) + [f"{segment[1]}/{latch}" for latch in inner[0].get("lockups", [])]
+        chain["cells"] = chain["cells"] + [f"{segment[1]}/{plain(cell)}" for cell in inner[0]["cells"]]
+        chain["lockups"] = chain["lockups"] + [f"{segment[1]}/{plain(latch)}" for latch in inner[0].get("lockups", [])]
 
     # Netlist and chain cells
     modules = instances(netlists)
