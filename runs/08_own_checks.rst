@@ -5,10 +5,12 @@ Run 08: First run of the project's own checks
 1 Run
 =====
 
-The six checks of the project checks document were run at commit 8aa1ccc on
-the synthesized netlists (``make synth-lane synth-chip``) and the placed
-databases (``make place-lane abstract-lane place-chip``) of that commit, with
-``make own-reset own-power own-gating own-floorplan`` and ``make own-selftest``.
+The six checks of the project checks document were run with the scripts of
+commit 8aa1ccc on the synthesized netlists (``make synth-lane synth-chip``)
+and the placed databases (``make place-lane abstract-lane place-chip``) of
+the RTL and flow at 44ebe3f, with ``make own-reset own-power own-gating
+own-floorplan`` and ``make own-selftest``. The later commits of the scripts
+changed no figure.
 ``make own-scan`` and ``make own-skew`` failed as they must, because the flow
 writes no scan netlist and no lane clock tree yet::
 
@@ -58,10 +60,26 @@ The power run reports the following lines::
     idle           0.783     0.712     0.023     0.023     0.023    0.416    1.417
     POWER PASS: idle 0.8%, one lane 34.9% of full load, shared over lane 0.04
 
-The same trace was also read with netlists and placement parasitics written
-from the placed databases (``estimate_parasitics -placement -spef_file``), to
-try the SPEF inputs. Full load rose to 112.855 mW and the ratios stayed at
-0.007, 0.348 and 0.049. The results of all checks are given below.
+The same trace was also read with other netlists, to try the inputs that the
+later stages will give. The figures are compared below.
+
+=========================================  =========  =====  ========  =====
+Netlists read                              Full load  Idle   One lane  S / L
+                                           (mW)       ratio  ratio
+=========================================  =========  =====  ========  =====
+synthesized, no parasitics                 102.997    0.008  0.349     0.044
+placed, with placement SPEF                112.855    0.007  0.348     0.049
+placed chip, lane of the trial tree        109.972    0.007  0.348     0.023
+=========================================  =========  =====  ========  =====
+
+The placed netlists and SPEF files were written from the placed databases
+with ``estimate_parasitics -placement -spef_file``. Before the lane has a
+tree, each chip root gate drives the lane's whole clock net, about 2,800
+flops and gates, and that load is counted as shared power. With the trial
+tree the gate drives one buffer and the tree is counted in the lane, so
+S / L halves. The figure before the tree therefore overstates S / L.
+
+The results of all checks are given below.
 
 ==================================  ==================================  ===========
 Check                               Result                              Verdict
