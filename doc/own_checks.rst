@@ -61,7 +61,7 @@ fault and requires it to fail for that fault (section 8).
 2 Reset Simulation
 ==================
 
-``scripts/own/reset_sim.py`` simulates a synthesized netlist in Icarus from an
+``scripts/own/reset_sim.py`` simulates a gate-level netlist in Icarus from an
 all-unknown start. The lane netlist runs alone, and the chip netlist runs with
 the lane netlist under its three lane instances. The kit's standard-cell, SRAM
 and pad models are used. The script writes a run-time copy of the cell models
@@ -192,7 +192,9 @@ and correlated signals are treated as independent. The clock gate outputs
 follow the propagated enable, so a gate whose enable is a function of several
 flops may open more or less often than in the trace. On the synthesized
 netlists no wire is loaded, so switching power is low until the routed SPEF
-files are given. The ratios, not the absolute figures, are the targets.
+files are given. Until the lane has a clock tree, each chip root gate drives
+the lane's whole clock net, and that load counts as shared power, so S / L is
+overstated (run 08). The ratios, not the absolute figures, are the targets.
 
 5 Clock Gating
 ==============
