@@ -92,10 +92,14 @@ class Tracer:
                 connection = bits(stack[-1][2].get(port, ""))
                 if not connection or connection == [""]:
                     result = f"open port {net}"
-                else:
+                elif len(connection) > 1:
                     # Concatenations list the highest bit first.
-                    position = len(connection) - 1 - int(index[1]) if index and len(connection) > 1 else 0
+                    position = len(connection) - 1 - int(index[1]) if index else 0
                     result = self.trace(stack[:-1], connection[position], depth + 1)
+                elif index and not connection[0].endswith("]"):
+                    result = self.trace(stack[:-1], f"{connection[0]}[{index[1]}]", depth + 1)
+                else:
+                    result = self.trace(stack[:-1], connection[0], depth + 1)
         else:
             result = f"undriven {net}"
         self.memo[key] = result
