@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-import netlist as netlists
+import netlist
 import simkit
 
 TAG = "POWER"
@@ -25,10 +25,10 @@ BENCH_SCOPE = "power_trace.bench.dut"
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-IDLE_MAX = 0.15
-ONE_LANE_MAX = 0.45
+IDLE_MAX             = 0.15
+ONE_LANE_MAX         = 0.45
 SHARED_OVER_LANE_MAX = 0.64
-MATCHED_MIN = 0.95
+MATCHED_MIN          = 0.95
 
 
 def fail(text):
@@ -358,8 +358,8 @@ def main():
     variables, toggles, high, spans = read_vcd(vcd, windows)
 
     # Flops and inputs matched to the trace
-    design = netlists.Design([chip_netlist, lane_netlist], "singida_chip")
-    flops = [path for path, master in design.leaves.items() if netlists.is_flop(master)]
+    design = netlist.Design([chip_netlist, lane_netlist], "singida_chip")
+    flops = [path for path, master in design.leaves.items() if netlist.is_flop(master)]
     activities = {}
     elements = array_elements(variables)
     for path in flops:
