@@ -39,3 +39,6 @@ of it gave the same figures. Run 08c used the RTL of
 13cb794 before its comments were revised. The placement slack of runs 08a to
 08d was -0.150, +0.073, +0.059 and +0.282 ns. Record 08 also lists three runs
 made on uncommitted trees.
+Run 09 is a model and bench run, recorded in ``09_restart_start_samples.rst``.
+Run 10 is the first run of the project's own checks, recorded in
+``10_own_checks.rst``.

@@ -1,0 +1,147 @@
+# =============================================================================
+# own.mk
+# Project checks outside the sign-off command
+# =============================================================================
+.PHONY: own own-reset own-scan own-power own-gating own-skew own-floorplan own-selftest
+
+OWN      := scripts/own
+OWN_WORK := build/own
+
+own: own-reset own-scan own-power own-gating own-skew own-floorplan
+
+# -----------------------------------------------------------------------------
+# Reset simulation
+# -----------------------------------------------------------------------------
+RESET_LANE_NETLIST ?= build/lane/synth.v
+RESET_CHIP_NETLIST ?= build/chip/synth.v
+
+own-reset: $(RESET_LANE_NETLIST) $(RESET_CHIP_NETLIST)
+	$(PYTHON) $(OWN)/reset_sim.py lane --netlist $(RESET_LANE_NETLIST)
+	$(PYTHON) $(OWN)/reset_sim.py chip --netlist $(RESET_CHIP_NETLIST) --netlist $(RESET_LANE_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+# The scan stages write each level's chains and scan netlist. A chip chain
+# runs through a lane chain, so the chip run reads the lane's files too.
+SCAN_LANE_CHAINS  ?= build/lane/scan_chains.json
+SCAN_LANE_NETLIST ?= build/lane/scan.v
+SCAN_CHIP_CHAINS  ?= build/chip/scan_chains.json
+SCAN_CHIP_NETLIST ?= build/chip/scan.v
+
+own-scan:
+	$(PYTHON) $(OWN)/scan_shift.py $(SCAN_LANE_CHAINS) $(SCAN_LANE_NETLIST)
+	$(PYTHON) $(OWN)/scan_shift.py $(SCAN_CHIP_CHAINS) $(SCAN_CHIP_NETLIST) $(SCAN_LANE_NETLIST) \
+	    --lane-chains $(SCAN_LANE_CHAINS)
+
+# -----------------------------------------------------------------------------
+# Power and clock gating
+# -----------------------------------------------------------------------------
+# Parasitics are optional, so the synthesized netlists serve until the
+# routed ones exist.
+POWER_CHIP_NETLIST ?= build/chip/synth.v
+POWER_LANE_NETLIST ?= build/lane/synth.v
+POWER_CHIP_SPEF    ?=
+POWER_LANE_SPEF    ?=
+POWER_ARGS = --chip-netlist $(POWER_CHIP_NETLIST) --lane-netlist $(POWER_LANE_NETLIST) \
+    $(if $(POWER_CHIP_SPEF),--chip-spef $(POWER_CHIP_SPEF)) $(if $(POWER_LANE_SPEF),--lane-spef $(POWER_LANE_SPEF))
+
+own-power: $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
+	$(PYTHON) $(OWN)/power.py $(POWER_ARGS)
+
+own-gating: $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
+	$(PYTHON) $(OWN)/clock_gating.py $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
+
+# The self-test reads the trace of the last power run, or makes one.
+$(OWN_WORK)/power/workload.vcd:
+	$(PYTHON) $(OWN)/power.py --trace-only
+
+# -----------------------------------------------------------------------------
+# Utilization and lane density
+# -----------------------------------------------------------------------------
+# The floorplan check reports both, so this runs it on the latest databases.
+FLOORPLAN_LANE_DB ?= build/lane/5_place.odb
+FLOORPLAN_CHIP_DB ?= build/chip/5_place.odb
+
+own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
+
+# -----------------------------------------------------------------------------
+# Port-register skew
+# -----------------------------------------------------------------------------
+SKEW_DB   ?= build/lane/7_cts.odb
+SKEW_SPEF ?=
+
+own-skew:
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF) CORNER=slow $(OPENROAD) $(OWN)/port_skew.tcl
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF) CORNER=fast $(OPENROAD) $(OWN)/port_skew.tcl
+
+# A database of its own, so the check can be tried before the lane flow
+# builds a clock tree.
+$(OWN_WORK)/trial/7_cts.odb: build/lane/5_place.odb $(OWN)/skew_trial_tree.tcl
+	@mkdir -p $(@D)
+	TRIAL_DB=$@ $(OPENROAD) $(OWN)/skew_trial_tree.tcl > $(@D)/skew_trial_tree.log 2>&1 || (tail -20 $(@D)/skew_trial_tree.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Checks on bad inputs
+# -----------------------------------------------------------------------------
+# Each check must fail on a copy of its input with one planted fault, and
+# fail for that fault, not for a missing file.
+SELFTEST := $(OWN_WORK)/selftest
+comma    := ,
+
+# Every clock gate becomes a buffer from its clock to its output.
+UNGATE := s/sg13g2_slgcp_1 (\S+)\s*\(\s*\.CLK\(([^)]*)\),\s*\.GATE\([^)]*\),\s*\.GCLK\(([^)]*)\),\s*\.SCE\([^)]*\)\s*\);/sg13g2_buf_1 $$1 (.A($$2), .X($$3));/g
+
+define expect_fail
+	@mkdir -p $(SELFTEST)
+	@if $(1) > $(SELFTEST)/$(2).log 2>&1; then \
+	    tail -5 $(SELFTEST)/$(2).log; echo "SELFTEST FAIL: $(2) passed on a bad input"; exit 1; fi
+	@grep -q "$(3)" $(SELFTEST)/$(2).log || \
+	    (tail -5 $(SELFTEST)/$(2).log; echo "SELFTEST FAIL: $(2) failed for another reason"; exit 1)
+	@grep -h "FAIL" $(SELFTEST)/$(2).log | tail -1
+	@echo "selftest $(2): failed as expected"
+endef
+
+own-selftest: build/lane/synth.v build/chip/synth.v build/lane/5_place.odb build/chip/5_place.odb \
+              $(OWN_WORK)/power/workload.vcd $(OWN_WORK)/trial/7_cts.odb
+	@mkdir -p $(SELFTEST)
+
+	@# Reset: the bit_data flop of the lane with its reset pin tied off
+	sed '/\\bit_data\$$_DFF_PN0_ *(/,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' build/lane/synth.v > $(SELFTEST)/lane_no_reset.v
+	@! cmp -s build/lane/synth.v $(SELFTEST)/lane_no_reset.v || (echo "SELFTEST FAIL: reset fault not planted"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/reset_sim.py lane --netlist $(SELFTEST)/lane_no_reset.v --work $(SELFTEST)/reset,reset,bit_data first unknown)
+
+	@# Scan: the sample lane as it is, then with a cut chain and with two cells swapped
+	$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample.json tests/cases/scan_sample.v --work $(SELFTEST)/scan_good
+	sed 's/\.SCD(\\count\[1\] )/.SCD(1'"'"'b0)/' tests/cases/scan_sample.v > $(SELFTEST)/scan_cut.v
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample.json $(SELFTEST)/scan_cut.v --work $(SELFTEST)/scan_cut,scan_cut,1 of 2 chains do not shift)
+	sed 's/"delay\[0\]\$$_DFF_PN0_", "delay\[1\]\$$_DFF_PN0_"/"delay[1]$$_DFF_PN0_", "delay[0]$$_DFF_PN0_"/' tests/cases/scan_sample.json > $(SELFTEST)/scan_swapped.json
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py $(SELFTEST)/scan_swapped.json tests/cases/scan_sample.v --work $(SELFTEST)/scan_swapped,scan_swapped,off the described order)
+
+	@# Scan through a lane: the chip sample as it is, then with its lane segments swapped
+	$(PYTHON) $(OWN)/scan_shift.py tests/cases/scan_sample_chip.json tests/cases/scan_sample_chip.v tests/cases/scan_sample.v \
+	    --lane-chains tests/cases/scan_sample.json --work $(SELFTEST)/scan_chip_good
+	sed 's/scan_in\[0\]->scan_out\[0\]/SEGMENT/; s/scan_in\[1\]->scan_out\[1\]/scan_in[0]->scan_out[0]/; s/SEGMENT/scan_in[1]->scan_out[1]/' \
+	    tests/cases/scan_sample_chip.json > $(SELFTEST)/scan_chip_swapped.json
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py $(SELFTEST)/scan_chip_swapped.json tests/cases/scan_sample_chip.v tests/cases/scan_sample.v \
+	    --lane-chains tests/cases/scan_sample.json --work $(SELFTEST)/scan_chip_swapped,scan_chip_swapped,off the described order)
+
+	@# Power and gating: every clock gate of both netlists made a buffer
+	perl -0pe '$(UNGATE)' build/chip/synth.v > $(SELFTEST)/chip_ungated.v
+	perl -0pe '$(UNGATE)' build/lane/synth.v > $(SELFTEST)/lane_ungated.v
+	@! grep -q sg13g2_slgcp $(SELFTEST)/chip_ungated.v $(SELFTEST)/lane_ungated.v || (echo "SELFTEST FAIL: gates left"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/clock_gating.py $(SELFTEST)/chip_ungated.v $(SELFTEST)/lane_ungated.v,gating,of flops behind a clock gate)
+	$(call expect_fail,$(PYTHON) $(OWN)/power.py --vcd $(OWN_WORK)/power/workload.vcd --chip-netlist $(SELFTEST)/chip_ungated.v \
+	    --lane-netlist $(SELFTEST)/lane_ungated.v --work $(SELFTEST)/power,power,missed: idle over full load)
+
+	@# Floorplan: a lane with a fifth of its core blocked, and a chip without its lane
+	GOOD_DB=build/lane/5_place.odb BAD_DB=$(SELFTEST)/lane_blocked.odb $(OPENROAD) $(OWN)/density_fault.tcl
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py $(SELFTEST)/lane_blocked.odb,density,FAIL  floorplan_lane/density)
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py build/chip/5_place.odb,utilization,FAIL  floorplan_chip/utilization)
+
+	@# Skew: the trial tree as it is, then with the lock register on the clock root
+	$(MAKE) --no-print-directory own-skew SKEW_DB=$(OWN_WORK)/trial/7_cts.odb
+	GOOD_DB=$(OWN_WORK)/trial/7_cts.odb BAD_DB=$(SELFTEST)/lane_skewed.odb $(OPENROAD) $(OWN)/skew_fault.tcl
+	$(call expect_fail,SKEW_DB=$(SELFTEST)/lane_skewed.odb CORNER=slow $(OPENROAD) $(OWN)/port_skew.tcl,skew,from the mean$(comma) over)
+
