@@ -71,7 +71,7 @@
       "+test=mid_rate",
       "+test=spi",
       "+test=bist",
-      "+test=lane_control",
+      "+test=lane_control", "+test=test_mode",
       "+test=reset_chip +seed=1",
       "+test=reset_chip +seed=7",
       "+test=reset_soft +seed=2",

@@ -214,6 +214,7 @@ Run                        Checks                                  Covers       
 ``test=spi``               register map, frames, chip select       R1, R9, C2      0.41 ms
 ``test=bist``              BIST off, beside a lane, erased image   R7              4.1 ms
 ``test=lane_control``      start, stop, restart, retune, LANE_ON   R2, R8, R9, C3  2.2 ms
+``test=test_mode``         test clocks and resets in traffic       R11             1.8 ms
 ``test=reset_chip``        chip reset in traffic and frames        R1              2.3 ms
 ``test=reset_soft``        soft reset, frame clear in traffic      R10             2.4 ms
 =========================  ======================================  ==============  =========
@@ -396,6 +397,22 @@ nothing, the response must still answer the read before them, and every lane
 must keep its lock and bits. Lastly a soft reset of lane 2 while its clock is
 off must still reset its ``FREQ``.
 
+5.10 Test Mode
+--------------
+
+Lane 0 is brought up on the workload case, a register is read so that the SPI
+response register holds a mixed pattern, and ``test_mode`` is raised with
+``scan_en`` low while bytes flow. ``clk_div`` and ``clk_spi`` then run on
+``clk_core`` and ``spi_cs_n`` no longer clears the SPI frame logic, so with
+``spi_cs_n`` high ``spi_miso`` must change at least four times in 64 core
+cycles. The run then waits for a byte on the output bus and pulls ``rst_n`` low.
+Without its synchronizer the reset must clear ``out_valid``, ``out_data`` and
+``out_lane`` within 2 ns. After ``test_mode`` falls, an ordinary chip reset and
+the first-frame checks of section 5.8 follow. The byte checker is off in test
+mode, because the output bus then runs at the core rate. Versions of the RTL
+with the reset bypass stuck, with ``clk_spi`` stuck in test mode, or with the
+chip-select clear kept in test mode each failed this run.
+
 6 Fault Check
 =============
 
@@ -446,11 +463,12 @@ Run                        Result   Note
 ``test=spi``               pass
 ``test=bist``              pass
 ``test=lane_control``      pass
+``test=test_mode``         pass
 ``test=reset_chip``        pass     seeds 1, 7 and 3
 ``test=reset_soft``        pass     seeds 2 and 5
 =========================  =======  ==========================================
 
-All eleven runs take 16 to 25 s together on a shared machine, after a build of
+All twelve runs take 16 to 25 s together on a shared machine, after a build of
 about 40 s.
 
 The sign-off mutant check was run at commit cb40fb9, before the register
@@ -476,7 +494,9 @@ over all modules. The chip's survivors are the following.
 * 27 (lane 0 gate-enable flop stuck at 1): the lane clock keeps running, which
   only the power figures show.
 * 28 and 29 (reset synchronizer bypass, SPI clock mux) and 30 (``scan_en``
-  pad): test mode only. The bench holds ``test_mode`` and ``scan_en`` low.
+  pad): test mode only. ``test=test_mode`` (section 5.10) was added for 28
+  and 29 and fails on both by hand. ``scan_en`` only opens clock gates and
+  guards the SRAMs, which no pin shows before scan insertion.
 * Control 90 (lane 2 resampler ``finishing && run``): not caught yet.
 
 The lane's survivors are 6 (NCO octave bit, which changes the carrier step at

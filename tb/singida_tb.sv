@@ -198,8 +198,8 @@ module singida_tb;
     end
   end
 
-  // Divided clock period, while rst_n stays high. Both divided clocks rise
-  // with a rising edge of clk_core.
+  // Divided clock period, while rst_n stays high outside test mode. Both
+  // divided clocks rise with a rising edge of clk_core.
   real adc_clk_rise_ns;
   real reset_rise_ns;
   real clk_core_rise_ns;
@@ -210,7 +210,7 @@ module singida_tb;
   always @(posedge adc_clk) begin
     real measured;
     measured = $realtime - adc_clk_rise_ns;
-    if (rst_n && adc_clk_rise_ns > reset_rise_ns + 20.0 * period_ns) begin
+    if (rst_n && !test_mode && adc_clk_rise_ns > reset_rise_ns + 20.0 * period_ns) begin
       if (measured < 3.99 * period_ns || measured > 4.01 * period_ns)
         fail($sformatf("adc_clk period %0.3f ns", measured));
       if (out_clk !== adc_clk)
@@ -1310,6 +1310,72 @@ module singida_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+
+  // With test_mode high, clk_div and clk_spi run on clk_core, the SPI frame
+  // logic is no longer cleared by spi_cs_n, and rst_n acts on every domain
+  // without its synchronizer (R11). The output bus then runs at the core
+  // rate, so the byte checker is switched off.
+  task automatic test_test_mode();
+    logic [7:0] data;
+    int         miso_edges;
+    logic       miso_last;
+    real        deadline;
+
+    watchdog_ns = 3.0e6 + 2.0 * lock_timeout_ns();
+    bring_up(3'b001);
+    spi_read(CHIP_ID, data);
+
+    u_rx.enabled = 1'b0;
+    @(posedge clk_core);
+    #(1.0);
+    test_mode = 1'b1;
+
+    // The frame counter steps on clk_core with spi_cs_n high. One edge may
+    // come from the clock switch itself.
+    miso_edges = 0;
+    miso_last  = spi_miso;
+    repeat (64) begin
+      @(negedge clk_core);
+      if (spi_miso !== miso_last)
+        miso_edges++;
+      miso_last = spi_miso;
+    end
+    $display("spi_miso changed %0d times in 64 test-mode cycles", miso_edges);
+    if (miso_edges < 4)
+      fail($sformatf("spi_miso changed %0d times in test mode with spi_cs_n high", miso_edges));
+
+    // A reset while a byte is on the bus clears the bus at once
+    deadline = $realtime + 200.0 * symbol_ns;
+    while (out_valid !== 1'b1 && $realtime < deadline)
+      @(posedge clk_core);
+    if (out_valid !== 1'b1)
+      fail("no byte on the output bus in test mode");
+    #(1.0);
+    rst_n = 1'b0;
+    #(1.0);
+    lock_low = 3'b111;
+    for (int k = 0; k < LANES; k++)
+      sessions[k]++;
+    #(1.0);
+    if (out_valid !== 1'b0 || out_data !== 8'h00 || out_lane !== 2'b00)
+      fail($sformatf("output bus %b %02h %b during a test-mode reset", out_valid, out_data, out_lane));
+    #(RESET_LOW_NS - 2.0);
+    rst_n = 1'b1;
+    #(RESET_LOW_NS);
+
+    // Back to functional mode through an ordinary reset. The divided clocks
+    // restart at the switch, so their period is judged from there.
+    test_mode = 1'b0;
+    reset_rise_ns = $realtime;
+    #(RESET_LOW_NS);
+    chip_reset(RESET_LOW_NS);
+    u_rx.enabled = 1'b1;
+    check_after_reset(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -1358,6 +1424,10 @@ module singida_tb;
       "reset_chip": begin
         load_case("workload");
         test_reset_chip();
+      end
+      "test_mode": begin
+        load_case("workload");
+        test_test_mode();
       end
       "reset_soft": begin
         load_case("workload");
