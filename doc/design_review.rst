@@ -128,8 +128,10 @@ document. A test marked planned does not exist yet.
      - Six chains, each a sixth of the shared flops stitched ahead of a lane
        chain with a lockup latch at the lane entry. ``test_mode`` bypasses the
        chip-select clear and the reset synchronizers.
-     - Scan shift simulation through every chain, CI floorplan and scan check
-       of chain count and lengths (planned)
+     - Chip bench run ``test=test_mode``: the SPI frame logic steps on
+       ``clk_core`` with ``spi_cs_n`` high, and a reset clears the output bus
+       at once. Scan shift simulation through every chain and the CI
+       floorplan and scan check of chain count and lengths
    * - R12
      - The 512x32 read data arrives 6.45 ns after the clock at the slow corner,
        6.77 ns with derate, which leaves 1.35 ns, less than a 32-bit compare
