@@ -471,14 +471,15 @@ Run                        Result   Note
 All twelve runs take 16 to 25 s together on a shared machine, after a build of
 about 40 s.
 
-The sign-off mutant check was run at commit cb40fb9, before the register
-read-back and the mid_rate state check were added
-(``signoff run signoff/chip.toml --only mutants`` and the same for the lane). At
-the chip it caught 20 of 30 mutants over all modules, with 2 more proved
-equivalent, and the control draw passed. At the lane it caught 19 of 30, with 3
+The sign-off mutant check was last run at commit 21fdac8
+(``signoff run signoff/chip.toml --only mutants`` and the same for the lane).
+At the chip it caught 21 of 30 mutants over all modules, with 1 more proved
+equivalent, and the control draw passed. At the lane it caught 23 of 30, with 6
 proved equivalent, and the control draw passed. Both are below the 26 required
 over all modules. The chip's survivors are the following.
 
+* 2 (lane 2 resampler ``advance`` never reset): ``start`` clears it before its
+  first use. The proof did not finish once the slot decodes were registered.
 * 4 (lane 0 mixer operand bit 9 of the low partial product): the error is
   small and changes no decision, bit or ``FREQ_EST`` read.
 * 5 (lane 1 Viterbi ``decisions`` never reset): every decision is written
@@ -487,27 +488,23 @@ over all modules. The chip's survivors are the following.
   a few cycles, long before an SPI frame can clear ``LANE_ON``.
 * 14 (``OUT_OVERFLOW`` never cleared by its read): no legal traffic overflows
   the output FIFO, so the register reads 0 either way.
-* 19 (lane 1 STOPPING counter bit): STOPPING ends in 8 in place of 16 cycles,
+* 18 (lane 1 STOPPING counter bit): STOPPING ends in 8 in place of 16 cycles,
   which no pin shows.
 * 21 (lane 0 BIST read select on write cycles): the SRAM model returns the
   written word, so the extra compare passes.
 * 27 (lane 0 gate-enable flop stuck at 1): the lane clock keeps running, which
   only the power figures show.
-* 28 and 29 (reset synchronizer bypass, SPI clock mux) and 30 (``scan_en``
-  pad): test mode only. ``test=test_mode`` (section 5.10) was added for 28
-  and 29 and fails on both by hand. ``scan_en`` only opens clock gates and
+* 30 (``scan_en`` pad stuck at 0): ``scan_en`` only opens clock gates and
   guards the SRAMs, which no pin shows before scan insertion.
 * Control 90 (lane 2 resampler ``finishing && run``): not caught yet.
 
-The lane's survivors are 6 (NCO octave bit, which changes the carrier step at
-DECIM 8 only), 11, 12 and 13 (SRAM wrapper read registers, unobservable
-outside BIST), 18 (BIST done), 19 and 22 (matched filter), 23 (``COEF_ADDR``
-low-byte shadow), 27 (sample buffer address at start), 30 (carrier loop
-decision at start) and 31 (``LOCK_TH`` bit 3 held on other writes), and in the
-control draw 92, 95 (``RSTEP`` low byte never written) and 101. The read-back of
-every lane register with its own pattern (section 5.5) and the mid_rate state
-check (section 5.4) were added for 6, 23, 31 and 95, and have not been through
-a mutant run yet.
+The mutants of the reset bypass and of the SPI test clock, which survived the
+earlier draw, are caught by ``test=test_mode`` (section 5.10). The lane's
+survivors are 11 and 12 (SRAM wrapper read registers, unobservable outside
+BIST), 19 (BIST done), 23 (matched filter delay line bit), 25 (``COEF_ADDR``
+low-byte shadow, despite the read-back of section 5.5), 29 (sample buffer
+address at start) and 35 (carrier loop decision at start), and in the control
+draw 99 (matched filter product valid).
 
 Open items:
 
