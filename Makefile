@@ -4,7 +4,7 @@
 # =============================================================================
 include flow/flow.mk
 
-.PHONY: synth-lane floorplan-lane place-lane timing-lane groute-lane abstract-lane
+.PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip place-chip timing-chip groute-chip
 .PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
 
@@ -20,8 +20,11 @@ place-lane:     build/lane/5_place.odb
 timing-lane:    $(MODES:%=build/lane/reports/place_%.txt)
 groute-lane:    build/lane/6_groute.odb
 abstract-lane:  build/lane/demod_lane.lef
+scan-lane:      build/lane/5_scan_chains.odb
+cts-lane:       build/lane/6_cts.odb
 
-LANE_SDC := flow/lane/func.sdc flow/lane/ports.sdc
+LANE_SDC      := flow/lane/func.sdc flow/lane/ports.sdc
+LANE_FLOW_SDC := flow/lane/flow.sdc flow/lane/ports.sdc
 
 $(STAMPS)/lane_synth.sum: $(LANE_RTL) designs/lane.json flow/lane/synth.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -34,9 +37,15 @@ $(STAMPS)/lane_pins.sum: flow/lane/pins.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_macros.sum: flow/lane/macros.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
+$(STAMPS)/lane_scan_flops.sum: flow/lane/scan_flops.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 $(STAMPS)/lane_pdn.sum: flow/lane/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_place.sum: flow/lane/place.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_scan_chains.sum: flow/lane/scan_chains.tcl $(LANE_FLOW_SDC) flow/checks.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_cts.sum: flow/lane/cts.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_timing.sum: flow/lane/timing.tcl $(MODES:%=flow/lane/%.sdc) $(LANE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -61,12 +70,24 @@ build/lane/2_pins.odb: build/lane/1_floorplan.odb $(STAMPS)/lane_pins.sum
 build/lane/3_macros.odb: build/lane/2_pins.odb $(STAMPS)/lane_macros.sum
 	$(call openroad_stage,flow/lane/macros.tcl,3_macros)
 
-build/lane/4_pdn.odb: build/lane/3_macros.odb $(STAMPS)/lane_pdn.sum
+# Flops become scan flops before the grid, since cell swaps on this kit
+# crash once it is built.
+build/lane/3_scan_flops.odb: build/lane/3_macros.odb $(STAMPS)/lane_scan_flops.sum
+	$(call openroad_stage,flow/lane/scan_flops.tcl,3_scan_flops)
+
+build/lane/4_pdn.odb: build/lane/3_scan_flops.odb $(STAMPS)/lane_pdn.sum
 	$(call openroad_stage,flow/lane/pdn.tcl,4_pdn)
 
 build/lane/5_place.odb: build/lane/4_pdn.odb $(STAMPS)/lane_place.sum
 	$(call openroad_stage,flow/lane/place.tcl,5_place)
 	@cat build/lane/reports/place_summary.txt
+
+build/lane/5_scan_chains.odb: build/lane/5_place.odb $(STAMPS)/lane_scan_chains.sum
+	$(call openroad_stage,flow/lane/scan_chains.tcl,5_scan_chains)
+	@cat build/lane/reports/scan_chains.txt
+
+build/lane/6_cts.odb: build/lane/5_scan_chains.odb $(STAMPS)/lane_cts.sum
+	$(call openroad_stage,flow/lane/cts.tcl,6_cts)
 
 # A session keeps the constraints that it reads, so each mode has its own.
 build/lane/reports/place_%.txt: build/lane/5_place.odb $(STAMPS)/lane_timing.sum
@@ -168,8 +189,9 @@ ci-early: build/lane/5_place.odb build/lane/demod_lane.lef build/chip/synth.v
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/5_place.odb --out build/flow/ci/lane_early
 	$(SIGNOFF) run signoff/chip.toml --early build/chip/synth.v --out build/flow/ci/chip_early
 
-check-floorplan: build/lane/5_place.odb build/chip/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py build/lane/5_place.odb build/chip/5_place.odb
+# The lane is checked once its chains are stitched, so the chains count too.
+check-floorplan: build/lane/5_scan_chains.odb build/chip/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py build/lane/5_scan_chains.odb build/chip/5_place.odb
 
 clean-flow:
 	rm -rf build/lane build/chip $(STAMPS)

@@ -3,6 +3,7 @@
 # check_floorplan.py
 # Floorplan, pin, layer and scan rules on placed databases
 # =============================================================================
+import json
 import os
 import re
 import sys
@@ -40,6 +41,9 @@ STRIP_PATTERNS = [
     ("east", [r"u_core\.u_byte_packer\.", r"core_out_"]),
 ]
 LANE_SCAN_CHAINS = 2
+CHAIN_LENGTH_SPREAD = 0.10
+# First stages of sync_2ff and reset_sync, by their register names.
+SYNC_FIRST_STAGE = r"(^|\.)(stage1|release_n)(\$|\[|$)"
 MEMORY_ORDER = [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
@@ -110,7 +114,7 @@ def routing_layers(script):
 # -----------------------------------------------------------------------------
 # Lane
 # -----------------------------------------------------------------------------
-def check_lane(block, report):
+def check_lane(block, report, folder):
     dbu = block.getDbUnitsPerMicron()
     die, core = block.getDieArea(), block.getCoreArea()
     insts = list(block.getInsts())
@@ -173,6 +177,76 @@ def check_lane(block, report):
     scan_flops = [inst.getName() for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdfrbp")]
     flops = [inst.getName() for inst in insts if re.match(r"sg13g2_s?dfrbp", inst.getMaster().getName())]
     report.item("scan_flops", flops and len(scan_flops) == len(flops), f"{len(scan_flops)} of {len(flops)} flops are scan flops")
+    check_chains(block, report, scan_flops, folder / "scan_chains.json")
+
+
+def plain_name(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def scan_successor(net):
+    """The scan inputs and ports that a net reaches through buffers."""
+    found, nets, seen = [], [net], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        found += [f"port {bterm.getName()}" for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            if pin == "SCD":
+                found.append(inst)
+            elif re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+                nets += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+    return found
+
+
+def check_chains(block, report, scan_flops, listing):
+    """Traces each chain from its scan input, through buffers, to its output."""
+    chains, problems = [], []
+    for index in range(LANE_SCAN_CHAINS):
+        start = block.findBTerm(f"scan_in[{index}]")
+        cells, net = [], start.getNet() if start else None
+        while net is not None:
+            reached = scan_successor(net)
+            if len(reached) != 1:
+                problems.append(f"chain{index} branches or stops after {len(cells)} cells ({len(reached)} successors)")
+                break
+            if isinstance(reached[0], str):
+                if reached[0] != f"port scan_out[{index}]":
+                    problems.append(f"chain{index} ends on {reached[0]}")
+                break
+            cells.append(reached[0])
+            if len(cells) > len(scan_flops):
+                problems.append(f"chain{index} loops")
+                break
+            net = reached[0].findITerm("Q").getNet()
+        chains.append(cells)
+
+    lengths = [len(cells) for cells in chains]
+    stitched = {inst.getName() for cells in chains for inst in cells}
+    if len(stitched) != sum(lengths) or stitched != set(scan_flops):
+        problems.append(f"{len(stitched)} distinct cells in the chains against {len(scan_flops)} scan flops")
+    if not lengths or min(lengths) == 0 or max(lengths) > (1 + CHAIN_LENGTH_SPREAD) * min(lengths):
+        problems.append(f"lengths {lengths} differ by more than {100 * CHAIN_LENGTH_SPREAD:.0f}%")
+    tails = [cells[-1].getName() for cells in chains if cells and re.search(SYNC_FIRST_STAGE, cells[-1].getName())]
+    if tails:
+        problems.append(f"chains end on synchronizer first stages {tails}")
+
+    # The shift simulation reads the chain list written beside the database.
+    if not listing.exists():
+        problems.append(f"no chain list at {listing}")
+    else:
+        listed = json.loads(listing.read_text())["chains"]
+        traced = [[plain_name(inst.getName()) for inst in cells] for cells in chains]
+        if [chain["cells"] for chain in listed] != traced:
+            problems.append(f"{listing} does not list the traced shift order")
+    report.item("scan_chains", not problems,
+                f"{len(chains)} of {LANE_SCAN_CHAINS} chains traced, {lengths} flops (lengths within {100 * CHAIN_LENGTH_SPREAD:.0f}%)"
+                + (f": {'; '.join(problems)}" if problems else ""))
 
 
 # -----------------------------------------------------------------------------
@@ -292,13 +366,13 @@ def main(paths):
             continue
         db = odb.read_db(odb.dbDatabase.create(), path)
         block = db.getChip().getBlock()
-        blocks.append(("lane" if block.getName() == "demod_lane" else "chip", block))
-    lane_block = next((block for level, block in blocks if level == "lane"), None)
+        blocks.append(("lane" if block.getName() == "demod_lane" else "chip", block, Path(path).parent))
+    lane_block = next((block for level, block, folder in blocks if level == "lane"), None)
 
-    for level, block in blocks:
+    for level, block, folder in blocks:
         report = Report(f"floorplan_{level}")
         if level == "lane":
-            check_lane(block, report)
+            check_lane(block, report, folder)
         else:
             check_chip(block, report, lane_block)
 

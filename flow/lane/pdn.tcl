@@ -4,7 +4,7 @@
 # =============================================================================
 set level      lane
 set top        demod_lane
-set checkpoint build/lane/3_macros.odb
+set checkpoint build/lane/3_scan_flops.odb
 source flow/load.tcl
 
 # -----------------------------------------------------------------------------

@@ -29,6 +29,11 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 # -----------------------------------------------------------------------------
 global_placement -density 0.65
 
+# Synthesis leaves one tie cell of each kind for the whole lane, and the high
+# one holds every memory's bit-mask pins. Each load gets a tie of its own.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
 # -----------------------------------------------------------------------------
 # Design repair and legal placement
 # -----------------------------------------------------------------------------
