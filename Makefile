@@ -1,6 +1,6 @@
 # =============================================================================
 # Makefile
-# Synthesis, floorplan, placement and global route of lane and chip
+# Lane and chip flows, from synthesis to layout
 # =============================================================================
 include flow/flow.mk
 
@@ -18,10 +18,12 @@ synth-lane:     build/lane/synth.v
 floorplan-lane: build/lane/4_pdn.odb
 place-lane:     build/lane/5_place.odb
 timing-lane:    $(MODES:%=build/lane/reports/place_%.txt)
-groute-lane:    build/lane/6_groute.odb
-abstract-lane:  build/lane/demod_lane.lef
 scan-lane:      build/lane/5_scan_chains.odb
 cts-lane:       build/lane/6_cts.odb
+groute-lane:    build/lane/7_groute.odb
+route-lane:     build/lane/8_route.odb
+gds-lane:       build/lane/final.odb
+abstract-lane:  build/lane/demod_lane.lef
 
 LANE_SDC      := flow/lane/func.sdc flow/lane/ports.sdc
 LANE_FLOW_SDC := flow/lane/flow.sdc flow/lane/ports.sdc
@@ -49,9 +51,13 @@ $(STAMPS)/lane_cts.sum: flow/lane/cts.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC)
 	$(stamp)
 $(STAMPS)/lane_timing.sum: flow/lane/timing.tcl $(MODES:%=flow/lane/%.sdc) $(LANE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
-$(STAMPS)/lane_groute.sum: flow/lane/groute.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+$(STAMPS)/lane_groute.sum: flow/lane/groute.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
-$(STAMPS)/lane_abstract.sum: flow/lane/abstract.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+$(STAMPS)/lane_route.sum: flow/lane/route.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_final.sum: flow/lane/final.tcl flow/stream_gds.py $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_abstract.sum: flow/lane/abstract.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/lane/synth.v: $(STAMPS)/lane_synth.sum
@@ -88,22 +94,33 @@ build/lane/5_scan_chains.odb: build/lane/5_place.odb $(STAMPS)/lane_scan_chains.
 
 build/lane/6_cts.odb: build/lane/5_scan_chains.odb $(STAMPS)/lane_cts.sum
 	$(call openroad_stage,flow/lane/cts.tcl,6_cts)
+	@cat build/lane/reports/cts_summary.txt
 
 # A session keeps the constraints that it reads, so each mode has its own.
 build/lane/reports/place_%.txt: build/lane/5_place.odb $(STAMPS)/lane_timing.sum
 	$(call openroad_stage,flow/lane/timing.tcl,5_timing_$*,MODE=$*)
 	@head -1 $@
 
-build/lane/6_groute.odb: build/lane/5_place.odb $(STAMPS)/lane_groute.sum
-	$(call openroad_stage,flow/lane/groute.tcl,6_groute)
+build/lane/7_groute.odb: build/lane/6_cts.odb $(STAMPS)/lane_groute.sum
+	$(call openroad_stage,flow/lane/groute.tcl,7_groute)
 	@cat build/lane/reports/groute_congestion.txt build/lane/reports/groute_summary.txt
+
+# Detailed routing takes most of the lane's run time.
+build/lane/8_route.odb: build/lane/7_groute.odb $(STAMPS)/lane_route.sum
+	$(call openroad_stage,flow/lane/route.tcl,8_route)
+	@cat build/lane/reports/route_summary.txt
+
+LANE_ROUTED := build/lane/8_route.odb
+
+build/lane/final.odb: $(LANE_ROUTED) $(STAMPS)/lane_final.sum
+	$(call openroad_stage,flow/lane/final.tcl,9_final,ROUTED=$(LANE_ROUTED))
 
 # Each corner's view is written in a session of its own, because a session
 # with several corners gives every view the slow clock-to-output.
-build/lane/demod_lane.lef: build/lane/5_place.odb $(STAMPS)/lane_abstract.sum
-	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_fast,CORNER=fast)
-	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_typical,CORNER=typical)
-	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_slow,CORNER=slow)
+build/lane/demod_lane.lef: build/lane/final.odb $(STAMPS)/lane_abstract.sum
+	$(call openroad_stage,flow/lane/abstract.tcl,10_abstract_fast,CORNER=fast)
+	$(call openroad_stage,flow/lane/abstract.tcl,10_abstract_typical,CORNER=typical)
+	$(call openroad_stage,flow/lane/abstract.tcl,10_abstract_slow,CORNER=slow)
 
 # -----------------------------------------------------------------------------
 # Chip
@@ -163,13 +180,16 @@ build/chip/6_groute.odb: build/chip/5_place.odb $(STAMPS)/chip_groute.sum
 # -----------------------------------------------------------------------------
 # Layout pictures
 # -----------------------------------------------------------------------------
-pictures: build/lane/lane_place.png build/chip/chip_place.png
+pictures: build/lane/lane_place.png build/lane/lane_final.png build/chip/chip_place.png
 
 $(STAMPS)/picture.sum: flow/picture.tcl scripts/layout_picture.py $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/lane/lane_place.png: build/lane/5_place.odb $(STAMPS)/picture.sum
 	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=lane)
+
+build/lane/lane_final.png: build/lane/final.odb $(STAMPS)/picture.sum
+	$(call openroad_stage,flow/picture.tcl,11_picture,LEVEL=lane STAGE=final)
 
 build/chip/chip_place.png: build/chip/5_place.odb $(LANE_VIEWS) $(STAMPS)/picture.sum
 	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=chip)

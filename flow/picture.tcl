@@ -1,12 +1,17 @@
 # =============================================================================
 # picture.tcl
-# Picture of a level's placed layout
+# Picture of a level's placed or routed layout
 # =============================================================================
 source flow/kit.tcl
 set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_place"}]
+set name  [regsub {^\d+_} $stage ""]
 
-read_db build/$level/5_place.odb
-write_def build/$level/5_place.def
+read_db build/$level/$stage.odb
+
+# Fill cells would cover every row, so the picture leaves them out.
+remove_fillers
+write_def build/$level/${stage}_picture.def
 
 # The picture draws every instance as the outline that its LEF gives.
 set lefs [concat [list $stdcell_lef] $sram_lefs]
@@ -15,4 +20,4 @@ if {$level eq "chip"} {
 }
 set lef_args [concat {*}[lmap lef $lefs { list --lef $lef }]]
 puts [exec $::env(PICTURE_PYTHON) scripts/layout_picture.py \
-    build/$level/5_place.def build/$level/${level}_place.png {*}$lef_args 2>@1]
+    build/$level/${stage}_picture.def build/$level/${level}_$name.png {*}$lef_args 2>@1]

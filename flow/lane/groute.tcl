@@ -1,15 +1,40 @@
 # =============================================================================
 # groute.tcl
-# Lane global route, congestion by layer and routed timing
+# Lane global route, antenna repair and routed timing
 # =============================================================================
-set level      lane
-set top        demod_lane
-set checkpoint build/lane/5_place.odb
-source flow/load.tcl
+set checkpoint build/lane/6_cts.odb
+source flow/lane/corners.tcl
 
-read_sdc flow/lane/func.sdc
+set ::clock_tree_built 1
+read_sdc flow/lane/flow.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells -quiet $dont_use]
+
+set reports build/lane/reports
+
+# -----------------------------------------------------------------------------
+# Diodes at the inputs
+# -----------------------------------------------------------------------------
+# The chip sees the lane through an abstract without antenna figures, so its
+# wires into a lane pin can charge the gates inside unseen. Every input port
+# gets a diode beside its pin.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "port_diode_[$bterm getId]"]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$bterm getNet]
+    incr diodes
+}
+global_connect
+detailed_placement
+check_placement -verbose
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -20,18 +45,11 @@ set_global_routing_layer_adjustment Metal2        0.65
 set_global_routing_layer_adjustment Metal3        0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-set reports build/lane/reports
-
 # Only the router's final table gives the overflow by layer, so its messages
 # are kept. tee takes the command as a list.
 tee -quiet -variable route_log [list \
     global_route -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt]
 
-# -----------------------------------------------------------------------------
-# Overflow by layer
-# -----------------------------------------------------------------------------
-# The router's final table gives each layer's resource, demand and overflow,
-# and ends on the total.
 set table_start [string first "Final congestion report:" $route_log]
 if {$table_start < 0} {
     error "global_route printed no congestion table"
@@ -48,23 +66,45 @@ set congestion [open $reports/groute_congestion.txt w]
 puts $congestion [join $table "\n"]
 close $congestion
 
-# -----------------------------------------------------------------------------
-# Timing on global-route parasitics at the slow corner
-# -----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $reports/groute_setup.txt
-
-set summary [open $reports/groute_summary.txt w]
-puts $summary [format "%-24s %10.3f ns" "worst setup slack"    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "%-24s %10.3f ns" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "%-24s %10d"      "global-route overflow" $overflow]
-close $summary
-puts [exec cat $reports/groute_summary.txt]
-
 # An overflowing route would only hand its overflow on, so the stage stops
 # before it writes the database.
 if {$overflow > 0} {
     error "global route overflows by $overflow; see $reports/groute_congestion.txt"
 }
-write_db build/lane/6_groute.odb
+
+# -----------------------------------------------------------------------------
+# Repair on route parasitics
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+write_corner_summary $reports/groute_before_repair.txt groute
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+write_corner_summary $reports/groute_summary.txt groute
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/groute_setup.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/groute_hold.txt
+
+set summary [open $reports/groute_summary.txt a]
+puts $summary [format "%-24s %10d" "global-route overflow" $overflow]
+puts $summary [format "%-24s %10d" "input port diodes" $diodes]
+close $summary
+
+write_db build/lane/7_groute.odb
