@@ -4,7 +4,7 @@
 # =============================================================================
 include flow/flow.mk
 
-.PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane gds-lane abstract-lane
+.PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip place-chip timing-chip groute-chip
 .PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
 
@@ -22,6 +22,7 @@ scan-lane:      build/lane/5_scan_chains.odb
 cts-lane:       build/lane/6_cts.odb
 groute-lane:    build/lane/7_groute.odb
 route-lane:     build/lane/8_route.odb
+eco-lane:       build/lane/9_eco.odb
 gds-lane:       build/lane/final.odb
 abstract-lane:  build/lane/demod_lane.lef
 
@@ -54,6 +55,8 @@ $(STAMPS)/lane_timing.sum: flow/lane/timing.tcl $(MODES:%=flow/lane/%.sdc) $(LAN
 $(STAMPS)/lane_groute.sum: flow/lane/groute.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_route.sum: flow/lane/route.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_eco.sum: flow/lane/eco.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_final.sum: flow/lane/final.tcl flow/stream_gds.py $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -110,17 +113,22 @@ build/lane/8_route.odb: build/lane/7_groute.odb $(STAMPS)/lane_route.sum
 	$(call openroad_stage,flow/lane/route.tcl,8_route)
 	@cat build/lane/reports/route_summary.txt
 
-LANE_ROUTED := build/lane/8_route.odb
+# The ECO repairs what the routed lane still misses on its own extraction.
+build/lane/9_eco.odb: build/lane/8_route.odb $(STAMPS)/lane_eco.sum
+	$(call openroad_stage,flow/lane/eco.tcl,9_eco)
+	@cat build/lane/reports/eco_summary.txt
+
+LANE_ROUTED := build/lane/9_eco.odb
 
 build/lane/final.odb: $(LANE_ROUTED) $(STAMPS)/lane_final.sum
-	$(call openroad_stage,flow/lane/final.tcl,9_final,ROUTED=$(LANE_ROUTED))
+	$(call openroad_stage,flow/lane/final.tcl,10_final,ROUTED=$(LANE_ROUTED))
 
 # Each corner's view is written in a session of its own, because a session
 # with several corners gives every view the slow clock-to-output.
 build/lane/demod_lane.lef: build/lane/final.odb $(STAMPS)/lane_abstract.sum
-	$(call openroad_stage,flow/lane/abstract.tcl,10_abstract_fast,CORNER=fast)
-	$(call openroad_stage,flow/lane/abstract.tcl,10_abstract_typical,CORNER=typical)
-	$(call openroad_stage,flow/lane/abstract.tcl,10_abstract_slow,CORNER=slow)
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_fast,CORNER=fast)
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_typical,CORNER=typical)
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_slow,CORNER=slow)
 
 # -----------------------------------------------------------------------------
 # Chip
@@ -189,7 +197,7 @@ build/lane/lane_place.png: build/lane/5_place.odb $(STAMPS)/picture.sum
 	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=lane)
 
 build/lane/lane_final.png: build/lane/final.odb $(STAMPS)/picture.sum
-	$(call openroad_stage,flow/picture.tcl,11_picture,LEVEL=lane STAGE=final)
+	$(call openroad_stage,flow/picture.tcl,12_picture,LEVEL=lane STAGE=final)
 
 build/chip/chip_place.png: build/chip/5_place.odb $(LANE_VIEWS) $(STAMPS)/picture.sum
 	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=chip)

@@ -92,3 +92,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the two lane chains are stitched after placement and work only with scan_en and test_mode high"
+
+# The lane holds no reset synchronizer or clock mux, so nothing inside reads
+# test_mode. The port stays, as the chip drives every lane's test controls.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no reset synchronizer or clock mux for test_mode to bypass; the port exists for the chip's uniform test wiring"

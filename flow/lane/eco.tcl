@@ -1,0 +1,105 @@
+# =============================================================================
+# eco.tcl
+# Timing and antenna repair on the routed lane
+# =============================================================================
+set checkpoint build/lane/8_route.odb
+source flow/lane/corners.tcl
+
+set ::clock_tree_built 1
+read_sdc flow/lane/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells -quiet $dont_use]
+foreach repair_corner $repair_corners {
+    read_spef -corner $repair_corner build/lane/8_route.spef
+}
+
+set reports build/lane/reports
+write_corner_summary $reports/eco_before.txt routed
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Only sizing and new buffers are allowed, which keeps the change small.
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Sign-off extracts the slow corner with 12% more capacitance than the flow,
+# so capacitance and slew are repaired with that much room and more.
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -max_utilization 80
+detailed_placement
+
+# Every signal net loses its wires and keeps its guides. A reroute of the
+# touched nets alone stopped on untouched pins without access (DRT-1231).
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr touched
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+global_connect
+
+# -----------------------------------------------------------------------------
+# Route and antennas
+# -----------------------------------------------------------------------------
+# A diode goes in only where the routed net still breaks the rule, and each
+# round routes again.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set drc_report [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc_report]]
+close $drc_report
+
+# Extraction drops the router's patches, so the database is written first.
+write_db build/lane/9_eco.odb
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/lane/9_eco.spef
+foreach repair_corner $repair_corners {
+    read_spef -corner $repair_corner build/lane/9_eco.spef
+}
+
+write_corner_summary $reports/eco_summary.txt eco
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+
+set summary [open $reports/eco_summary.txt a]
+puts $summary [format "%-24s %10d" "cells new or changed" $touched]
+puts $summary [format "%-24s %10d" "router violations" $violations]
+puts $summary [format "%-24s %10d" "antenna nets" $antenna_nets]
+close $summary
