@@ -1,11 +1,11 @@
 # =============================================================================
 # Makefile
-# Synthesis, floorplan, placement and global route of lane and chip
+# Lane and chip flows, from synthesis to layout
 # =============================================================================
 include flow/flow.mk
 include flow/own.mk
 
-.PHONY: synth-lane floorplan-lane place-lane timing-lane groute-lane abstract-lane
+.PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip place-chip timing-chip groute-chip
 .PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
 
@@ -19,10 +19,16 @@ synth-lane:     build/lane/synth.v
 floorplan-lane: build/lane/4_pdn.odb
 place-lane:     build/lane/5_place.odb
 timing-lane:    $(MODES:%=build/lane/reports/place_%.txt)
-groute-lane:    build/lane/6_groute.odb
+scan-lane:      build/lane/5_scan_chains.odb
+cts-lane:       build/lane/6_cts.odb
+groute-lane:    build/lane/7_groute.odb
+route-lane:     build/lane/8_route.odb
+eco-lane:       build/lane/9_eco.odb
+gds-lane:       build/lane/final.odb
 abstract-lane:  build/lane/demod_lane.lef
 
-LANE_SDC := flow/lane/func.sdc flow/lane/ports.sdc
+LANE_SDC      := flow/lane/func.sdc flow/lane/ports.sdc
+LANE_FLOW_SDC := flow/lane/flow.sdc flow/lane/ports.sdc
 
 $(STAMPS)/lane_synth.sum: $(LANE_RTL) designs/lane.json flow/lane/synth.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -35,15 +41,27 @@ $(STAMPS)/lane_pins.sum: flow/lane/pins.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_macros.sum: flow/lane/macros.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
+$(STAMPS)/lane_scan_flops.sum: flow/lane/scan_flops.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 $(STAMPS)/lane_pdn.sum: flow/lane/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_place.sum: flow/lane/place.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
+$(STAMPS)/lane_scan_chains.sum: flow/lane/scan_chains.tcl $(LANE_FLOW_SDC) flow/checks.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_cts.sum: flow/lane/cts.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
 $(STAMPS)/lane_timing.sum: flow/lane/timing.tcl $(MODES:%=flow/lane/%.sdc) $(LANE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
-$(STAMPS)/lane_groute.sum: flow/lane/groute.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+$(STAMPS)/lane_groute.sum: flow/lane/groute.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
-$(STAMPS)/lane_abstract.sum: flow/lane/abstract.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+$(STAMPS)/lane_route.sum: flow/lane/route.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_eco.sum: flow/lane/eco.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_final.sum: flow/lane/final.tcl flow/stream_gds.py $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_abstract.sum: flow/lane/abstract.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/lane/synth.v: $(STAMPS)/lane_synth.sum
@@ -62,28 +80,56 @@ build/lane/2_pins.odb: build/lane/1_floorplan.odb $(STAMPS)/lane_pins.sum
 build/lane/3_macros.odb: build/lane/2_pins.odb $(STAMPS)/lane_macros.sum
 	$(call openroad_stage,flow/lane/macros.tcl,3_macros)
 
-build/lane/4_pdn.odb: build/lane/3_macros.odb $(STAMPS)/lane_pdn.sum
+# Flops become scan flops before the grid, since cell swaps on this kit
+# crash once it is built.
+build/lane/3_scan_flops.odb: build/lane/3_macros.odb $(STAMPS)/lane_scan_flops.sum
+	$(call openroad_stage,flow/lane/scan_flops.tcl,3_scan_flops)
+
+build/lane/4_pdn.odb: build/lane/3_scan_flops.odb $(STAMPS)/lane_pdn.sum
 	$(call openroad_stage,flow/lane/pdn.tcl,4_pdn)
 
 build/lane/5_place.odb: build/lane/4_pdn.odb $(STAMPS)/lane_place.sum
 	$(call openroad_stage,flow/lane/place.tcl,5_place)
 	@cat build/lane/reports/place_summary.txt
 
+build/lane/5_scan_chains.odb: build/lane/5_place.odb $(STAMPS)/lane_scan_chains.sum
+	$(call openroad_stage,flow/lane/scan_chains.tcl,5_scan_chains)
+	@cat build/lane/reports/scan_chains.txt
+
+build/lane/6_cts.odb: build/lane/5_scan_chains.odb $(STAMPS)/lane_cts.sum
+	$(call openroad_stage,flow/lane/cts.tcl,6_cts)
+	@cat build/lane/reports/cts_summary.txt
+
 # A session keeps the constraints that it reads, so each mode has its own.
 build/lane/reports/place_%.txt: build/lane/5_place.odb $(STAMPS)/lane_timing.sum
 	$(call openroad_stage,flow/lane/timing.tcl,5_timing_$*,MODE=$*)
 	@head -1 $@
 
-build/lane/6_groute.odb: build/lane/5_place.odb $(STAMPS)/lane_groute.sum
-	$(call openroad_stage,flow/lane/groute.tcl,6_groute)
+build/lane/7_groute.odb: build/lane/6_cts.odb $(STAMPS)/lane_groute.sum
+	$(call openroad_stage,flow/lane/groute.tcl,7_groute)
 	@cat build/lane/reports/groute_congestion.txt build/lane/reports/groute_summary.txt
+
+# Detailed routing takes most of the lane's run time.
+build/lane/8_route.odb: build/lane/7_groute.odb $(STAMPS)/lane_route.sum
+	$(call openroad_stage,flow/lane/route.tcl,8_route)
+	@cat build/lane/reports/route_summary.txt
+
+# The ECO repairs what the routed lane still misses on its own extraction.
+build/lane/9_eco.odb: build/lane/8_route.odb $(STAMPS)/lane_eco.sum
+	$(call openroad_stage,flow/lane/eco.tcl,9_eco)
+	@cat build/lane/reports/eco_summary.txt
+
+LANE_ROUTED := build/lane/9_eco.odb
+
+build/lane/final.odb: $(LANE_ROUTED) $(STAMPS)/lane_final.sum
+	$(call openroad_stage,flow/lane/final.tcl,10_final,ROUTED=$(LANE_ROUTED))
 
 # Each corner's view is written in a session of its own, because a session
 # with several corners gives every view the slow clock-to-output.
-build/lane/demod_lane.lef: build/lane/5_place.odb $(STAMPS)/lane_abstract.sum
-	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_fast,CORNER=fast)
-	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_typical,CORNER=typical)
-	$(call openroad_stage,flow/lane/abstract.tcl,6_abstract_slow,CORNER=slow)
+build/lane/demod_lane.lef: build/lane/final.odb $(STAMPS)/lane_abstract.sum
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_fast,CORNER=fast)
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_typical,CORNER=typical)
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_slow,CORNER=slow)
 
 # -----------------------------------------------------------------------------
 # Chip
@@ -143,13 +189,16 @@ build/chip/6_groute.odb: build/chip/5_place.odb $(STAMPS)/chip_groute.sum
 # -----------------------------------------------------------------------------
 # Layout pictures
 # -----------------------------------------------------------------------------
-pictures: build/lane/lane_place.png build/chip/chip_place.png
+pictures: build/lane/lane_place.png build/lane/lane_final.png build/chip/chip_place.png
 
 $(STAMPS)/picture.sum: flow/picture.tcl scripts/layout_picture.py $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/lane/lane_place.png: build/lane/5_place.odb $(STAMPS)/picture.sum
 	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=lane)
+
+build/lane/lane_final.png: build/lane/final.odb $(STAMPS)/picture.sum
+	$(call openroad_stage,flow/picture.tcl,12_picture,LEVEL=lane STAGE=final)
 
 build/chip/chip_place.png: build/chip/5_place.odb $(LANE_VIEWS) $(STAMPS)/picture.sum
 	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=chip)
@@ -169,8 +218,9 @@ ci-early: build/lane/5_place.odb build/lane/demod_lane.lef build/chip/synth.v
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/5_place.odb --out build/flow/ci/lane_early
 	$(SIGNOFF) run signoff/chip.toml --early build/chip/synth.v --out build/flow/ci/chip_early
 
-check-floorplan: build/lane/5_place.odb build/chip/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py build/lane/5_place.odb build/chip/5_place.odb
+# The lane is checked once its chains are stitched, so the chains count too.
+check-floorplan: build/lane/5_scan_chains.odb build/chip/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py build/lane/5_scan_chains.odb build/chip/5_place.odb
 
 clean-flow:
 	rm -rf build/lane build/chip $(STAMPS)
