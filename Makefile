@@ -1,11 +1,12 @@
 # =============================================================================
 # Makefile
-# Synthesis, floorplan, placement and global route of lane and chip
+# Lane and chip flow from synthesis to the chip's merged GDS
 # =============================================================================
 include flow/flow.mk
 
 .PHONY: synth-lane floorplan-lane place-lane timing-lane groute-lane abstract-lane
-.PHONY: synth-chip floorplan-chip place-chip timing-chip groute-chip
+.PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
+.PHONY: route-chip final-chip gds-chip check-scan-chip
 .PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
 
 # Timing modes, each reported after placement at the slow corner.
@@ -89,9 +90,14 @@ build/lane/demod_lane.lef: build/lane/5_place.odb $(STAMPS)/lane_abstract.sum
 # -----------------------------------------------------------------------------
 synth-chip:     build/chip/synth.v
 floorplan-chip: build/chip/4_pdn.odb
+scan-chip:      build/chip/3_scan.odb
 place-chip:     build/chip/5_place.odb
 timing-chip:    $(MODES:%=build/chip/reports/place_%.txt)
-groute-chip:    build/chip/6_groute.odb
+cts-chip:       build/chip/6_hold.odb
+groute-chip:    build/chip/7_groute.odb
+route-chip:     build/chip/8_route.odb
+final-chip:     build/chip/final.odb
+gds-chip:       build/chip/final.gds
 
 CHIP_SDC   := flow/chip/func.sdc
 LANE_VIEWS := build/lane/demod_lane.lef
@@ -102,11 +108,17 @@ $(STAMPS)/chip_floorplan.sum: flow/chip/floorplan.tcl $(CHIP_SDC) $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/chip_macros.sum: flow/chip/macros.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
+$(STAMPS)/chip_scan.sum: flow/chip/scan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 $(STAMPS)/chip_pdn.sum: flow/chip/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_place.sum: flow/chip/place.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_timing.sum: flow/chip/timing.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_cts.sum: flow/chip/cts.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_hold.sum: flow/chip/hold.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_groute.sum: flow/chip/groute.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -124,7 +136,14 @@ build/chip/1_floorplan.odb: build/chip/synth.v $(LANE_VIEWS) $(STAMPS)/chip_floo
 build/chip/3_macros.odb: build/chip/1_floorplan.odb $(STAMPS)/chip_macros.sum
 	$(call openroad_stage,flow/chip/macros.tcl,3_macros)
 
-build/chip/4_pdn.odb: build/chip/3_macros.odb $(STAMPS)/chip_pdn.sum
+# The chain description and the scan netlist come with the checkpoint.
+build/chip/3_scan.odb: build/chip/3_macros.odb $(STAMPS)/chip_scan.sum
+	$(call openroad_stage,flow/chip/scan.tcl,3_scan)
+
+check-scan-chip: build/chip/6_hold.odb
+	openroad -python -exit -no_splash flow/chip/scan_check.py build/chip/6_hold.odb build/chip/scan_chains.json
+
+build/chip/4_pdn.odb: build/chip/3_scan.odb $(STAMPS)/chip_pdn.sum
 	$(call openroad_stage,flow/chip/pdn.tcl,4_pdn)
 
 build/chip/5_place.odb: build/chip/4_pdn.odb $(STAMPS)/chip_place.sum
@@ -135,8 +154,19 @@ build/chip/reports/place_%.txt: build/chip/5_place.odb $(STAMPS)/chip_timing.sum
 	$(call openroad_stage,flow/chip/timing.tcl,5_timing_$*,MODE=$*)
 	@head -1 $@
 
-build/chip/6_groute.odb: build/chip/5_place.odb $(STAMPS)/chip_groute.sum
-	$(call openroad_stage,flow/chip/groute.tcl,6_groute)
+build/chip/6_cts.odb: build/chip/5_place.odb $(STAMPS)/chip_cts.sum
+	$(call openroad_stage,flow/chip/cts.tcl,6_cts)
+	@cat build/chip/reports/cts_summary.txt
+
+# Hold is repaired at the fast corner in func, then in shift for the scan
+# paths, then in capture, each mode in a session of its own.
+build/chip/6_hold.odb: build/chip/6_cts.odb $(STAMPS)/chip_hold.sum
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_func,MODE=func CHECKPOINT=build/chip/6_cts.odb OUTPUT=build/chip/6_hold_func.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_shift,MODE=shift CHECKPOINT=build/chip/6_hold_func.odb OUTPUT=build/chip/6_hold_shift.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_capture,MODE=capture CHECKPOINT=build/chip/6_hold_shift.odb OUTPUT=build/chip/6_hold.odb)
+
+build/chip/7_groute.odb: build/chip/6_hold.odb $(STAMPS)/chip_groute.sum
+	$(call openroad_stage,flow/chip/groute.tcl,7_groute)
 	@cat build/chip/reports/groute_congestion.txt build/chip/reports/groute_summary.txt
 
 # -----------------------------------------------------------------------------

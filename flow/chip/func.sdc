@@ -97,3 +97,11 @@ set_false_path -hold -from [get_ports rst_n]
 # from each lane's lock flop to its pad is bounded by one core period.
 set_max_delay $core_period -ignore_clock_latency -to [get_ports {lock[*]}]
 set_false_path -hold -to [get_ports {lock[*]}]
+
+# -----------------------------------------------------------------------------
+# Scan paths
+# -----------------------------------------------------------------------------
+# The scan inputs, the lockups and the lane chain entries are used only while
+# scan_en is high, which this mode holds low, so their paths are not timed.
+set_false_path -to      [get_pins -quiet {*/SCD scan_lockup_*/D}]
+set_false_path -through [get_pins -quiet {scan_lockup_*/Q scan_out_mux_*/A1}]

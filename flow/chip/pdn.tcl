@@ -4,7 +4,7 @@
 # =============================================================================
 set level      chip
 set top        singida_chip
-set checkpoint build/chip/3_macros.odb
+set checkpoint build/chip/3_scan.odb
 source flow/load.tcl
 
 # -----------------------------------------------------------------------------

@@ -57,8 +57,8 @@ set strip_boxes [dict create \
 set strip_patterns {
     north {u_core.u_clock_reset.* u_core.u_spi_slave.* u_core.u_chip_regs.* u_core.u_mbist.*}
     south {u_core.u_adc_capture.adc_q_*}
-    west  {u_core.u_adc_capture.* u_core.u_lane_clock_gate.*}
-    east  {u_core.u_byte_packer.* core_out_*}
+    west  {u_core.u_adc_capture.* u_core.u_lane_clock_gate.* scan_lockup_*}
+    east  {u_core.u_byte_packer.* core_out_* scan_out_mux_*}
 }
 set strip_of {}
 set unnamed  {}

@@ -1,0 +1,40 @@
+# =============================================================================
+# hold.tcl
+# Chip hold repair in one mode at the fast corner
+# =============================================================================
+set level  chip
+set top    singida_chip
+set corner fast
+set mode   $::env(MODE)
+set checkpoint $::env(CHECKPOINT)
+source flow/load.tcl
+
+read_sdc flow/chip/$mode.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use [get_lib_cells -quiet $dont_use]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The slow corner is not loaded here, so buffers go only where hold fails by
+# more than the margin, and the next stage checks setup again.
+set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
+set reports build/chip/reports
+set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+repair_timing -hold -hold_margin 0.05 -max_utilization 85
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+set summary [open $reports/hold_$mode.txt w]
+puts $summary [format "chip %-8s fast, after tree: hold WNS %7.3f ns before repair, %7.3f ns after" $mode $before $after]
+close $summary
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 >> $reports/hold_$mode.txt
+puts [exec head -1 $reports/hold_$mode.txt]
+
+write_db $::env(OUTPUT)
