@@ -6,7 +6,7 @@ include flow/flow.mk
 
 .PHONY: synth-lane floorplan-lane place-lane timing-lane groute-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
-.PHONY: route-chip final-chip gds-chip check-scan-chip
+.PHONY: route-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing
 .PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
 
 # Timing modes, each reported after placement at the slow corner.
@@ -122,6 +122,10 @@ $(STAMPS)/chip_hold.sum: flow/chip/hold.tcl $(MODES:%=flow/chip/%.sdc) flow/chip
 	$(stamp)
 $(STAMPS)/chip_groute.sum: flow/chip/groute.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
+$(STAMPS)/chip_route.sum: flow/chip/route.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_final.sum: flow/chip/final.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
 
 build/chip/synth.v: $(STAMPS)/chip_synth.sum
 	@mkdir -p build/chip/logs build/chip/reports
@@ -168,6 +172,71 @@ build/chip/6_hold.odb: build/chip/6_cts.odb $(STAMPS)/chip_hold.sum
 build/chip/7_groute.odb: build/chip/6_hold.odb $(STAMPS)/chip_groute.sum
 	$(call openroad_stage,flow/chip/groute.tcl,7_groute)
 	@cat build/chip/reports/groute_congestion.txt build/chip/reports/groute_summary.txt
+
+build/chip/8_route.odb: build/chip/7_groute.odb $(STAMPS)/chip_route.sum
+	$(call openroad_stage,flow/chip/route.tcl,8_route)
+	@cat build/chip/reports/route_summary.txt
+
+build/chip/final.odb: build/chip/8_route.odb $(STAMPS)/chip_final.sum
+	$(call openroad_stage,flow/chip/final.tcl,9_final)
+	@cat build/chip/reports/final_summary.txt
+
+# -----------------------------------------------------------------------------
+# Chip GDS
+# -----------------------------------------------------------------------------
+# The chip's GDS takes the lane's from build/lane/demod_lane.gds and stops
+# if it is missing. Until the lane is routed, lane-gds-placed streams the
+# placed lane in its place, with no signal wiring.
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS       := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEFS   := $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+SRAM_GDS    := $(SRAMS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+GDS_MERGE   := klayout -zz -r flow/chip/gds.py -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map
+
+$(STAMPS)/chip_gds.sum: flow/chip/gds.py flow/chip/fill.py FORCE
+	$(stamp)
+
+build/chip/final.gds: build/chip/final.odb $(STAMPS)/chip_gds.sum
+	@test -f build/lane/demod_lane.gds || (echo "build/lane/demod_lane.gds is missing: the lane's GDS must be built before the chip's"; exit 1)
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	    -rd width=$$(cut -d' ' -f1 build/chip/gds/die.txt) -rd height=$$(cut -d' ' -f2 build/chip/gds/die.txt) \
+	    -rd output=build/chip/gds/sealring.gds > build/chip/logs/10_sealring.log 2>&1
+	$(GDS_MERGE) -rd def_file=build/chip/final.def -rd top=singida_chip \
+	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM_LEFS) build/lane/demod_lane.lef" \
+	    -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM_GDS) build/lane/demod_lane.gds" \
+	    -rd seal_file=build/chip/gds/sealring.gds -rd output=build/chip/gds/merged.gds > build/chip/logs/10_merge.log 2>&1 \
+	    || (tail -5 build/chip/logs/10_merge.log; exit 1)
+	$(PICTURE_PYTHON) flow/chip/fill.py build/chip/gds/merged.gds singida_chip build/chip/gds/fill_exclude.txt $@ > build/chip/logs/10_fill.log 2>&1 \
+	    || (tail -5 build/chip/logs/10_fill.log; exit 1)
+	@cat build/chip/logs/10_fill.log
+
+lane-gds-placed: build/lane/5_place.odb
+	@mkdir -p build/chip/gds
+	echo 'read_db build/lane/5_place.odb; write_def build/chip/gds/lane_placed.def' > build/chip/gds/lane_def.tcl
+	$(OPENROAD) build/chip/gds/lane_def.tcl > build/chip/logs/10_lane_def.log 2>&1
+	$(GDS_MERGE) -rd def_file=build/chip/gds/lane_placed.def -rd top=demod_lane \
+	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
+	    -rd output=build/lane/demod_lane.gds > build/chip/logs/10_lane_gds.log 2>&1 || (tail -5 build/chip/logs/10_lane_gds.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Flat timing across the levels
+# -----------------------------------------------------------------------------
+# Each level's netlist and parasitics come from its own sign-off run, one
+# session a mode and corner.
+CHIP_SIGNOFF ?= build/signoff/chip_full
+LANE_SIGNOFF ?= build/signoff/lane
+
+flat-timing:
+	@mkdir -p build/chip/logs
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \
+	        $(OPENROAD) scripts/flat_timing.tcl > build/chip/logs/flat_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -3 build/chip/logs/flat_$${mode}_$${corner}.log; exit 1; }; \
+	    head -3 build/chip/reports/flat/$${mode}_$${corner}.txt; \
+	done; done
 
 # -----------------------------------------------------------------------------
 # Layout pictures

@@ -9,6 +9,7 @@ patience = 3
 [files]
 synth = "build/chip/synth.v"
 odb   = "build/chip/final.odb"
+def   = "build/chip/final.def"
 gds   = "build/chip/final.gds"
 
 # -----------------------------------------------------------------------------
@@ -98,7 +99,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "demod_lane"
 lef  = "build/lane/demod_lane.lef"
-gds  = "build/lane/final.gds"
+gds  = "build/lane/demod_lane.gds"
 lib  = { slow = "build/lane/demod_lane_slow.lib", typical = "build/lane/demod_lane_typical.lib", fast = "build/lane/demod_lane_fast.lib" }
 
 # -----------------------------------------------------------------------------
@@ -154,6 +155,22 @@ reason = "loaded in clk_core during the frame gap and held while spi_sclk shifts
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "the six chains are stitched after placement and work only with scan_en and test_mode high"
+
+# The lockup latches stand where each chain enters a lane, and each holds
+# the chip segment's last bit through the high clock phase.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at the lane entries, open while clk_core is low"
+
+# -----------------------------------------------------------------------------
+# Supply feed points
+# -----------------------------------------------------------------------------
+# One point a core supply pad, where its strap from the core ring lies over
+# the pad, as written by flow/chip/pdn.tcl in build/chip/reports.
+[power]
+sources.VDD = [["TopMetal2", 2179.25, 1417.75], ["TopMetal2", 1239.00, 2179.25], ["TopMetal2", 1064.00, 300.75], ["TopMetal2", 300.75, 1039.75]]
+sources.VSS = [["TopMetal2", 2170.00, 1516.80], ["TopMetal1", 1362.27, 2170.00], ["TopMetal1", 1186.37, 310.00], ["TopMetal2", 310.00, 1135.80]]
 
 # -----------------------------------------------------------------------------
 # Planted faults

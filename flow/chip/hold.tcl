@@ -4,7 +4,7 @@
 # =============================================================================
 set level  chip
 set top    singida_chip
-set corner fast
+set ::env(CORNER) fast
 set mode   $::env(MODE)
 set checkpoint $::env(CHECKPOINT)
 source flow/load.tcl

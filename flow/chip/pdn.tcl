@@ -1,6 +1,6 @@
 # =============================================================================
 # pdn.tcl
-# Core ring and TopMetal mesh fed from the pads
+# Core ring, TopMetal mesh and straps to the supply pads
 # =============================================================================
 set level      chip
 set top        singida_chip
@@ -43,6 +43,189 @@ define_pdn_grid -name lanes -macro -cells demod_lane -orient {R0 MX} -halo {0 0 
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Straps from the ring to the core supply pads
+# -----------------------------------------------------------------------------
+# The kit's supply pads bring vdd and vss to the core on TopMetal bands 2 to
+# 40 um inside their inner edge, and -connect_to_pads finds no pin on that
+# edge, so every core supply pad gets a strap of its own. VDD's ring is the
+# outer one. A VDD strap runs on TopMetal2 over the pad's vss band onto its
+# TopMetal2 vdd pin. A VSS strap crosses the VDD ring on the other layer and
+# lands on the pad's TopMetal1 vss band.
+set tech       [ord::get_db_tech]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+set via        [$tech findVia TopVia2EWNS]
+set core       [$block getCoreArea]
+set um         [expr {double($dbu)}]
+
+proc pad_point {pad side depth} {
+    global um
+    set box [$pad getBBox]
+    set offset [expr {round((180.0 - $depth) * $um)}]
+    switch $side {
+        east  { return [expr {[$box xMin] + $offset}] }
+        west  { return [expr {[$box xMax] - $offset}] }
+        north { return [expr {[$box yMin] + $offset}] }
+        south { return [expr {[$box yMax] - $offset}] }
+    }
+}
+
+# Vias fill the overlap of two boxes on a 1.96 um pitch, 1 um in from its
+# edges.
+proc via_array {swire x0 y0 x1 y1} {
+    global via um
+    set margin [expr {round(1.0 * $um)}]
+    set pitch  [expr {round(1.96 * $um)}]
+    for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
+        for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+    }
+}
+
+set feed_points {}
+foreach pad [$block getInsts] {
+    set master [[$pad getMaster] getName]
+    if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+        continue
+    }
+    set net_name [expr {$master eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]
+    set net   [$block findNet $net_name]
+    set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+    set box   [$pad getBBox]
+    if {[$box xMin] >= [$core xMax]} {
+        set side east
+    } elseif {[$box xMax] <= [$core xMin]} {
+        set side west
+    } elseif {[$box yMin] >= [$core yMax]} {
+        set side north
+    } else {
+        set side south
+    }
+    set across [expr {$side in {east west}}]
+    set ring_layer [expr {$across ? $top_metal1 : $top_metal2}]
+    set strap_layer [expr {$net_name eq "VSS" && !$across ? $top_metal1 : $top_metal2}]
+
+    # Own ring segment between the core and the pad
+    set ring {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $ring_layer} {
+                continue
+            }
+            set long [expr {$across ? [$wire getDY] : [$wire getDX]}]
+            set between [switch $side {
+                east  { expr {[$wire xMin] >= [$core xMax] && [$wire xMax] <= [$box xMin]} }
+                west  { expr {[$wire xMax] <= [$core xMin] && [$wire xMin] >= [$box xMax]} }
+                north { expr {[$wire yMin] >= [$core yMax] && [$wire yMax] <= [$box yMin]} }
+                south { expr {[$wire yMax] <= [$core yMin] && [$wire yMin] >= [$box yMax]} }
+            }]
+            if {$between && $long > 1000 * $um} {
+                set ring [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    if {$ring eq ""} {
+        error "no $net_name ring segment found beside [$pad getName]"
+    }
+    lassign $ring ring_x0 ring_y0 ring_x1 ring_y1
+
+    # Strap along the pad's axis, from the ring's far edge into the pad
+    set depth [expr {$net_name eq "VDD" ? 141.5 : 160.0}]
+    set tip   [pad_point $pad $side $depth]
+    switch $side {
+        east  { set long0 $ring_x0; set long1 $tip }
+        west  { set long0 $tip;     set long1 $ring_x1 }
+        north { set long0 $ring_y0; set long1 $tip }
+        south { set long0 $tip;     set long1 $ring_y1 }
+    }
+    set span0 [expr {($across ? [$box yMin] : [$box xMin]) + round(7.5 * $um)}]
+    set span1 [expr {($across ? [$box yMax] : [$box xMax]) - round(7.5 * $um)}]
+
+    # The other net's stripes that reach its ring across this strap's path
+    # cut the span, and the widest part left is kept.
+    set gap    [expr {round(3.0 * $um)}]
+    set blocks {}
+    foreach swire [$other getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $strap_layer} {
+                continue
+            }
+            if {$across} {
+                set overlap [expr {[$wire xMax] > $long0 - $gap && [$wire xMin] < $long1 + $gap}]
+                set cut [list [expr {[$wire yMin] - $gap}] [expr {[$wire yMax] + $gap}]]
+            } else {
+                set overlap [expr {[$wire yMax] > $long0 - $gap && [$wire yMin] < $long1 + $gap}]
+                set cut [list [expr {[$wire xMin] - $gap}] [expr {[$wire xMax] + $gap}]]
+            }
+            if {$overlap} {
+                lappend blocks $cut
+            }
+        }
+    }
+    set best {}
+    set start $span0
+    foreach cut [lsort -integer -index 0 $blocks] {
+        lassign $cut cut0 cut1
+        if {$cut1 <= $start || $cut0 >= $span1} {
+            continue
+        }
+        if {$cut0 - $start > [expr {$best eq "" ? 0 : [lindex $best 1] - [lindex $best 0]}]} {
+            set best [list $start $cut0]
+        }
+        set start [expr {max($start, $cut1)}]
+    }
+    if {$span1 - $start > [expr {$best eq "" ? 0 : [lindex $best 1] - [lindex $best 0]}]} {
+        set best [list $start $span1]
+    }
+    lassign $best span0 span1
+    if {$span1 - $span0 < 10 * $um} {
+        error "no room for a strap from the $net_name ring to [$pad getName]"
+    }
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    if {$across} {
+        set strap [list $long0 $span0 $long1 $span1]
+    } else {
+        set strap [list $span0 $long0 $span1 $long1]
+    }
+    odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+    lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+
+    # Vias where the strap and its ring are on different layers
+    if {$strap_layer ne $ring_layer} {
+        via_array $swire [expr {max($strap_x0, $ring_x0)}] [expr {max($strap_y0, $ring_y0)}] \
+            [expr {min($strap_x1, $ring_x1)}] [expr {min($strap_y1, $ring_y1)}]
+    }
+
+    # A TopMetal2 VSS strap drops onto the pad's TopMetal1 vss band.
+    if {$net_name eq "VSS" && $strap_layer eq $top_metal2} {
+        set band0 [pad_point $pad $side 178.0]
+        set band1 [pad_point $pad $side 160.0]
+        set near [expr {min($band0, $band1)}]
+        set far  [expr {max($band0, $band1)}]
+        via_array $swire $near $strap_y0 $far $strap_y1
+    }
+
+    # Feed point for the drop analysis, in the middle of the strap's part
+    # inside the pad
+    set inside_x0 [expr {max($strap_x0, [$box xMin])}]
+    set inside_x1 [expr {min($strap_x1, [$box xMax])}]
+    set inside_y0 [expr {max($strap_y0, [$box yMin])}]
+    set inside_y1 [expr {min($strap_y1, [$box yMax])}]
+    dict lappend feed_points $net_name [format {["%s", %.2f, %.2f]} [$strap_layer getName] \
+        [expr {($inside_x0 + $inside_x1) / 2.0 / $um}] [expr {($inside_y0 + $inside_y1) / 2.0 / $um}]]
+}
+
+set feed_file [open build/chip/reports/pdn_feed_points.txt w]
+dict for {net_name points} $feed_points {
+    puts $feed_file "sources.$net_name = \[[join $points {, }]\]"
+}
+close $feed_file
+puts [exec cat build/chip/reports/pdn_feed_points.txt]
+
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
