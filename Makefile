@@ -1,12 +1,13 @@
 # =============================================================================
 # Makefile
-# Lane and chip flows, from synthesis to layout
+# Lane and chip flows, from synthesis to the chip's merged GDS
 # =============================================================================
 include flow/flow.mk
 include flow/own.mk
 
 .PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
-.PHONY: synth-chip floorplan-chip place-chip timing-chip groute-chip
+.PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
+.PHONY: route-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing
 .PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
 
 # Timing modes, each reported after placement at the slow corner.
@@ -136,9 +137,14 @@ build/lane/demod_lane.lef: build/lane/final.odb $(STAMPS)/lane_abstract.sum
 # -----------------------------------------------------------------------------
 synth-chip:     build/chip/synth.v
 floorplan-chip: build/chip/4_pdn.odb
+scan-chip:      build/chip/3_scan.odb
 place-chip:     build/chip/5_place.odb
 timing-chip:    $(MODES:%=build/chip/reports/place_%.txt)
-groute-chip:    build/chip/6_groute.odb
+cts-chip:       build/chip/6_hold.odb
+groute-chip:    build/chip/7_groute.odb
+route-chip:     build/chip/8_route.odb
+final-chip:     build/chip/final.odb
+gds-chip:       build/chip/final.gds
 
 CHIP_SDC   := flow/chip/func.sdc
 LANE_VIEWS := build/lane/demod_lane.lef
@@ -149,13 +155,23 @@ $(STAMPS)/chip_floorplan.sum: flow/chip/floorplan.tcl $(CHIP_SDC) $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/chip_macros.sum: flow/chip/macros.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
+$(STAMPS)/chip_scan.sum: flow/chip/scan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 $(STAMPS)/chip_pdn.sum: flow/chip/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_place.sum: flow/chip/place.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_timing.sum: flow/chip/timing.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
+$(STAMPS)/chip_cts.sum: flow/chip/cts.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_hold.sum: flow/chip/hold.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
 $(STAMPS)/chip_groute.sum: flow/chip/groute.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_route.sum: flow/chip/route.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_final.sum: flow/chip/final.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/chip/synth.v: $(STAMPS)/chip_synth.sum
@@ -171,7 +187,14 @@ build/chip/1_floorplan.odb: build/chip/synth.v $(LANE_VIEWS) $(STAMPS)/chip_floo
 build/chip/3_macros.odb: build/chip/1_floorplan.odb $(STAMPS)/chip_macros.sum
 	$(call openroad_stage,flow/chip/macros.tcl,3_macros)
 
-build/chip/4_pdn.odb: build/chip/3_macros.odb $(STAMPS)/chip_pdn.sum
+# The chain description and the scan netlist come with the checkpoint.
+build/chip/3_scan.odb: build/chip/3_macros.odb $(STAMPS)/chip_scan.sum
+	$(call openroad_stage,flow/chip/scan.tcl,3_scan)
+
+check-scan-chip: build/chip/6_hold.odb
+	openroad -python -exit -no_splash flow/chip/scan_check.py build/chip/6_hold.odb build/chip/scan_chains.json
+
+build/chip/4_pdn.odb: build/chip/3_scan.odb $(STAMPS)/chip_pdn.sum
 	$(call openroad_stage,flow/chip/pdn.tcl,4_pdn)
 
 build/chip/5_place.odb: build/chip/4_pdn.odb $(STAMPS)/chip_place.sum
@@ -182,9 +205,85 @@ build/chip/reports/place_%.txt: build/chip/5_place.odb $(STAMPS)/chip_timing.sum
 	$(call openroad_stage,flow/chip/timing.tcl,5_timing_$*,MODE=$*)
 	@head -1 $@
 
-build/chip/6_groute.odb: build/chip/5_place.odb $(STAMPS)/chip_groute.sum
-	$(call openroad_stage,flow/chip/groute.tcl,6_groute)
+build/chip/6_cts.odb: build/chip/5_place.odb $(STAMPS)/chip_cts.sum
+	$(call openroad_stage,flow/chip/cts.tcl,6_cts)
+	@cat build/chip/reports/cts_summary.txt
+
+# Hold is repaired at the fast corner in func, then in shift for the scan
+# paths, then in capture, each mode in a session of its own.
+build/chip/6_hold.odb: build/chip/6_cts.odb $(STAMPS)/chip_hold.sum
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_func,MODE=func CHECKPOINT=build/chip/6_cts.odb OUTPUT=build/chip/6_hold_func.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_shift,MODE=shift CHECKPOINT=build/chip/6_hold_func.odb OUTPUT=build/chip/6_hold_shift.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_capture,MODE=capture CHECKPOINT=build/chip/6_hold_shift.odb OUTPUT=build/chip/6_hold.odb)
+
+build/chip/7_groute.odb: build/chip/6_hold.odb $(STAMPS)/chip_groute.sum
+	$(call openroad_stage,flow/chip/groute.tcl,7_groute)
 	@cat build/chip/reports/groute_congestion.txt build/chip/reports/groute_summary.txt
+
+build/chip/8_route.odb: build/chip/7_groute.odb $(STAMPS)/chip_route.sum
+	$(call openroad_stage,flow/chip/route.tcl,8_route)
+	@cat build/chip/reports/route_summary.txt
+
+build/chip/final.odb: build/chip/8_route.odb $(STAMPS)/chip_final.sum
+	$(call openroad_stage,flow/chip/final.tcl,9_final)
+	@cat build/chip/reports/final_summary.txt
+
+# -----------------------------------------------------------------------------
+# Chip GDS
+# -----------------------------------------------------------------------------
+# The chip's GDS takes the lane's from build/lane/demod_lane.gds and stops
+# if it is missing. Until the lane is routed, lane-gds-placed streams the
+# placed lane in its place, with no signal wiring.
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS       := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEFS   := $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+SRAM_GDS    := $(SRAMS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+GDS_MERGE   := klayout -zz -r flow/chip/gds.py -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map
+
+$(STAMPS)/chip_gds.sum: flow/chip/gds.py flow/chip/fill.py FORCE
+	$(stamp)
+
+build/chip/final.gds: build/chip/final.odb $(STAMPS)/chip_gds.sum
+	@test -f build/lane/demod_lane.gds || (echo "build/lane/demod_lane.gds is missing: the lane's GDS must be built before the chip's"; exit 1)
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	    -rd width=$$(cut -d' ' -f1 build/chip/gds/die.txt) -rd height=$$(cut -d' ' -f2 build/chip/gds/die.txt) \
+	    -rd output=build/chip/gds/sealring.gds > build/chip/logs/10_sealring.log 2>&1
+	$(GDS_MERGE) -rd def_file=build/chip/final.def -rd top=singida_chip \
+	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM_LEFS) build/lane/demod_lane.lef" \
+	    -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM_GDS) build/lane/demod_lane.gds" \
+	    -rd seal_file=build/chip/gds/sealring.gds -rd output=build/chip/gds/merged.gds > build/chip/logs/10_merge.log 2>&1 \
+	    || (tail -5 build/chip/logs/10_merge.log; exit 1)
+	$(PICTURE_PYTHON) flow/chip/fill.py build/chip/gds/merged.gds singida_chip build/chip/gds/fill_exclude.txt $@ > build/chip/logs/10_fill.log 2>&1 \
+	    || (tail -5 build/chip/logs/10_fill.log; exit 1)
+	@cat build/chip/logs/10_fill.log
+
+lane-gds-placed: build/lane/5_place.odb
+	@mkdir -p build/chip/gds
+	echo 'read_db build/lane/5_place.odb; write_def build/chip/gds/lane_placed.def' > build/chip/gds/lane_def.tcl
+	$(OPENROAD) build/chip/gds/lane_def.tcl > build/chip/logs/10_lane_def.log 2>&1
+	$(GDS_MERGE) -rd def_file=build/chip/gds/lane_placed.def -rd top=demod_lane \
+	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
+	    -rd output=build/lane/demod_lane.gds > build/chip/logs/10_lane_gds.log 2>&1 || (tail -5 build/chip/logs/10_lane_gds.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Flat timing across the levels
+# -----------------------------------------------------------------------------
+# Each level's netlist and parasitics come from its own sign-off run, one
+# session a mode and corner.
+CHIP_SIGNOFF ?= build/signoff/chip_full
+LANE_SIGNOFF ?= build/signoff/lane
+
+flat-timing:
+	@mkdir -p build/chip/logs
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \
+	        $(OPENROAD) scripts/flat_timing.tcl > build/chip/logs/flat_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -3 build/chip/logs/flat_$${mode}_$${corner}.log; exit 1; }; \
+	    head -3 build/chip/reports/flat/$${mode}_$${corner}.txt; \
+	done; done
 
 # -----------------------------------------------------------------------------
 # Layout pictures
