@@ -8,7 +8,7 @@ include flow/own.mk
 .PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
 .PHONY: route-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing
-.PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-early check-floorplan clean-flow
+.PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan clean-flow
 
 # Timing modes, each reported after placement at the slow corner.
 MODES := func shift bist capture
@@ -127,10 +127,18 @@ build/lane/final.odb: $(LANE_ROUTED) $(STAMPS)/lane_final.sum
 
 # Each corner's view is written in a session of its own, because a session
 # with several corners gives every view the slow clock-to-output.
-build/lane/demod_lane.lef: build/lane/final.odb $(STAMPS)/lane_abstract.sum
-	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_fast,CORNER=fast)
-	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_typical,CORNER=typical)
-	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_slow,CORNER=slow)
+# CI takes the views from the placed lane to reach the chip's placement. The
+# source is kept in a stamp, so that a change of source rebuilds the views.
+LANE_ABSTRACT_SOURCE ?= build/lane/final.odb
+
+$(STAMPS)/lane_abstract_source.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(LANE_ABSTRACT_SOURCE)" | cmp -s - $@ || echo "$(LANE_ABSTRACT_SOURCE)" > $@
+
+build/lane/demod_lane.lef: $(LANE_ABSTRACT_SOURCE) $(STAMPS)/lane_abstract.sum $(STAMPS)/lane_abstract_source.txt
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_fast,CORNER=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE))
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_typical,CORNER=typical ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE))
+	$(call openroad_stage,flow/lane/abstract.tcl,11_abstract_slow,CORNER=slow ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE))
 
 # -----------------------------------------------------------------------------
 # Chip
@@ -305,16 +313,21 @@ build/chip/chip_place.png: build/chip/5_place.odb $(LANE_VIEWS) $(STAMPS)/pictur
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: ci-signoff-lane ci-signoff-chip ci-early check-floorplan groute-lane groute-chip
+# The flow part stops at placement: the lane through its scan chains, and the
+# chip on views of the placed lane.
+ci: ci-signoff-lane ci-signoff-chip ci-flow
 
 ci-signoff-lane:
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants --out build/flow/ci/lane
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 4 --out build/flow/ci/lane
 
 ci-signoff-chip:
-	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench,mutants,faults --out build/flow/ci/chip
+	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out build/flow/ci/chip
 
-ci-early: build/lane/5_place.odb build/lane/demod_lane.lef build/chip/synth.v
-	$(SIGNOFF) run signoff/lane.toml --early build/lane/5_place.odb --out build/flow/ci/lane_early
+ci-flow:
+	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan
+
+ci-early: build/lane/5_scan_chains.odb build/lane/demod_lane.lef build/chip/synth.v
+	$(SIGNOFF) run signoff/lane.toml --early build/lane/5_scan_chains.odb --out build/flow/ci/lane_early
 	$(SIGNOFF) run signoff/chip.toml --early build/chip/synth.v --out build/flow/ci/chip_early
 
 # The lane is checked once its chains are stitched, so the chains count too.

@@ -5,6 +5,9 @@
 set level      lane
 set top        demod_lane
 set checkpoint build/lane/final.odb
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+    set checkpoint $::env(ABSTRACT_SOURCE)
+}
 source flow/load.tcl
 
 # The views leave out the clock port's driver, which write_timing_model would
@@ -17,8 +20,14 @@ read_sdc flow/lane/flow.sdc
 # -----------------------------------------------------------------------------
 # Extracted parasitics
 # -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The continuous integration run takes its views from the placed lane, which
+# has no wires to extract.
+if {$checkpoint eq "build/lane/final.odb"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Views
