@@ -8,7 +8,7 @@ include flow/own.mk
 .PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
 .PHONY: route-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing
-.PHONY: pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan clean-flow
+.PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan clean-flow
 
 # Timing modes, each reported after placement at the slow corner.
 MODES := func shift bist capture
@@ -333,6 +333,26 @@ ci-early: build/lane/5_scan_chains.odb build/lane/demod_lane.lef build/chip/synt
 # The lane is checked once its chains are stitched, so the chains count too.
 check-floorplan: build/lane/5_scan_chains.odb build/chip/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py build/lane/5_scan_chains.odb build/chip/5_place.odb
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command at each level, then the project's
+# own checks on the final databases. Every part runs, and any failure fails
+# the target.
+SIGNOFF_OWN := RESET_LANE_NETLIST=build/lane/final.v RESET_CHIP_NETLIST=build/chip/final.v \
+    POWER_LANE_NETLIST=build/lane/final.v POWER_CHIP_NETLIST=build/chip/final.v \
+    POWER_CHIP_SPEF=build/chip/final.spef \
+    FLOORPLAN_LANE_DB=build/lane/final.odb FLOORPLAN_CHIP_DB=build/chip/final.odb \
+    SKEW_DB=build/lane/final.odb
+
+signoff:
+	$(MAKE) gds-lane abstract-lane gds-chip
+	status=0; \
+	$(SIGNOFF) run signoff/lane.toml -j 4 --out build/signoff/lane || status=1; \
+	$(SIGNOFF) run signoff/chip.toml -j 4 --out build/signoff/chip || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN) CHIP_SIGNOFF=build/signoff/chip LANE_SIGNOFF=build/signoff/lane own flat-timing || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf build/lane build/chip $(STAMPS)
