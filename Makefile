@@ -233,7 +233,7 @@ flat-timing:
 	@mkdir -p build/chip/logs
 	@for mode in $(MODES); do for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \
-	        $(OPENROAD) scripts/flat_timing.tcl > build/chip/logs/flat_$${mode}_$${corner}.log 2>&1 \
+	        sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/chip/logs/flat_$${mode}_$${corner}.log 2>&1 \
 	        || { tail -3 build/chip/logs/flat_$${mode}_$${corner}.log; exit 1; }; \
 	    head -3 build/chip/reports/flat/$${mode}_$${corner}.txt; \
 	done; done
@@ -241,7 +241,7 @@ flat-timing:
 # -----------------------------------------------------------------------------
 # Layout pictures
 # -----------------------------------------------------------------------------
-pictures: build/lane/lane_place.png build/chip/chip_place.png
+pictures: build/lane/lane_place.png build/chip/chip_place.png build/chip/chip_route.png
 
 $(STAMPS)/picture.sum: flow/picture.tcl scripts/layout_picture.py $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -251,6 +251,9 @@ build/lane/lane_place.png: build/lane/5_place.odb $(STAMPS)/picture.sum
 
 build/chip/chip_place.png: build/chip/5_place.odb $(LANE_VIEWS) $(STAMPS)/picture.sum
 	$(call openroad_stage,flow/picture.tcl,7_picture,LEVEL=chip)
+
+build/chip/chip_route.png: build/chip/final.gds flow/chip/picture.py
+	$(PICTURE_PYTHON) flow/chip/picture.py build/chip/final.gds singida_chip $@
 
 # -----------------------------------------------------------------------------
 # Continuous integration

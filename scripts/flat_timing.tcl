@@ -44,7 +44,7 @@ link_design singida_chip
 # Parasitics of each level
 # -----------------------------------------------------------------------------
 read_spef $chip_spef
-set lanes [lsort [get_full_name [get_cells -hierarchical -filter "ref_name == demod_lane"]]]
+set lanes [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == demod_lane"] { get_full_name $cell }]]
 if {[llength $lanes] != 3} {
     error "the chip netlist holds [llength $lanes] lanes, not 3"
 }
@@ -55,13 +55,23 @@ foreach lane $lanes {
 read_sdc flow/chip/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Every net with a driver and a load must carry parasitics.
+# Every driver must carry parasitics, except the top ports, whose nets end
+# on the pads' bond pins and have no wire.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {[regexp {Not annotated nets\s*(\d+)} $annotation -> missing] && $missing > 0} {
-    puts $annotation
-    error "$missing nets carry no parasitics"
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    if {[llength [get_ports -quiet $name]] == 0} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    error "[llength $unannotated] drivers carry no parasitics, such as [lrange $unannotated 0 4]"
 }
 
 # -----------------------------------------------------------------------------

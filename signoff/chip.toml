@@ -153,8 +153,9 @@ reason = "loaded in clk_core during the frame gap and held while spi_sclk shifts
 # -----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["u_core.u_lane0/scan_in*", "u_core.u_lane1/scan_in*", "u_core.u_lane2/scan_in*"]
 stage  = "layout"
-reason = "the six chains are stitched after placement and work only with scan_en and test_mode high"
+reason = "the six chains are stitched into the lanes' scan inputs before the grid, and work only with scan_en and test_mode high"
 
 # The lockup latches stand where each chain enters a lane, and each holds
 # the chip segment's last bit through the high clock phase.

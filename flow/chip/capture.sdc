@@ -39,4 +39,3 @@ source [file join [file dirname [info script]] test_ports.sdc]
 # The capture cycle holds scan_en low, so the scan inputs, the lockups and
 # the lane chain entries carry no data in it and are not timed.
 set_false_path -to      [get_pins -quiet {*/SCD scan_lockup_*/D}]
-set_false_path -through [get_pins -quiet {scan_lockup_*/Q scan_out_mux_*/A1}]

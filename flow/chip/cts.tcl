@@ -59,8 +59,8 @@ clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
+    -sink_clustering_max_diameter 30 \
+    -distance_between_buffers 60 \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -159,8 +159,12 @@ puts $balance [format "%-36s %8.3f ns" "chip flops next to lanes, slow" $chip_ar
 puts $balance [format "%-36s %8d" "root delay stages" $stage]
 close $balance
 
+# The chip's registers lie in four strips far apart, so the tree's upper
+# levels span millimetres. Clock wires longer than 300 um get buffers, to
+# keep the slew at the registers near the sign-off's 150 ps at typical.
+# Cutting at 150 um doubled the buffers and crowded global route.
 detailed_placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 300
 detailed_placement
 estimate_parasitics -placement
 
@@ -171,7 +175,9 @@ estimate_parasitics -placement
 # both corners loaded the divided and forwarded clocks take the slow corner's
 # latency at the fast one too.
 set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -max_utilization 85
 detailed_placement
 check_placement -verbose

@@ -25,8 +25,10 @@ set die_file [open build/chip/gds/die.txt w]
 puts $die_file [format "%.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 close $die_file
 
-# The pad ring's cells and bond pads keep their own layout, and the monitor
-# keep-out takes nothing below TopMetal2, so none of them is filled.
+# Pads and bond pads keep their own layout, and the monitor keep-out takes
+# nothing below TopMetal2, so none of them is filled. The I/O fillers and
+# corners are filled around their supply bands, which the global density
+# needs.
 set core     [$block getCoreArea]
 set keep_out [expr {round(300.0 * $dbu)}]
 set exclude  [open build/chip/gds/fill_exclude.txt w]
@@ -34,8 +36,7 @@ puts $exclude [format "%.3f %.3f %.3f %.3f" \
     [expr {([$core xMax] - $keep_out) / double($dbu)}] [expr {([$core yMax] - $keep_out) / double($dbu)}] \
     [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 foreach inst [$block getInsts] {
-    set type [[$inst getMaster] getType]
-    if {[string match CORE* $type] || $type eq "BLOCK"} {
+    if {![string match {sg13g2_IOPad*} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne "bondpad_70x70"} {
         continue
     }
     set box [$inst getBBox]

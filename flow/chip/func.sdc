@@ -101,7 +101,14 @@ set_false_path -hold -to [get_ports {lock[*]}]
 # -----------------------------------------------------------------------------
 # Scan paths
 # -----------------------------------------------------------------------------
-# The scan inputs, the lockups and the lane chain entries are used only while
-# scan_en is high, which this mode holds low, so their paths are not timed.
-set_false_path -to      [get_pins -quiet {*/SCD scan_lockup_*/D}]
-set_false_path -through [get_pins -quiet {scan_lockup_*/Q scan_out_mux_*/A1}]
+# The scan inputs and the lockups carry data only while scan_en is high,
+# which this mode holds low, so they are not timed between the synchronous
+# clocks.
+set scan_inputs [get_pins -quiet -filter "full_name !~ u_core.u_spi_slave.*" {*/SCD scan_lockup_*/D}]
+set_false_path -from [get_clocks {clk_core clk_div adc_clk}] -to $scan_inputs
+
+# Where a chain passes from a clk_core flop into the SPI flops, it is an
+# asynchronous crossing in this mode, bounded by one core period like the
+# frame fields. The way back is bounded by the clk_spi to clk_core limit.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins -quiet {u_core.u_spi_slave.*/SCD}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins -quiet {u_core.u_spi_slave.*/SCD}]

@@ -99,7 +99,7 @@ close $congestion
 # -----------------------------------------------------------------------------
 # Antenna repair
 # -----------------------------------------------------------------------------
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/groute_antennas.txt

@@ -24,7 +24,7 @@ estimate_parasitics -placement
 set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
 set reports build/chip/reports
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-repair_timing -hold -hold_margin 0.05 -max_utilization 85
+repair_timing -hold -hold_margin 0.1 -max_utilization 85
 detailed_placement
 check_placement -verbose
 global_connect

@@ -152,7 +152,13 @@ estimate_parasitics -placement
 
 # The divider's output buffer carries the clk_div definition.
 set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
+
+# scan_en and test_mode reach every scan flop and gate, and repair leaves a
+# net under case analysis unbuffered, so both are released for repair_design
+# and held again for timing repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # A setup repair here shows whether the netlist can close at all. The buffers
 # of repair_design are all of the smallest size until this step sizes them.

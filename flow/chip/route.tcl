@@ -27,6 +27,22 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 
+# -----------------------------------------------------------------------------
+# Antennas on the routed wires
+# -----------------------------------------------------------------------------
+# The global route's antenna estimate misses a few long nets, so the routed
+# wires are checked, diodes are added where they fail, and the router runs
+# again, three rounds at most. Fillers leave room for the diodes meanwhile.
+set fillers {sg13g2_fill_2 sg13g2_fill_1}
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/route_antennas.txt
+
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $reports/route_drc.rpt]]

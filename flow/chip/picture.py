@@ -1,0 +1,48 @@
+# =============================================================================
+# picture.py
+# PNG picture of the routed chip's GDS
+# =============================================================================
+# Run as: python3 flow/chip/picture.py IN.gds TOP OUT.png
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+in_file, top_name, png_file = sys.argv[1:4]
+width = 1200
+
+# Drawn metal and the seal ring only, top layers last, so that fill and
+# device layers do not hide the wiring.
+layers = [
+    ("Metal2",    10,  "#1f77b4"),
+    ("Metal3",    30,  "#2ca02c"),
+    ("Metal4",    50,  "#9467bd"),
+    ("Metal5",    67,  "#8c564b"),
+    ("TopMetal1", 126, "#ff7f0e"),
+    ("TopMetal2", 134, "#d62728"),
+    ("EdgeSeal",  39,  "#000000"),
+]
+
+layout = db.Layout()
+layout.read(in_file)
+top = layout.cell(top_name)
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(in_file, False)
+view.clear_layers()
+for name, number, color in layers:
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.name = name
+    node.frame_color = int(color[1:], 16)
+    node.fill_color = int(color[1:], 16)
+    node.dither_pattern = 5
+    node.width = 0
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, width, width)
+print(f"{png_file}: {width} x {width} px, {top.dbbox().width():.1f} x {top.dbbox().height():.1f} um")
