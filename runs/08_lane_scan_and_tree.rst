@@ -91,7 +91,7 @@ on three bad inputs, as it must:
   1,401 and 100, and 1,501 of 2,803 flops in the chains.
 
 On ``5_scan_chains.odb`` the chains pass. The density target does not: the
-free-area density is 60.9% against 60%, and stands in the pending list.
+free-area density is 60.9% against 60% (61.0% once the port buffers of run 09 are in), and stands in the pending list.
 
 5 Not checked
 =============

@@ -27,11 +27,12 @@ foreach inst [$block getInsts] {
 }
 
 # Sign-off extracts the slow corner with 12% more capacitance than the flow,
-# so capacitance and slew are repaired with that much room and more.
+# and the reroute moves wires again. Capacitance, slew and setup are
+# repaired with room for both.
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin 20 -slew_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 \
+repair_design -cap_margin 30 -slew_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 80 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement

@@ -170,8 +170,12 @@ puts $json "\}"
 close $json
 
 # -----------------------------------------------------------------------------
-# Repair and legal placement
+# Port buffers, repair and legal placement
 # -----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so that the chip's wire ends
+# on one known pin. This waits for the stitch, which gives scan_in its loads.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # Each stitch adds a load to a flop's output, which can break its fanout.
 estimate_parasitics -placement
 repair_design
