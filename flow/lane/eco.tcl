@@ -31,6 +31,32 @@ foreach inst [$block getInsts] {
 # repaired with room for both.
 remove_fillers
 global_route -start_incremental
+
+# A memory output allows 64 fF, and a register far along the strip takes most
+# of that in wire, which the reroute can lengthen again. Every memory output
+# routed over more than 100 um gets a buffer beside its pin.
+set memory_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set span [$net getTermBBox]
+        if {[$span dx] + [$span dy] < 100 * $dbu} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+            -buffer_name memory_out_buffer_$memory_buffers -net_name memory_out_$memory_buffers \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 25.0}]]
+        incr memory_buffers
+    }
+}
+
 repair_design -cap_margin 30 -slew_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 80 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -100,6 +126,7 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $re
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 
 set summary [open $reports/eco_summary.txt a]
+puts $summary [format "%-24s %10d" "memory output buffers" $memory_buffers]
 puts $summary [format "%-24s %10d" "cells new or changed" $touched]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "antenna nets" $antenna_nets]
