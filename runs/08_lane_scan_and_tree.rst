@@ -45,13 +45,13 @@ The chains follow a snake through bands of six rows. The south half of the
 flops forms ``chain0`` and the north half ``chain1``, and an even band count
 brings both ends back to the scan pins on the west edge.
 
-=====================  ==========  ==========
-Chain                  chain0      chain1
-=====================  ==========  ==========
-flops                  1,401       1,402
-stitch length (um)     25,836      30,756
-last flop              ``reg_rdata[4]``  ``u_cic.integrator_q[28]``
-=====================  ==========  ==========
+===================  ==========================  ==============================
+Chain                chain0                      chain1
+===================  ==========================  ==============================
+flops                1,401                       1,402
+stitch length (um)   25,836                      30,756
+last flop            ``reg_rdata[4]``            ``u_cic.integrator_q[28]``
+===================  ==========================  ==============================
 
 The lane holds no synchronizer, so no chain can end on a first stage. The
 stage still moves such a flop away from the chain's end, by the register names
@@ -67,14 +67,15 @@ setup WNS, slow (ns)        -0.077      -0.320      +0.028
 setup TNS, slow (ns)        -0.161      -2.432      0
 hold WNS, slow (ns)         -0.539 *    -0.680      +0.144
 hold WNS, fast (ns)         n/r         -0.344      +0.044
-hold buffers                            377
-standard-cell area (um2)    350,892
+hold buffers                                        377
+standard-cell area (um2)    350,892                 384,001
 free-area density           60.2%
 ==========================  ==========  ==========  ==========
 
 \* ideal clocks. The tree has leaf clusters of at most 8 sinks and a
-buffer distance of 100 um. Signoff later read 1.79 ns of latency and 0.49 ns of
-skew at the slow corner, with a clock-pin slew of 112 ps at the typical one.
+buffer distance of 100 um. Sign-off later read 1.79 ns of latency and 0.49 ns
+of skew at the slow corner, with a clock-pin slew of 112 ps at the typical one
+(run 09a).
 
 4 Floorplan check
 =================
@@ -91,7 +92,8 @@ on three bad inputs, as it must:
   1,401 and 100, and 1,501 of 2,803 flops in the chains.
 
 On ``5_scan_chains.odb`` the chains pass. The density target does not: the
-free-area density is 60.9% against 60% (61.0% once the port buffers of run 09 are in), and stands in the pending list.
+free-area density is 60.9% against 60% (61.0% with the port buffers of run
+09c), and stands in the pending list.
 
 5 Not checked
 =============

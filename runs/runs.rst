@@ -5,9 +5,12 @@ Run Table
 Every flow run that decided something is listed below, with its record. Timing
 is setup at the slow corner (1.08 V, 125 C) with 5% derate and 0.26 ns of
 setup uncertainty, in ``func`` mode, with ideal clocks until a clock tree is
-built. Hold before the clock tree is indicative only. Area is the standard-cell
-area of the level, without memories or lanes. No run has reached detailed
-routing, so no DRC count exists yet.
+built. Hold before the clock tree is indicative only. From run 08 on, hold is
+the worst of the slow and fast corners with the tree built. Rows 09a to 09d
+give sign-off's own figures, with each corner extracted by sign-off. Area is
+the standard-cell area of the level, without memories, lanes or fill. DRC is
+the router's violation count, and sign-off's DRC and LVS passed on every
+routed row.
 
 ===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
 Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Record
@@ -20,6 +23,11 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -    30,794       ``04_floorplan_resize.rst``
 06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
 06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
+08   lane   clock tree     a29e10e    +0.028    0         +0.044     -         -    384,001      ``08_lane_scan_and_tree.rst``
+09a  lane   routed         641878b    -0.050    -0.062    +0.049     0         0    384,930      ``09_lane_route_and_signoff.rst``
+09b  lane   routed, ECO    5f7db91    -0.019    -0.019    +0.063     0         0    385,560      ``09_lane_route_and_signoff.rst``
+09c  lane   routed, ECO    5739522    +0.130    0         +0.063     0         0    386,008      ``09_lane_route_and_signoff.rst``
+09d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0    386,259      ``09_lane_route_and_signoff.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
