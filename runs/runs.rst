@@ -5,9 +5,12 @@ Run Table
 Every flow run that decided something is listed below, with its record. Timing
 is setup at the slow corner (1.08 V, 125 C) with 5% derate and 0.26 ns of
 setup uncertainty, in ``func`` mode, with ideal clocks until a clock tree is
-built. Hold before the clock tree is indicative only. Area is the standard-cell
-area of the level, without memories or lanes. No run has reached detailed
-routing, so no DRC count exists yet.
+built. Hold before the clock tree is indicative only. From run 11 on, hold is
+the worst of the slow and fast corners with the tree built. Rows 12a to 12d
+give sign-off's own figures, with each corner extracted by sign-off. Area is
+the standard-cell area of the level, without memories, lanes or fill. DRC is
+the router's violation count, and sign-off's DRC and LVS passed on every
+routed row.
 
 ===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
 Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Record
@@ -24,6 +27,11 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 08b  lane   global route   72aaafc    +0.046    0         -0.639     0         -    307,900      ``08_lane_slot_decodes.rst``
 08c  lane   global route   13cb794 *  +0.071    0         -0.639     0         -    307,488      ``08_lane_slot_decodes.rst``
 08d  lane   global route   30c9d89    +0.347    0         -0.638     0         -    307,869      ``08_lane_slot_decodes.rst``
+11   lane   clock tree     a29e10e    +0.028    0         +0.044     -         -    384,001      ``11_lane_scan_and_tree.rst``
+12a  lane   routed         641878b    -0.050    -0.062    +0.049     0         0    384,930      ``12_lane_route_and_signoff.rst``
+12b  lane   routed, ECO    5f7db91    -0.019    -0.019    +0.063     0         0    385,560      ``12_lane_route_and_signoff.rst``
+12c  lane   routed, ECO    5739522    +0.130    0         +0.063     0         0    386,008      ``12_lane_route_and_signoff.rst``
+12d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0    386,259      ``12_lane_route_and_signoff.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
