@@ -6,40 +6,45 @@ Every flow run that decided something is listed below, with its record. Timing
 is setup at the slow corner (1.08 V, 125 C) with 5% derate and 0.26 ns of
 setup uncertainty, in ``func`` mode, with ideal clocks until a clock tree is
 built. Hold before the clock tree is indicative only. From run 11 on, hold is
-the worst of the slow and fast corners with the tree built. Rows 12a to 12d
-give sign-off's own figures, with each corner extracted by sign-off. Area is
-the standard-cell area of the level, without memories, lanes or fill. DRC is
-the router's violation count, and sign-off's DRC and LVS passed on every
-routed row.
+the worst of the slow and fast corners with the tree built. Area is the
+standard-cell area of the level, without memories, lanes or fill. Rows 12a to
+12d, 13 and 14 give sign-off's own slack and area, with each corner extracted
+by sign-off, and TNS is the flow's on its own extraction. DRC is the router's
+violation count followed by the kit deck's, where it was run.
 
-===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
-Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Record
-===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
-01   lane   synthesis      dcf51e2 *  -         -         -          -         -    -            ``01_trial_synthesis.rst``
-02a  lane   placement      dcf51e2 *  -0.121    -0.979    -0.596     not run   -    336,014      ``02_lane_first_placement.rst``
-02b  lane   placement      973f1cc    -0.151    -6.259    -0.639     0         -    306,111      ``02_lane_first_placement.rst``
-03   chip   placement      973f1cc    -0.021    -0.055    +0.228     not run   -    not kept     ``03_chip_first_placement.rst``
-04a  lane   global route   6cd29d9    -0.902    -80.41    -0.639     0         -    305,362      ``04_floorplan_resize.rst``
-04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -    30,794       ``04_floorplan_resize.rst``
-06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
-06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -    not kept     ``06_lane_select_fanout.rst``
-08a  lane   global route   44ebe3f    -0.612    -25.93    -0.639     0         -    308,751      ``08_lane_slot_decodes.rst``
-08b  lane   global route   72aaafc    +0.046    0         -0.639     0         -    307,900      ``08_lane_slot_decodes.rst``
-08c  lane   global route   13cb794 *  +0.071    0         -0.639     0         -    307,488      ``08_lane_slot_decodes.rst``
-08d  lane   global route   30c9d89    +0.347    0         -0.638     0         -    307,869      ``08_lane_slot_decodes.rst``
-11   lane   clock tree     a29e10e    +0.028    0         +0.044     -         -    384,001      ``11_lane_scan_and_tree.rst``
-12a  lane   routed         641878b    -0.050    -0.062    +0.049     0         0    384,930      ``12_lane_route_and_signoff.rst``
-12b  lane   routed, ECO    5f7db91    -0.019    -0.019    +0.063     0         0    385,560      ``12_lane_route_and_signoff.rst``
-12c  lane   routed, ECO    5739522    +0.130    0         +0.063     0         0    386,008      ``12_lane_route_and_signoff.rst``
-12d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0    386,259      ``12_lane_route_and_signoff.rst``
-===  =====  =============  =========  ========  ========  =========  ========  ===  ===========  ===============================
+===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
+Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area (um2)   Record
+===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
+01   lane   synthesis      dcf51e2 *  -         -         -          -         -         -            ``01_trial_synthesis.rst``
+02a  lane   placement      dcf51e2 *  -0.121    -0.979    -0.596     not run   -         336,014      ``02_lane_first_placement.rst``
+02b  lane   placement      973f1cc    -0.151    -6.259    -0.639     0         -         306,111      ``02_lane_first_placement.rst``
+03   chip   placement      973f1cc    -0.021    -0.055    +0.228     not run   -         not kept     ``03_chip_first_placement.rst``
+04a  lane   global route   6cd29d9    -0.902    -80.41    -0.639     0         -         305,362      ``04_floorplan_resize.rst``
+04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -         30,794       ``04_floorplan_resize.rst``
+06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -         not kept     ``06_lane_select_fanout.rst``
+06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -         not kept     ``06_lane_select_fanout.rst``
+08a  lane   global route   44ebe3f    -0.612    -25.93    -0.639     0         -         308,751      ``08_lane_slot_decodes.rst``
+08b  lane   global route   72aaafc    +0.046    0         -0.639     0         -         307,900      ``08_lane_slot_decodes.rst``
+08c  lane   global route   13cb794 *  +0.071    0         -0.639     0         -         307,488      ``08_lane_slot_decodes.rst``
+08d  lane   global route   30c9d89    +0.347    0         -0.638     0         -         307,869      ``08_lane_slot_decodes.rst``
+11   lane   clock tree     a29e10e    +0.028    0         +0.044     -         -         384,001      ``11_lane_scan_and_tree.rst``
+12a  lane   routed         641878b    -0.050    -0.062    +0.049     0         0         384,930      ``12_lane_route_and_signoff.rst``
+12b  lane   routed, ECO    5f7db91    -0.019    -0.019    +0.063     0         0         385,560      ``12_lane_route_and_signoff.rst``
+12c  lane   routed, ECO    5739522    +0.130    0         +0.063     0         0         386,008      ``12_lane_route_and_signoff.rst``
+12d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0         386,259      ``12_lane_route_and_signoff.rst``
+13   chip   GDS, sign-off  f20412a    -3.608    -6.709    -0.093     0         0 / -     61,742       ``13_chip_first_route.rst``
+14   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 2     65,857       ``14_chip_test_pins_antennas.rst``
+===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
 scripts that 973f1cc committed. Runs 06a and 06b used the RTL files that
 8e11626 committed, in a working tree that also held the matched-filter change
 of 5cfb9fe; their placement slack was -0.127 and -0.176 ns. Run 02b's global route was
 made outside the flow, so its slack is the placement figure.
-Hold marked n/r was not recorded. Run 04a's slack is after global route with its parasitics (-0.213 ns after
+Hold marked n/r was not recorded. Runs 13 and 14 used the placed lane's
+abstract, its Liberty views and a GDS streamed from the placed lane, in place
+of the routed lane, and their DRC column gives the router's count and the kit
+deck's (density only so far in run 14, see its record). Run 04a's slack is after global route with its parasitics (-0.213 ns after
 placement). Runs 05 and 07 are bench runs, recorded in ``05_timing_loop_gains.rst`` and
 ``07_restart_error_bursts.rst``.
 Run 08a is the control for record 08 on the RTL of 44ebe3f, and a second run
