@@ -19,7 +19,7 @@ same placed-lane stand-ins. ``drc`` was then run alone on this GDS::
 2 Results
 =========
 
-Runs 08 and 09 are compared below. Slack is the sign-off's.
+Runs 13 and 14 are compared below. Slack is the sign-off's.
 
 =========================================  ================  ================
 Figure                                     Run 13            Run 14
