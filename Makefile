@@ -329,9 +329,11 @@ ci-signoff-chip:
 ci-flow:
 	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan
 
-ci-early: build/lane/5_scan_chains.odb build/lane/demod_lane.lef build/chip/synth.v
+# The chip's scan exceptions name scan cells, so its early run takes the
+# placed database, where the chains exist.
+ci-early: build/lane/5_scan_chains.odb build/chip/5_place.odb
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/5_scan_chains.odb --out build/flow/ci/lane_early
-	$(SIGNOFF) run signoff/chip.toml --early build/chip/synth.v --out build/flow/ci/chip_early
+	$(SIGNOFF) run signoff/chip.toml --early build/chip/5_place.odb --out build/flow/ci/chip_early
 
 # The lane is checked once its chains are stitched, so the chains count too.
 check-floorplan: build/lane/5_scan_chains.odb build/chip/5_place.odb
