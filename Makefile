@@ -144,8 +144,8 @@ build/chip/3_macros.odb: build/chip/1_floorplan.odb $(STAMPS)/chip_macros.sum
 build/chip/3_scan.odb: build/chip/3_macros.odb $(STAMPS)/chip_scan.sum
 	$(call openroad_stage,flow/chip/scan.tcl,3_scan)
 
-check-scan-chip: build/chip/6_hold.odb
-	openroad -python -exit -no_splash flow/chip/scan_check.py build/chip/6_hold.odb build/chip/scan_chains.json
+check-scan-chip: build/chip/final.odb
+	openroad -python -exit -no_splash flow/chip/scan_check.py build/chip/final.odb build/chip/scan_chains.json
 
 build/chip/4_pdn.odb: build/chip/3_scan.odb $(STAMPS)/chip_pdn.sum
 	$(call openroad_stage,flow/chip/pdn.tcl,4_pdn)
@@ -162,12 +162,14 @@ build/chip/6_cts.odb: build/chip/5_place.odb $(STAMPS)/chip_cts.sum
 	$(call openroad_stage,flow/chip/cts.tcl,6_cts)
 	@cat build/chip/reports/cts_summary.txt
 
-# Hold is repaired at the fast corner in func, then in shift for the scan
-# paths, then in capture, each mode in a session of its own.
+# Hold is repaired in func at the fast and then the slow corner, where the
+# divided clock's own latency is longest, then at the fast corner in shift
+# for the scan paths and in capture, each in a session of its own.
 build/chip/6_hold.odb: build/chip/6_cts.odb $(STAMPS)/chip_hold.sum
-	$(call openroad_stage,flow/chip/hold.tcl,6_hold_func,MODE=func CHECKPOINT=build/chip/6_cts.odb OUTPUT=build/chip/6_hold_func.odb)
-	$(call openroad_stage,flow/chip/hold.tcl,6_hold_shift,MODE=shift CHECKPOINT=build/chip/6_hold_func.odb OUTPUT=build/chip/6_hold_shift.odb)
-	$(call openroad_stage,flow/chip/hold.tcl,6_hold_capture,MODE=capture CHECKPOINT=build/chip/6_hold_shift.odb OUTPUT=build/chip/6_hold.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_func_fast,MODE=func CORNER=fast CHECKPOINT=build/chip/6_cts.odb OUTPUT=build/chip/6_hold_func_fast.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_func_slow,MODE=func CORNER=slow CHECKPOINT=build/chip/6_hold_func_fast.odb OUTPUT=build/chip/6_hold_func.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_shift,MODE=shift CORNER=fast CHECKPOINT=build/chip/6_hold_func.odb OUTPUT=build/chip/6_hold_shift.odb)
+	$(call openroad_stage,flow/chip/hold.tcl,6_hold_capture,MODE=capture CORNER=fast CHECKPOINT=build/chip/6_hold_shift.odb OUTPUT=build/chip/6_hold.odb)
 
 build/chip/7_groute.odb: build/chip/6_hold.odb $(STAMPS)/chip_groute.sum
 	$(call openroad_stage,flow/chip/groute.tcl,7_groute)

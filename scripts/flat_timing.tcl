@@ -56,7 +56,8 @@ read_sdc flow/chip/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Every driver must carry parasitics, except the top ports, whose nets end
-# on the pads' bond pins and have no wire.
+# on the pads' bond pins and have no wire, and the tree's dummy loads, whose
+# outputs drive nothing.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -66,9 +67,14 @@ foreach line [split $annotation "\n"] {
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
-    if {[llength [get_ports -quiet $name]] == 0} {
-        lappend unannotated $name
+    if {[llength [get_ports -quiet $name]]} {
+        continue
     }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        continue
+    }
+    lappend unannotated $name
 }
 if {[llength $unannotated]} {
     error "[llength $unannotated] drivers carry no parasitics, such as [lrange $unannotated 0 4]"

@@ -153,7 +153,6 @@ reason = "loaded in clk_core during the frame gap and held while spi_sclk shifts
 # -----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["u_core.u_lane0/scan_in*", "u_core.u_lane1/scan_in*", "u_core.u_lane2/scan_in*"]
 stage  = "layout"
 reason = "the six chains are stitched into the lanes' scan inputs before the grid, and work only with scan_en and test_mode high"
 
@@ -170,8 +169,8 @@ reason = "scan lockup latches at the lane entries, open while clk_core is low"
 # One point a core supply pad, where its strap from the core ring lies over
 # the pad, as written by flow/chip/pdn.tcl in build/chip/reports.
 [power]
-sources.VDD = [["TopMetal2", 2179.25, 1417.75], ["TopMetal2", 1239.00, 2179.25], ["TopMetal2", 1064.00, 300.75], ["TopMetal2", 300.75, 1039.75]]
-sources.VSS = [["TopMetal2", 2170.00, 1516.80], ["TopMetal1", 1362.27, 2170.00], ["TopMetal1", 1186.37, 310.00], ["TopMetal2", 310.00, 1135.80]]
+sources.VDD = [["TopMetal2", 2179.25, 1413.00], ["TopMetal2", 1216.50, 2179.25], ["TopMetal2", 1041.50, 300.75], ["TopMetal2", 300.75, 1035.00]]
+sources.VSS = [["TopMetal2", 2170.00, 1511.66], ["TopMetal1", 1353.50, 2170.00], ["TopMetal1", 1174.24, 310.00], ["TopMetal2", 310.00, 1127.66]]
 
 # -----------------------------------------------------------------------------
 # Planted faults

@@ -28,11 +28,17 @@ GATPOLY = dict(name="GatPoly", target=(5, 22), size=(5.0, 1.4), pitch=(5.8, 2.5)
                edges=[])
 
 
-def metal(number, name):
-    return dict(name=name, target=(number, 22), size=(5.0, 2.0), pitch=(6.2, 3.2),
-                clear=[((number, 0), 0.42), ((number, 2), 0.42), ((26, 0), 1.0),
+# Metals take 5 x 2 um fill first, then 1 um squares in what is left, which
+# reach between the cells' Metal1 rails (run 09 had Metal1 at 34.90%).
+def metal(number, name, size=(5.0, 2.0), pitch=(6.2, 3.2)):
+    return dict(name=name, target=(number, 22), size=size, pitch=pitch,
+                clear=[((number, 0), 0.42), ((number, 2), 0.42), ((number, 22), 0.42), ((26, 0), 1.0),
                        ((number, 23), 0.0), ((number, 24), 0.42), ((160, 0), 0.0)],
                 edges=[])
+
+
+def metals(number, name):
+    return [metal(number, name), metal(number, f"{name}_small", (1.0, 1.0), (1.84, 1.84))]
 
 
 def top_metal(number, name):
@@ -44,7 +50,7 @@ def top_metal(number, name):
 
 jobs = [
     [ACTIV, GATPOLY],
-    [metal(8, "Metal1")], [metal(10, "Metal2")], [metal(30, "Metal3")],
+    metals(8, "Metal1"), metals(10, "Metal2"), [metal(30, "Metal3")],
     [metal(50, "Metal4")], [metal(67, "Metal5")],
     [top_metal(126, "TopMetal1")], [top_metal(134, "TopMetal2")],
 ]

@@ -1,10 +1,9 @@
 # =============================================================================
 # hold.tcl
-# Chip hold repair in one mode at the fast corner
+# Chip hold repair in one mode at one corner
 # =============================================================================
 set level  chip
 set top    singida_chip
-set ::env(CORNER) fast
 set mode   $::env(MODE)
 set checkpoint $::env(CHECKPOINT)
 source flow/load.tcl
@@ -19,8 +18,8 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# The slow corner is not loaded here, so buffers go only where hold fails by
-# more than the margin, and the next stage checks setup again.
+# One corner is loaded here, so buffers go only where hold fails by more
+# than the margin, and the next stage checks setup again.
 set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
 set reports build/chip/reports
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -31,10 +30,11 @@ global_connect
 estimate_parasitics -placement
 set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-set summary [open $reports/hold_$mode.txt w]
-puts $summary [format "chip %-8s fast, after tree: hold WNS %7.3f ns before repair, %7.3f ns after" $mode $before $after]
+set report $reports/hold_${mode}_$corner.txt
+set summary [open $report w]
+puts $summary [format "chip %-8s %-5s after tree: hold WNS %7.3f ns before repair, %7.3f ns after" $mode $corner $before $after]
 close $summary
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 >> $reports/hold_$mode.txt
-puts [exec head -1 $reports/hold_$mode.txt]
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 >> $report
+puts [exec head -1 $report]
 
 write_db $::env(OUTPUT)

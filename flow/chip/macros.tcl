@@ -83,4 +83,39 @@ foreach row [$block getRows] {
 }
 
 cut_rows -halo_width_x 2 -halo_width_y 2
+
+# -----------------------------------------------------------------------------
+# Gaps between the lanes
+# -----------------------------------------------------------------------------
+# The 15 um gaps between bands are the lanes' routing channels, and rows in
+# them could only be fed from the strips at their ends, 1,676 um apart. Cells
+# placed there (run 09) gave the chip's worst static drop, 1.38%, so the rows
+# keep only their parts in the west and east strips.
+set lane_boxes [lmap inst $lanes { $inst getBBox }]
+set lanes_x0 [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMin }]]
+set lanes_x1 [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMax }]]
+set lanes_y0 [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box yMin }]]
+set lanes_y1 [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $lanes_y0 || [$box yMax] > $lanes_y1 || [$box xMax] <= $lanes_x0 || [$box xMin] >= $lanes_x1} {
+        continue
+    }
+    set site   [$row getSite]
+    set step   [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    odb::dbRow_destroy $row
+    set west_sites [expr {($lanes_x0 - $x) / $step}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x     [expr {$x + (($lanes_x1 - $x + $step - 1) / $step) * $step}]
+    set east_sites [expr {([$box xMax] - $east_x) / $step}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $step
+    }
+}
+
 write_db build/chip/3_macros.odb

@@ -185,32 +185,46 @@ foreach pad [$block getInsts] {
         error "no room for a strap from the $net_name ring to [$pad getName]"
     }
 
-    set swire [odb::dbSWire_create $net ROUTED]
-    if {$across} {
-        set strap [list $long0 $span0 $long1 $span1]
-    } else {
-        set strap [list $span0 $long0 $span1 $long1]
+    # Metal wider than 30 um needs slots, so the strap is drawn as fingers of
+    # 20 um at most, 4 um apart.
+    set swire   [odb::dbSWire_create $net ROUTED]
+    set fingers {}
+    for {set start $span0} {$start < $span1 - 2 * $um} {incr start [expr {round(24.0 * $um)}]} {
+        lappend fingers [list $start [expr {min($start + round(20.0 * $um), $span1)}]]
     }
-    odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+    foreach finger $fingers {
+        lassign $finger finger0 finger1
+        if {$across} {
+            set strap [list $long0 $finger0 $long1 $finger1]
+        } else {
+            set strap [list $finger0 $long0 $finger1 $long1]
+        }
+        odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+        lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+
+        # Vias where the strap and its ring are on different layers
+        if {$strap_layer ne $ring_layer} {
+            via_array $swire [expr {max($strap_x0, $ring_x0)}] [expr {max($strap_y0, $ring_y0)}] \
+                [expr {min($strap_x1, $ring_x1)}] [expr {min($strap_y1, $ring_y1)}]
+        }
+
+        # A TopMetal2 VSS strap drops onto the pad's TopMetal1 vss band.
+        if {$net_name eq "VSS" && $strap_layer eq $top_metal2} {
+            set band0 [pad_point $pad $side 178.0]
+            set band1 [pad_point $pad $side 160.0]
+            via_array $swire [expr {min($band0, $band1)}] $strap_y0 [expr {max($band0, $band1)}] $strap_y1
+        }
+    }
+    lassign [lindex $fingers 0] finger0 finger1
+    if {$across} {
+        set strap [list $long0 $finger0 $long1 $finger1]
+    } else {
+        set strap [list $finger0 $long0 $finger1 $long1]
+    }
     lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
 
-    # Vias where the strap and its ring are on different layers
-    if {$strap_layer ne $ring_layer} {
-        via_array $swire [expr {max($strap_x0, $ring_x0)}] [expr {max($strap_y0, $ring_y0)}] \
-            [expr {min($strap_x1, $ring_x1)}] [expr {min($strap_y1, $ring_y1)}]
-    }
-
-    # A TopMetal2 VSS strap drops onto the pad's TopMetal1 vss band.
-    if {$net_name eq "VSS" && $strap_layer eq $top_metal2} {
-        set band0 [pad_point $pad $side 178.0]
-        set band1 [pad_point $pad $side 160.0]
-        set near [expr {min($band0, $band1)}]
-        set far  [expr {max($band0, $band1)}]
-        via_array $swire $near $strap_y0 $far $strap_y1
-    }
-
-    # Feed point for the drop analysis, in the middle of the strap's part
-    # inside the pad
+    # Feed point for the drop analysis, in the middle of the first finger's
+    # part inside the pad
     set inside_x0 [expr {max($strap_x0, [$box xMin])}]
     set inside_x1 [expr {min($strap_x1, [$box xMax])}]
     set inside_y0 [expr {max($strap_y0, [$box yMin])}]
