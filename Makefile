@@ -241,9 +241,9 @@ build/chip/final.odb: build/chip/8_route.odb $(STAMPS)/chip_final.sum
 # -----------------------------------------------------------------------------
 # Chip GDS
 # -----------------------------------------------------------------------------
-# The chip's GDS takes the lane's from build/lane/demod_lane.gds and stops
-# if it is missing. Until the lane is routed, lane-gds-placed streams the
-# placed lane in its place, with no signal wiring.
+# The chip's GDS takes the routed lane's as build/lane/demod_lane.gds.
+# lane-gds-placed can stream the placed lane in its place, with no signal
+# wiring, for a chip run ahead of the lane.
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -255,8 +255,10 @@ GDS_MERGE   := klayout -zz -r flow/chip/gds.py -rd tech_file=$(PLATFORM)/sg13g2.
 $(STAMPS)/chip_gds.sum: flow/chip/gds.py flow/chip/fill.py FORCE
 	$(stamp)
 
-build/chip/final.gds: build/chip/final.odb $(STAMPS)/chip_gds.sum
-	@test -f build/lane/demod_lane.gds || (echo "build/lane/demod_lane.gds is missing: the lane's GDS must be built before the chip's"; exit 1)
+build/lane/demod_lane.gds: build/lane/final.odb
+	cp build/lane/final.gds $@
+
+build/chip/final.gds: build/chip/final.odb build/lane/demod_lane.gds $(STAMPS)/chip_gds.sum
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	    -rd width=$$(cut -d' ' -f1 build/chip/gds/die.txt) -rd height=$$(cut -d' ' -f2 build/chip/gds/die.txt) \
 	    -rd output=build/chip/gds/sealring.gds > build/chip/logs/10_sealring.log 2>&1
