@@ -60,6 +60,13 @@ lanes 1 and 2. The rows in the gaps keep their Metal1 rails, which reach the
 grid only in the strips at either end, 1,676 um apart, and repair placed
 buffers there. The 1.2% limit leaves out the lanes' own power in both runs.
 
+The kit deck was stopped after 93 minutes, with these parts finished:
+density 2 (GatPoly 6.97% against 15%, Metal1 34.90% against 35%), slots 6
+(``Slt.c`` on the six pad straps wider than 30 um), wells 4,170 (``NW.b``
+between the placed lane's cells, which has no fillers), front end 56
+(``GFil.e``), back end 5,677 (3,840 Metal1 pins off grid, 1,125 ``TV2.a`` and
+``TV2.b`` at the pad straps' vias, 648 ``Pad.fR`` at the bond pads).
+
 ``[[inserted]]`` takes only top ports, so listing the lane scan inputs there
 stopped ``equiv`` and ``rtl`` with an error.
 

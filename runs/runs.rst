@@ -23,7 +23,7 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -          not kept     ``06_lane_select_fanout.rst``
 06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -          not kept     ``06_lane_select_fanout.rst``
 08   chip   GDS, sign-off  f20412a    -3.608    -6.709    -0.093     0         0 / -      61,742       ``08_chip_first_route.rst``
-09   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 2      65,857       ``09_chip_test_pins_antennas.rst``
+09   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 9,911  65,857       ``09_chip_test_pins_antennas.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===============================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -34,6 +34,6 @@ made outside the flow, so its slack is the placement figure.
 Hold marked n/r was not recorded. Runs 08 and 09 used the placed lane's
 abstract, its Liberty views and a GDS streamed from the placed lane, in place
 of the routed lane, and their DRC column gives the router's count and the kit
-deck's (density only so far in run 09, see its record). Run 04a's slack is after global route with its parasitics (-0.213 ns after
+deck's (run 09's deck was stopped before its end, see its record). Run 04a's slack is after global route with its parasitics (-0.213 ns after
 placement). Runs 05 and 07 are bench runs, recorded in ``05_timing_loop_gains.rst`` and
 ``07_restart_error_bursts.rst``.
