@@ -33,7 +33,7 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 12c  lane   routed, ECO    5739522    +0.130    0         +0.063     0         0         386,008      ``12_lane_route_and_signoff.rst``
 12d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0         386,259      ``12_lane_route_and_signoff.rst``
 13   chip   GDS, sign-off  f20412a    -3.608    -6.709    -0.093     0         0 / -     61,742       ``13_chip_first_route.rst``
-14   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 2     65,857       ``14_chip_test_pins_antennas.rst``
+14   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 9,911 65,857       ``14_chip_test_pins_antennas.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
