@@ -415,7 +415,10 @@ The core is therefore 1,768.8 x 1,769.0 µm, on whole sites and rows. Each side
 adds 180 µm of pad, 140 µm of bond-pad and seal-ring offset and about 30 µm for
 the core ring, so the die is 2,470 µm square. A side holds at most 17 pads of
 80 µm, which is 1,360 µm against the 2,470 - 2 x 320 = 1,830 µm between the
-corners. The outline is fixed at RTL freeze.
+corners. The outline is fixed at RTL freeze (commit 21fdac8). With the scan
+lanes and the wider core ring of the routed chip, the core is 1,780.3 x
+1,780.4 µm and the die 2,490 µm square, and the routed chip measures 53.5%
+utilization (run 15).
 
 7.1 Regions
 -----------

@@ -34,6 +34,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 12d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0         386,259      ``12_lane_route_and_signoff.rst``
 13   chip   GDS, sign-off  f20412a    -3.608    -6.709    -0.093     0         0 / -     61,742       ``13_chip_first_route.rst``
 14   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 9,911 65,857       ``14_chip_test_pins_antennas.rst``
+15a  lane   GDS, sign-off  d8a7cfc    +0.207    0         +0.042     0         0 / 0     387,240      ``15_frozen_rtl_both_levels.rst``
+15b  chip   GDS, sign-off  d8a7cfc    -3.676    -8.402    pass       0         0 / n/r   38,021 *     ``15_frozen_rtl_both_levels.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -54,4 +56,6 @@ of it gave the same figures. Run 08c used the RTL of
 made on uncommitted trees.
 Run 09 is a model and bench run, recorded in ``09_restart_start_samples.rst``.
 Run 10 is the first run of the project's own checks, recorded in
-``10_own_checks.rst``.
+``10_own_checks.rst``. In row 15b hold reads pass because sign-off's hold check
+passed at every corner without a figure copied here, the area is the flow's
+after placement, and the deck's DRC had not finished (n/r).
