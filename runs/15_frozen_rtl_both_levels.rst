@@ -60,9 +60,12 @@ are listed in ``signoff/pending`` with their figures. The main ones are the
 lock outputs (-3.676 ns, a 4 mA pad into the 10 pF board load), a setup miss
 of -1.149 ns from the byte packer into a clock gate's enable, 11 output-bus
 registers whose clock the SDC does not name, slew and capacitance on 11 pins,
-and a VSS feed point that no longer lies on a wire. The kit deck's run had not
-finished when this record was written, so the DRC row still gives run 14's
-markers.
+and a VSS feed point that no longer lies on a wire. When this record was
+written, the kit deck had finished all but one part, with 1,595 markers in the
+back end, 64 in the front end, 22 in density, 2,322 in one extra rule set and
+none in the wells. The well markers of run 14 came from the placed-lane
+stand-in and are gone. The chip's mutant draw caught 21 of 30, as at commit
+21fdac8.
 
 4 Own Checks
 ============
