@@ -204,3 +204,11 @@ document. A test marked planned does not exist yet.
        remove it (run 09). The bench starts lanes only on record samples that
        the model decodes cleanly.
      - ``model/restart_sweep.py`` (run 09). Open
+   * - C6
+     - Each lane's reset is ``rst_core_n`` AND NOT its ``soft_reset`` bit, and
+       the ``soft_reset`` flops sit in the chip's scan chains, so shifting a 1
+       through them resets a lane in the middle of a shift.
+     - serious
+     - None yet. The RTL is frozen, and the soft-reset bits must be held
+       inactive in test mode.
+     - None yet. Open
