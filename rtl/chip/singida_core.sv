@@ -128,7 +128,9 @@ module singida_core (
     .lane_clk         (lane_clk)
   );
 
-  assign lane_rst_n = {LANES{rst_core_n}} & ~soft_reset;
+  // Test mode masks the soft resets, because their flops sit in the scan
+  // chains and a 1 shifted through them would clear a lane mid-shift.
+  assign lane_rst_n = {LANES{rst_core_n}} & ~(soft_reset & {LANES{~test_mode}});
 
   // ---------------------------------------------------------------------------
   // ADC capture
