@@ -276,7 +276,9 @@ again before the lane runs.
 
 ``lock[k]`` and ``LOCK_IDLE[k]`` are high while lane k's carrier lock detector
 reports lock. They are low unless the lane is in ACQUIRE or TRACK. The lock pins
-are static status outputs with no timing relation to a board clock.
+are static status outputs with no timing relation to a board clock. A pin
+follows its lane's lock flag within four core cycles (34.7 ns) into a 10 pF
+board load.
 ``LOCK_IDLE[4 + k]`` is high while lane k is idle, that is, its sequencer is in
 OFF and none of its SRAMs is enabled. ``OUT_OVERFLOW[k]`` is set when a byte of
 lane k finds the lane's FIFO full. That byte is dropped. At rated symbol rates a

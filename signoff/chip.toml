@@ -106,6 +106,13 @@ lib  = { slow = "build/lane/demod_lane_slow.lib", typical = "build/lane/demod_la
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*"]
+modes  = ["func", "bist"]
+reason = "spi_sclk runs only during frames, so the SPI flops take rst_n without a synchronizer. spi_cs_n is high during reset and leads the first edge by 40 ns, so the release is timed as recovery"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
@@ -152,9 +159,9 @@ reason = "loaded in clk_core during the frame gap and held while spi_sclk shifts
 # Test logic
 # -----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_core.u_lane0/scan_in[0]" = 0, "u_core.u_lane0/scan_in[1]" = 0, "u_core.u_lane1/scan_in[0]" = 0, "u_core.u_lane1/scan_in[1]" = 0, "u_core.u_lane2/scan_in[0]" = 0, "u_core.u_lane2/scan_in[1]" = 0 }
 stage  = "layout"
-reason = "the six chains are stitched into the lanes' scan inputs before the grid, and work only with scan_en and test_mode high"
+reason = "the six chains are stitched into the lanes' scan inputs before the grid, and work only with scan_en and test_mode high. The lanes read scan_in only while their scan_en is high, so those pins are held as the RTL ties them"
 
 # The lockup latches stand where each chain enters a lane, and each holds
 # the chip segment's last bit through the high clock phase.
@@ -169,8 +176,8 @@ reason = "scan lockup latches at the lane entries, open while clk_core is low"
 # One point a core supply pad, where its strap from the core ring lies over
 # the pad, as written by flow/chip/pdn.tcl in build/chip/reports.
 [power]
-sources.VDD = [["TopMetal2", 2179.25, 1413.00], ["TopMetal2", 1216.50, 2179.25], ["TopMetal2", 1041.50, 300.75], ["TopMetal2", 300.75, 1035.00]]
-sources.VSS = [["TopMetal2", 2170.00, 1511.66], ["TopMetal1", 1353.50, 2170.00], ["TopMetal1", 1174.24, 310.00], ["TopMetal2", 310.00, 1127.66]]
+sources.VDD = [["TopMetal2", 2189.25, 1423.00], ["TopMetal2", 1216.50, 2189.25], ["TopMetal2", 1048.50, 300.75], ["TopMetal2", 300.75, 1042.00]]
+sources.VSS = [["TopMetal2", 2180.00, 1522.66], ["TopMetal1", 1353.50, 2180.00], ["TopMetal1", 1177.12, 310.00], ["TopMetal2", 310.00, 1135.66]]
 
 # -----------------------------------------------------------------------------
 # Planted faults

@@ -93,9 +93,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_ports spi_miso]
 set_max_delay $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The lock flags are levels that the board reads without a clock. The path
-# from each lane's lock flop to its pad is bounded by one core period.
-set_max_delay $core_period -ignore_clock_latency -to [get_ports {lock[*]}]
+# The lock flags are levels that the board reads without a clock, and a lane
+# changes its flag at most once a symbol (56 core cycles or more). The 4 mA
+# pad alone takes about 9.5 ns into the 10 pF board load at the slow corner,
+# so the path from each lock flop to its pad is bounded by four core periods.
+set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -to [get_ports {lock[*]}]
 set_false_path -hold -to [get_ports {lock[*]}]
 
 # -----------------------------------------------------------------------------
@@ -103,7 +105,7 @@ set_false_path -hold -to [get_ports {lock[*]}]
 # -----------------------------------------------------------------------------
 # The scan inputs and the lockups carry data only while scan_en is high,
 # which this mode holds low, so they are not timed between the synchronous
-# clocks.
+# clocks. make own-scan-enable checks that scan_en alone selects those pins.
 set scan_inputs [get_pins -quiet -filter "full_name !~ u_core.u_spi_slave.*" {*/SCD scan_lockup_*/D}]
 set_false_path -from [get_clocks {clk_core clk_div adc_clk}] -to $scan_inputs
 
