@@ -7,8 +7,8 @@ include flow/own.mk
 
 .PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
-.PHONY: route-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing
-.PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan clean-flow
+.PHONY: route-chip eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing
+.PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable clean-flow
 
 # Timing modes, each reported after placement at the slow corner.
 MODES := func shift bist capture
@@ -151,6 +151,7 @@ timing-chip:    $(MODES:%=build/chip/reports/place_%.txt)
 cts-chip:       build/chip/6_hold.odb
 groute-chip:    build/chip/7_groute.odb
 route-chip:     build/chip/8_route.odb
+eco-chip:       build/chip/9_eco.odb
 final-chip:     build/chip/final.odb
 gds-chip:       build/chip/final.gds
 
@@ -178,6 +179,8 @@ $(STAMPS)/chip_hold.sum: flow/chip/hold.tcl $(MODES:%=flow/chip/%.sdc) flow/chip
 $(STAMPS)/chip_groute.sum: flow/chip/groute.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_route.sum: flow/chip/route.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_eco.sum: flow/chip/eco.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_final.sum: flow/chip/final.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -234,8 +237,11 @@ build/chip/8_route.odb: build/chip/7_groute.odb $(STAMPS)/chip_route.sum
 	$(call openroad_stage,flow/chip/route.tcl,8_route)
 	@cat build/chip/reports/route_summary.txt
 
-build/chip/final.odb: build/chip/8_route.odb $(STAMPS)/chip_final.sum
-	$(call openroad_stage,flow/chip/final.tcl,9_final)
+build/chip/9_eco.odb: build/chip/8_route.odb $(STAMPS)/chip_eco.sum
+	$(call openroad_stage,flow/chip/eco.tcl,9_eco)
+
+build/chip/final.odb: build/chip/9_eco.odb $(STAMPS)/chip_final.sum
+	$(call openroad_stage,flow/chip/final.tcl,10_final)
 	@cat build/chip/reports/final_summary.txt
 
 # -----------------------------------------------------------------------------
@@ -331,7 +337,11 @@ ci-signoff-chip:
 	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out build/flow/ci/chip
 
 ci-flow:
-	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan
+	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan check-scan-enable
+
+# The scan stages write the scan netlists beside their checkpoints.
+check-scan-enable: build/lane/5_scan_chains.odb build/chip/3_scan.odb
+	$(MAKE) --no-print-directory own-scan-enable own-scan-enable-selftest
 
 # The chip's scan exceptions name scan cells, so its early run takes the
 # placed database, where the chains exist.

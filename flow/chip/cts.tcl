@@ -70,10 +70,13 @@ set_propagated_clock [all_clocks]
 # The lane gates and their enable flops leave the built tree for a branch of
 # their own at the pad, and a delay chain between the pad and the rest of
 # the tree brings the chip flops to the lanes' flops. The lanes' Liberty
-# views give their internal insertion delay.
+# views give their internal insertion delay. The chain is made of buffers,
+# about 0.2 ns a step, because one 0.8 ns delay gate left the chip flops
+# 1.1 ns behind the lanes' and hold buffers then filled the lane output
+# paths (run 15).
 set pad_net    [[[$block findInst pad_clk_core] findITerm p2c] getNet]
 set buffer     [[ord::get_db] findMaster sg13g2_buf_16]
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_cell $buffer
 lassign [[[$block findInst pad_clk_core] findITerm p2c] getAvgXY] -> root_x root_y
 
 set lane_net    [odb::dbNet_create $block clk_core_lanes]
@@ -85,6 +88,31 @@ $lane_buffer setLocation $root_x [expr {$root_y - 20 * $dbu}]
 $lane_buffer setPlacementStatus PLACED
 foreach inst [concat $lane_gates $lane_enables] {
     set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $lane_net
+}
+
+# The divider flops and the test clock mux join the lane branch too. The
+# divided clock then starts one flop delay after the pad, and its leaves meet
+# the core clock's instead of lagging them by the whole core tree, which cost
+# 3.6 ns of hold on every transfer into clk_div (run 15).
+# The database keeps the brackets of these names escaped.
+set divider_names {u_core.u_clock_reset.div_count[0]$_DFF_PN0_ u_core.u_clock_reset.u_div_buffer.clk$_DFF_PN0_}
+set divider_pins {}
+foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] in $divider_names} {
+        lappend divider_pins [$inst findITerm CLK]
+    }
+}
+if {[llength $divider_pins] != [llength $divider_names]} {
+    error "found [llength $divider_pins] of the divider flops $divider_names"
+}
+set test_mux [$block findInst u_core.u_clock_reset.u_div_mux.u_mux]
+if {$test_mux eq "NULL"} {
+    error "no test clock mux u_core.u_clock_reset.u_div_mux.u_mux"
+}
+lappend divider_pins [$test_mux findITerm A1]
+foreach pin $divider_pins {
     $pin disconnect
     $pin connect $lane_net
 }
@@ -135,7 +163,7 @@ while 1 {
     set lane_arrival [expr {[mean_arrival $lane_pins] + $lane_insertion}]
     set chip_arrival [mean_arrival $chip_pins]
     puts [format "root delay stage %d: lane flops %.3f ns, chip flops %.3f ns" $stage $lane_arrival $chip_arrival]
-    if {$chip_arrival > $lane_arrival - 0.3 || $stage >= 16} {
+    if {$chip_arrival > $lane_arrival - 0.15 || $stage >= 16} {
         break
     }
     set cell [odb::dbInst_create $block $delay_cell clkdly_root_$stage]
@@ -173,12 +201,12 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Hold is repaired at the fast corner in a session of its own, because with
 # both corners loaded the divided and forwarded clocks take the slow corner's
-# latency at the fast one too.
+# latency at the fast one too. Gate cloning is off, as at placement.
 set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -max_utilization 85
+repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 global_connect

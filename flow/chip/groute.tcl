@@ -63,10 +63,12 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # Metal2 and Metal3 keep room for pin access. The scan chains and hold
 # buffers crowd the west strip beside the lane pins, where 0.65 and 0.5
-# sent nets round through the pad ring, so the chip keeps less back.
-set_global_routing_layer_adjustment Metal2        0.5
+# sent nets round through the pad ring, so the chip keeps less back. The
+# byte packer fills the 50 um east strip, where 0.5 on Metal2 and 0.15 on
+# Metal4 sent one net into the pad ring (run 16).
+set_global_routing_layer_adjustment Metal2        0.4
 set_global_routing_layer_adjustment Metal3        0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 set reports build/chip/reports
 

@@ -24,6 +24,10 @@ set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
 set reports build/chip/reports
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 repair_timing -hold -hold_margin 0.1 -max_utilization 85
+
+# A hold buffer has the drive of the smallest cell, and some land on long
+# wires (350 fF at the slow corner in run 15), so their nets are repaired.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 global_connect

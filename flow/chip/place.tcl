@@ -162,9 +162,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # A setup repair here shows whether the netlist can close at all. The buffers
 # of repair_design are all of the smallest size until this step sizes them.
+# Gate cloning is off, because a clone of the divider's buffer or of a clock
+# gate drives registers that no SDC clock reaches (run 15).
 # The lanes' outlines alone take three quarters of the core, so the area
 # limit stands above the lane's.
-repair_timing -setup -repair_tns 100 -max_utilization 85
+repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,120 @@
+# =============================================================================
+# eco.tcl
+# Timing and electrical repair on the routed chip
+# =============================================================================
+set level      chip
+set top        singida_chip
+set checkpoint build/chip/8_route.odb
+source flow/load.tcl
+
+read_sdc flow/chip/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use [get_lib_cells -quiet $dont_use]
+set_propagated_clock [all_clocks]
+
+set reports build/chip/reports
+
+proc write_eco_summary {path stage} {
+    set summary [open $path a]
+    puts $summary [format "chip %-7s setup WNS %7.3f ns TNS %9.3f ns, slew %3d, capacitance %3d" $stage \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    close $summary
+}
+
+# -----------------------------------------------------------------------------
+# Routed parasitics
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+file delete $reports/eco_summary.txt
+write_eco_summary $reports/eco_summary.txt routed
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Only sizing and new buffers are allowed, which keeps the change small.
+# Sign-off extracts the slow corner with 12% more capacitance than the flow,
+# so capacitance and slew are repaired with room for it.
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -cap_margin 30 -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 85 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr touched
+    }
+}
+
+# Every signal net loses its wires and keeps its guides, as in the lane's
+# repair, because a reroute of the touched nets alone can stop on untouched
+# pins without access.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+global_connect
+
+# -----------------------------------------------------------------------------
+# Fillers, route and antennas
+# -----------------------------------------------------------------------------
+set fillers {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
+check_placement -verbose
+
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]
+}
+
+# Extraction drops the router's patches, so the database is written first.
+write_db build/chip/9_eco.odb
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_eco_summary $reports/eco_summary.txt eco
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/eco_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+
+set summary [open $reports/eco_summary.txt a]
+puts $summary [format "%-24s %10d" "cells new or changed" $touched]
+puts $summary [format "%-24s %10d" "router violations" $violations]
+puts $summary [format "%-24s %10d" "antenna nets" $antenna_nets]
+close $summary
+puts [exec cat $reports/eco_summary.txt]
