@@ -73,16 +73,45 @@ proc pad_point {pad side depth} {
 }
 
 # Vias fill the overlap of two boxes on a 1.96 um pitch, 1 um in from its
-# edges.
-proc via_array {swire x0 y0 x1 y1} {
+# edges. The grid generator has already put its own vias where another wire
+# of the net on the strap's layer crosses the ring, so no via goes within
+# 1.6 um of such a wire, to keep the cuts 1.06 um apart (TV2.b).
+proc via_array {swire x0 y0 x1 y1 {keep_out {}}} {
     global via um
     set margin [expr {round(1.0 * $um)}]
     set pitch  [expr {round(1.96 * $um)}]
+    set clear  [expr {round(1.6 * $um)}]
     for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
         for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-            odb::dbSBox_create $swire $via $x $y STRIPE
+            set free 1
+            foreach box $keep_out {
+                lassign $box bx0 by0 bx1 by1
+                if {$x > $bx0 - $clear && $x < $bx1 + $clear && $y > $by0 - $clear && $y < $by1 + $clear} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                odb::dbSBox_create $swire $via $x $y STRIPE
+            }
         }
     }
+}
+
+# Wires of a net on one layer, outside one special wire
+proc layer_boxes {net layer skip} {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        if {$swire eq $skip} {
+            continue
+        }
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+                lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    return $boxes
 }
 
 set feed_points {}
@@ -187,6 +216,7 @@ foreach pad [$block getInsts] {
 
     # Metal wider than 30 um needs slots, so the strap is drawn as fingers of
     # 20 um at most, 4 um apart.
+    set crossing [layer_boxes $net $strap_layer NULL]
     set swire   [odb::dbSWire_create $net ROUTED]
     set fingers {}
     for {set start $span0} {$start < $span1 - 2 * $um} {incr start [expr {round(24.0 * $um)}]} {
@@ -205,7 +235,7 @@ foreach pad [$block getInsts] {
         # Vias where the strap and its ring are on different layers
         if {$strap_layer ne $ring_layer} {
             via_array $swire [expr {max($strap_x0, $ring_x0)}] [expr {max($strap_y0, $ring_y0)}] \
-                [expr {min($strap_x1, $ring_x1)}] [expr {min($strap_y1, $ring_y1)}]
+                [expr {min($strap_x1, $ring_x1)}] [expr {min($strap_y1, $ring_y1)}] $crossing
         }
 
         # A TopMetal2 VSS strap drops onto the pad's TopMetal1 vss band.
