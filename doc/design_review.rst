@@ -209,6 +209,8 @@ document. A test marked planned does not exist yet.
        the ``soft_reset`` flops sit in the chip's scan chains, so shifting a 1
        through them resets a lane in the middle of a shift.
      - serious
-     - None yet. The RTL is frozen, and the soft-reset bits must be held
-       inactive in test mode.
-     - None yet. Open
+     - Test mode masks the soft-reset bits in ``singida_core``
+       (``lane_rst_n = rst_core_n & ~(soft_reset & ~test_mode)``). This change
+       after the RTL freeze is made for the chip scan shift simulation, which
+       read every lane cell of run 15 as 0.
+     - ``make own-scan`` on the chip's scan netlist (run 16)

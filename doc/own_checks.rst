@@ -10,50 +10,53 @@ Singida-DEMOD Project Checks
 1 Design
 ========
 
-Six checks of the project stand beside the sign-off command, which does not
+Seven checks of the project stand beside the sign-off command, which does not
 measure them. Each is a short script under ``scripts/own`` with a make target
 in ``flow/own.mk``. It reads the netlists or databases that the flow writes,
 prints the files that it read and its figures, and exits non-zero when its
 target is missed. A missing file, an unparsed report or a design without the
 structure that the check needs (no clock tree, no chain) also fails the check,
-so a check never passes without having run. ``make -k own`` runs all six
+so a check never passes without having run. ``make -k own`` runs all seven
 and goes on past a failing one.
 
 The checks are listed in the following table.
 
-=================  ====================================  ================================
-Target             Check                                 Limit
-=================  ====================================  ================================
-``own-reset``      four-state reset simulation           no output X or Z after reset
-``own-scan``       shift through every scan chain        every chain shifts as described
-``own-power``      idle, one-lane and full-load power    section 4.3
-``own-gating``     flops behind a clock gate             at least 90%
-``own-floorplan``  core utilization and lane density     53% +- 1.5%, lane at most 60%
-``own-skew``       clock arrival at lane port registers  300 ps from the mean (section 7)
-=================  ====================================  ================================
+=====================  ======================================  ==================================
+Target                 Check                                   Limit
+=====================  ======================================  ==================================
+``own-reset``          four-state reset simulation             no output X or Z after reset
+``own-scan``           shift through every scan chain          every chain shifts as described
+``own-scan-enable``    scan data pins selected by ``scan_en``  section 3.1
+``own-power``          idle, one-lane and full-load power      section 4.3
+``own-gating``         flops behind a clock gate               at least 90%
+``own-floorplan``      core utilization and lane density       53% +- 1.5%, lane at most 60%
+``own-skew``           clock arrival at lane port registers    300 ps from the mean (section 7)
+=====================  ======================================  ==================================
 
 The inputs are make variables, listed below with their defaults, so the same
 targets run on the synthesized netlists now and on the routed databases and
 netlists later. The clock gating check reads the power netlists.
 
-======================  ===============================
-Variable                Default
-======================  ===============================
-``RESET_LANE_NETLIST``  ``build/lane/synth.v``
-``RESET_CHIP_NETLIST``  ``build/chip/synth.v``
-``SCAN_LANE_CHAINS``    ``build/lane/scan_chains.json``
-``SCAN_LANE_NETLIST``   ``build/lane/scan.v``
-``SCAN_CHIP_CHAINS``    ``build/chip/scan_chains.json``
-``SCAN_CHIP_NETLIST``   ``build/chip/scan.v``
-``POWER_CHIP_NETLIST``  ``build/chip/synth.v``
-``POWER_LANE_NETLIST``  ``build/lane/synth.v``
-``POWER_CHIP_SPEF``     none
-``POWER_LANE_SPEF``     none
-``FLOORPLAN_LANE_DB``   ``build/lane/5_place.odb``
-``FLOORPLAN_CHIP_DB``   ``build/chip/5_place.odb``
-``SKEW_DB``             ``build/lane/7_cts.odb``
-``SKEW_SPEF``           none
-======================  ===============================
+============================  ===============================
+Variable                      Default
+============================  ===============================
+``RESET_LANE_NETLIST``        ``build/lane/synth.v``
+``RESET_CHIP_NETLIST``        ``build/chip/synth.v``
+``SCAN_LANE_CHAINS``          ``build/lane/scan_chains.json``
+``SCAN_LANE_NETLIST``         ``build/lane/scan.v``
+``SCAN_CHIP_CHAINS``          ``build/chip/scan_chains.json``
+``SCAN_CHIP_NETLIST``         ``build/chip/scan.v``
+``SCAN_ENABLE_LANE_NETLIST``  ``build/lane/scan.v``
+``SCAN_ENABLE_CHIP_NETLIST``  ``build/chip/scan.v``
+``POWER_CHIP_NETLIST``        ``build/chip/synth.v``
+``POWER_LANE_NETLIST``        ``build/lane/synth.v``
+``POWER_CHIP_SPEF``           none
+``POWER_LANE_SPEF``           none
+``FLOORPLAN_LANE_DB``         ``build/lane/5_place.odb``
+``FLOORPLAN_CHIP_DB``         ``build/chip/5_place.odb``
+``SKEW_DB``                   ``build/lane/7_cts.odb``
+``SKEW_SPEF``                 none
+============================  ===============================
 
 ``make own-selftest`` feeds every check a copy of its input with one planted
 fault and requires it to fail for that fault (section 8).
@@ -126,6 +129,18 @@ equal the bit that entered at edge c - n + 1, where n is the length of the
 chain, so a chain that is cut, too long, too short or inverted fails. After N
 edges every listed cell must hold the bit that the described order puts there,
 so a chain that shifts but is described out of order fails as well.
+
+3.1 Scan Enables
+----------------
+
+The func and capture constraints do not time the paths into the scan data
+pins (``SCD``), the lockup latches and the lanes' scan inputs, because those
+modes hold ``scan_en`` low. ``scripts/own/scan_enable.py`` checks that this
+holds in the netlist. Every scan flop's ``SCE`` and every lane's ``scan_en``
+must be driven from the ``scan_en`` pad (the port at the lane level) through
+buffers or an even number of inverters, and every lockup latch may drive
+only scan data pins and lane scan inputs. With ``scan_en`` low no scan data
+pin is then selected, so the excluded paths carry no data.
 
 4 Power
 =======
@@ -249,6 +264,8 @@ reset        lane ``bit_data`` flop with ``RESET_B`` tied high           ``bit_d
 scan         sample lane with the scan input of one cell tied low        ``1 of 2 chains do not shift``
 scan         sample lane description with two cells of a chain swapped   ``off the described order``
 scan         sample chip description with its two lane segments swapped  ``off the described order``
+scan enable  chip scan netlist, one ``SCE`` moved to the test_mode net     ``scan enables not driven by``
+scan enable  chip scan netlist, one flop's ``D`` on a lockup output          ``lockup latches reach other pins``
 gating       every clock gate of both netlists made a buffer             ``of flops behind a clock gate``
 power        the same netlists, with the stored trace                    ``missed: idle over full load``
 density      placed lane with a blockage over a fifth of its core        ``FAIL  floorplan_lane/density``

@@ -2,12 +2,12 @@
 # own.mk
 # Project checks outside the sign-off command
 # =============================================================================
-.PHONY: own own-reset own-scan own-power own-gating own-skew own-floorplan own-selftest
+.PHONY: own own-reset own-scan own-scan-enable own-scan-enable-selftest own-power own-gating own-skew own-floorplan own-selftest
 
 OWN      := scripts/own
 OWN_WORK := build/own
 
-own: own-reset own-scan own-power own-gating own-skew own-floorplan
+own: own-reset own-scan own-scan-enable own-power own-gating own-skew own-floorplan
 
 # -----------------------------------------------------------------------------
 # Reset simulation
@@ -33,6 +33,32 @@ own-scan:
 	$(PYTHON) $(OWN)/scan_shift.py $(SCAN_LANE_CHAINS) $(SCAN_LANE_NETLIST)
 	$(PYTHON) $(OWN)/scan_shift.py $(SCAN_CHIP_CHAINS) $(SCAN_CHIP_NETLIST) $(SCAN_LANE_NETLIST) \
 	    --lane-chains $(SCAN_LANE_CHAINS)
+
+# -----------------------------------------------------------------------------
+# Scan enables
+# -----------------------------------------------------------------------------
+# The false paths to the scan data pins in func and capture hold only if
+# scan_en alone selects those pins, so every scan flop's SCE and every lane's
+# scan_en must come from the scan_en pin through buffers, and the lockup
+# latches may feed scan data pins only.
+SCAN_ENABLE_LANE_NETLIST ?= build/lane/scan.v
+SCAN_ENABLE_CHIP_NETLIST ?= build/chip/scan.v
+
+own-scan-enable: $(SCAN_ENABLE_LANE_NETLIST) $(SCAN_ENABLE_CHIP_NETLIST)
+	$(PYTHON) $(OWN)/scan_enable.py $(SCAN_ENABLE_LANE_NETLIST) --top demod_lane --source "port scan_en"
+	$(PYTHON) $(OWN)/scan_enable.py $(SCAN_ENABLE_CHIP_NETLIST) --top singida_chip --source "pad pad_scan_en"
+
+# One chip scan flop's SCE moved to the test_mode net, then a lockup latch
+# made to drive a flop's D pin, must each fail.
+own-scan-enable-selftest: $(SCAN_ENABLE_CHIP_NETLIST)
+	@mkdir -p $(SELFTEST)
+	awk '/sdfrbpq_1 \\u_core.u_chip_regs/ && !done { found = 1 } found && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(core_test_mode)"); found = 0; done = 1 } { print }' \
+	    $(SCAN_ENABLE_CHIP_NETLIST) > $(SELFTEST)/scan_enable_moved.v
+	@! cmp -s $(SCAN_ENABLE_CHIP_NETLIST) $(SELFTEST)/scan_enable_moved.v || (echo "SELFTEST FAIL: enable fault not planted"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_enable.py $(SELFTEST)/scan_enable_moved.v --top singida_chip --source "pad pad_scan_en",scan_enable_moved,scan enables not driven by)
+	awk '/sdfrbpq_1 \\u_core.u_chip_regs/ && !done { found = 1 } found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(scan_lane_in_0)"); found = 0; done = 1 } { print }' \
+	    $(SCAN_ENABLE_CHIP_NETLIST) > $(SELFTEST)/scan_lockup_loaded.v
+	$(call expect_fail,$(PYTHON) $(OWN)/scan_enable.py $(SELFTEST)/scan_lockup_loaded.v --top singida_chip --source "pad pad_scan_en",scan_lockup_loaded,lockup latches reach other pins)
 
 # -----------------------------------------------------------------------------
 # Power and clock gating
@@ -126,6 +152,9 @@ own-selftest: build/lane/synth.v build/chip/synth.v build/lane/5_place.odb build
 	    tests/cases/scan_sample_chip.json > $(SELFTEST)/scan_chip_swapped.json
 	$(call expect_fail,$(PYTHON) $(OWN)/scan_shift.py $(SELFTEST)/scan_chip_swapped.json tests/cases/scan_sample_chip.v tests/cases/scan_sample.v \
 	    --lane-chains tests/cases/scan_sample.json --work $(SELFTEST)/scan_chip_swapped,scan_chip_swapped,off the described order)
+
+	@# Scan enables: an enable moved, then a lockup latch loaded
+	$(MAKE) --no-print-directory own-scan-enable-selftest
 
 	@# Power and gating: every clock gate of both netlists made a buffer
 	perl -0pe '$(UNGATE)' build/chip/synth.v > $(SELFTEST)/chip_ungated.v
