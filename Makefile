@@ -363,7 +363,8 @@ SIGNOFF_OWN := RESET_LANE_NETLIST=build/lane/final.v RESET_CHIP_NETLIST=build/ch
     POWER_LANE_NETLIST=build/lane/final.v POWER_CHIP_NETLIST=build/chip/final.v \
     POWER_CHIP_SPEF=build/chip/final.spef \
     FLOORPLAN_LANE_DB=build/lane/final.odb FLOORPLAN_CHIP_DB=build/chip/final.odb \
-    SKEW_DB=build/lane/final.odb
+    SKEW_DB=build/lane/final.odb \
+    SCAN_ENABLE_LANE_NETLIST=build/lane/final.v SCAN_ENABLE_CHIP_NETLIST=build/chip/final.v
 
 signoff:
 	$(MAKE) gds-lane abstract-lane gds-chip
