@@ -37,19 +37,24 @@ write_eco_summary $reports/eco_summary.txt routed
 # -----------------------------------------------------------------------------
 # Only sizing and new buffers are allowed, which keeps the change small.
 # Sign-off extracts the slow corner with 12% more capacitance than the flow,
-# so capacitance and slew are repaired with room for it.
+# and its slack on the run-16 chip was 0.5 ns below the guides' estimate, so
+# capacitance, slew and setup are repaired with room for both.
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The repair judges the nets on the guides of the last global route, which
+# follow the routed wires closely. Its own placement estimate saw none of the
+# capacitance misses of the extracted chip.
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
 set_dont_touch [get_cells u_core.u_clock_reset.u_div_buffer.u_buf]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -cap_margin 30 -slew_margin 20
+repair_design -cap_margin 40 -slew_margin 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 85 \
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_utilization 85 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 detailed_placement
 check_placement -verbose
