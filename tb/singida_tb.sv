@@ -580,6 +580,18 @@ module singida_tb;
     return LOCK_SYMBOLS * symbol_ns;
   endfunction
 
+  // With a lane state file, the record restarts at its start sample on the
+  // adc_clk edge before the start frame
+  task automatic start_on_record(input logic [2:0] lanes);
+    if (record_start) begin
+      align_frame(0.5);
+      u_adc.restart(int'(state_words[0]));
+      record_restarted = 1'b1;
+    end
+    start_lanes(lanes);
+    record_restarted = 1'b0;
+  endtask
+
   // Lanes on, programmed from the case, coefficients loaded, then started
   task automatic bring_up(input logic [2:0] lanes);
     set_lane_on(lanes);
@@ -589,13 +601,7 @@ module singida_tb;
         expect_lane(k, STATUS, 1, 32'h0, "STATUS before start");
       end
     load_coefficients();
-    if (record_start) begin
-      align_frame(0.5);
-      u_adc.restart(int'(state_words[0]));
-      record_restarted = 1'b1;
-    end
-    start_lanes(lanes);
-    record_restarted = 1'b0;
+    start_on_record(lanes);
     wait_lock(lanes, lock_timeout_ns(), "acquisition");
     wait_bits(lanes, CHECK_BITS, lock_timeout_ns(), "first bits");
   endtask
@@ -755,6 +761,13 @@ module singida_tb;
     one_end_ns = $realtime;
     check_state(6);
 
+    // A restart clears the datapath, so lane 0 started again on the same
+    // samples must follow the model as after reset
+    stop_lanes(3'b001, 1'b0);
+    start_on_record(3'b001);
+    wait_lock(3'b001, lock_timeout_ns(), "restart");
+    check_state(0);
+
     // Idle with SPI frames running
     stop_lanes(3'b001, 1'b1);
     #(2000.0);
@@ -889,6 +902,24 @@ module singida_tb;
     expect_lane(0, FREQ, 3, 32'h000000, "FREQ before its high byte");
     lane_write(0, 5'(FREQ + 2), 8'h33);
     expect_lane(0, FREQ, 3, 32'h332211, "FREQ after its high byte");
+    lane_write(0, 5'(FREQ + 2), 8'h44);
+    expect_lane(0, FREQ, 3, 32'h442211, "FREQ after its high byte alone");
+
+    // Lower bytes stay in the shadow through accesses to other lanes, and
+    // the highest byte alone applies them again
+    for (int k = 0; k < LANES; k++) begin
+      lane_write(k, COEF_ADDR, 8'hA5 + 8'(k));
+      lane_write((k + 1) % LANES, 5'(GAINS + 4), 8'h5C);
+      expect_lane((k + 2) % LANES, STATUS, 1, 32'h00, "STATUS");
+      lane_write(k, 5'(COEF_ADDR + 1), 8'h01);
+      expect_lane(k, COEF_ADDR, 2, 32'h01A5 + 32'(k), "COEF_ADDR after other accesses");
+      lane_write(k, 5'(COEF_ADDR + 1), 8'h00);
+      expect_lane(k, COEF_ADDR, 2, 32'h00A5 + 32'(k), "COEF_ADDR after its high byte alone");
+      lane_write((k + 1) % LANES, 5'(GAINS + 4), GAIN_RESET[4]);
+    end
+    lane_write_bytes(0, FREQ, 3, 32'h000000);
+    for (int k = 0; k < LANES; k++)
+      lane_write_bytes(k, COEF_ADDR, 2, 32'h0000);
 
     // Broadcast reaches the lanes in the mask that are on
     spi_write(BCAST, 8'h06);
@@ -981,10 +1012,9 @@ module singida_tb;
       fail("BIST still busy");
     if (data !== {5'b0, lanes})
       fail($sformatf("BIST_CTRL %02h after BIST, expected %02h", data, lanes));
-    // A skipped lane may or may not report done
     for (int k = 0; k < LANES; k++) begin
       spi_read(7'(BIST_RESULT0 + k), data);
-      if (expected[k][1] ? (data[7:1] !== expected[k][7:1]) : (data !== expected[k]))
+      if (data !== expected[k])
         fail($sformatf("BIST_RESULT%0d reads %02h, expected %02h", k, data, expected[k]));
     end
   endtask
