@@ -993,18 +993,22 @@ module singida_tb;
   task automatic run_bist(input logic [2:0] lanes, input logic [7:0] expected [3],
                           input bit try_busy_write);
     logic [7:0] data;
-    real        deadline;
-    bit         seen_busy;
 
     spi_write(BIST_CTRL, {1'b1, 4'b0, lanes});
     spi_read(BIST_CTRL, data);
-    seen_busy = data[7];
     if (!data[7])
       fail("BIST_CTRL not busy after start");
     expect_register(BIST_RESULT0, 8'h00, "BIST_RESULT0 while busy");
     if (try_busy_write)
       spi_write(BIST_CTRL, 8'h81);
+    finish_bist(lanes, expected);
+  endtask
 
+  task automatic finish_bist(input logic [2:0] lanes, input logic [7:0] expected [3]);
+    logic [7:0] data;
+    real        deadline;
+
+    data = 8'h80;
     deadline = $realtime + 2.0e6;
     while (data[7] && $realtime < deadline)
       spi_read(BIST_CTRL, data);
@@ -1028,6 +1032,15 @@ module singida_tb;
     expected = '{8'h01, 8'h01, 8'h01};
     run_bist(3'b111, expected, 1'b1);
     expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE after BIST");
+
+    // A soft reset about 768 cycles into the test, in the first half of
+    // element 1, makes every lane miss the w1 writes of a few words below
+    // 256. Element 2 must then flag all three memories of every lane.
+    spi_write(BIST_CTRL, 8'h87);
+    #(u_spi.last_edge_ns + 768.0 * period_ns - 1240.0 - $realtime);
+    spi_write(SOFT_RESET, 8'h07);
+    expected = '{8'h1D, 8'h1D, 8'h1D};
+    finish_bist(3'b111, expected);
 
     // Lane 1 running: skipped, and its traffic continues undisturbed
     bring_up(3'b111);
