@@ -51,6 +51,8 @@ module singida_tb;
   localparam int  CHECK_BITS       = 96;
   localparam real BITS_PER_KCYCLE  = 51.8;
   localparam int  COEF_WORDS       = 512;
+  localparam int  MF_FIRST_WORD    = 256;
+  localparam int  MF_MAX_WORDS     = 20;
   localparam int  START_LEAD       = 36;
   localparam real LOCK_QUIET_SYMBOLS = 100.0;
   localparam int  SETTLE_CYCLES    = 40;
@@ -130,6 +132,7 @@ module singida_tb;
   logic [31:0] config_words [16];
   logic [31:0] coefficients [COEF_WORDS];
   int          coefficient_count;
+  bit          padded_image;
   real         symbol_ns;
   bit          record_start;
   bit          record_restarted;
@@ -474,6 +477,25 @@ module singida_tb;
         coefficient_count = n + 1;
     if (coefficient_count == 0)
       fail("tests/cases/coefficients.hex is missing or empty");
+    if (padded_image)
+      pad_matched_filter();
+  endtask
+
+  // The same matched filter set between a pair of opposite taps at position
+  // 6, the second one in the twentieth word behind zero words. The next
+  // sample has arrived by the time that word is read, so it reads the pair's
+  // sample at position 7, and the pair cancels only if the line kept it whole.
+  task automatic pad_matched_filter();
+    logic [31:0] taps [$];
+    for (int n = MF_FIRST_WORD; n < coefficient_count; n++)
+      taps.push_back(coefficients[n] & 32'h7FFFFFFF);
+    for (int n = MF_FIRST_WORD; n < MF_FIRST_WORD + MF_MAX_WORDS; n++)
+      coefficients[n] = '0;
+    coefficients[MF_FIRST_WORD] = 32'h00067FFF;
+    foreach (taps[t])
+      coefficients[MF_FIRST_WORD + 1 + t] = taps[t];
+    coefficient_count = MF_FIRST_WORD + MF_MAX_WORDS;
+    coefficients[coefficient_count - 1] = 32'h80068001;
   endtask
 
   // Broadcast to every lane that is on, with every lane OFF
@@ -1098,6 +1120,7 @@ module singida_tb;
     int          bits_before;
 
     watchdog_ns = 6.0e6 + 6.0 * lock_timeout_ns();
+    padded_image = 1'b1;
     bring_up(3'b111);
 
     // Coefficient bytes to a running lane are dropped and not counted
@@ -1430,6 +1453,7 @@ module singida_tb;
     record_start = 1'b0;
     record_restarted = 1'b0;
     state_checks = 0;
+    padded_image = 1'b0;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
