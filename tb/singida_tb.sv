@@ -292,6 +292,19 @@ module singida_tb;
       fail($sformatf("lane %0d %s reads %0h, expected %0h", lane, name, value, expected));
   endtask
 
+  task automatic expect_lane_reset(input int lane, input string when);
+    expect_lane(lane, STATUS, 1, 32'h00, {"STATUS ", when});
+    expect_lane(lane, FREQ, 3, 32'h000000, {"FREQ ", when});
+    expect_lane(lane, DECIM, 1, 32'h02, {"DECIM ", when});
+    expect_lane(lane, RSTEP, 3, 32'h399999, {"RSTEP ", when});
+    expect_lane(lane, COEF_ADDR, 2, 32'h0000, {"COEF_ADDR ", when});
+    expect_lane(lane, COEF_DATA, 1, 32'h00, {"COEF_DATA ", when});
+    expect_lane(lane, FREQ_EST, 3, 32'h000000, {"FREQ_EST ", when});
+    expect_lane(lane, BIT_COUNT, 2, 32'h0000, {"BIT_COUNT ", when});
+    for (int n = 0; n < 5; n++)
+      expect_lane(lane, 5'(GAINS + n), 1, 32'(GAIN_RESET[n]), {"gain or LOCK_TH ", when});
+  endtask
+
   task automatic set_lane_on(input logic [2:0] value);
     lane_on_value = value;
     spi_write(LANE_ON, {5'b0, value});
@@ -872,18 +885,8 @@ module singida_tb;
       expect_lane(k, DECIM, 1, 32'h02, "DECIM written while off");
 
     // Lane reset values
-    for (int k = 0; k < LANES; k++) begin
-      expect_lane(k, STATUS, 1, 32'h00, "STATUS");
-      expect_lane(k, FREQ, 3, 32'h000000, "FREQ");
-      expect_lane(k, DECIM, 1, 32'h02, "DECIM");
-      expect_lane(k, RSTEP, 3, 32'h399999, "RSTEP");
-      expect_lane(k, COEF_ADDR, 2, 32'h0000, "COEF_ADDR");
-      expect_lane(k, COEF_DATA, 1, 32'h00, "COEF_DATA");
-      expect_lane(k, FREQ_EST, 3, 32'h000000, "FREQ_EST");
-      expect_lane(k, BIT_COUNT, 2, 32'h0000, "BIT_COUNT");
-      for (int n = 0; n < 5; n++)
-        expect_lane(k, 5'(GAINS + n), 1, 32'(GAIN_RESET[n]), "gain or LOCK_TH");
-    end
+    for (int k = 0; k < LANES; k++)
+      expect_lane_reset(k, "after reset");
 
     // Every writable lane register reads back its own pattern once all of
     // them are written, then returns to its reset value
@@ -1262,8 +1265,10 @@ module singida_tb;
     join
     check_after_reset(1'b1);
 
-    // Full operation after it all: coefficients survive a chip reset
+    // Full operation after it all: registers reset, coefficients kept
     set_lane_on(3'b111);
+    for (int k = 0; k < LANES; k++)
+      expect_lane_reset(k, "after chip reset");
     for (int k = 0; k < LANES; k++)
       program_lane(k);
     start_lanes(3'b111);
@@ -1369,7 +1374,7 @@ module singida_tb;
     spi_write(SOFT_RESET, 8'h04);
     wait_frame_done();
     set_lane_on(3'b111);
-    expect_lane(2, FREQ, 3, 32'h0, "FREQ after soft reset with the clock off");
+    expect_lane_reset(2, "after soft reset with the clock off");
     stop_lanes(3'b011, 1'b1);
     #(2000.0);
     expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE at the end");
