@@ -1067,6 +1067,16 @@ module singida_tb;
     expected = '{8'h1D, 8'h1D, 8'h1D};
     finish_bist(3'b111, expected);
 
+    // Lanes whose run input rose during the test stay in BIST, but once
+    // reset they wait in OFF until the select falls and never report done.
+    // The DRAIN time-out must then report all three fail flags.
+    spi_write(BIST_CTRL, 8'h87);
+    set_lane_on(3'b111);
+    set_lane_run(3'b111);
+    spi_write(SOFT_RESET, 8'h07);
+    finish_bist(3'b111, expected);
+    stop_lanes(3'b111, 1'b1);
+
     // Lane 1 running: skipped, and its traffic continues undisturbed
     bring_up(3'b111);
     stop_lanes(3'b101, 1'b1);
