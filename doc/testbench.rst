@@ -208,15 +208,15 @@ passing run with a lane that locks within about 100 symbols.
 =========================  ======================================  ==============  =========
 Run                        Checks                                  Covers          Simulated
 =========================  ======================================  ==============  =========
-``test=workload``          throughput, full, one-lane, idle load   R2, R6, R8      2.0 ms
-``test=low_rate``          lane 1 at 0.1 Msym/s, FREQ_EST          rate range      4.5 ms
-``test=mid_rate``          lane 2 at 0.5 Msym/s, carrier pull-in   rate range      2.3 ms
-``test=spi``               register map, frames, chip select       R1, R9, C2      0.41 ms
-``test=bist``              BIST off, beside a lane, erased image   R7              4.1 ms
-``test=lane_control``      start, stop, restart, retune, LANE_ON   R2, R8, R9, C3  2.2 ms
+``test=workload``          throughput, full, one-lane, idle load   R2, R6, R8      2.5 ms
+``test=low_rate``          lane 1 at 0.1 Msym/s, FREQ_EST          rate range      4.8 ms
+``test=mid_rate``          lane 2 at 0.5 Msym/s, carrier pull-in   rate range      2.8 ms
+``test=spi``               register map, frames, chip select       R1, R9, C2      0.77 ms
+``test=bist``              BIST off, beside a lane, erased image   R7              4.3 ms
+``test=lane_control``      start, stop, restart, retune, LANE_ON   R2, R8, R9, C3  2.5 ms
 ``test=test_mode``         test clocks and resets in traffic       R11             1.8 ms
-``test=reset_chip``        chip reset in traffic and frames        R1              2.3 ms
-``test=reset_soft``        soft reset, frame clear in traffic      R10             2.4 ms
+``test=reset_chip``        chip reset in traffic and frames        R1              2.6 ms
+``test=reset_soft``        soft reset, frame clear in traffic      R10             2.7 ms
 =========================  ======================================  ==============  =========
 
 ``test=reset_chip`` runs with seeds 1 and 7 and ``test=reset_soft`` with seed 2
@@ -252,6 +252,14 @@ Each value must equal the bit-true model's at one of 8 frames around the
 capture (``FREQ_EST`` frames -3 to +4, ``BIT_COUNT`` frames +169 to +176). The
 generator computes the model values into ``tests/cases/workload_state.hex``, and
 the run prints the frame matched in each window.
+
+After the one-lane window lane 0 is stopped by ``LANE_RUN`` alone, with its
+clock left on. The record is restarted at sample 6,160 and the lane started in
+the same way as at first, so it sees the same samples. A start clears the
+datapath state (interface section 6.1), so its reads at sample 6,000 must match
+the model's first check again. With the fill counter of the matched filter left
+uncleared by ``start``, every earlier check passed and the restarted lane read
+``BIT_COUNT`` 171 against the model's 167.
 
 The run prints the following lines.
 
@@ -303,8 +311,17 @@ their reset values (0xC5, 0xD7, 0xD3, 0xE5, 0x68). The gains, ``LOCK_TH``,
 patterns of their own, read back only once all are written, and written back
 to reset. ``FREQ`` keeps its
 old value until its highest byte is written and then takes all three bytes at
-once (R9). A broadcast write reaches the addressed lane and every lane in the
-mask that is on, and no lane that is off. ``COEF_ADDR`` advances after every
+once (R9). A second write of the highest byte alone must apply the same lower
+bytes again (interface section 7.1).
+
+The shadow must also keep its bytes through traffic to other lanes. For each
+lane the low byte of ``COEF_ADDR`` is written, then ``LOCK_TH`` of the next lane
+and a read of ``STATUS`` of the third lane, whose frame carries data 0x00 on the
+shared lane bus. The high byte must then apply the low byte written first, and
+so must a second write of the high byte alone.
+
+A broadcast write reaches the addressed lane and every lane in the mask that is
+on, and no lane that is off. ``COEF_ADDR`` advances after every
 fourth ``COEF_DATA`` byte, wraps from 511 to 0, and a write of ``COEF_ADDR``
 clears the byte count.
 
@@ -322,10 +339,32 @@ pipeline.
 A BIST of all three lanes runs with every lane off (R7). ``BIST_CTRL`` must read
 busy after the start, ``BIST_RESULT0`` must read 0 while it runs, a second
 write of ``BIST_CTRL`` while busy must be ignored, and every result must read
-0x01. The lanes are then loaded and lane 1 alone is started. A BIST of all
-three lanes must skip lane 1, report 0x01 for lanes 0 and 2, and leave the lock
-and the bits of lane 1 undisturbed (R7). A last BIST of lane 0 alone must clear
-the results of the others.
+0x01.
+
+A clean memory never shows that a compare works, so a second BIST of all three
+lanes is disturbed on purpose. ``SOFT_RESET`` is written so that it acts about
+768 core cycles after the start, in the first half of element 1 (up r0 w1).
+Each lane is reset for 8 cycles and enters its BIST state again, and meanwhile
+misses the w1 writes of a few words below 256, which every memory holds.
+Element 2 then reads 0 where it expects 1, so every result must read 0x1D
+(done, sample buffer, coefficient and survivor fail). The interface
+specification calls such a result invalid (section 8), but with the ideal SRAM
+model its value is exactly this.
+
+A third BIST of all three lanes checks the ``DRAIN`` time-out (chip logic
+section 6.1). ``LANE_ON`` and ``LANE_RUN`` are set while it runs, so the lanes
+stay in their BIST state (interface section 8), and ``SOFT_RESET`` is written
+next. Each lane then waits in OFF with both ``run`` and its BIST select high and
+never reports done, so ``DRAIN`` must time out and store 0x1D for every lane.
+The lanes are stopped and switched off once the test has ended. With done taken
+from the BIST select alone, every result read 0x01.
+
+The lanes are then loaded and lane 1 alone is started. A BIST of all three
+lanes must skip lane 1, report 0x01 for lanes 0 and 2 and exactly 0x02 for
+lane 1 (skipped, done 0), and leave the lock and the bits of lane 1
+undisturbed (R7). A last BIST of lane 0 alone must clear the results of the
+others. A version of ``mbist`` that also set done for a skipped lane read 0x03
+for lane 1 and failed.
 
 A BIST leaves every coefficient word of a tested lane at zero (chip logic
 section 6.2, where element 4 writes 0 and every bit written equals
@@ -357,6 +396,16 @@ its lock, become idle and read 0, and it must run again with its ``FREQ`` kept
 when the bit is set (C3). ``BIT_COUNT`` of lane 2 is compared with the bits
 received. Finally all lanes are stopped and ``LOCK_IDLE`` must read 0x70.
 
+This run loads a matched filter set of its own, which the bench builds from
+``tests/cases/coefficients.hex``. Word 256 is a tap of +0x7FFF at position 6,
+words 257 to 268 are the 12 standard taps, 269 to 274 are zero, and word 275 is
+a tap of -0x7FFF at position 6 with the last flag. The pair cancels to within
+one accumulator LSB. Its second word is read last, normally after the next
+sample has moved the line, so it reads position 7 (lane back-end section 4.1).
+The lanes must lock and decode on this set as on the standard one. With the
+sign bit of position 7 lost, the pair adds an error as large as the signal and
+lane 0 never locked.
+
 5.8 Chip Reset
 --------------
 
@@ -375,7 +424,9 @@ reset values (R1). The resets are the following.
 
 Every reset is 200 ns, the specification's minimum. The coefficient memories
 keep their contents through a chip reset, so at the end the three lanes are
-programmed and started again without a load and must lock and align.
+switched on, every lane register must read its reset value as in section 5.5,
+and the lanes are programmed and started again without a load and must lock
+and align.
 
 5.9 Soft Reset and Frame Clear
 ------------------------------
@@ -395,7 +446,7 @@ Write frames to ``LANE_RUN`` and ``SOFT_RESET`` are cut after each of 1 to 15
 edges in traffic, with lead times varied by up to 10 ns. They must change
 nothing, the response must still answer the read before them, and every lane
 must keep its lock and bits. Lastly a soft reset of lane 2 while its clock is
-off must still reset its ``FREQ``.
+off must still return every register of lane 2 to its reset value.
 
 5.10 Test Mode
 --------------
@@ -468,43 +519,76 @@ Run                        Result   Note
 ``test=reset_soft``        pass     seeds 2 and 5
 =========================  =======  ==========================================
 
-All twelve runs take 16 to 25 s together on a shared machine, after a build of
-about 40 s.
+All twelve runs take 18 to 25 s together on a shared machine, after a build of
+35 to 65 s.
 
-The sign-off mutant check was last run at commit 21fdac8
-(``signoff run signoff/chip.toml --only mutants`` and the same for the lane).
-At the chip it caught 21 of 30 mutants over all modules, with 1 more proved
-equivalent, and the control draw passed. At the lane it caught 23 of 30, with 6
-proved equivalent, and the control draw passed. Both are below the 26 required
-over all modules. The chip's survivors are the following.
+The sign-off mutant check was last run at commit 28146f6 with
+``signoff run signoff/chip.toml --only design,bench,mutants -j 4`` and the same
+for the lane. The figures are given in the following table.
 
-* 2 (lane 2 resampler ``advance`` never reset): ``start`` clears it before its
-  first use. The proof did not finish once the slot decodes were registered.
-* 4 (lane 0 mixer operand bit 9 of the low partial product): the error is
-  small and changes no decision, bit or ``FREQ_EST`` read.
-* 5 (lane 1 Viterbi ``decisions`` never reset): every decision is written
-  before it is read.
-* 8 (lane 1 ``lane_quiet`` ignores ``reg_busy``): a register access ends within
-  a few cycles, long before an SPI frame can clear ``LANE_ON``.
-* 14 (``OUT_OVERFLOW`` never cleared by its read): no legal traffic overflows
-  the output FIFO, so the register reads 0 either way.
-* 18 (lane 1 STOPPING counter bit): STOPPING ends in 8 in place of 16 cycles,
-  which no pin shows.
-* 21 (lane 0 BIST read select on write cycles): the SRAM model returns the
-  written word, so the extra compare passes.
-* 27 (lane 0 gate-enable flop stuck at 1): the lane clock keeps running, which
-  only the power figures show.
-* 30 (``scan_en`` pad stuck at 0): ``scan_en`` only opens clock gates and
-  guards the SRAMs, which no pin shows before scan insertion.
-* Control 90 (lane 2 resampler ``finishing && run``): not caught yet.
+=====  =============  ========  ==========  ========
+Level  Draw           Caught    Equivalent  Required
+=====  =============  ========  ==========  ========
+chip   all modules    22 of 30  1           26 of 30
+chip   control logic  19 of 20  2           14 of 20
+lane   all modules    26 of 30  6           26 of 30
+lane   control logic  19 of 20  2           14 of 20
+=====  =============  ========  ==========  ========
 
-The mutants of the reset bypass and of the SPI test clock, which survived the
-earlier draw, are caught by ``test=test_mode`` (section 5.10). The lane's
-survivors are 11 and 12 (SRAM wrapper read registers, unobservable outside
-BIST), 19 (BIST done), 23 (matched filter delay line bit), 25 (``COEF_ADDR``
-low-byte shadow, despite the read-back of section 5.5), 29 (sample buffer
-address at start) and 35 (carrier loop decision at start), and in the control
-draw 99 (matched filter product valid).
+Against commit 21fdac8 the checks of sections 5.5, 5.6 and 5.7 catch four
+more. These are chip mutant 21 (lane 0 coefficient compare cut, caught by the
+disturbed BIST) and lane mutants 19 (BIST done without the state, caught by the
+``DRAIN`` time-out), 23 (sign bit of delay-line position 7, caught by the
+padded filter set) and 25 (``COEF_ADDR`` low-byte shadow loaded by other lane
+traffic, caught by the shadow check).
+
+The chip's remaining survivors are listed in the following table. None of them
+changes a pin in operation within the specification, except mutant 4, whose
+error is too small for any read or bit of these runs.
+
+======  ============================================  ================================================
+Mutant  Change                                        Reason it survives
+======  ============================================  ================================================
+2       lane 2 resampler ``advance`` never reset      ``start`` clears it before its first use
+4       lane 0 mixer operand bit 9 inverted in the    the mixer output is off by at most 16 LSB, and
+        low partial product                           no bit, lock, ``FREQ_EST`` or ``BIT_COUNT`` read
+                                                      changed
+5       lane 1 Viterbi ``decisions`` never reset      ``start`` clears them before their first use
+8       lane 1 ``lane_quiet`` ignores ``reg_busy``    the lane clock stops two cycles earlier after an
+                                                      access, once its answer has left
+14      ``OUT_OVERFLOW`` not cleared by its read      a lane completes at most one byte in 64 core
+                                                      cycles and the bus sends one every 4, so no FIFO
+                                                      can overflow
+18      lane 1 STOPPING counter bit 0 inverted        STOPPING lasts 8 in place of 16 cycles, and two
+                                                      frames execute at least 1,332 ns apart
+27      lane 0 gate-enable flop stuck at 1            the lane clock keeps running while the lane is
+                                                      off, but the register strobes follow the
+                                                      enable's next value, so writes are still dropped
+                                                      and reads return 0
+30      ``scan_en`` pad stuck at 0                    before scan insertion ``scan_en`` only opens
+                                                      clock gates, and it is low in operation
+======  ============================================  ================================================
+
+The lane's remaining survivors are listed in the following table.
+
+======  ============================================  ================================================
+Mutant  Change                                        Reason it survives
+======  ============================================  ================================================
+11      coefficient SRAM read register loaded in      the SRAM model changes ``A_DOUT`` only on a
+        every BIST cycle                              read, so the register takes the same word
+12      sample SRAM read register never reset         it is used only after a read has loaded it
+29      sample buffer address bit 6 set at ``start``  only the SRAM address changes, while the SRAM is
+                                                      not enabled
+35      carrier ``decision_pending`` set while the    the first decision after ``start`` comes from
+        lane is inactive                              metrics that ``start`` cleared, so it is zero
+                                                      and moves nothing
+======  ============================================  ================================================
+
+The lane now meets its bar, and the chip stays 4 short of it. In the control
+draws chip mutant 90 (lane 2 resampler ``finishing && run`` inverted in the
+output register load) survives, with one more set aside by rule as changing
+only an idle SRAM pin, and lane mutant 99 (matched filter ``product_valid``
+stuck at 0 in the accumulator select) survives. Both draws pass.
 
 Open items:
 
