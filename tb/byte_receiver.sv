@@ -24,6 +24,7 @@ module byte_receiver (
 
   logic [3:0] sequence_bits [MAX_BITS];
   int         period;
+  int         source [LANES];
 
   task automatic load(input string file_name, input int bits_per_lane);
     if (LANES * bits_per_lane > MAX_BITS || bits_per_lane < ALIGN_BITS) begin
@@ -35,7 +36,7 @@ module byte_receiver (
   endtask
 
   function automatic bit expected(input int lane, input int position);
-    return sequence_bits[lane * period + (position % period)][0];
+    return sequence_bits[source[lane] * period + (position % period)][0];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -71,6 +72,7 @@ module byte_receiver (
     errors      = 0;
     window_open = 1'b0;
     for (int k = 0; k < LANES; k++) begin
+      source[k]     = k;
       armed[k]      = 1'b0;
       quiet[k]      = 1'b1;
       aligned[k]    = 1'b0;
