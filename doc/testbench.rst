@@ -210,7 +210,7 @@ Run                        Checks                                  Covers       
 =========================  ======================================  ==============  =========
 ``test=workload``          throughput, full, one-lane, idle load   R2, R6, R8      2.5 ms
 ``test=low_rate``          lane 1 at 0.1 Msym/s, FREQ_EST          rate range      4.8 ms
-``test=mid_rate``          lane 2 at 0.5 Msym/s, carrier pull-in   rate range      2.8 ms
+``test=mid_rate``          lanes 2 and 0 at 0.5 Msym/s, pull-in    rate range      2.8 ms
 ``test=spi``               register map, frames, chip select       R1, R9, C2      0.77 ms
 ``test=bist``              BIST off, beside a lane, erased image   R7              4.3 ms
 ``test=lane_control``      start, stop, restart, retune, LANE_ON   R2, R8, R9, C3  2.5 ms
@@ -291,10 +291,16 @@ the ideal and the limit.
 One lane is switched on, programmed, loaded and started. After lock and 160
 checked bits, ``FREQ_EST`` is compared with the carrier and ``BIT_COUNT`` must
 be at least the number of bits received. The lane is then stopped and must fall
-silent. A lane may take 1,500 symbols to lock. The mid_rate run restarts its
-record at sample 6,000 as the workload run does, and reads ``FREQ_EST`` and
-``BIT_COUNT`` of lane 2 at samples 28,000 and 31,000 against the lane model
-(``tests/cases/mid_rate_state.hex``).
+silent. A lane may take 1,500 symbols to lock.
+
+The mid_rate run restarts its record at sample 6,000 as the workload run does.
+Lane 0 runs beside lane 2 on lane 2's configuration, is started by the same
+frame and must carry lane 2's bits. ``FREQ_EST`` and ``BIT_COUNT`` are read
+against the lane model (``tests/cases/mid_rate_state.hex``) at sample 28,000
+from lane 2 and at sample 31,000 from lane 0. The carrier pull-in makes these
+reads sensitive to small errors. With bit 9 of one operand of lane 0's mixer
+inverted, the mixer output is off by at most 16 LSB, no bit of any run changed,
+and lane 0 read ``FREQ_EST`` 0x1D551D against the model's 0x1D553D.
 
 5.5 SPI and Registers
 ---------------------
@@ -467,14 +473,27 @@ chip-select clear kept in test mode each failed this run.
 6 Fault Check
 =============
 
-``tests/faults/sram_stuck_bit.patch`` forces bit 16 of the read data of
-``sram_512x32`` to 1. Memory BIST must then report a coefficient fail
-(``BIST_RESULT`` 0x09), and the bist run must fail. The script applies the patch
-to a copy of ``rtl`` and inverts the verdict.
+Each patch in ``tests/faults`` plants one fault that a run must catch. The
+script applies it to a copy of ``rtl`` and inverts the verdict of the runs
+named. The patches are listed in the following table.
+
+===========================  ===========================================  ============  ======================================
+Patch                        Fault                                        Run           Failing check
+===========================  ===========================================  ============  ======================================
+``sram_stuck_bit.patch``     bit 16 of the ``sram_512x32`` read data      ``bist``      ``BIST_RESULT`` 0x09 (coefficient
+                             stuck at 1                                                 fail)
+``restart_fill_kept.patch``  matched filter fill counter not cleared by   ``workload``  ``BIT_COUNT`` 171 after the restart,
+                             ``start``                                                  model 167
+``skipped_done.patch``       done reported for a skipped lane             ``bist``      ``BIST_RESULT1`` 0x03, expected 0x02
+``mixer_operand_bit.patch``  bit 9 of the I operand of the low mixer      ``mid_rate``  lane 0 ``FREQ_EST`` 0x1D551D, model
+                             product inverted, output assertion removed                 0x1D553D
+===========================  ===========================================  ============  ======================================
 
 .. code-block:: sh
 
    scripts/run_bench.sh --fault tests/faults/sram_stuck_bit.patch --expect-fail bist
+
+The sign-off configuration plants ``sram_stuck_bit.patch`` alone.
 
 7 Running the Bench
 ===================
@@ -543,16 +562,12 @@ padded filter set) and 25 (``COEF_ADDR`` low-byte shadow loaded by other lane
 traffic, caught by the shadow check).
 
 The chip's remaining survivors are listed in the following table. None of them
-changes a pin in operation within the specification, except mutant 4, whose
-error is too small for any read or bit of these runs.
+changes a pin in operation within the specification.
 
 ======  ============================================  ================================================
 Mutant  Change                                        Reason it survives
 ======  ============================================  ================================================
 2       lane 2 resampler ``advance`` never reset      ``start`` clears it before its first use
-4       lane 0 mixer operand bit 9 inverted in the    the mixer output is off by at most 16 LSB, and
-        low partial product                           no bit, lock, ``FREQ_EST`` or ``BIT_COUNT`` read
-                                                      changed
 5       lane 1 Viterbi ``decisions`` never reset      ``start`` clears them before their first use
 8       lane 1 ``lane_quiet`` ignores ``reg_busy``    the lane clock stops two cycles earlier after an
                                                       access, once its answer has left
