@@ -541,22 +541,24 @@ Run                        Result   Note
 All twelve runs take 18 to 25 s together on a shared machine, after a build of
 35 to 65 s.
 
-The sign-off mutant check was last run at commit 28146f6 with
-``signoff run signoff/chip.toml --only design,bench,mutants -j 4`` and the same
-for the lane. The figures are given in the following table.
+The sign-off mutant check was last run with
+``signoff run signoff/chip.toml --only design,bench,mutants -j 4`` at commit
+0bc175c and the same for the lane at commit a540f41, which holds the same bench
+and RTL. The figures are given in the following table.
 
 =====  =============  ========  ==========  ========
 Level  Draw           Caught    Equivalent  Required
 =====  =============  ========  ==========  ========
-chip   all modules    22 of 30  1           26 of 30
+chip   all modules    23 of 30  1           26 of 30
 chip   control logic  19 of 20  2           14 of 20
 lane   all modules    26 of 30  6           26 of 30
 lane   control logic  19 of 20  2           14 of 20
 =====  =============  ========  ==========  ========
 
-Against commit 21fdac8 the checks of sections 5.5, 5.6 and 5.7 catch four
-more. These are chip mutant 21 (lane 0 coefficient compare cut, caught by the
-disturbed BIST) and lane mutants 19 (BIST done without the state, caught by the
+Against commit 21fdac8 the checks of sections 5.4 to 5.7 catch five more. These
+are chip mutants 4 (lane 0 mixer operand bit 9 inverted, caught by the mirror
+lane of the mid_rate run) and 21 (lane 0 coefficient compare cut, caught by the
+disturbed BIST), and lane mutants 19 (BIST done without the state, caught by the
 ``DRAIN`` time-out), 23 (sign bit of delay-line position 7, caught by the
 padded filter set) and 25 (``COEF_ADDR`` low-byte shadow loaded by other lane
 traffic, caught by the shadow check).
@@ -599,7 +601,7 @@ Mutant  Change                                        Reason it survives
                                                       and moves nothing
 ======  ============================================  ================================================
 
-The lane now meets its bar, and the chip stays 4 short of it. In the control
+The lane now meets its bar, and the chip stays 3 short of it. In the control
 draws chip mutant 90 (lane 2 resampler ``finishing && run`` inverted in the
 output register load) survives, with one more set aside by rule as changing
 only an idle SRAM pin, and lane mutant 99 (matched filter ``product_valid``
@@ -614,3 +616,6 @@ Open items:
 * The scan capture mode is not simulated by this bench, and the carrier loop
   latency is checked by two assertions in the lane RTL (NCO 3 cycles and mixer
   4 cycles), not by one assertion end to end.
+* The sign-off coverage and gate-level checks have not been run on the bench of
+  commit 0bc175c. Its new checks passed from a start of zeros, of ones and from
+  two random starts in the runs that hold them.
