@@ -616,6 +616,7 @@ Open items:
 * The scan capture mode is not simulated by this bench, and the carrier loop
   latency is checked by two assertions in the lane RTL (NCO 3 cycles and mixer
   4 cycles), not by one assertion end to end.
-* The sign-off coverage and gate-level checks have not been run on the bench of
-  commit 0bc175c. Its new checks passed from a start of zeros, of ones and from
-  two random starts in the runs that hold them.
+* The sign-off gate-level check has not been run on the bench of commit
+  0bc175c, for want of netlists in its build folder. The coverage check passed
+  at both levels at commit df8e038. The new checks passed from a start of
+  zeros, of ones and from two random starts in the runs that hold them.
