@@ -253,9 +253,9 @@ capture (``FREQ_EST`` frames -3 to +4, ``BIT_COUNT`` frames +169 to +176). The
 generator computes the model values into ``tests/cases/workload_state.hex``, and
 the run prints the frame matched in each window.
 
-After the one-lane window lane 0 is stopped by ``LANE_RUN`` alone, with its
-clock left on. The record is restarted at sample 6,160 and the lane started in
-the same way as at first, so it sees the same samples. A start clears the
+After the idle window lane 0 is switched on again with its registers and
+coefficients kept. The record is restarted at sample 6,160 and the lane started
+in the same way as at first, so it sees the same samples. A start clears the
 datapath state (interface section 6.1), so its reads at sample 6,000 must match
 the model's first check again. With the fill counter of the matched filter left
 uncleared by ``start``, every earlier check passed and the restarted lane read

@@ -804,13 +804,6 @@ module singida_tb;
     one_end_ns = $realtime;
     check_state(6);
 
-    // A restart clears the datapath, so lane 0 started again on the same
-    // samples must follow the model as after reset
-    stop_lanes(3'b001, 1'b0);
-    start_on_record(3'b001);
-    wait_lock(3'b001, lock_timeout_ns(), "restart");
-    check_state(0);
-
     // Idle with SPI frames running
     stop_lanes(3'b001, 1'b1);
     #(2000.0);
@@ -819,6 +812,14 @@ module singida_tb;
       expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE at idle");
     idle_end_ns = $realtime;
     expect_register(OUT_OVERFLOW, 8'h00, "OUT_OVERFLOW");
+
+    // A start clears the datapath, so lane 0 switched on and started again on
+    // the same samples must follow the model as after reset
+    set_lane_on(3'b001);
+    start_on_record(3'b001);
+    wait_lock(3'b001, lock_timeout_ns(), "restart");
+    check_state(0);
+    stop_lanes(3'b001, 1'b1);
 
     $display("FIGURE bits_per_kcycle %0.3f", rate);
     $display("FIGURE full_load_start_ns %0.1f", full_start_ns);
