@@ -541,10 +541,9 @@ Run                        Result   Note
 All twelve runs take 18 to 25 s together on a shared machine, after a build of
 35 to 65 s.
 
-The sign-off mutant check was last run with
-``signoff run signoff/chip.toml --only design,bench,mutants -j 4`` at commit
-0bc175c and the same for the lane at commit a540f41, which holds the same bench
-and RTL. The figures are given in the following table.
+The sign-off mutant check was last run at commit bfeda31 with
+``signoff run signoff/chip.toml --only design,bench,mutants -j 4`` and the same
+for the lane. The figures are given in the following table.
 
 =====  =============  ========  ==========  ========
 Level  Draw           Caught    Equivalent  Required
@@ -617,6 +616,7 @@ Open items:
   latency is checked by two assertions in the lane RTL (NCO 3 cycles and mixer
   4 cycles), not by one assertion end to end.
 * The sign-off gate-level check has not been run on the bench of commit
-  0bc175c, for want of netlists in its build folder. The coverage check passed
-  at both levels at commit df8e038. The new checks passed from a start of
+  bfeda31, for want of netlists in its build folder. The coverage check passed
+  at both levels at commit df8e038, before the workload restart moved behind
+  the idle window. The new checks passed from a start of
   zeros, of ones and from two random starts in the runs that hold them.
