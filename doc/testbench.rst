@@ -617,6 +617,5 @@ Open items:
   4 cycles), not by one assertion end to end.
 * The sign-off gate-level check has not been run on the bench of commit
   bfeda31, for want of netlists in its build folder. The coverage check passed
-  at both levels at commit df8e038, before the workload restart moved behind
-  the idle window. The new checks passed from a start of
+  at both levels at commit 02e9f42, which holds the same bench. The new checks passed from a start of
   zeros, of ones and from two random starts in the runs that hold them.
