@@ -323,7 +323,7 @@ bytes again (interface section 7.1).
 The shadow must also keep its bytes through traffic to other lanes. For each
 lane the low byte of ``COEF_ADDR`` is written, then ``LOCK_TH`` of the next lane
 and a read of ``STATUS`` of the third lane, whose frame carries data 0x00 on the
-shared lane bus. The high byte must then apply the low byte written first, and
+common lane register bus. The high byte must then apply the low byte written first, and
 so must a second write of the high byte alone.
 
 A broadcast write reaches the addressed lane and every lane in the mask that is
@@ -538,7 +538,7 @@ Run                        Result   Note
 ``test=reset_soft``        pass     seeds 2 and 5
 =========================  =======  ==========================================
 
-All twelve runs take 18 to 25 s together on a shared machine, after a build of
+All twelve runs take 18 to 25 s together on a busy machine, after a build of
 35 to 65 s.
 
 The sign-off mutant check was last run at commit bfeda31 with
