@@ -323,8 +323,8 @@ bytes again (interface section 7.1).
 The shadow must also keep its bytes through traffic to other lanes. For each
 lane the low byte of ``COEF_ADDR`` is written, then ``LOCK_TH`` of the next lane
 and a read of ``STATUS`` of the third lane, whose frame carries data 0x00 on the
-common lane register bus. The high byte must then apply the low byte written first, and
-so must a second write of the high byte alone.
+common lane register bus. The high byte must then apply the low byte written
+first, and so must a second write of the high byte alone.
 
 A broadcast write reaches the addressed lane and every lane in the mask that is
 on, and no lane that is off. ``COEF_ADDR`` advances after every
