@@ -51,6 +51,8 @@ module singida_tb;
   localparam int  CHECK_BITS       = 96;
   localparam real BITS_PER_KCYCLE  = 51.8;
   localparam int  COEF_WORDS       = 512;
+  localparam int  MF_FIRST_WORD    = 256;
+  localparam int  MF_MAX_WORDS     = 20;
   localparam int  START_LEAD       = 36;
   localparam real LOCK_QUIET_SYMBOLS = 100.0;
   localparam int  SETTLE_CYCLES    = 40;
@@ -130,6 +132,8 @@ module singida_tb;
   logic [31:0] config_words [16];
   logic [31:0] coefficients [COEF_WORDS];
   int          coefficient_count;
+  bit          padded_image;
+  int          lane_source [LANES];
   real         symbol_ns;
   bit          record_start;
   bit          record_restarted;
@@ -287,6 +291,19 @@ module singida_tb;
     lane_read_bytes(lane, offset, count, value);
     if (value !== expected)
       fail($sformatf("lane %0d %s reads %0h, expected %0h", lane, name, value, expected));
+  endtask
+
+  task automatic expect_lane_reset(input int lane, input string when);
+    expect_lane(lane, STATUS, 1, 32'h00, {"STATUS ", when});
+    expect_lane(lane, FREQ, 3, 32'h000000, {"FREQ ", when});
+    expect_lane(lane, DECIM, 1, 32'h02, {"DECIM ", when});
+    expect_lane(lane, RSTEP, 3, 32'h399999, {"RSTEP ", when});
+    expect_lane(lane, COEF_ADDR, 2, 32'h0000, {"COEF_ADDR ", when});
+    expect_lane(lane, COEF_DATA, 1, 32'h00, {"COEF_DATA ", when});
+    expect_lane(lane, FREQ_EST, 3, 32'h000000, {"FREQ_EST ", when});
+    expect_lane(lane, BIT_COUNT, 2, 32'h0000, {"BIT_COUNT ", when});
+    for (int n = 0; n < 5; n++)
+      expect_lane(lane, 5'(GAINS + n), 1, 32'(GAIN_RESET[n]), {"gain or LOCK_TH ", when});
   endtask
 
   task automatic set_lane_on(input logic [2:0] value);
@@ -450,15 +467,21 @@ module singida_tb;
   endtask
 
   function automatic logic [23:0] case_freq(input int lane);
-    return config_words[lane][23:0];
+    return config_words[lane_source[lane]][23:0];
   endfunction
 
   function automatic logic [23:0] case_true_freq(input int lane);
-    return config_words[3 + lane][23:0];
+    return config_words[3 + lane_source[lane]][23:0];
   endfunction
 
+  // The lane is programmed as the source lane and must carry its bits
+  task automatic mirror_lane(input int lane, input int source);
+    lane_source[lane] = source;
+    u_rx.source[lane] = source;
+  endtask
+
   task automatic program_lane(input int lane);
-    lane_write_bytes(lane, FREQ, 3, config_words[lane]);
+    lane_write_bytes(lane, FREQ, 3, 32'(case_freq(lane)));
     lane_write(lane, DECIM, config_words[6][7:0]);
     lane_write_bytes(lane, RSTEP, 3, config_words[7]);
   endtask
@@ -474,6 +497,25 @@ module singida_tb;
         coefficient_count = n + 1;
     if (coefficient_count == 0)
       fail("tests/cases/coefficients.hex is missing or empty");
+    if (padded_image)
+      pad_matched_filter();
+  endtask
+
+  // The same matched filter set between a pair of opposite taps at position
+  // 6, the second one in the twentieth word behind zero words. The next
+  // sample has arrived by the time that word is read, so it reads the pair's
+  // sample at position 7, and the pair cancels only if the line kept it whole.
+  task automatic pad_matched_filter();
+    logic [31:0] taps [$];
+    for (int n = MF_FIRST_WORD; n < coefficient_count; n++)
+      taps.push_back(coefficients[n] & 32'h7FFFFFFF);
+    for (int n = MF_FIRST_WORD; n < MF_FIRST_WORD + MF_MAX_WORDS; n++)
+      coefficients[n] = '0;
+    coefficients[MF_FIRST_WORD] = 32'h00067FFF;
+    foreach (taps[t])
+      coefficients[MF_FIRST_WORD + 1 + t] = taps[t];
+    coefficient_count = MF_FIRST_WORD + MF_MAX_WORDS;
+    coefficients[coefficient_count - 1] = 32'h80068001;
   endtask
 
   // Broadcast to every lane that is on, with every lane OFF
@@ -580,6 +622,18 @@ module singida_tb;
     return LOCK_SYMBOLS * symbol_ns;
   endfunction
 
+  // With a lane state file, the record restarts at its start sample on the
+  // adc_clk edge before the start frame
+  task automatic start_on_record(input logic [2:0] lanes);
+    if (record_start) begin
+      align_frame(0.5);
+      u_adc.restart(int'(state_words[0]));
+      record_restarted = 1'b1;
+    end
+    start_lanes(lanes);
+    record_restarted = 1'b0;
+  endtask
+
   // Lanes on, programmed from the case, coefficients loaded, then started
   task automatic bring_up(input logic [2:0] lanes);
     set_lane_on(lanes);
@@ -589,13 +643,7 @@ module singida_tb;
         expect_lane(k, STATUS, 1, 32'h0, "STATUS before start");
       end
     load_coefficients();
-    if (record_start) begin
-      align_frame(0.5);
-      u_adc.restart(int'(state_words[0]));
-      record_restarted = 1'b1;
-    end
-    start_lanes(lanes);
-    record_restarted = 1'b0;
+    start_on_record(lanes);
     wait_lock(lanes, lock_timeout_ns(), "acquisition");
     wait_bits(lanes, CHECK_BITS, lock_timeout_ns(), "first bits");
   endtask
@@ -655,8 +703,9 @@ module singida_tb;
   endfunction
 
   // FREQ_EST and BIT_COUNT, each read from its lowest byte, must equal the
-  // model's value at one frame of the window
-  task automatic check_state(input int check);
+  // model's value at one frame of the window. A mirror lane can be read in
+  // place of the lane of the check.
+  task automatic check_state(input int check, input int reading_lane = -1);
     int          base;
     int          lane;
     int          values;
@@ -667,7 +716,7 @@ module singida_tb;
     int          count_at;
 
     base   = state_base(check);
-    lane   = int'(state_words[base]);
+    lane   = (reading_lane >= 0) ? reading_lane : int'(state_words[base]);
     target = int'(state_words[base + 1]);
     values = int'(state_words[2]);
     if (check >= state_checks) begin
@@ -764,6 +813,14 @@ module singida_tb;
     idle_end_ns = $realtime;
     expect_register(OUT_OVERFLOW, 8'h00, "OUT_OVERFLOW");
 
+    // A start clears the datapath, so lane 0 switched on and started again on
+    // the same samples must follow the model as after reset
+    set_lane_on(3'b001);
+    start_on_record(3'b001);
+    wait_lock(3'b001, lock_timeout_ns(), "restart");
+    check_state(0);
+    stop_lanes(3'b001, 1'b1);
+
     $display("FIGURE bits_per_kcycle %0.3f", rate);
     $display("FIGURE full_load_start_ns %0.1f", full_start_ns);
     $display("FIGURE full_load_end_ns %0.1f", full_end_ns);
@@ -777,21 +834,29 @@ module singida_tb;
   // Single lane at another rate
   // ---------------------------------------------------------------------------
 
-  task automatic test_rate(input int lane, input int tolerance);
+  // With a mirror, a second lane runs on the same configuration and is read
+  // in place of the first at the last state check
+  task automatic test_rate(input int lane, input int tolerance, input int mirror = -1);
     logic [31:0] count;
+    logic [2:0]  lanes;
 
     watchdog_ns = 3.0e6 + 2.0 * lock_timeout_ns() + (CHECK_BITS + 64) * symbol_ns;
-    bring_up(3'(1 << lane));
-    wait_bits(3'(1 << lane), CHECK_BITS + 64, (CHECK_BITS + 64) * symbol_ns * 1.2, "later bits");
+    lanes = 3'(1 << lane);
+    if (mirror >= 0) begin
+      mirror_lane(mirror, lane);
+      lanes[mirror] = 1'b1;
+    end
+    bring_up(lanes);
+    wait_bits(lanes, CHECK_BITS + 64, (CHECK_BITS + 64) * symbol_ns * 1.2, "later bits");
     expect_freq_est(lane, tolerance);
     for (int check = 0; check < state_checks; check++)
-      check_state(check);
+      check_state(check, (check == state_checks - 1) ? mirror : -1);
 
     lane_read_bytes(lane, BIT_COUNT, 2, count);
     if (count < 32'(CHECK_BITS + 64))
       fail($sformatf("lane %0d BIT_COUNT %0d is below the %0d bits received",
                      lane, count, CHECK_BITS + 64));
-    stop_lanes(3'(1 << lane), 1'b0);
+    stop_lanes(lanes, 1'b0);
     #(20.0 * symbol_ns);
   endtask
 
@@ -837,18 +902,8 @@ module singida_tb;
       expect_lane(k, DECIM, 1, 32'h02, "DECIM written while off");
 
     // Lane reset values
-    for (int k = 0; k < LANES; k++) begin
-      expect_lane(k, STATUS, 1, 32'h00, "STATUS");
-      expect_lane(k, FREQ, 3, 32'h000000, "FREQ");
-      expect_lane(k, DECIM, 1, 32'h02, "DECIM");
-      expect_lane(k, RSTEP, 3, 32'h399999, "RSTEP");
-      expect_lane(k, COEF_ADDR, 2, 32'h0000, "COEF_ADDR");
-      expect_lane(k, COEF_DATA, 1, 32'h00, "COEF_DATA");
-      expect_lane(k, FREQ_EST, 3, 32'h000000, "FREQ_EST");
-      expect_lane(k, BIT_COUNT, 2, 32'h0000, "BIT_COUNT");
-      for (int n = 0; n < 5; n++)
-        expect_lane(k, 5'(GAINS + n), 1, 32'(GAIN_RESET[n]), "gain or LOCK_TH");
-    end
+    for (int k = 0; k < LANES; k++)
+      expect_lane_reset(k, "after reset");
 
     // Every writable lane register reads back its own pattern once all of
     // them are written, then returns to its reset value
@@ -889,6 +944,24 @@ module singida_tb;
     expect_lane(0, FREQ, 3, 32'h000000, "FREQ before its high byte");
     lane_write(0, 5'(FREQ + 2), 8'h33);
     expect_lane(0, FREQ, 3, 32'h332211, "FREQ after its high byte");
+    lane_write(0, 5'(FREQ + 2), 8'h44);
+    expect_lane(0, FREQ, 3, 32'h442211, "FREQ after its high byte alone");
+
+    // Lower bytes stay in the shadow through accesses to other lanes, and
+    // the highest byte alone applies them again
+    for (int k = 0; k < LANES; k++) begin
+      lane_write(k, COEF_ADDR, 8'hA5 + 8'(k));
+      lane_write((k + 1) % LANES, 5'(GAINS + 4), 8'h5C);
+      expect_lane((k + 2) % LANES, STATUS, 1, 32'h00, "STATUS");
+      lane_write(k, 5'(COEF_ADDR + 1), 8'h01);
+      expect_lane(k, COEF_ADDR, 2, 32'h01A5 + 32'(k), "COEF_ADDR after other accesses");
+      lane_write(k, 5'(COEF_ADDR + 1), 8'h00);
+      expect_lane(k, COEF_ADDR, 2, 32'h00A5 + 32'(k), "COEF_ADDR after its high byte alone");
+      lane_write((k + 1) % LANES, 5'(GAINS + 4), GAIN_RESET[4]);
+    end
+    lane_write_bytes(0, FREQ, 3, 32'h000000);
+    for (int k = 0; k < LANES; k++)
+      lane_write_bytes(k, COEF_ADDR, 2, 32'h0000);
 
     // Broadcast reaches the lanes in the mask that are on
     spi_write(BCAST, 8'h06);
@@ -962,18 +1035,22 @@ module singida_tb;
   task automatic run_bist(input logic [2:0] lanes, input logic [7:0] expected [3],
                           input bit try_busy_write);
     logic [7:0] data;
-    real        deadline;
-    bit         seen_busy;
 
     spi_write(BIST_CTRL, {1'b1, 4'b0, lanes});
     spi_read(BIST_CTRL, data);
-    seen_busy = data[7];
     if (!data[7])
       fail("BIST_CTRL not busy after start");
     expect_register(BIST_RESULT0, 8'h00, "BIST_RESULT0 while busy");
     if (try_busy_write)
       spi_write(BIST_CTRL, 8'h81);
+    finish_bist(lanes, expected);
+  endtask
 
+  task automatic finish_bist(input logic [2:0] lanes, input logic [7:0] expected [3]);
+    logic [7:0] data;
+    real        deadline;
+
+    data = 8'h80;
     deadline = $realtime + 2.0e6;
     while (data[7] && $realtime < deadline)
       spi_read(BIST_CTRL, data);
@@ -981,10 +1058,9 @@ module singida_tb;
       fail("BIST still busy");
     if (data !== {5'b0, lanes})
       fail($sformatf("BIST_CTRL %02h after BIST, expected %02h", data, lanes));
-    // A skipped lane may or may not report done
     for (int k = 0; k < LANES; k++) begin
       spi_read(7'(BIST_RESULT0 + k), data);
-      if (expected[k][1] ? (data[7:1] !== expected[k][7:1]) : (data !== expected[k]))
+      if (data !== expected[k])
         fail($sformatf("BIST_RESULT%0d reads %02h, expected %02h", k, data, expected[k]));
     end
   endtask
@@ -998,6 +1074,25 @@ module singida_tb;
     expected = '{8'h01, 8'h01, 8'h01};
     run_bist(3'b111, expected, 1'b1);
     expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE after BIST");
+
+    // A soft reset about 768 cycles into the test, in the first half of
+    // element 1, makes every lane miss the w1 writes of a few words below
+    // 256. Element 2 must then flag all three memories of every lane.
+    spi_write(BIST_CTRL, 8'h87);
+    #(u_spi.last_edge_ns + 768.0 * period_ns - 1240.0 - $realtime);
+    spi_write(SOFT_RESET, 8'h07);
+    expected = '{8'h1D, 8'h1D, 8'h1D};
+    finish_bist(3'b111, expected);
+
+    // Lanes whose run input rose during the test stay in BIST, but once
+    // reset they wait in OFF until the select falls and never report done.
+    // The DRAIN time-out must then report all three fail flags.
+    spi_write(BIST_CTRL, 8'h87);
+    set_lane_on(3'b111);
+    set_lane_run(3'b111);
+    spi_write(SOFT_RESET, 8'h07);
+    finish_bist(3'b111, expected);
+    stop_lanes(3'b111, 1'b1);
 
     // Lane 1 running: skipped, and its traffic continues undisturbed
     bring_up(3'b111);
@@ -1055,6 +1150,7 @@ module singida_tb;
     int          bits_before;
 
     watchdog_ns = 6.0e6 + 6.0 * lock_timeout_ns();
+    padded_image = 1'b1;
     bring_up(3'b111);
 
     // Coefficient bytes to a running lane are dropped and not counted
@@ -1196,8 +1292,10 @@ module singida_tb;
     join
     check_after_reset(1'b1);
 
-    // Full operation after it all: coefficients survive a chip reset
+    // Full operation after it all: registers reset, coefficients kept
     set_lane_on(3'b111);
+    for (int k = 0; k < LANES; k++)
+      expect_lane_reset(k, "after chip reset");
     for (int k = 0; k < LANES; k++)
       program_lane(k);
     start_lanes(3'b111);
@@ -1303,7 +1401,7 @@ module singida_tb;
     spi_write(SOFT_RESET, 8'h04);
     wait_frame_done();
     set_lane_on(3'b111);
-    expect_lane(2, FREQ, 3, 32'h0, "FREQ after soft reset with the clock off");
+    expect_lane_reset(2, "after soft reset with the clock off");
     stop_lanes(3'b011, 1'b1);
     #(2000.0);
     expect_register(LOCK_IDLE, 8'h70, "LOCK_IDLE at the end");
@@ -1387,6 +1485,9 @@ module singida_tb;
     record_start = 1'b0;
     record_restarted = 1'b0;
     state_checks = 0;
+    padded_image = 1'b0;
+    for (int k = 0; k < LANES; k++)
+      lane_source[k] = k;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
@@ -1408,7 +1509,7 @@ module singida_tb;
       "mid_rate": begin
         load_case("mid_rate");
         load_state("mid_rate");
-        test_rate(2, 1200);
+        test_rate(2, 1200, 0);
       end
       "spi": begin
         test_spi();
