@@ -285,7 +285,12 @@ def check_chip(block, report, lane_block):
         placed = len(lanes) * sum(area_um2(inst.getBBox(), dbu) for inst in lane_block.getInsts()
                                   if is_cell(inst.getMaster()) or inst.getMaster().isBlock()) + shared
         utilization = content / core_area
-        report.item("utilization", abs(utilization - CORE_UTILIZATION) <= UTILIZATION_SLACK + 1e-9,
+        # Before either tree is built the figure is a projection, and it is
+        # reported under its own name, since it can miss where the built
+        # chip meets the target.
+        projected = growth(block) != 1.0 or growth(lane_block) != 1.0
+        report.item("utilization_projected" if projected else "utilization",
+                    abs(utilization - CORE_UTILIZATION) <= UTILIZATION_SLACK + 1e-9,
                     f"{100 * utilization:.1f}% after scan, tree and repair ({100 * CORE_UTILIZATION:.0f} +- {100 * UTILIZATION_SLACK:.1f}); "
                     f"{100 * placed / core_area:.1f}% as placed")
     square = abs(core.dx() - core.dy()) < site
@@ -399,9 +404,12 @@ def main(paths):
             else:
                 failed = True
         for key in listed:
-            if key.split("/", 1)[1] not in report.failed:
+            name = key.split("/", 1)[1]
+            if name in report.passed:
                 print(f"FAIL  {key}: listed in signoff/pending but met; remove the row")
                 failed = True
+            elif name not in report.failed:
+                print(f"NOTE  {key}: listed in signoff/pending, and not judged on this database")
     print("FLOORPLAN CHECK FAIL" if failed else "FLOORPLAN CHECK PASS")
     return 1 if failed else 0
 
