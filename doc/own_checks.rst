@@ -284,7 +284,9 @@ builds with stock settings on a copy of the placed lane
 9 Results
 =========
 
-The figures of run 10 are given below. They come from the synthesized
+The own checks of run 16 ran on the final netlists and databases of both
+levels, and their figures are in that run's record. The figures of run 10 are
+given below. They come from the synthesized
 netlists and the placed databases, so every power figure is an estimate. The
 skew was read on the trial tree, because the lane flow has no tree yet, and no
 scan netlist of the design exists yet.

@@ -12,31 +12,33 @@ standard-cell area of the level, without memories, lanes or fill. Rows 12a to
 by sign-off, and TNS is the flow's on its own extraction. DRC is the router's
 violation count followed by the kit deck's, where it was run.
 
-===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
-Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area (um2)   Record
-===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
-01   lane   synthesis      dcf51e2 *  -         -         -          -         -         -            ``01_trial_synthesis.rst``
-02a  lane   placement      dcf51e2 *  -0.121    -0.979    -0.596     not run   -         336,014      ``02_lane_first_placement.rst``
-02b  lane   placement      973f1cc    -0.151    -6.259    -0.639     0         -         306,111      ``02_lane_first_placement.rst``
-03   chip   placement      973f1cc    -0.021    -0.055    +0.228     not run   -         not kept     ``03_chip_first_placement.rst``
-04a  lane   global route   6cd29d9    -0.902    -80.41    -0.639     0         -         305,362      ``04_floorplan_resize.rst``
-04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -         30,794       ``04_floorplan_resize.rst``
-06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -         not kept     ``06_lane_select_fanout.rst``
-06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -         not kept     ``06_lane_select_fanout.rst``
-08a  lane   global route   44ebe3f    -0.612    -25.93    -0.639     0         -         308,751      ``08_lane_slot_decodes.rst``
-08b  lane   global route   72aaafc    +0.046    0         -0.639     0         -         307,900      ``08_lane_slot_decodes.rst``
-08c  lane   global route   13cb794 *  +0.071    0         -0.639     0         -         307,488      ``08_lane_slot_decodes.rst``
-08d  lane   global route   30c9d89    +0.347    0         -0.638     0         -         307,869      ``08_lane_slot_decodes.rst``
-11   lane   clock tree     a29e10e    +0.028    0         +0.044     -         -         384,001      ``11_lane_scan_and_tree.rst``
-12a  lane   routed         641878b    -0.050    -0.062    +0.049     0         0         384,930      ``12_lane_route_and_signoff.rst``
-12b  lane   routed, ECO    5f7db91    -0.019    -0.019    +0.063     0         0         385,560      ``12_lane_route_and_signoff.rst``
-12c  lane   routed, ECO    5739522    +0.130    0         +0.063     0         0         386,008      ``12_lane_route_and_signoff.rst``
-12d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0         386,259      ``12_lane_route_and_signoff.rst``
-13   chip   GDS, sign-off  f20412a    -3.608    -6.709    -0.093     0         0 / -     61,742       ``13_chip_first_route.rst``
-14   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 9,911 65,857       ``14_chip_test_pins_antennas.rst``
-15a  lane   GDS, sign-off  d8a7cfc    +0.207    0         +0.042     0         0 / 0     387,240      ``15_frozen_rtl_both_levels.rst``
-15b  chip   GDS, sign-off  d8a7cfc    -3.676    -8.402    pass       0         0 / n/r   38,021 *     ``15_frozen_rtl_both_levels.rst``
-===  =====  =============  =========  ========  ========  =========  ========  ========  ===========  ===================================
+===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
+Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC        Area (um2)  Record
+===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
+01   lane   synthesis      dcf51e2 *  -         -         -          -         -          -           ``01_trial_synthesis.rst``
+02a  lane   placement      dcf51e2 *  -0.121    -0.979    -0.596     not run   -          336,014     ``02_lane_first_placement.rst``
+02b  lane   placement      973f1cc    -0.151    -6.259    -0.639     0         -          306,111     ``02_lane_first_placement.rst``
+03   chip   placement      973f1cc    -0.021    -0.055    +0.228     not run   -          not kept    ``03_chip_first_placement.rst``
+04a  lane   global route   6cd29d9    -0.902    -80.41    -0.639     0         -          305,362     ``04_floorplan_resize.rst``
+04b  chip   global route   6cd29d9    +0.258    0         +0.233     0         -          30,794      ``04_floorplan_resize.rst``
+06a  lane   global route   8e11626 *  -0.605    -17.14    n/r        0         -          not kept    ``06_lane_select_fanout.rst``
+06b  lane   global route   8e11626 *  -0.607    -26.00    n/r        0         -          not kept    ``06_lane_select_fanout.rst``
+08a  lane   global route   44ebe3f    -0.612    -25.93    -0.639     0         -          308,751     ``08_lane_slot_decodes.rst``
+08b  lane   global route   72aaafc    +0.046    0         -0.639     0         -          307,900     ``08_lane_slot_decodes.rst``
+08c  lane   global route   13cb794 *  +0.071    0         -0.639     0         -          307,488     ``08_lane_slot_decodes.rst``
+08d  lane   global route   30c9d89    +0.347    0         -0.638     0         -          307,869     ``08_lane_slot_decodes.rst``
+11   lane   clock tree     a29e10e    +0.028    0         +0.044     -         -          384,001     ``11_lane_scan_and_tree.rst``
+12a  lane   routed         641878b    -0.050    -0.062    +0.049     0         0          384,930     ``12_lane_route_and_signoff.rst``
+12b  lane   routed, ECO    5f7db91    -0.019    -0.019    +0.063     0         0          385,560     ``12_lane_route_and_signoff.rst``
+12c  lane   routed, ECO    5739522    +0.130    0         +0.063     0         0          386,008     ``12_lane_route_and_signoff.rst``
+12d  lane   routed, ECO    93fdcc9    +0.163    0         +0.061     0         0          386,259     ``12_lane_route_and_signoff.rst``
+13   chip   GDS, sign-off  f20412a    -3.608    -6.709    -0.093     0         0 / -      61,742      ``13_chip_first_route.rst``
+14   chip   GDS, sign-off  2d8cc71    -3.511    -8.128    -0.902     0         0 / 9,911  65,857      ``14_chip_test_pins_antennas.rst``
+15a  lane   GDS, sign-off  d8a7cfc    +0.207    0         +0.042     0         0 / 0      387,240     ``15_frozen_rtl_both_levels.rst``
+15b  chip   GDS, sign-off  d8a7cfc    -3.676    -8.402    pass       0         0 / n/r    38,021 *    ``15_frozen_rtl_both_levels.rst``
+16a  lane   GDS, sign-off  5f77538    +0.207    0         +0.042     0         0 / 0      387,240     ``16_clean_build_chip_tree.rst``
+16b  chip   GDS, sign-off  5f77538    -0.356    -1.43     +0.109     0         0 / 412    37,556 *    ``16_clean_build_chip_tree.rst``
+===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
 scripts that 973f1cc committed. Runs 06a and 06b used the RTL files that
@@ -58,4 +60,8 @@ Run 09 is a model and bench run, recorded in ``09_restart_start_samples.rst``.
 Run 10 is the first run of the project's own checks, recorded in
 ``10_own_checks.rst``. In row 15b hold reads pass because sign-off's hold check
 passed at every corner without a figure copied here, the area is the flow's
-after placement, and the deck's DRC had not finished (n/r).
+after placement, and the deck's DRC had not finished (n/r). Rows 16a and 16b
+come from one clean build and ``make signoff`` (record 16). Row 16b's TNS is
+sign-off's sum over the failing endpoints, its DRC column gives the router's
+count and the markers that sign-off counts, and its area is the flow's after
+placement.
