@@ -150,12 +150,14 @@ sign-off parasitics into one session a mode and corner::
     flat func     fast  setup across lanes: worst    2.730 ns,    0 of 2003 paths failing
     flat shift    slow  setup across lanes: worst   16.374 ns,    0 of 1006 paths failing
 
-The failing paths run from the chip's soft-reset flops through the masking
-gate into each lane's ``rst_n`` pin and its chain of ``sg13g2_buf_1`` fanout
-buffers, as recovery checks at the lane flops. The gate (``sg13g2_o21ai_1``)
-takes 3.83 ns into the pin, and the lane's chain another 4.5 ns. The chip's
-own sign-off, timed on the lane's Liberty view, passes recovery at the same
-pins, so the view understates this path. bist mode gives the same figures as func,
+The worst failing paths, the five that the report prints, run from the
+chip's soft-reset flop of lane 2 through the masking gate into lane 2's
+``rst_n`` pin and its chain of ``sg13g2_buf_1`` fanout buffers, as recovery
+checks at the lane's flops. The gate (``sg13g2_o21ai_1``) takes 3.83 ns into
+the pin, and the lane's chain another 4.5 ns. The chip's own sign-off, timed
+on the lane's Liberty view, passes recovery at the same pins, so the view
+understates this path. The other failing paths were not read one by one.
+bist mode gives the same figures as func,
 capture those of shift, and hold passes in every mode.
 
 6 Bench of Commit bfeda31
