@@ -8,7 +8,7 @@ include flow/handoff.mk
 
 .PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
-.PHONY: route-chip eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
+.PHONY: route-chip eco-chip hold-eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
 .PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable clean-flow
 
 # Timing modes, each reported after placement at the slow corner.
@@ -152,6 +152,7 @@ cts-chip:       build/chip/6_hold.odb
 groute-chip:    build/chip/7_groute.odb
 route-chip:     build/chip/8_route.odb
 eco-chip:       build/chip/9_eco.odb
+hold-eco-chip:  build/chip/9_hold.odb
 final-chip:     build/chip/final.odb
 gds-chip:       build/chip/final.gds
 
@@ -181,6 +182,8 @@ $(STAMPS)/chip_groute.sum: flow/chip/groute.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 $(STAMPS)/chip_route.sum: flow/chip/route.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_eco.sum: flow/chip/eco.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_hold_eco.sum: flow/chip/hold_eco.tcl flow/chip/func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_final.sum: flow/chip/final.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -240,7 +243,13 @@ build/chip/8_route.odb: build/chip/7_groute.odb $(STAMPS)/chip_route.sum
 build/chip/9_eco.odb: build/chip/8_route.odb $(STAMPS)/chip_eco.sum
 	$(call openroad_stage,flow/chip/eco.tcl,9_eco)
 
-build/chip/final.odb: build/chip/9_eco.odb $(STAMPS)/chip_final.sum
+# Hold is repaired again on the routed chip's extracted wires at the fast
+# corner, where routing took up to 0.13 ns of the tree stage's margin.
+build/chip/9_hold.odb: build/chip/9_eco.odb $(STAMPS)/chip_hold_eco.sum
+	$(call openroad_stage,flow/chip/hold_eco.tcl,9_hold,CORNER=fast)
+	@cat build/chip/reports/hold_eco_summary.txt
+
+build/chip/final.odb: build/chip/9_hold.odb $(STAMPS)/chip_final.sum
 	$(call openroad_stage,flow/chip/final.tcl,10_final)
 	@cat build/chip/reports/final_summary.txt
 

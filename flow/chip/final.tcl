@@ -4,7 +4,7 @@
 # =============================================================================
 set level      chip
 set top        singida_chip
-set checkpoint build/chip/9_eco.odb
+set checkpoint build/chip/9_hold.odb
 source flow/load.tcl
 
 # -----------------------------------------------------------------------------
