@@ -16,10 +16,10 @@ kit I/O cells around the core ``singida_core``. The core contains the shared
 logic and three instances of the hardened lane ``demod_lane``
 (``u_core.u_lane0`` to ``u_core.u_lane2``), each with three SRAMs. The outline
 was planned at RTL freeze for 53% core utilization, and the built sizes of
-run 16 are listed below.
+run 24 are listed below.
 
 ================  ===========================  ===========================
-Item              Planned                      Built (run 16)
+Item              Planned                      Built (run 24)
 ================  ===========================  ===========================
 core              1,768.8 x 1,769.0 µm         1,780.3 x 1,780.4 µm
 die               2,470 x 2,470 µm             2,490 x 2,490 µm
@@ -97,7 +97,10 @@ active.
 Run 16 timed the earlier form of this path, a gate between the soft-reset flop
 and the pin. Flat timing across the levels failed recovery by up to 2.165 ns
 at the slow corner on lane 2's reset. The flop beside the pin and the lane's
-tree replace that path, and no built chip has timed them yet.
+tree replace that path. On the build of run 24, flat timing through the lanes'
+``rst_n`` pins in ``func`` and ``bist`` gives recovery +4.059 ns at the slow
+corner and removal +0.724 ns at the fast corner, and the lane views read
+0.057 to 0.196 ns more slack than flat timing at that pin.
 
 4 Clocks and Data Buses
 =======================
@@ -170,34 +173,42 @@ are TopMetal1 straps joined to the chip mesh.
 
 The static drop limit is 2% per core rail at 1.25 times full-load power, which
 is 1.6% at full-load power. Because the drops of the levels add, the limit is
-split between them. The split and the drops of run 16 are listed below.
+split between them. The split and the drops of run 24 are listed below, from
+the sign-off command and from the project's own analysis at gate-level
+full-load power (``make own-ir``).
 
-=====================================================  =====  ========================
-Part                                                   Limit  Run 16
-=====================================================  =====  ========================
-inside a lane, from its TopMetal1 straps to its cells  0.4%   0.053%
-chip, from the pads to the lane pins and chip cells    1.2%   VDD 1.06%, VSS 0.31%
-total at full-load power                               1.6%   VDD 1.11%
-=====================================================  =====  ========================
+=====================================================  =====  ======================  ======================
+Part                                                   Limit  Sign-off (run 24)       Own analysis (run 24)
+=====================================================  =====  ======================  ======================
+inside a lane, from its TopMetal1 straps to its cells  0.4%   0.053%                  VDD 0.082%, VSS 0.126%
+chip, from the pads to the lane pins and chip cells    1.2%   VDD 0.442%, VSS 0.305%  VDD 0.975%, VSS 0.413%
+total at full-load power                               1.6%                           VDD 1.057%, VSS 0.538%
+total at 1.25 times full-load power                    2.0%                           VDD 1.321%, VSS 0.673%
+=====================================================  =====  ======================  ======================
 
-The total adds the lane's drop to the chip's VDD drop.
+The total adds the drop of the busiest lane to the chip's drop on the same
+rail. The own analysis feeds the grid at the four core pads of each rail and
+takes the power of each cell from the gate-level workload run.
 
 Power is measured on the final netlists with the workload run of the chip
 testbench. Full load is all three lanes at 2 Msym/s acquiring from a
 full-scale noisy input, one-lane load is lane 0 alone at the same rate, and
-idle is all lanes off with SPI frames running. The ratios of run 16 are listed
-below.
+idle is all lanes off with SPI frames running. The figures of run 24, from
+a gate-level simulation of that run on the final netlists with the extracted
+parasitics of both levels (``make own-gate-power``), are listed below. They
+include the pads with their 10 pF board loads.
 
-=========  ===================  ===========
-Load       Ratio to full load   Limit
-=========  ===================  ===========
-one lane   37.6%                at most 45%
-idle       3.6%                 at most 15%
-=========  ===================  ===========
+=========  ==========  ===================  ===========
+Load       Power       Ratio to full load   Limit
+=========  ==========  ===================  ===========
+full load  66.726 mW
+one lane   30.799 mW   40.0%                at most 45%
+idle       12.168 mW   8.3%                 at most 15%
+=========  ==========  ===================  ===========
 
-The lane's sign-off in run 16 gave 17.67 mW for one lane at full load. No SRAM
-is enabled at idle, and only the running lane's SRAMs are enabled at one-lane
-load.
+The sign-off command gave 17.66 mW for one lane at full load and 65.66 mW for
+the chip in run 24. No SRAM is enabled at idle, and only lane 0's three SRAMs
+are enabled at one-lane load.
 
 7 Test
 ======
@@ -207,8 +218,9 @@ load.
 
 Scan uses muxed scan flops and six chip chains, each made of a chip segment,
 a lockup latch and one of the two chains of a lane. Chain k (k from 0 to 5)
-enters on ``adc_i[k]`` and leaves on ``out_data[k]``. In run 16 the chains
-held 1,508 to 1,509 cells each, and each lane chain 1,439 flops. The tester
+enters on ``adc_i[k]`` and leaves on ``out_data[k]``. In run 24 the chains
+held 1,510 to 1,511 cells each, the lockup latch included, and each lane chain
+1,439 flops. The tester
 applies the steps below.
 
 #. With ``clk_core`` stopped, set ``test_mode`` high and hold ``rst_n`` high.
@@ -216,7 +228,7 @@ applies the steps below.
    synchronizers and the chip-select clear, and selects the chip reset at each
    lane's ``rst_n``.
 #. Set ``scan_en`` high and shift at most 25 MHz (40 ns) for at least the
-   longest chain, 1,509 cycles.
+   longest chain, 1,511 cycles.
 #. Stop the clock, set ``scan_en`` low, and apply the capture cycles.
 #. Stop the clock, set ``scan_en`` high, and shift the response out while the
    next pattern shifts in.
@@ -251,34 +263,35 @@ then be run again.
 
 A 300 x 300 µm region in the north-east corner of the core is reserved for the
 process and temperature monitor that this product line carries. In the built
-die of run 16 it spans x 1,835.0 to 2,135.0 µm and y 1,835.7 to 2,135.7 µm from
+die of run 24 it spans x 1,835.0 to 2,135.0 µm and y 1,835.7 to 2,135.7 µm from
 the die's lower-left corner, which is x 1,480.3 to 1,780.3 µm and y 1,480.4 to
 1,780.4 µm in core coordinates. Nothing below TopMetal2 may enter it, and no
 cell, row, pin, wire or fill is placed there. Only the chip power grid on
 TopMetal2 crosses it. The monitor and its connections are added at
-integration. The floorplan check held the keep-out on the database in run 16.
+integration. The floorplan check and the top-layer check held the keep-out on
+the database in run 24.
 
-Run 18 listed what the hand-off GDS holds inside the region, as below.
+The read-back of the hand-off GDS built from run 24's databases lists what the
+region holds, as below.
 
 ===================================  ======  ==============================================
 Layer                                Shapes  Extent
 ===================================  ======  ==============================================
-TopMetal2 (134/0)                    3       power straps, 2,470.9 µm² over the full width
-NWell (31/0)                         40      0.24 µm strip along the west edge, 38.5 µm²
-pSD (14/0)                           119     0.24 µm strip along the west edge, 11.4 µm²
+TopMetal2 (134/0)                    8       power straps, 8,490 µm², up to y 2,109.72 µm
 prBoundary, EdgeSeal boundary        1 each  markers that cover the whole die
 ===================================  ======  ==============================================
 
-The NWell and pSD strip belongs to the standard cells whose rows end at the
-keep-out's west edge, because these layers extend 0.24 µm past the cell
-boundary. The monitor layout must keep its own wells and implants clear of
-that strip by the kit's spacing rules.
+No other layer has a shape in the region. The hand-off of run 18, from an
+earlier placement, also found a 0.24 µm strip of NWell and pSD along the
+region's west edge, where these layers of the standard cells extend past the
+cell boundary; the monitor layout must keep its own wells and implants clear
+of the region's edge by the kit's spacing rules in any case.
 
 9 Lane Abstract
 ===============
 
 The lane can be placed again from its views without its RTL. Its abstract from
-run 16 is summarized below.
+run 24 is summarized below.
 
 =================  ============================================================================
 Item               Value
@@ -304,8 +317,8 @@ lane on every other port, counted from the lane's mean register clock
 arrival.
 
 The lane's Liberty views carry ``recovery_rising`` and ``removal_rising``
-checks at ``rst_n`` from commit 627e5c8 on. The views of run 16 were written
-before that change and name the same checks setup and hold.
+checks at ``rst_n``. Each corner's view is written in an OpenROAD session of its
+own, with only that corner's Liberty and parasitics loaded.
 
 10 Hand-Off Views
 =================
@@ -380,7 +393,9 @@ taken, and every flow stage whose inputs changed after it ran. It closes with
 the result line of every read-back. ``make handoff-selftest`` cuts each kind
 of view to half its length, renames a port in one SDC file and names the wrong
 sign-off run, and passes only if every read-back and the manifest step fail
-for those reasons. Run 18 records the first hand-off and that test.
+for those reasons. Run 18 records the first hand-off and that test. Run 24's
+views were built at commit 28ba5fd from that run's databases and sign-off
+runs, every read-back passed, and the test passed again (record 23).
 
 The netlists have not been compared with the GDS by LVS in the hand-off, and
 the die has no Liberty view of its own.

@@ -770,3 +770,15 @@ in run 20. Record 22 shows the cause of the difference from sign-off: flat
 timing reads the kit's standard-cell Liberty (revision 0.1.4) and sign-off the
 flow platform's copy (revision 0.1.3); with the platform's copy the flat
 reading of that path equals sign-off's, +0.019 ns.
+
+10.6 Runs 23 and 24
+-------------------
+
+``make signoff`` of run 23 (commit 9172a65, run 22's databases) and of run 24
+(commit 28ba5fd, with the chip's routed hold repair) ran every own check and
+flat timing on the final databases, and each passed in both runs (record 23).
+In run 24 the whole chip read flat passes hold in every mode and corner,
++0.044 ns at the fast corner, where runs 20 to 23 gave -0.028 ns in ``func``
+and ``bist``; its setup is +0.066 ns at the slow corner against sign-off's
++0.201 ns on the same databases. The gate-level power moved by less than
+0.01 mW in each window, and the other own figures did not change.

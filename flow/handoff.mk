@@ -208,12 +208,14 @@ handoff-selftest: $(HANDOFF)/MANIFEST
 # -----------------------------------------------------------------------------
 # Pinout document
 # -----------------------------------------------------------------------------
-# The run is named in the document, so it must change with the database.
-PINOUT_RUN ?= run 16
+# The run that built the database is named in the document, so it must be
+# given on the command line (make pinout PINOUT_RUN="run N").
+PINOUT_RUN ?=
 PINOUT     := openroad -python -exit -no_splash scripts/pinout.py
 PAD_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
 pinout:
+	@test -n "$(PINOUT_RUN)" || { echo "make pinout: name the run that built the chip database, PINOUT_RUN=\"run N\""; exit 1; }
 	$(PINOUT) $(CHIP_DB) $(PAD_LIB) "$(PINOUT_RUN)" doc/pinout.rst
 
 # The generator must fail on pad Liberty cut to half its length.

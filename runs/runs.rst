@@ -46,6 +46,10 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 21b  chip   cut off        a86ef47    n/r       n/r       n/r        n/r       n/r        n/r         ``20_clean_signoff.rst``
 22a  lane   GDS, sign-off  601d305    +0.360    0         +0.035     0         0 / 0      389,797     ``22_rebuild_signoff.rst``
 22b  chip   GDS, sign-off  601d305    +0.326    0         +0.019     0         0 / 0      64,380      ``22_rebuild_signoff.rst``
+23a  lane   sign-off       9172a65    +0.360    0         +0.035     0         0 / 0      389,797     ``23_signoff_and_routed_hold.rst``
+23b  chip   sign-off       9172a65    +0.326    0         +0.019     0         0 / 0      64,380      ``23_signoff_and_routed_hold.rst``
+24a  lane   sign-off       28ba5fd    +0.360    0         +0.035     0         0 / 0      389,797     ``23_signoff_and_routed_hold.rst``
+24b  chip   GDS, sign-off  28ba5fd    +0.201    0         +0.126     0         0 / 0      64,413      ``23_signoff_and_routed_hold.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -84,3 +88,10 @@ column gives the router's count and the kit deck's counted markers.
 Rows 22a and 22b come from one ``make signoff`` from a clean checkout into an
 empty build folder on a replaced machine; the chip's verdict there is FAIL on
 the record of excepted endpoints alone (record 22).
+Rows 23a and 23b, and 24a and 24b, each come from one ``make signoff`` from a
+clean checkout, with run 22's build folder copied in; stages whose inputs
+matched run 22's were not run again. Run 23 judges run 22's databases at the
+commit that holds run 22's renewed record; run 24 adds the chip's routed hold
+repair and builds the chip from it to GDS. Both end with the lane signed off
+and the chip SIGNOFF OPEN on the two rows of ``signoff/pending`` alone
+(record 23).
