@@ -147,8 +147,7 @@ Flat timing passed across the lane pins in every mode and corner: setup
 flat now passes hold in every mode and corner, +0.044 ns at the fast corner
 (shift and capture as before, and now func and bist too), and its setup is
 +0.066 ns at the slow corner in func and bist, against sign-off's +0.201 ns.
-That difference was not traced path by path; flat timing reads the kit's
-Liberty revision and sign-off the platform's, as section 3 describes for hold.
+Both figures come from one path, traced in section 6.
 
 5 Hand-Off and Pinout
 =====================
@@ -173,7 +172,48 @@ run 20.
 Before the run, the same targets ran on run 22's databases at 9172a65 as a
 trial, and passed.
 
-6 Open
+6 Setup After the Routed Hold Repair
+====================================
+
+The chip's worst setup path fell from +0.326 ns in run 23 to +0.201 ns in
+run 24. Sign-off's slow-corner ``func`` reports of both runs were read side
+by side. Run 23's worst path, from ``u_core.u_lane2`` to the enable of the
+clock gate ``_2216_``, reads +0.341 ns in run 24. Run 24's worst
+path runs from ``u_core.soft_reset[1]`` through the inverter ``_2126_`` and
+eleven more cells to the enable of the clock gate ``_2222_``, and read
++0.384 ns in run 23. Only its data arrival changed (10.472 ns to 10.667 ns),
+and most of the change is on one net:
+
+=================================  ==============  ==============
+Figure                             Run 23          Run 24
+=================================  ==============  ==============
+``_2126_/Y`` net load              269.5 fF, 5     319.1 fF, 6
+``_2126_/Y`` slew                  0.852 ns        1.009 ns
+``_2126_`` delay                   0.659 ns        0.749 ns
+``_2127_`` delay                   1.010 ns        1.047 ns
+``_2145_`` delay                   0.650 ns        0.693 ns
+path slack                         +0.384 ns       +0.201 ns
+=================================  ==============  ==============
+
+The net is ``_0017_``, the inverted ``soft_reset[1]``, which runs about
+1.2 mm from the shared logic to the lane 1 reset flop. The routed hold
+repair destroys every signal wire and routes again from the kept guides
+(section 3), and this net came back longer. Its extracted wire capacitance
+in the chip's SPEF rose from 223 fF (``9_eco.spef``) to 266 fF
+(``9_hold.spef``), and the stage's antenna repair added the diode
+``ANTENNA_55`` beside the lane 1 reset flop, the sixth load. A hand-run
+OpenROAD probe on ``9_eco.odb`` and ``9_hold.odb`` listed the net's loads.
+
+The whole chip read flat gives +0.066 ns on the same path. A hand-run
+OpenSTA probe read the path flat from both levels' sign-off netlists and
+slow-corner SPEF with ``flow/chip/func.sdc``, once with each standard-cell
+Liberty revision. With the flow platform's revision (0.1.3) it gave
++0.2006 ns, exactly sign-off's figure, and with the kit's revision (0.1.4),
+which flat timing reads, +0.0657 ns. The 0.135 ns between them is cell
+delay alone: 0.105 ns on the data path and 0.030 ns at the launch clock. The
+probe scripts stayed outside the repository.
+
+7 Open
 ======
 
 * The chip's mutant bar, 23 of 30 against 26 (``signoff/pending``).
