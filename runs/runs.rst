@@ -50,6 +50,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 23b  chip   sign-off       9172a65    +0.326    0         +0.019     0         0 / 0      64,380      ``23_signoff_and_routed_hold.rst``
 24a  lane   sign-off       28ba5fd    +0.360    0         +0.035     0         0 / 0      389,797     ``23_signoff_and_routed_hold.rst``
 24b  chip   GDS, sign-off  28ba5fd    +0.201    0         +0.126     0         0 / 0      64,413      ``23_signoff_and_routed_hold.rst``
+25a  lane   release        60f3075    +0.360    0         +0.035     0         0 / 0      389,797     ``25_release.rst``
+25b  chip   release        60f3075    +0.201    0         +0.126     0         0 / 0      64,413      ``25_release.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -95,3 +97,8 @@ commit that holds run 22's renewed record; run 24 adds the chip's routed hold
 repair and builds the chip from it to GDS. Both end with the lane signed off
 and the chip SIGNOFF OPEN on the two rows of ``signoff/pending`` alone
 (record 23).
+Rows 25a and 25b come from ``make signoff`` at the release commit, from a
+clean checkout with run 24's build folder copied in, where no flow stage ran
+again, and from ``signoff run --release`` at both levels on the same
+databases. The lane passed with the release bars; the chip's release run
+failed on its two rows of ``signoff/pending`` alone (record 25).
