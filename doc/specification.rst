@@ -295,6 +295,28 @@ and neither ``shift`` nor ``capture`` has asynchronous clock groups. The
 ``capture`` mode times the functional paths of the scan capture cycle, which
 ``shift`` does not reach because ``scan_en`` selects the scan path.
 
+4.2 Corners and Libraries
+-------------------------
+
+Timing is closed and signed off at the three corners of the PDK listed below.
+Every corner reads the PDK's own standard-cell Liberty, revision 0.1.4
+(``sg13g2_stdcell`` in the PDK's reference libraries, dated 4 November 2025).
+The flow, the lane's timing views, the sign-off command, flat timing and the
+own checks all read this one revision. The OpenROAD platform carries an older
+copy (revision 0.1.3), which no step reads. The SRAMs and pads take the PDK's
+Liberty of the same process corner.
+
+===========  ====================  ===========  =============  =========================
+Role         Standard cells        Pads         SRAMs          Parasitics
+===========  ====================  ===========  =============  =========================
+slow         ``slow_1p08V_125C``   1.08/3.0 V   1.08 V 125 °C  maximum RC
+typical      ``typ_1p20V_25C``     1.2/3.3 V    1.2 V 25 °C    nominal RC
+fast         ``fast_1p32V_m40C``   1.32/3.6 V   1.32 V -55 °C  minimum RC
+===========  ====================  ===========  =============  =========================
+
+Setup and hold are judged at every corner, in every mode of section 4.1, with
+5% on-chip variation.
+
 5 Resets
 ========
 

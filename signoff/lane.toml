@@ -13,21 +13,26 @@ gds   = "build/lane/final.gds"
 # -----------------------------------------------------------------------------
 # Corners
 # -----------------------------------------------------------------------------
-# The kit's corners, each with the pad library of the same process corner,
-# which the chip bench around the lane needs.
+# The kit's corners, each timed with the kit's own standard-cell Liberty
+# (revision 0.1.4, which the flow optimizes against) in place of the flow
+# platform's copy (revision 0.1.3), and with the pad library of the same
+# process corner, which the chip bench around the lane needs.
 [[corner]]
 name      = "slow_1p08V_125C"
 role      = "slow"
+lib       = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
 role      = "typical"
+lib       = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
 role      = "fast"
+lib       = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # -----------------------------------------------------------------------------

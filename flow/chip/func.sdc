@@ -90,8 +90,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_ports spi_miso]
 # -----------------------------------------------------------------------------
 # rst_n asserts asynchronously and is released through synchronizers, so its
 # path to every reset pin is bounded by one core period and has no hold check.
-set_max_delay $core_period -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The bound names its ends: the registers' reset pins and the lanes' rst_n
+# pins. Without -to, OpenSTA also ends these paths on every input that drives
+# nothing, such as an antenna diode, and the router places a different number
+# of diodes on the reset nets from one build to the next.
+set reset_pins [concat [all_registers -async_pins] [get_pins {u_core.u_lane*/rst_n}]]
+set_max_delay $core_period -from [get_ports rst_n] -to $reset_pins
+set_false_path -hold -from [get_ports rst_n] -to $reset_pins
 
 # The lock flags are levels that the board reads without a clock, and a lane
 # changes its flag at most once a symbol (56 core cycles or more). The 4 mA

@@ -25,8 +25,12 @@ set_output_delay -clock clk_core -min 0.0                          $test_outputs
 # -----------------------------------------------------------------------------
 # The tester holds rst_n steady while it clocks. Its path to the reset pins,
 # which no synchronizer guards in test mode, is bounded by the test period.
-set_max_delay $test_period -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The bound names its ends, the registers' reset pins and the lanes' rst_n
+# pins, so that it leaves out inputs that drive nothing (antenna diodes,
+# whose number on the reset nets differs from one build to the next).
+set reset_pins [concat [all_registers -async_pins] [get_pins {u_core.u_lane*/rst_n}]]
+set_max_delay $test_period -from [get_ports rst_n] -to $reset_pins
+set_false_path -hold -from [get_ports rst_n] -to $reset_pins
 
 # The lock flags are levels that nothing samples in test. Their path from the
 # lane flops to the pads is bounded by the test period.
