@@ -9,7 +9,7 @@ chip,bench_one_lane_start_ns,2.15106e+06
 chip,cell_area_um2,64532.8
 chip,core_area_um2,3.16965e+06
 chip,die_area_um2,6.2001e+06
-chip,excepted_endpoints,3348
+chip,excepted_endpoints,3284
 chip,exceptions,23
 chip,hold_slack_ns,0.028635
 chip,max_delays_ns,163.403
@@ -17,7 +17,7 @@ chip,period_ns,8.6806
 chip,power_mw,65.3149
 chip,setup_slack_ns,0.30702
 chip,synth_cells,1622
-chip,timed_endpoints,4863
+chip,timed_endpoints,4835
 chip,wire_length_um,463141
 lane,bench_bits_per_kcycle,52.097
 lane,bench_full_load_end_ns,2.07079e+06
