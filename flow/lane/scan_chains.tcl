@@ -28,7 +28,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend tie_nets $net
     }
 }
-foreach net [lsort -unique $tie_nets] {
+# Handles sort by address, which changes from run to run, so the nets go in
+# order of name. Their order decides which ids the next new nets reuse.
+foreach name [lsort -unique [lmap net $tie_nets { $net getName }]] {
+    set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm }}]
     if {[llength $loads] || [llength [$net getBTerms]]} {
         $net rename "scan_tie_low_[$net getId]"
