@@ -96,7 +96,7 @@ MODELS=(
   "$SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
 )
 RTL_FILES=$(ls "$RTL_ROOT"/lib/*.sv "$RTL_ROOT"/lane/*.sv "$RTL_ROOT"/chip/*.sv)
-TB_FILES="tb/adc_source.sv tb/spi_master.sv tb/byte_receiver.sv tb/singida_tb.sv tb/chip_probes.sv"
+TB_FILES="tb/adc_source.sv tb/spi_master.sv tb/byte_receiver.sv tb/singida_tb.sv tb/chip_probes.sv tb/lane_clock_probes.sv"
 
 # -----------------------------------------------------------------------------
 # Build
