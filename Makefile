@@ -10,6 +10,7 @@ include flow/handoff.mk
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
 .PHONY: route-chip eco-chip hold-eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
 .PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable clean-flow
+.PHONY: probe-faults gate-bench
 
 # Timing modes, each reported after placement at the slow corner.
 MODES := func shift bist capture
@@ -390,6 +391,50 @@ ci-early: build/lane/5_scan_chains.odb build/chip/5_place.odb
 # The lane is checked once its chains are stitched, so the chains count too.
 check-floorplan: build/lane/5_scan_chains.odb build/chip/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py build/lane/5_scan_chains.odb build/chip/5_place.odb
+
+# -----------------------------------------------------------------------------
+# Planted faults of the lane clock probes
+# -----------------------------------------------------------------------------
+# Each patch is listed with the runs that must fail on it. A run that passes,
+# a patch or build that fails, a named run that was not made and a run that
+# fails without a report of the lane clock probes all fail the target.
+PROBE_FAULTS := \
+    lane0_clock_always_on:spi,test_mode \
+    lane1_stopping_short:workload,lane_control \
+    lane1_quiet_ignores_busy:spi,lane_control \
+    scan_en_stuck_low:test_mode
+PROBE_FAULT_WORK := build/probe_faults
+
+probe-faults:
+	@mkdir -p $(PROBE_FAULT_WORK)
+	@status=0; \
+	for entry in $(PROBE_FAULTS); do \
+	    fault=$${entry%%:*}; runs=$$(echo $${entry#*:} | tr , ' '); \
+	    work=$(PROBE_FAULT_WORK)/$$fault; log=$(PROBE_FAULT_WORK)/$$fault.log; \
+	    rm -f $$work/*.log; \
+	    if ! BENCH_WORK=$$work scripts/run_bench.sh --fault tests/faults/$$fault.patch --expect-fail $$runs > $$log 2>&1; then \
+	        tail -5 $$log; echo "PROBE FAULT FAIL: $$fault, see $$log"; status=1; continue; fi; \
+	    for run in $$runs; do \
+	        grep -q "^test=$$run.*FAIL (expected)" $$log || { echo "PROBE FAULT FAIL: $$fault made no $$run run"; status=1; }; \
+	        for runlog in $$work/test_$$run*.log; do \
+	            grep -q "BENCH FAIL lane [0-2] interface:" $$runlog \
+	                || { echo "PROBE FAULT FAIL: $$fault failed $$runlog without a lane clock probe report"; status=1; }; \
+	        done; \
+	    done; \
+	    grep -h -m 1 "BENCH FAIL lane [0-2] interface:" $$work/test_*.log | head -1; \
+	    echo "probe fault $$fault: caught by $$runs"; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Bench on the final netlists
+# -----------------------------------------------------------------------------
+# The twelve runs with the lane clock probes, four at a time.
+GATE_BENCH_CHIP_NETLIST ?= build/chip/final.v
+GATE_BENCH_LANE_NETLIST ?= build/lane/final.v
+
+gate-bench:
+	$(PYTHON) $(OWN)/gate_bench.py --chip-netlist $(GATE_BENCH_CHIP_NETLIST) --lane-netlist $(GATE_BENCH_LANE_NETLIST)
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
