@@ -294,6 +294,90 @@ OFF and none of its SRAMs is enabled. ``OUT_OVERFLOW[k]`` is set when a byte of
 lane k finds the lane's FIFO full. That byte is dropped. At rated symbol rates a
 FIFO holds at most one byte, so the flag indicates a fault.
 
+6.6 Lane Clock and SRAM Enables
+-------------------------------
+
+Each lane is a hardened partition, and its ``clk`` pin is driven by a clock
+gate of the shared logic. The gate passes the ``clk_core`` rising edge that
+ends core cycle n when its enable flop is high in cycle n, or when ``scan_en``
+is high in the low phase of cycle n. The enable flop takes, at every
+``clk_core`` edge, ``LANE_ON[k]`` OR the lane's BIST select OR its soft reset
+bit OR NOT the lane's ``idle`` pin, so a cause present in cycle n gives an
+edge at the end of cycle n + 1. The chip reset clears the flop at once. The
+lane raises ``idle`` one cycle after a cycle with its sequencer in OFF and no
+work pending (lane control document, section 6). A lane clock edge is always
+a whole ``clk_core`` pulse.
+
+In the tables below, cycle 0 is the first core cycle in which the cause holds
+its new value: the chip register or soft reset bit, or the lane pin (``run``,
+``bist_select``, ``reg_read``, ``reg_write``). An edge at cycle n is the rising
+edge of ``clk`` at the end of cycle n. A lane is off while ``LANE_ON[k]``, its
+BIST select and its soft reset bit are 0 and its ``idle`` pin is high. The lane
+clock runs as listed below.
+
+=================================================  ====================================================
+Condition of lane k                                ``clk`` pin
+=================================================  ====================================================
+``LANE_ON[k]`` = 1                                 an edge at every cycle, in OFF, ACQUIRE, TRACK and
+                                                   STOPPING
+``LANE_ON[k]`` set in cycle 0, lane off            first edge at cycle 1
+``LANE_ON[k]`` cleared in cycle 0, lane idle        last edge at cycle 0
+``LANE_ON[k]`` cleared in cycle 0, lane active     ``run`` low from cycle 0, STOPPING in cycles 1 to
+                                                   16, OFF from 17, ``idle`` high from 18, last edge
+                                                   at cycle 18
+``LANE_RUN[k]`` cleared, ``LANE_ON[k]`` = 1        an edge at every cycle, with STOPPING and ``idle``
+                                                   as in the row above
+BIST select rises in cycle 0, lane off             first edge at cycle 1, BIST from cycle 2
+BIST select high                                   an edge at every cycle
+BIST select falls in cycle 0, ``LANE_ON[k]`` = 0   ``A_BIST_EN`` low from cycle 2, OFF from 3, ``idle``
+                                                   high from 4, last edge at cycle 4
+soft reset bit high in cycles 0 to 7, lane off     edges at cycles 1 to 8 while the lane ``rst_n`` is
+                                                   low in cycles 1 to 8, none from cycle 9
+read strobe in cycle 0                             ``idle`` low in cycles 1 to 3, edges at least up to
+                                                   cycle 4
+write strobe in cycle 0                            ``idle`` low in cycle 1, edges at least up to cycle 2
+fourth ``COEF_DATA`` write strobe in cycle 0, OFF  ``idle`` low in cycles 1 and 2, edges at least up to
+                                                   cycle 3
+``rst_n`` low                                      no edge after ``rst_n`` falls, and none after the
+                                                   release until one of the causes above
+``test_mode`` = 1, ``scan_en`` = 1                 an edge at every cycle, whatever the enable
+``test_mode`` = 1, ``scan_en`` = 0                 as in operation, with the lane ``rst_n`` taken from
+                                                   ``rst_n`` (section 2)
+=================================================  ====================================================
+
+The shared logic raises a register strobe only in a cycle whose edge the gate
+passes, so an access never meets a stopped lane clock, and a strobe can extend
+the clock only if another cause ends during the access. Within the SPI timing
+of section 5 that happens only at the end of a BIST. A soft reset of a lane that
+is off clocks the lane only while its ``rst_n`` is low, and its registers take
+their reset values from the asynchronous reset. In ``shift`` mode the scan chains run through the lane's flops, so the
+lane state after a shift is not defined until the next reset.
+
+The SRAM macros of a lane are enabled by ``A_MEN`` on the functional port and
+``A_BIST_MEN`` on the BIST port, and each macro is clocked only at the end of
+a cycle in which one of them is high. The enables follow the sequencer state
+as listed below.
+
+=====================  =========================================  ========================================
+Lane state             ``A_MEN``                                  ``A_BIST_MEN``
+=====================  =========================================  ========================================
+clock off, or OFF      low, except that of the coefficient SRAM   low
+                       in the cycle after the strobe of a
+                       fourth ``COEF_DATA`` write
+ACQUIRE, TRACK         the units' schedules (lane front-end and   low
+                       back-end documents)
+STOPPING               low                                        low
+BIST                   low                                        high in cycle c + 1 for a request in
+                                                                  cycle c with ``A_BIST_EN`` high and
+                                                                  ``bist_select`` high in cycles c - 1
+                                                                  and c, the sample buffer and survivor
+                                                                  SRAMs only for ``bist_addr[8]`` = 0
+=====================  =========================================  ========================================
+
+With every lane off no SRAM is enabled, and with one lane running only that
+lane's SRAMs are enabled, apart from coefficient loads and BIST of the other
+lanes.
+
 7 Lane Registers
 ================
 

@@ -20,7 +20,10 @@ chip. It needs no DPI and writes no file.
 A set of probes in ``tb/chip_probes.sv`` is bound into the bench by
 ``scripts/run_bench.sh`` and checks three things inside the chip in every run
 (section 4.1): the lane reset pins, the byte stream against a reference of the
-packer, and the carrier loop latency. The sign-off bench is built from the
+packer, and the carrier loop latency. The lane clock probes in
+``tb/lane_clock_probes.sv`` are bound in the same way and check every lane's
+``clk`` and ``idle`` pins and SRAM enables against interface section 6.6
+(section 4.2). The sign-off bench is built from the
 files listed in ``designs/chip.json`` and leaves the probes out, because the
 sign-off rules do not let a bench reach inside ``dut`` and because its mutant
 and gate-level builds flatten or replace the hierarchy that the probes name.
@@ -31,20 +34,22 @@ runs at 80 ns and toggles only while ``spi_cs_n`` is low.
 
 The bench files are listed in the following table.
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-``tb/singida_tb.sv``        top, clock, reset, register access, runs, checks
-``tb/adc_source.sv``        ADC pair model
-``tb/spi_master.sv``        SPI master and response checker
-``tb/byte_receiver.sv``     output bus receiver and per-lane bit checker
-``tb/chip_probes.sv``       reset, packer and carrier loop checks inside the chip
-``model/gmsk.py``           GMSK modulator and ADC quantizer
-``model/byte_stream.py``    reference model of the tagged byte stream
-``model/bench_cases.py``    writes the stimulus in ``tests/cases``
-``scripts/run_bench.sh``    Verilator build and run of every run
-``tests/faults/``           planted faults that the bench must catch
-==========================  ==================================================
+===============================  =====================================================
+File                             Contents
+===============================  =====================================================
+``tb/singida_tb.sv``             top, clock, reset, register access, runs, checks
+``tb/adc_source.sv``             ADC pair model
+``tb/spi_master.sv``             SPI master and response checker
+``tb/byte_receiver.sv``          output bus receiver and per-lane bit checker
+``tb/chip_probes.sv``            reset, packer and carrier loop checks inside the chip
+``tb/lane_clock_probes.sv``      lane clock, ``idle`` and SRAM enable checks
+``model/gmsk.py``                GMSK modulator and ADC quantizer
+``model/byte_stream.py``         reference model of the tagged byte stream
+``model/bench_cases.py``         writes the stimulus in ``tests/cases``
+``scripts/run_bench.sh``         Verilator build and run of every run
+``scripts/own/gate_bench.py``    the runs on the final netlists, lane clock probes
+``tests/faults/``                planted faults that the bench must catch
+===============================  =====================================================
 
 2 Board Models
 ==============
@@ -252,6 +257,65 @@ every run with traffic     one byte completed in the cycle before a strobe
 On the committed RTL every byte of every lane completes in the cycle before a
 strobe, so every byte waits one frame, and every checked decision reaches the
 mixer output in 7 cycles.
+
+4.2 Lane Clock Probes
+---------------------
+
+The lane clock probes treat each lane as a partition and judge its ``clk`` and
+``idle`` pins and the enables of its three SRAM macros against interface
+section 6.6. They sample every net once a core cycle, at the falling edge of
+``clk_core``, and count the rising edges of ``clk`` between two samples. A
+model of the gate enable flop, the lane sequencer, ``idle`` and the lane's BIST
+port registers, written from interface section 6.6, lane control sections 2,
+5 and 6 and chip logic section 2.4, gives the expected values. It reads only
+``LANE_ON[k]``, the soft reset bit, the core reset, ``test_mode``, ``scan_en``
+and the lane's input pins (``rst_n``, ``run``, ``bist_select``, ``bist_read``,
+``bist_write``, ``bist_addr``, ``reg_read``, ``reg_write``, ``reg_addr``). The
+modelled lane state advances on the lane's own clock edges, so a wrong edge is
+reported once and does not spread into the other checks. The checks are listed
+in the following table.
+
+==============  ===============================================================
+Check           Rule
+==============  ===============================================================
+``clk``         one rising edge at every ``clk_core`` edge that the modelled
+                enable or ``scan_en`` lets through, none at any other, and none
+                while ``clk_core`` is low
+``idle``        equal to the model in every cycle
+``A_MEN``       low outside ACQUIRE and TRACK, except that of the coefficient
+                SRAM, which must equal the modelled load write in OFF
+``A_BIST_MEN``  equal to the model in every cycle
+==============  ===============================================================
+
+An edge is not judged when the core reset, the lane reset, ``scan_en`` or
+``test_mode`` changed while ``clk_core`` was low, because one sample a cycle
+cannot place the change against the gate latch. The model then waits for the
+next reset. With ``test_mode`` and ``scan_en`` high only the forced edges are
+judged, and the lane state is taken as unknown until the lane is reset again,
+because on a netlist the scan chains shift the lane's flops.
+
+At the end of a run the probes print the counts of judged edges and stopped
+cycles, edges forced by ``scan_en``, ``idle`` and SRAM cycles checked, and every
+start and stop of a lane clock by its cause, with the first or last edge
+counted from the cause's cycle 0. A stop after a strobe is listed only when the
+strobe, not another cause, ended the enable. The following counts are
+required.
+
+=========================  ======================================================
+Run                        Required
+=========================  ======================================================
+every run                  one judged lane clock edge, and every lane judged while
+                           stopped
+``test=test_mode``         edges forced by ``scan_en`` in every lane
+``test=bist``              ``A_BIST_MEN`` checked in every lane, and a lane clock
+                           stopped at the end of a BIST
+``test=lane_control``      lane 2's clock stopped at the end of STOPPING
+=========================  ======================================================
+
+The lanes' ports and macro pins and the chip nets ``u_core.lane_on``,
+``u_core.soft_reset`` and ``u_core.rst_core_n`` keep their names in the final
+netlists, so the same file is bound into the gate-level build with
+``GATE_LEVEL`` defined, which selects the escaped names (section 7).
 
 5 Runs
 ======
@@ -636,35 +700,55 @@ In the run 19 such cycles were seen per lane, with ``scan_en`` high in 60 cycles
 Each patch in ``tests/faults`` plants one fault that a run must catch. The
 script applies it to a copy of ``rtl`` and inverts the verdict of the runs
 named. The patches are listed in the following table, with the first failing
-check of each at commit 15b3aa9.
+check of each, at commit 15b3aa9 for the first eight and with the lane clock
+probes for the last four.
 
-================================  ==========================================  ================  =========================================
-Patch                             Fault                                       Run               Failing check
-================================  ==========================================  ================  =========================================
-``sram_stuck_bit.patch``          bit 16 of the ``sram_512x32`` read data     ``bist``          ``BIST_RESULT`` 0x09 (coefficient fail)
-                                  stuck at 1
-``restart_fill_kept.patch``       matched filter fill counter not cleared     ``workload``      ``BIT_COUNT`` 171 after the restart,
-                                  by ``start``                                                  model 167
-``skipped_done.patch``            done reported for a skipped lane            ``bist``          ``BIST_RESULT1`` 0x03, expected 0x02
-``mixer_operand_bit.patch``       bit 9 of the I operand of the low mixer     ``mid_rate``      carrier loop budget, then ``FREQ_EST``
-                                  product inverted, output assertion removed                    0x1D551D of lanes 2 and 0, model 0x1D553D
-``carrier_decision_stage.patch``  carrier decision registered once more       every run         carrier loop budget
-                                  before the NCO
-``packer_serve_cleared.patch``    a lane cleared in the strobe cycle keeps    ``lane_control``  the lost byte of lane 2 reaches the board
-                                  its turn
-``lane_reset_late.patch``         lane reset through a second flop            ``reset_soft``    lane ``rst_n`` rises 2 cycles after the
-                                                                                                core reset
-``bus_idle_drift.patch``          output stage and bus registers loaded on    ``lane_control``  ``out_lane`` and ``out_data`` change with
-                                  every edge                                                    ``out_valid`` low
-================================  ==========================================  ================  =========================================
+==================================  ==========================================  ================  =========================================
+Patch                               Fault                                       Run               Failing check
+==================================  ==========================================  ================  =========================================
+``sram_stuck_bit.patch``            bit 16 of the ``sram_512x32`` read data     ``bist``          ``BIST_RESULT`` 0x09 (coefficient fail)
+                                    stuck at 1
+``restart_fill_kept.patch``         matched filter fill counter not cleared     ``workload``      ``BIT_COUNT`` 171 after the restart,
+                                    by ``start``                                                  model 167
+``skipped_done.patch``              done reported for a skipped lane            ``bist``          ``BIST_RESULT1`` 0x03, expected 0x02
+``mixer_operand_bit.patch``         bit 9 of the I operand of the low mixer     ``mid_rate``      carrier loop budget, then ``FREQ_EST``
+                                    product inverted, output assertion removed                    0x1D551D of lanes 2 and 0, model 0x1D553D
+``carrier_decision_stage.patch``    carrier decision registered once more       every run         carrier loop budget
+                                    before the NCO
+``packer_serve_cleared.patch``      a lane cleared in the strobe cycle keeps    ``lane_control``  the lost byte of lane 2 reaches the board
+                                    its turn
+``lane_reset_late.patch``           lane reset through a second flop            ``reset_soft``    lane ``rst_n`` rises 2 cycles after the
+                                                                                                  core reset
+``bus_idle_drift.patch``            output stage and bus registers loaded on    ``lane_control``  ``out_lane`` and ``out_data`` change with
+                                    every edge                                                    ``out_valid`` low
+``lane0_clock_always_on.patch``     lane 0's gate enable flop stuck at 1        every run         lane 0 ``clk`` rises with the gate closed,
+                                                                                                  at the first core edge after power-up
+``lane1_stopping_short.patch``      bit 0 of lane 1's STOPPING counter          6 runs            lane 1 ``idle`` high in STOPPING
+                                    inverted, STOPPING 8 cycles long
+``lane1_quiet_ignores_busy.patch``  lane 1's idle ignores a pending read or     10 runs           lane 1 ``idle`` high two cycles after a
+                                    load                                                          read strobe
+``scan_en_stuck_low.patch``         ``scan_en`` pad stuck at 0                  ``test_mode``     every lane's ``clk`` misses the edges
+                                                                                                  that ``scan_en`` forces
+==================================  ==========================================  ================  =========================================
 
 .. code-block:: sh
 
    scripts/run_bench.sh --fault tests/faults/sram_stuck_bit.patch --expect-fail bist
 
-The sign-off configuration plants ``sram_stuck_bit.patch`` alone. The last four
-patches are caught by the probes, which the sign-off bench does not hold, except
-``packer_serve_cleared.patch``, whose lost byte the receiver also catches.
+The sign-off configuration plants ``sram_stuck_bit.patch`` alone. Of the
+middle four patches the probes catch all, and the sign-off bench, which does
+not hold them, only ``packer_serve_cleared.patch``, whose lost byte the
+receiver also catches.
+
+The last four patches are the chip mutants of section 8.1 that change only a
+lane's clock, written so that lane 1's faults stay in lane 1 through a
+parameter of ``demod_lane``. Only the lane clock probes catch them. In every
+run the bench clears ``LANE_RUN`` before ``LANE_ON`` and reads lanes that are
+on, so lane 1's clock keeps running through its STOPPING state and its reads,
+and those two faults are caught at the ``idle`` pin, not at ``clk``. The
+``make probe-faults`` target applies each patch with the runs listed in the
+``Makefile`` and fails if a run passes, if the patch, the build or a named run
+is missing, or if a run fails without a report of the lane clock probes.
 
 6.1 Carrier Loop Budget
 -----------------------
@@ -726,6 +810,16 @@ its input in a single edge. The script writes behavioural models of the four
 cells that the RTL instantiates (``sg13g2_dfrbpq_1``, ``sg13g2_slgcp_1``,
 ``sg13g2_mux2_2``, ``sg13g2_buf_4``) and uses the kit's SRAM and pad models.
 
+``scripts/own/gate_bench.py`` (``make gate-bench``) runs the twelve runs of
+``designs/chip.json`` on the final netlists, given as
+``GATE_BENCH_CHIP_NETLIST`` and ``GATE_BENCH_LANE_NETLIST``. It builds the
+bench as the gate-level power check does (own checks section 4.5), with
+behavioural cell models written from the typical Liberty and the kit's SRAM
+and pad models, and adds ``tb/lane_clock_probes.sv`` with ``GATE_LEVEL``
+defined. The other probes name RTL nets and are left out. Four runs go at
+once, and a run passes as in ``scripts/run_bench.sh`` and only if the lane
+clock probes reported.
+
 8 Status
 ========
 
@@ -763,6 +857,41 @@ The reset runs were also made from random starts with seeds 11 to 16, and
 seed 2, which had failed before the start samples were chosen. All of them
 passed. The spi run passed from 40 random starts and from a start of ones
 (section 5.1).
+
+The lane clock probes of commit 27e7360 were run with
+``scripts/run_bench.sh`` on the committed RTL. All twelve runs passed, with
+9,221,014 lane clock edges and 2,694,824 stopped lane cycles judged and no
+edge, ``idle`` value or SRAM enable different from the model. The build took
+129 s and the twelve runs 63.7 s together, on a machine on which the runs
+without the lane clock probes took 59.3 s. The starts and stops of the lane
+clocks in all runs together are given in the following table, with the first
+or last edge counted from the cycle of the cause as in interface section 6.6.
+
+================================  =====  ==================================
+Cause                             Count  Edge
+================================  =====  ==================================
+``LANE_ON`` set                   82     first at cycle 1
+BIST select rises                 12     first at cycle 1
+soft reset bit rises              104    first at cycle 1
+``LANE_ON`` cleared, lane idle    25     last at cycle 0
+``LANE_ON`` cleared, lane active  1      last at cycle 18
+BIST select falls                 9      last at cycle 4
+soft reset bit falls              26     last at cycle 0
+chip reset                        115    none after the reset falls
+================================  =====  ==================================
+
+A chip reset that falls while ``clk_core`` is low clears the gate latch before
+the next edge, which is then not judged (section 4.2). No run lets a register
+strobe end an enable, so the access rows of interface section 6.6 were seen at
+the ``idle`` pin only, after every lane access of every run.
+
+``make gate-bench`` was run on the final netlists of run 24, which run 25
+rebuilt unchanged, with ``GATE_BENCH_CHIP_NETLIST`` and
+``GATE_BENCH_LANE_NETLIST`` pointing at that build. All twelve runs passed,
+and every ``PROBE`` line of the lane clock probes equals the RTL run's. The
+build took 219 s and the runs 1,079 s, four at a time, from 168 s
+(``test=test_mode``) to 358 s (``test=lane_control``) each. The other probes
+were not run at gate level.
 
 8.1 Mutants
 -----------
@@ -822,6 +951,31 @@ Mutant  Change                                        Reason it survives
                                                       clock gates, and it is low in operation
 ======  ============================================  ================================================
 
+Mutants 9, 18, 26 and 30 change only a lane's ``clk`` or ``idle`` pin, which
+interface section 6.6 now specifies cycle by cycle. Written as the last four
+patches of section 6, each is caught by the lane clock probes (section 4.2) in
+the probe bench. The sign-off draw cannot count them, because its bench holds
+no probe and may hold none: it must not reach inside ``dut``, and the mutant
+builds flatten the lanes. No pin shows these changes within the specification,
+for the following reasons.
+
+* A lane's clock reaches the pins only through register accesses, and the
+  register routing raises a strobe from the input of the gate enable flop, not
+  from the gate (chip logic section 2.4). With the flop stuck at 1, a lane that
+  is off still drops writes and reads 0, so mutant 26 shows only at ``clk``.
+* The other changes end at most 19 core cycles after their cause. Two frames
+  execute at least 1,332 ns (153 core cycles) apart (interface section 8), so
+  no later access or ``LOCK_IDLE`` read can fall inside them. A read that meets
+  the end of a BIST has returned its data before either clock stops (mutants 9
+  and 18).
+* ``scan_en`` may be high only in test mode. In ``shift`` mode the scan chains
+  would show whether the lane flops were clocked, but the chains are tied off
+  in the RTL from which the mutants are drawn (mutant 30).
+* The supply current would show mutants 26 and 30, but it is not a pin of the
+  simulation.
+
+The chip therefore stays 3 short of its bar in the sign-off draw.
+
 Mutants 6 and 18 were also examined in the RTL, not in simulation, for states
 outside operation. Mutant 6 leaves the bus unchanged in test mode too, where the
 bus register loads on every core edge, and at a switch of ``test_mode``. In test
@@ -854,11 +1008,21 @@ pass.
 8.2 Open Items
 --------------
 
-* The chip mutant bar is not met, for the reasons of section 8.1.
+* The chip mutant bar is not met, for the reasons of section 8.1. Four of the
+  seven survivors are caught by the lane clock probes, which the sign-off draw
+  does not count.
 * The probes are not part of the sign-off bench (section 1), so the sign-off
   mutant and gate-level checks run without the carrier loop budget, the lane
-  reset pin checks and the packer reference. The receiver's silence check of
-  section 5.7.1 stays in the sign-off bench.
+  reset pin checks, the packer reference and the lane clock probes. The
+  receiver's silence check of section 5.7.1 stays in the sign-off bench.
+* Specification section 3.3 says that ``A_BIST_EN`` falls when
+  ``bist_select`` falls. In the RTL, as lane control section 5 gives, it falls
+  two cycles later, and interface section 6.6 and the probes follow the RTL.
+  No other difference between the specification and the RTL was found.
+* No run lets a register strobe end a lane clock's enable, so the access rows
+  of interface section 6.6 are checked at the ``idle`` pin only. Lane 1's
+  STOPPING is checked at ``idle`` only too, because no run clears lane 1's
+  ``LANE_ON`` while it runs.
 * The stops of section 5.7.1 depend on a replay that sends the same bytes in
   the same cycles and on the write latency of four core edges. The packer probe
   confirms the lost turns in every probe build. In the sign-off bench a stop
