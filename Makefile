@@ -10,7 +10,7 @@ include flow/handoff.mk
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
 .PHONY: route-chip eco-chip hold-eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
 .PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable clean-flow
-.PHONY: probe-faults gate-bench
+.PHONY: probe-faults gate-bench gate-bench-selftest
 
 # Timing modes, each reported after placement at the slow corner.
 MODES := func shift bist capture
@@ -435,6 +435,16 @@ GATE_BENCH_LANE_NETLIST ?= build/lane/final.v
 
 gate-bench:
 	$(PYTHON) $(OWN)/gate_bench.py --chip-netlist $(GATE_BENCH_CHIP_NETLIST) --lane-netlist $(GATE_BENCH_LANE_NETLIST)
+
+# Lane 0's clock gate held open in a copy of the chip netlist must fail the
+# spi run on the lane clock probes.
+gate-bench-selftest:
+	@mkdir -p $(SELFTEST)
+	sed 's/\.GATE(\\u_core\.u_lane_clock_gate\.u_gate_lane0\.enable )/.GATE(1'"'"'b1)/' \
+	    $(GATE_BENCH_CHIP_NETLIST) > $(SELFTEST)/chip_gate_open.v
+	@! cmp -s $(GATE_BENCH_CHIP_NETLIST) $(SELFTEST)/chip_gate_open.v || (echo "SELFTEST FAIL: open gate not planted"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/gate_bench.py --chip-netlist $(SELFTEST)/chip_gate_open.v \
+	    --lane-netlist $(GATE_BENCH_LANE_NETLIST) --work $(SELFTEST)/gate_bench spi,gate_bench,lane 0 interface: clk rose)
 
 # -----------------------------------------------------------------------------
 # Whole sign-off

@@ -750,6 +750,22 @@ and those two faults are caught at the ``idle`` pin, not at ``clk``. The
 ``Makefile`` and fails if a run passes, if the patch, the build or a named run
 is missing, or if a run fails without a report of the lane clock probes.
 
+Each patch was first run with all twelve runs. The probes failed 12 runs on
+``lane0_clock_always_on.patch``, 6 on ``lane1_stopping_short.patch``
+(``workload``, ``low_rate``, ``bist``, ``lane_control`` and both
+``reset_soft`` runs), 10 on ``lane1_quiet_ignores_busy.patch`` (all but
+``mid_rate`` and ``test_mode``, which never read lane 1) and only
+``test=test_mode`` on ``scan_en_stuck_low.patch``. The other runs passed,
+since they never stop or read lane 1 or raise ``scan_en``. ``make
+probe-faults`` then passed in 5 min 16 s with the first failing checks below.
+
+.. code-block:: text
+
+   BENCH FAIL lane 0 interface: clk rose at a core edge that the gate should stop (enable 0, scan_en 0) at 17.4 ns
+   BENCH FAIL lane 1 interface: idle is 1, expected 0 in STOPPING at 3384583.7 ns
+   BENCH FAIL lane 1 interface: idle is 1, expected 0 in OFF at 28505.1 ns
+   BENCH FAIL lane 0 interface: clk missed a core edge that the gate should pass (enable 0, scan_en 1) at 1824562.0 ns
+
 6.1 Carrier Loop Budget
 -----------------------
 
@@ -818,7 +834,10 @@ behavioural cell models written from the typical Liberty and the kit's SRAM
 and pad models, and adds ``tb/lane_clock_probes.sv`` with ``GATE_LEVEL``
 defined. The other probes name RTL nets and are left out. Four runs go at
 once, and a run passes as in ``scripts/run_bench.sh`` and only if the lane
-clock probes reported.
+clock probes reported. ``make gate-bench-selftest`` holds lane 0's clock gate
+open in a copy of the chip netlist and must fail the spi run on the lane clock
+probes. On run 24's netlists it did, at the first core edge after power-up, in
+3 min 37 s with the build.
 
 8 Status
 ========

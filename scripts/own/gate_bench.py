@@ -87,7 +87,9 @@ def run(work, binary, plusargs):
     passed = (status == 0 and lines and lines[-1] == "BENCH PASS"
               and not re.search(r"BENCH FAIL|%Error|Assertion failed|failed assertion", output)
               and "PROBE lane clock edges checked" in output)
-    return name, passed, time.monotonic() - began, log, [line for line in lines if line.startswith("PROBE lane")]
+    reports = [line for line in lines if line.startswith("PROBE lane")]
+    reports += [line for line in lines if line.startswith("BENCH FAIL")][:3]
+    return name, passed, time.monotonic() - began, log, reports
 
 
 def main():
@@ -120,10 +122,10 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda entry: run(work, binary, entry), chosen))
     failed = 0
-    for name, passed, seconds, log, probes in results:
+    for name, passed, seconds, log, reports in results:
         failed += not passed
         print(f"{name:<28} {'PASS' if passed else 'FAIL':<5} {seconds:8.1f} s  {log.relative_to(ROOT)}")
-        for line in probes:
+        for line in reports:
             print(f"    {line}")
     print(f"all runs {time.monotonic() - began:.0f} s")
     if failed:
