@@ -318,10 +318,9 @@ clock runs as listed below.
 =================================================  ====================================================
 Condition of lane k                                ``clk`` pin
 =================================================  ====================================================
-``LANE_ON[k]`` = 1                                 an edge at every cycle, in OFF, ACQUIRE, TRACK and
-                                                   STOPPING
+``LANE_ON[k]`` = 1                                 an edge at every cycle, whatever the sequencer state
 ``LANE_ON[k]`` set in cycle 0, lane off            first edge at cycle 1
-``LANE_ON[k]`` cleared in cycle 0, lane idle        last edge at cycle 0
+``LANE_ON[k]`` cleared in cycle 0, lane idle       last edge at cycle 0
 ``LANE_ON[k]`` cleared in cycle 0, lane active     ``run`` low from cycle 0, STOPPING in cycles 1 to
                                                    16, OFF from 17, ``idle`` high from 18, last edge
                                                    at cycle 18
@@ -350,8 +349,9 @@ passes, so an access never meets a stopped lane clock, and a strobe can extend
 the clock only if another cause ends during the access. Within the SPI timing
 of section 5 that happens only at the end of a BIST. A soft reset of a lane that
 is off clocks the lane only while its ``rst_n`` is low, and its registers take
-their reset values from the asynchronous reset. In ``shift`` mode the scan chains run through the lane's flops, so the
-lane state after a shift is not defined until the next reset.
+their reset values from the asynchronous reset. In ``shift`` mode the scan
+chains run through the lane's flops, so the lane state after a shift is not
+defined until the next reset.
 
 The SRAM macros of a lane are enabled by ``A_MEN`` on the functional port and
 ``A_BIST_MEN`` on the BIST port, and each macro is clocked only at the end of

@@ -271,8 +271,8 @@ port registers, written from interface section 6.6, lane control sections 2,
 ``LANE_ON[k]``, the soft reset bit, the core reset, ``test_mode``, ``scan_en``
 and the lane's input pins (``rst_n``, ``run``, ``bist_select``, ``bist_read``,
 ``bist_write``, ``bist_addr``, ``reg_read``, ``reg_write``, ``reg_addr``). The
-modelled lane state advances on the lane's own clock edges, so a wrong edge is
-reported once and does not spread into the other checks. The checks are listed
+modelled lane state advances on the lane's own clock edges, so a wrong edge
+does not spread into the ``idle`` and SRAM checks. The checks are listed
 in the following table.
 
 ==============  ===============================================================
