@@ -110,8 +110,10 @@ def magnitude(value):
 
 
 class CarrierLoop:
-    def __init__(self, lock_th=LOCK_TH_DEFAULT):
+    def __init__(self, lock_th=LOCK_TH_DEFAULT, lock_windows=1):
+        # lock_windows above 1 is a proposed change, not in the RTL
         self.lock_th = lock_th
+        self.lock_windows = lock_windows
         self.reset()
 
     def reset(self):
@@ -119,6 +121,8 @@ class CarrierLoop:
         self.lock_count = 0
         self.window_count = 0
         self.lock_detect = 0
+        self.window_total = None
+        self.passed_windows = 0
 
     def symbol(self, c0_i, c0_q, c1_i, c1_q):
         """Return (decision, metric_c0, metric_c1) for one filter output.
@@ -142,8 +146,12 @@ class CarrierLoop:
         in_lock = magnitude(x0) > (magnitude(y0) >> 1)
         self.lock_count += int(in_lock)
         self.window_count += 1
+        self.window_total = None
         if self.window_count == LOCK_WINDOW:
-            self.lock_detect = int(self.lock_count >= self.lock_th)
+            passed = self.lock_count >= self.lock_th
+            self.passed_windows = self.passed_windows + 1 if passed else 0
+            self.lock_detect = int(self.passed_windows >= self.lock_windows)
+            self.window_total = self.lock_count
             self.lock_count = 0
             self.window_count = 0
         return decision, x0, x1
@@ -246,9 +254,9 @@ class LaneBackEnd:
     symbol (decision, metrics, lock, bit) or None.
     """
 
-    def __init__(self, words, lock_th=LOCK_TH_DEFAULT):
+    def __init__(self, words, lock_th=LOCK_TH_DEFAULT, lock_windows=1):
         self.matched_filter = MatchedFilter(words)
-        self.carrier_loop = CarrierLoop(lock_th)
+        self.carrier_loop = CarrierLoop(lock_th, lock_windows)
         self.viterbi = Viterbi()
 
     def reset(self):
@@ -268,5 +276,6 @@ class LaneBackEnd:
             "metric_c0": x0,
             "metric_c1": x1,
             "lock": self.carrier_loop.lock_detect,
+            "window": self.carrier_loop.window_total,
             "bit": bit,
         }

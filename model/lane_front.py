@@ -219,6 +219,11 @@ class LaneFrontEnd:
                                            CARRIER_INTEGRATOR_BITS)
         self.carrier_kick = wrap(decision * kick, PHASE_BITS + 1)
 
+    def skip_half_symbol(self):
+        """Proposed half-symbol timing kick, not in the RTL: the next output
+        started takes the flag of the one after it."""
+        self.next_ontime ^= 1
+
     # -------------------------------------------------------------------------
     # Frame
     # -------------------------------------------------------------------------

@@ -39,12 +39,19 @@ def decision_delay_frames(word_count):
 # -----------------------------------------------------------------------------
 
 class LaneModel:
-    def __init__(self, cfg=None, lock_th=LOCK_TH_DEFAULT, resampler=None, matched=None):
+    def __init__(self, cfg=None, lock_th=LOCK_TH_DEFAULT, resampler=None, matched=None,
+                 half_symbol_kick=None, lock_windows=1, track_blank=0):
         self.cfg = cfg if cfg is not None else FrontConfig()
         matched = matched if matched is not None else matched_filter_words()
         resampler = resampler if resampler is not None else resampler_words()
         self.front = LaneFrontEnd(self.cfg, resampler)
-        self.back = LaneBackEnd(matched, lock_th)
+        self.back = LaneBackEnd(matched, lock_th, lock_windows)
+        # Proposed changes, not in the RTL. The defaults keep the model
+        # bit-true to it.
+        self.half_symbol_kick = half_symbol_kick
+        self.track_blank = track_blank
+        self.kicks = 0
+        self.track_symbols = 0
         self.delay = decision_delay_frames(len(self.back.matched_filter.taps))
         self.frame = 0
         self.tracking = False
@@ -67,15 +74,32 @@ class LaneModel:
             # The carrier gains of this decision were sampled the cycle
             # before, when the sequencer had not yet seen the lock change
             self.front.apply_decision(record["decision"])
+            if self._kick_due(record):
+                self.front.skip_half_symbol()
+                self.kicks += 1
             self.tracking = bool(record["lock"])
             if self.tracking and self.lock_frame is None:
                 self.lock_frame = self.frame
                 self.lock_symbol = self.symbols
             self.front.tracking = self.tracking
-            if self.tracking and record["bit"] is not None:
+            self.track_symbols = self.track_symbols + 1 if self.tracking else 0
+            blanked = self.track_symbols <= self.track_blank
+            if self.tracking and record["bit"] is not None and not blanked:
                 bits.append(record["bit"])
         self.frame += 1
         return bits
+
+    def _kick_due(self, record):
+        """Half-symbol timing kick after a lock window with a low count in ACQUIRE.
+
+        Near half a symbol from lock the timing detector's mean output nears
+        zero and the loop can stay there for hundreds of symbols, while the
+        lock count falls well below LOCK_TH. Moving the on-time flag by one
+        output leaves such a lane near the right timing.
+        """
+        if self.half_symbol_kick is None or self.tracking or record["lock"]:
+            return False
+        return record["window"] is not None and record["window"] < self.half_symbol_kick
 
 
 def demodulate(adc_i, adc_q, cfg=None, lock_th=LOCK_TH_DEFAULT):

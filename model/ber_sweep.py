@@ -1,0 +1,166 @@
+# =============================================================================
+# ber_sweep.py
+# Lane model bit-error rate against Es/N0
+# =============================================================================
+
+import argparse
+import functools
+import math
+import multiprocessing
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import bench_cases  # noqa: E402
+import gmsk  # noqa: E402
+import lane_front  # noqa: E402
+import lane_model  # noqa: E402
+
+SYMBOL_RATE = 2.0e6
+CARRIER_HZ = 2.4e6
+DECIM = 2
+BLOCK = 256
+
+
+# -----------------------------------------------------------------------------
+# Stimulus
+# -----------------------------------------------------------------------------
+
+def band_snr_db(es_n0_db):
+    """Carrier over complex noise in the 28.8 MHz band for a given Es/N0."""
+    return es_n0_db - 10 * math.log10(gmsk.SAMPLE_RATE / SYMBOL_RATE)
+
+
+def stimulus(es_n0_db, symbols, seed):
+    """One carrier in AWGN, random phase and timing, quantized like the bench ADC."""
+    generator = np.random.default_rng(seed)
+    bits = generator.integers(0, 2, symbols)
+    signal = gmsk.modulate(bits, SYMBOL_RATE, carrier_hz=CARRIER_HZ,
+                           phase0=generator.uniform(0, 2 * math.pi),
+                           timing_offset=generator.uniform(0, 1))
+    i, q = gmsk.adc_samples([signal], band_snr_db(es_n0_db), seed=seed + 1)
+    return bits, i, q
+
+
+# -----------------------------------------------------------------------------
+# One run
+# -----------------------------------------------------------------------------
+
+def count_errors(received, sent, settle_bits):
+    """Errors after the first settle_bits received bits, following bit slips.
+
+    Returns (bits counted, errors, slips). The alignment is found on the first
+    received bits and searched again, one or two bits either way, in a block
+    with more than a quarter of its bits wrong.
+    """
+    received = np.asarray(received)
+    probe = received[:64]
+    offset = min(range(len(sent) - len(probe)),
+                 key=lambda shift: np.count_nonzero(sent[shift:shift + len(probe)] != probe))
+    counted = errors = slips = 0
+    for first in range(settle_bits, len(received), BLOCK):
+        block = received[first:first + BLOCK]
+        expected = sent[offset + first:offset + first + len(block)]
+        if len(expected) < len(block):
+            break
+        wrong = np.count_nonzero(expected != block)
+        if wrong > len(block) // 4:
+            trial = []
+            for move in (-2, -1, 1, 2):
+                shifted = sent[offset + move + first:offset + move + first + len(block)]
+                if len(shifted) == len(block):
+                    trial.append((np.count_nonzero(shifted != block), move))
+            if trial and min(trial)[0] < wrong:
+                wrong, move = min(trial)
+                offset += move
+                slips += 1
+        counted += len(block)
+        errors += wrong
+    return counted, errors, slips
+
+
+def one_run(job, symbols, settle, options):
+    es_n0_db, seed = job
+    bits, i, q = stimulus(es_n0_db, symbols, seed)
+    cfg = lane_front.FrontConfig(freq=bench_cases.freq_word(CARRIER_HZ), decim=DECIM,
+                                 rstep=bench_cases.rstep_word(SYMBOL_RATE, DECIM))
+    lane = lane_model.LaneModel(cfg, **options)
+    received = []
+    for sample_i, sample_q in zip(i, q):
+        received.extend(lane.step(int(sample_i), int(sample_q)))
+    if lane.lock_symbol is None or len(received) < settle + BLOCK:
+        return es_n0_db, lane.lock_symbol, 0, 0, 0
+    return (es_n0_db, lane.lock_symbol) + count_errors(received, bits, settle)
+
+
+# -----------------------------------------------------------------------------
+# Sweep
+# -----------------------------------------------------------------------------
+
+def q_function(x):
+    return 0.5 * math.erfc(x / math.sqrt(2))
+
+
+def theory(es_n0_db, alpha=0.68):
+    """Usual coherent GMSK approximation, and its doubling by differential decoding."""
+    coherent = q_function(math.sqrt(2 * alpha * 10 ** (es_n0_db / 10)))
+    return coherent, 2 * coherent * (1 - coherent)
+
+
+def upper_bound(errors, bits):
+    """One-sided 95% upper limit of the error rate (Poisson, 0 to 3 errors exact)."""
+    limits = {0: 3.00, 1: 4.74, 2: 6.30, 3: 7.75}
+    if bits == 0:
+        return float("nan")
+    if errors in limits:
+        return limits[errors] / bits
+    return (errors + 1.645 * math.sqrt(errors) + 1) / bits
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lane model BER against Es/N0")
+    parser.add_argument("--points", default="6,8,10,12,14,16,18,20")
+    parser.add_argument("--runs", type=int, default=16)
+    parser.add_argument("--symbols", type=int, default=13000)
+    parser.add_argument("--settle", type=int, default=600,
+                        help="bits after lock left out of the count")
+    parser.add_argument("--seed", type=int, default=2600)
+    parser.add_argument("--processes", type=int, default=4)
+    parser.add_argument("--option", action="append", default=[])
+    args = parser.parse_args()
+
+    options = {}
+    for item in args.option:
+        name, value = item.split("=")
+        options[name] = int(value, 0)
+    points = [float(value) for value in args.points.split(",")]
+    jobs = [(point, args.seed + 10 * run) for point in points for run in range(args.runs)]
+    worker = functools.partial(one_run, symbols=args.symbols, settle=args.settle, options=options)
+    with multiprocessing.Pool(args.processes) as pool:
+        results = pool.map(worker, jobs, chunksize=1)
+
+    print(f"runs of {args.symbols} symbols, seeds {args.seed} + 10 k, "
+          f"first {args.settle} bits after lock not counted")
+    header = (f"{'Es/N0':>6}  {'runs':>4}  {'no lock':>7}  {'lock med':>8}  {'bits':>9}  "
+              f"{'errors':>7}  {'slips':>5}  {'BER':>9}  {'95% upper':>9}  "
+              f"{'theory':>9}  {'differential':>12}")
+    print(header)
+    for point in points:
+        mine = [result for result in results if result[0] == point]
+        locks = [result[1] for result in mine if result[1] is not None]
+        bits = sum(result[2] for result in mine)
+        errors = sum(result[3] for result in mine)
+        slips = sum(result[4] for result in mine)
+        coherent, differential = theory(point)
+        rate = errors / bits if bits else float("nan")
+        median = int(np.median(locks)) if locks else -1
+        print(f"{point:>6.1f}  {len(mine):>4}  {len(mine) - len(locks):>7}  {median:>8}  "
+              f"{bits:>9}  {errors:>7}  {slips:>5}  {rate:>9.2e}  "
+              f"{upper_bound(errors, bits):>9.2e}  {coherent:>9.2e}  {differential:>12.2e}")
+
+
+if __name__ == "__main__":
+    main()
