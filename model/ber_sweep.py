@@ -49,36 +49,37 @@ def stimulus(es_n0_db, symbols, seed):
 # One run
 # -----------------------------------------------------------------------------
 
-def count_errors(received, sent, settle_bits):
-    """Errors after the first settle_bits received bits, following bit slips.
+def count_errors(received, emitted, sent, settle_bits):
+    """Errors after the first settle_bits received bits.
 
-    Returns (bits counted, errors, slips). The alignment is found on the first
-    received bits and searched again, one or two bits either way, in a block
-    with more than a quarter of its bits wrong.
+    Returns (bits counted, errors, slips). Bit n is compared with sent bit
+    emitted[n] - delay, where emitted[n] is the symbol count when the bit
+    left the lane, so the bits missing while the lane is out of lock need no
+    special care. The delay is found on the first 64 bits and searched again,
+    up to three symbols either way, in a block with more than a quarter of
+    its bits wrong, which is counted as a slip.
     """
     received = np.asarray(received)
-    probe = received[:64]
-    offset = min(range(len(sent) - len(probe)),
-                 key=lambda shift: np.count_nonzero(sent[shift:shift + len(probe)] != probe))
+    emitted = np.asarray(emitted)
+
+    def wrong(delay, first, last):
+        index = emitted[first:last] - delay
+        valid = (index >= 0) & (index < len(sent))
+        return np.count_nonzero(sent[index[valid]] != received[first:last][valid]) + np.count_nonzero(~valid)
+
+    delay = min(range(emitted[0] + 1), key=lambda value: wrong(value, 0, 64))
     counted = errors = slips = 0
     for first in range(settle_bits, len(received), BLOCK):
-        block = received[first:first + BLOCK]
-        expected = sent[offset + first:offset + first + len(block)]
-        if len(expected) < len(block):
-            break
-        wrong = np.count_nonzero(expected != block)
-        if wrong > len(block) // 4:
-            trial = []
-            for move in (-2, -1, 1, 2):
-                shifted = sent[offset + move + first:offset + move + first + len(block)]
-                if len(shifted) == len(block):
-                    trial.append((np.count_nonzero(shifted != block), move))
-            if trial and min(trial)[0] < wrong:
-                wrong, move = min(trial)
-                offset += move
+        last = min(first + BLOCK, len(received))
+        count = wrong(delay, first, last)
+        if count > (last - first) // 4:
+            trial = min((wrong(delay + move, first, last), move) for move in (-3, -2, -1, 1, 2, 3))
+            if trial[0] < count:
+                count = trial[0]
+                delay += trial[1]
                 slips += 1
-        counted += len(block)
-        errors += wrong
+        counted += last - first
+        errors += count
     return counted, errors, slips
 
 
@@ -89,11 +90,17 @@ def one_run(job, symbols, settle, options):
                                  rstep=bench_cases.rstep_word(SYMBOL_RATE, DECIM))
     lane = lane_model.LaneModel(cfg, **options)
     received = []
+    emitted = []
+    losses = 0
     for sample_i, sample_q in zip(i, q):
-        received.extend(lane.step(int(sample_i), int(sample_q)))
+        was_tracking = lane.tracking
+        out = lane.step(int(sample_i), int(sample_q))
+        received.extend(out)
+        emitted.extend([lane.symbols] * len(out))
+        losses += int(was_tracking and not lane.tracking)
     if lane.lock_symbol is None or len(received) < settle + BLOCK:
-        return es_n0_db, lane.lock_symbol, 0, 0, 0
-    return (es_n0_db, lane.lock_symbol) + count_errors(received, bits, settle)
+        return es_n0_db, lane.lock_symbol, losses, 0, 0, 0
+    return (es_n0_db, lane.lock_symbol, losses) + count_errors(received, emitted, bits, settle)
 
 
 # -----------------------------------------------------------------------------
@@ -144,20 +151,21 @@ def main():
 
     print(f"runs of {args.symbols} symbols, seeds {args.seed} + 10 k, "
           f"first {args.settle} bits after lock not counted")
-    header = (f"{'Es/N0':>6}  {'runs':>4}  {'no lock':>7}  {'lock med':>8}  {'bits':>9}  "
+    header = (f"{'Es/N0':>6}  {'runs':>4}  {'no lock':>7}  {'lock med':>8}  {'losses':>6}  {'bits':>9}  "
               f"{'errors':>7}  {'slips':>5}  {'BER':>9}  {'95% upper':>9}  "
               f"{'theory':>9}  {'differential':>12}")
     print(header)
     for point in points:
         mine = [result for result in results if result[0] == point]
         locks = [result[1] for result in mine if result[1] is not None]
-        bits = sum(result[2] for result in mine)
-        errors = sum(result[3] for result in mine)
-        slips = sum(result[4] for result in mine)
+        losses = sum(result[2] for result in mine)
+        bits = sum(result[3] for result in mine)
+        errors = sum(result[4] for result in mine)
+        slips = sum(result[5] for result in mine)
         coherent, differential = theory(point)
         rate = errors / bits if bits else float("nan")
         median = int(np.median(locks)) if locks else -1
-        print(f"{point:>6.1f}  {len(mine):>4}  {len(mine) - len(locks):>7}  {median:>8}  "
+        print(f"{point:>6.1f}  {len(mine):>4}  {len(mine) - len(locks):>7}  {median:>8}  {losses:>6}  "
               f"{bits:>9}  {errors:>7}  {slips:>5}  {rate:>9.2e}  "
               f"{upper_bound(errors, bits):>9.2e}  {coherent:>9.2e}  {differential:>12.2e}")
 
