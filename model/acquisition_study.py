@@ -25,13 +25,15 @@ TRACE_FIELDS = ("timing", "angle", "nco", "timing_integrator", "lock", "errors")
 # -----------------------------------------------------------------------------
 
 @functools.lru_cache(maxsize=None)
-def case_data(case):
-    return lane_trace.load_case(case), lane_trace.case_truth(case)
+def case_data(case, alone=None):
+    if alone is None:
+        return lane_trace.load_case(case), lane_trace.case_truth(case)
+    return lane_trace.lone_carrier_record(case, alone), lane_trace.case_truth(case)
 
 
-def one_start(job, case, symbols, options):
+def one_start(job, case, symbols, options, alone=None):
     lane, start = job
-    data, truth = case_data(case)
+    data, truth = case_data(case, alone)
     return lane_trace.start_state(lane, start, symbols, case, data, truth, options)
 
 
@@ -51,8 +53,9 @@ def sweep_jobs(case, step, subset=None, clean_every=None):
     return [(lane, start) for lane in lanes for start in range(0, len(record), step)]
 
 
-def sweep(case, jobs, symbols, options, processes):
-    worker = functools.partial(one_start, case=case, symbols=symbols, options=options)
+def sweep(case, jobs, symbols, options, processes, alone=None):
+    worker = functools.partial(one_start, case=case, symbols=symbols, options=options,
+                               alone=alone)
     with multiprocessing.Pool(processes) as pool:
         results = pool.map(worker, jobs, chunksize=16)
 
@@ -157,6 +160,49 @@ def class_table(table, reference=None):
 
 
 # -----------------------------------------------------------------------------
+# Timing pull and lock windows
+# -----------------------------------------------------------------------------
+# The lock test |x0| > |y0| / 2 is taken as a C0 phase within 63.4 degrees,
+# which differs from the one's complement compare only on its boundary.
+
+LOCK_ANGLE = 63.43
+WINDOW = 128
+
+
+def loop_figures(table, reference=None):
+    offset = timing_error(table, reference)
+    drift = np.diff(np.unwrap(offset * 2 * np.pi, axis=1) / (2 * np.pi), axis=1)
+    acquiring = table["lock"][:, 1:] == 0
+    edges = np.linspace(-0.5, 0.5, 21)
+    bins = np.digitize(offset[:, 1:], edges) - 1
+    print("timing drift per symbol (1e-3 symbol)")
+    print(f"{'offset':>13}  {'ACQUIRE':>7}  {'TRACK':>7}")
+    for index in range(len(edges) - 1):
+        chosen = bins == index
+        acquire = drift[chosen & acquiring]
+        track = drift[chosen & ~acquiring]
+        print(f"{edges[index]:+.2f} {edges[index + 1]:+.2f}  {1000 * acquire.mean():>+7.2f}  "
+              + (f"{1000 * track.mean():>+7.2f}" if len(track) > 100 else f"{'-':>7}"))
+
+    phase = (table["angle"] + 90) % 180 - 90
+    windows = table["angle"].shape[1] // WINDOW
+    passing = (np.abs(phase[:, :windows * WINDOW]) < LOCK_ANGLE).reshape(
+        len(phase), windows, WINDOW).sum(axis=2)
+    middle = np.abs(offset[:, WINDOW // 2:windows * WINDOW:WINDOW])
+    print("lock windows reaching 104")
+    for low, high in ((0.0, 0.1), (0.1, 0.2), (0.2, 0.3), (0.3, 0.4), (0.4, 0.5)):
+        chosen = (middle >= low) & (middle < high)
+        print(f"  timing {low:.1f} to {high:.1f} off: {np.mean(passing[chosen] >= 104):6.1%} "
+              f"of {chosen.sum()}")
+
+    settled = phase[~np.logical_or(*failing(table)), -200:]
+    counts, edges = np.histogram(settled, bins=18, range=(-90, 90))
+    print("C0 phase over the last 200 symbols of clean starts")
+    for low, count in zip(edges, counts):
+        print(f"  {low:+4.0f} {count / counts.sum():6.1%}")
+
+
+# -----------------------------------------------------------------------------
 # Trace of one start
 # -----------------------------------------------------------------------------
 
@@ -189,8 +235,11 @@ def main():
     parser.add_argument("--subset", type=pathlib.Path,
                         help="earlier sweep whose failing starts are run again")
     parser.add_argument("--clean-every", type=int, default=10)
+    parser.add_argument("--alone", type=int, metavar="LANE",
+                        help="this lane only, with the other carriers left out of the record")
     parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--classify", type=pathlib.Path, help="class table of a saved sweep")
+    parser.add_argument("--loops", type=pathlib.Path, help="timing pull and lock windows of a saved sweep")
     parser.add_argument("--trace", nargs=2, type=int, metavar=("LANE", "START"))
     parser.add_argument("--every", type=int, default=16)
     args = parser.parse_args()
@@ -203,11 +252,16 @@ def main():
         reference = timing_references(dict(np.load(REFERENCE_SWEEP)))
         class_table(dict(np.load(args.classify)), reference)
         return
+    if args.loops:
+        loop_figures(dict(np.load(args.loops)))
+        return
     if args.trace:
         print_trace(args.case, *args.trace, args.symbols, options, args.every)
         return
     jobs = sweep_jobs(args.case, args.step, args.subset, args.clean_every)
-    table = sweep(args.case, jobs, args.symbols, options, args.processes)
+    if args.alone is not None:
+        jobs = [job for job in jobs if job[0] == args.alone]
+    table = sweep(args.case, jobs, args.symbols, options, args.processes, args.alone)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     np.savez_compressed(args.out, **table)
 

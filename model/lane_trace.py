@@ -32,6 +32,26 @@ def load_case(name, directory=CASES_DIRECTORY):
     return config, record, bits
 
 
+def lone_carrier_record(name, lane, directory=CASES_DIRECTORY):
+    """The case's record rebuilt with one carrier, same draws and noise."""
+    case = bench_cases.CASES[name]
+    config, _, bits = load_case(name, directory)
+    generator = np.random.default_rng(case["seed"])
+    signals = []
+    for carrier in case["carriers"]:
+        sent = bench_cases.periodic_bits(case["symbols"], generator)
+        if carrier is None:
+            signals.append(None)
+            continue
+        signals.append(bench_cases.periodic_signal(
+            sent, case["symbol_rate"], carrier,
+            phase0=generator.uniform(0, 2 * math.pi),
+            timing_offset=generator.uniform(0, 1)))
+    i, q = bench_cases.gmsk.adc_samples([signals[lane]], case["snr_db"], seed=case["seed"])
+    record = [((int(qv) & 0xFFF) << 12) | (int(iv) & 0xFFF) for iv, qv in zip(i, q)]
+    return config, record, bits
+
+
 def case_truth(name):
     """Carrier phase and timing offset of every lane, drawn as build_case draws them."""
     case = bench_cases.CASES[name]
