@@ -40,7 +40,7 @@ def one_start(job, case, symbols, options, alone=None):
 def sweep_jobs(case, step, subset=None, clean_every=None):
     """Every step-th start of every lane, or the failing starts of an earlier
     sweep together with every clean_every-th of its clean starts."""
-    config, record, _ = lane_trace.load_case(case)
+    _, record, _ = lane_trace.load_case(case)
     truth = lane_trace.case_truth(case)
     if subset is not None:
         earlier = np.load(subset)

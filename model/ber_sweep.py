@@ -18,6 +18,7 @@ import bench_cases  # noqa: E402
 import gmsk  # noqa: E402
 import lane_front  # noqa: E402
 import lane_model  # noqa: E402
+import lane_trace  # noqa: E402
 
 SYMBOL_RATE = 2.0e6
 CARRIER_HZ = 2.4e6
@@ -86,9 +87,10 @@ def count_errors(received, emitted, sent, settle_bits):
 def one_run(job, symbols, settle, options):
     es_n0_db, seed = job
     bits, i, q = stimulus(es_n0_db, symbols, seed)
+    registers, model_options = lane_trace.split_options(options)
     cfg = lane_front.FrontConfig(freq=bench_cases.freq_word(CARRIER_HZ), decim=DECIM,
-                                 rstep=bench_cases.rstep_word(SYMBOL_RATE, DECIM))
-    lane = lane_model.LaneModel(cfg, **options)
+                                 rstep=bench_cases.rstep_word(SYMBOL_RATE, DECIM), **registers)
+    lane = lane_model.LaneModel(cfg, **model_options)
     received = []
     emitted = []
     losses = 0
@@ -136,7 +138,8 @@ def main():
                         help="bits after lock left out of the count")
     parser.add_argument("--seed", type=int, default=2600)
     parser.add_argument("--processes", type=int, default=4)
-    parser.add_argument("--option", action="append", default=[])
+    parser.add_argument("--option", action="append", default=[],
+                        help="lane model option or register as name=value")
     args = parser.parse_args()
 
     options = {}

@@ -122,10 +122,6 @@ def split_options(options):
     return registers, {key: value for key, value in options.items() if key not in fields}
 
 
-def signed12(value):
-    return value - 4096 if value & 0x800 else value
-
-
 def run_start(lane_index, start, symbols, case="workload", data=None, options=None):
     """Run one lane from one record sample and return its trace arrays."""
     config, record, bits = data if data is not None else load_case(case)
@@ -133,20 +129,18 @@ def run_start(lane_index, start, symbols, case="workload", data=None, options=No
     cfg = lane_front.FrontConfig(freq=config[lane_index], decim=config[6], rstep=config[7],
                                  **registers)
     lane, trace = traced_lane(cfg, **model_options)
-    frames = int(symbols * lane_front_frames_per_symbol(config))
+    frames = int(symbols * frames_per_symbol(config))
     received = []
     emitted_at = []
-    tracking = []
     for n in range(frames):
         word = record[(start + n) % len(record)]
-        out = lane.step(signed12(word & 0xFFF), signed12(word >> 12))
+        out = lane.step(bench_cases.signed12(word & 0xFFF), bench_cases.signed12(word >> 12))
         received.extend(out)
         emitted_at.extend([lane.symbols] * len(out))
-        tracking.append(lane.tracking)
     return lane, trace, np.array(received, dtype=int), np.array(emitted_at), config, bits
 
 
-def lane_front_frames_per_symbol(config):
+def frames_per_symbol(config):
     return bench_cases.SAMPLE_RATE * config[10] / 1000.0 / bench_cases.CORE_CLOCK
 
 
