@@ -199,11 +199,21 @@ document. A test marked planned does not exist yet.
      - From 2.8% of the workload record's samples (246 of 8,640 lane starts)
        the lane model, and so the lane, locks after more than 600 symbols or
        makes a short bit-error burst after lock, at 8 dB signal-to-noise ratio.
+       The timing detector pulls at most 0.002 symbol per symbol and hardly
+       at all near half a symbol, so 33 starts hang there without lock. The
+       lock detector passes windows with the timing 0.2 to 0.3 symbol off,
+       and the first bits after lock were decided in ACQUIRE, so 143 starts
+       emit wrong bits among their first 36 and 29 lose lock after one
+       window (run 26).
      - moderate
-     - None yet. Gain and lock-threshold changes tried in the model did not
-       remove it (run 09). The bench starts lanes only on record samples that
-       the model decodes cleanly.
-     - ``model/restart_sweep.py`` (run 09). Open
+     - Proposed as a functional ECO, not yet made: ``TGAIN_ACQ`` reset value
+       0xD2 (timing kick 1/8 CIC sample), and no bits for the first 128
+       symbols in TRACK, so that every emitted bit was decided with the
+       tracking gains. In the model this leaves 21 failing starts, 18 of
+       them lanes that have no bits yet after 600 symbols. Until the ECO the
+       bench starts lanes only on record samples that the model decodes
+       cleanly.
+     - ``model/acquisition_study.py`` (runs 09 and 26). Open until the ECO
    * - C6
      - Each lane's reset is ``rst_core_n`` AND NOT its ``soft_reset`` bit, and
        the ``soft_reset`` flops sit in the chip's scan chains, so shifting a 1

@@ -170,6 +170,63 @@ Both halves of the output register load in the same cycle because each has its
 own multiplier. With one shared multiplier the Q half would register at cycle 9
 and leave no margin.
 
+2.4 Acquisition and error rate
+------------------------------
+
+The figures of this section come from the bit-true lane model, which equals
+the lane RTL on every resampler output, decision and bit where the two were
+compared (runs 05 and 07), run by the scripts of commit 95f762e (run 26).
+They are for 2 Msym/s with the reset gains and ``LOCK_TH`` 104. Acquisition is counted in symbols from the lane's first
+sample to its entry into TRACK, which falls only at the end of a 128-symbol
+lock window. It was measured with ``model/acquisition_study.py --step 5``,
+which starts the lane on every fifth sample of the workload record (8 dB,
+Es/N0 19.6 dB) for each of its three carriers and runs 600 symbols. The
+results are listed below.
+
+==========================================  ======================
+Figure (8,640 starts)                       Value
+==========================================  ======================
+acquisition, median                         128 symbols (64 us)
+acquisition, 99th percentile                512 symbols (256 us)
+no lock after 600 symbols                   34 starts (0.39%)
+starts failing                              246 starts (2.85%)
+==========================================  ======================
+
+A start fails when the lane has no lock, or fewer than 64 bits, after 600
+symbols, or when any bit after lock is wrong. The failing starts come from
+the weak pull of the timing detector near half a symbol and from bits that
+were decided before lock (design review row C5).
+
+The bit-error rate was measured with ``model/ber_sweep.py`` on a single
+carrier in white noise, 16 runs of 13,000 symbols per point, leaving out the
+first 600 bits after lock. Es/N0 is the carrier's power over the noise
+density times the symbol period, so the bench's ratio over the 28.8 MHz band
+is Es/N0 - 11.6 dB, and Eb equals Es. The theory column is the usual
+approximation for coherent GMSK, Pb = Q(sqrt(2 alpha Eb/N0)) with alpha 0.68
+for BT 0.25. The detector decodes differentially, which makes about twice as
+many errors, 2 Pb. The measured rates are listed below beside both.
+
+======  ========  ======  ==============  ========  ==========  =========
+Es/N0   Bits      Errors  BER             Pb        2 Pb        Lock lost
+======  ========  ======  ==============  ========  ==========  =========
+6 dB    117,269   6,748   5.8e-2          1.0e-2    2.0e-2      192
+8 dB    149,506   3,791   2.5e-2          1.7e-3    3.4e-3      109
+10 dB   165,534   3,687   2.2e-2          1.1e-4    2.3e-4      109
+12 dB   191,735   191     1.0e-3          1.7e-6    3.4e-6      6
+14 dB   194,805   0       below 1.5e-5    2.5e-9    5.1e-9      0
+16 dB   195,443   0       below 1.5e-5    9.3e-14   1.9e-13     1
+18 dB   195,444   0       below 1.5e-5    9.9e-21   2.0e-20     0
+20 dB   195,443   0       below 1.5e-5    1.0e-31   2.0e-31     0
+======  ========  ======  ==============  ========  ==========  =========
+
+A bound is the 95% upper limit for no error. Lock lost counts the lane's
+returns from TRACK to ACQUIRE over the 16 runs of a point. Below 14 dB the
+rate is set by losses of lock and symbol slips of the loops, not by the
+detector, and the errors come in bursts. From 14 dB up no error was found
+in about 195,000 bits per point. The failing starts of the workload at
+19.6 dB are therefore acquisition failures, and the lane failed from as many
+starts with the neighbouring carriers left out of the record.
+
 3 Memories
 ==========
 
