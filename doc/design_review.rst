@@ -204,7 +204,7 @@ document. A test marked planned does not exist yet.
        lock detector passes windows with the timing 0.2 to 0.3 symbol off,
        and the first bits after lock were decided in ACQUIRE, so 143 starts
        emit wrong bits among their first 36 and 29 lose lock after one
-       window (run 26).
+       window (run 27).
      - moderate
      - Proposed as a functional ECO, not yet made: ``TGAIN_ACQ`` reset value
        0xD2 (timing kick 1/8 CIC sample), and no bits for the first 128

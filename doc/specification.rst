@@ -175,7 +175,7 @@ and leave no margin.
 
 The figures of this section come from the bit-true lane model, which equals
 the lane RTL on every resampler output, decision and bit where the two were
-compared (runs 05 and 07), run by the scripts of commit 95f762e (run 26).
+compared (runs 05 and 07), run by the scripts of commit 95f762e (run 27).
 They are for 2 Msym/s with the reset gains and ``LOCK_TH`` 104. Acquisition is counted in symbols from the lane's first
 sample to its entry into TRACK, which falls only at the end of a 128-symbol
 lock window. It was measured with ``model/acquisition_study.py --step 5``,

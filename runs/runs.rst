@@ -71,8 +71,8 @@ of it gave the same figures. Run 08c used the RTL of
 08d was -0.150, +0.073, +0.059 and +0.282 ns. Record 08 also lists three runs
 made on uncommitted trees.
 Run 09 is a model and bench run, recorded in ``09_restart_start_samples.rst``.
-Run 26 is a model run on the lane's acquisition and error rate, recorded in
-``26_acquisition_model.rst``.
+Run 27 is a model run on the lane's acquisition and error rate, recorded in
+``27_acquisition_model.rst``.
 Run 10 is the first run of the project's own checks, recorded in
 ``10_own_checks.rst``. Run 18 writes the hand-off views from run 16's build and
 reads them back, recorded in ``18_handoff_views.rst``. Run 19 redraws the chip's

@@ -1,5 +1,5 @@
 ==========================================
-Run 26: Lane Acquisition in the Model
+Run 27: Lane Acquisition in the Model
 ==========================================
 
 1 Runs
