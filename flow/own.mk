@@ -123,7 +123,9 @@ IR_ARGS = --lane-db build/lane/final.odb --chip-db build/chip/final.odb \
 own-gate-power:
 	$(PYTHON) $(OWN)/gate_power.py $(GATE_POWER_ARGS) $(if $(GATE_POWER_BENCH_LOG),--bench-log $(GATE_POWER_BENCH_LOG))
 
-own-ir:
+# The drop takes each cell's power from the gate-level run, so within make
+# own, and under -j, it waits for that run.
+own-ir: $(if $(filter own own-gate-power,$(MAKECMDGOALS)),own-gate-power)
 	$(PYTHON) $(OWN)/ir_drop.py $(IR_ARGS)
 
 # The faults reuse the trace of the last own-gate-power run: a window's SAIF
