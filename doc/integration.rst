@@ -26,6 +26,14 @@ die               2,470 x 2,470 µm             2,490 x 2,490 µm
 lane instances    3, each 1,668.5 x 464.9 µm   3, each 1,680.0 x 468.7 µm
 ================  ===========================  ===========================
 
+Release 1.1 hands over the databases of run 26, a clean rebuild with the
+same outline, pads, pins and keep-out as run 24. The measured figures in these
+notes (power, IR drop, scan and timing) are run 24's where they name it. The
+figures of run 26 are given in the README and in run record 26. Its
+gate-level power at full load is 66.74 mW against run 24's 66.73 mW, and its
+sign-off figures are timed on the kit's Liberty revision 0.1.4 (specification,
+section 4.2).
+
 Each side of the die adds 354.7 µm to the core. The bond pads lie 70 to
 140 µm from the die edge with the seal ring outside them, the pad cells take
 the next 180 µm, and the core ring and its spacing the last 34.7 µm. The core

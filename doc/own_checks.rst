@@ -782,3 +782,17 @@ In run 24 the whole chip read flat passes hold in every mode and corner,
 and ``bist``; its setup is +0.066 ns at the slow corner against sign-off's
 +0.201 ns on the same databases. The gate-level power moved by less than
 0.01 mW in each window, and the other own figures did not change.
+
+10.7 Run 26
+-----------
+
+``make signoff`` of run 26 (a clean checkout of commit fe5bf8e into an empty
+build folder, with ``make -j 4``) ran every own check and flat timing on the
+final databases. Each passed except the IR check, which started before the
+gate-level power run had written its power file and failed on the missing
+input. Run alone afterwards it passed with lane 0.125%, chip 0.983% and
+1.331% at 1.25 times full load, and ``make own`` now runs it after the power
+run. Gate-level power gave idle 8.3% and one lane 40.1% of full load, with
+99.0% of flops gated. Flat timing now reads the standard-cell Liberty that
+sign-off reads, and the whole chip read flat gives setup +0.204 ns and hold
++0.034 ns (record 26).

@@ -912,6 +912,11 @@ build took 219 s and the runs 1,079 s, four at a time, from 168 s
 (``test=test_mode``) to 358 s (``test=lane_control``) each. The other probes
 were not run at gate level.
 
+At commit 2502dd0 ``make gate-bench`` was run again on the final netlists of
+run 26, the clean rebuild of release 1.1, and all twelve runs passed (build
+169 s, runs 773 s). ``make probe-faults`` passed at the same commit in 432 s,
+with each of the four patches caught by the runs listed above.
+
 8.1 Mutants
 -----------
 

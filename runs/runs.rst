@@ -52,6 +52,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 24b  chip   GDS, sign-off  28ba5fd    +0.201    0         +0.126     0         0 / 0      64,413      ``23_signoff_and_routed_hold.rst``
 25a  lane   release        60f3075    +0.360    0         +0.035     0         0 / 0      389,797     ``25_release.rst``
 25b  chip   release        60f3075    +0.201    0         +0.126     0         0 / 0      64,413      ``25_release.rst``
+26a  lane   GDS, sign-off  fe5bf8e    +0.189    0         +0.012     0         0 / 0      389,668     ``26_clean_rebuild_release.rst``
+26b  chip   GDS, sign-off  fe5bf8e    +0.286    0         +0.108     0         0 / 0      64,604      ``26_clean_rebuild_release.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -71,8 +73,6 @@ of it gave the same figures. Run 08c used the RTL of
 08d was -0.150, +0.073, +0.059 and +0.282 ns. Record 08 also lists three runs
 made on uncommitted trees.
 Run 09 is a model and bench run, recorded in ``09_restart_start_samples.rst``.
-Run 27 is a model run on the lane's acquisition and error rate, recorded in
-``27_acquisition_model.rst``.
 Run 10 is the first run of the project's own checks, recorded in
 ``10_own_checks.rst``. Run 18 writes the hand-off views from run 16's build and
 reads them back, recorded in ``18_handoff_views.rst``. Run 19 redraws the chip's
@@ -104,3 +104,11 @@ clean checkout with run 24's build folder copied in, where no flow stage ran
 again, and from ``signoff run --release`` at both levels on the same
 databases. The lane passed with the release bars; the chip's release run
 failed on its two rows of ``signoff/pending`` alone (record 25).
+Rows 26a and 26b come from one ``make signoff`` from a clean checkout into an
+empty build folder, with every sign-off corner timed on the kit's standard-cell
+Liberty (revision 0.1.4) where earlier rows used the platform's 0.1.3; on
+0.1.3 row 26a reads +0.342 and +0.039 ns, as row 20a. The chip's verdict in
+run 26 is FAIL on the record's setup figure, besides its two open rows, and
+the record was renewed from run 26 (record 26).
+Run 27 is a model run on the lane's acquisition and error rate, recorded in
+``27_acquisition_model.rst``.

@@ -11,11 +11,11 @@ chip,core_area_um2,3.16965e+06
 chip,die_area_um2,6.2001e+06
 chip,excepted_endpoints,3284
 chip,exceptions,23
-chip,hold_slack_ns,0.111625
+chip,hold_slack_ns,0.108343
 chip,max_delays_ns,163.403
 chip,period_ns,8.6806
-chip,power_mw,65.6949
-chip,setup_slack_ns,0.065671
+chip,power_mw,66.7816
+chip,setup_slack_ns,0.285664
 chip,synth_cells,1622
 chip,timed_endpoints,4835
 chip,wire_length_um,463141
@@ -31,10 +31,10 @@ lane,core_area_um2,773863
 lane,die_area_um2,787450
 lane,excepted_endpoints,0
 lane,exceptions,9
-lane,hold_slack_ns,0.009043
+lane,hold_slack_ns,0.012125
 lane,period_ns,8.6806
-lane,power_mw,18.0148
-lane,setup_slack_ns,0.205269
+lane,power_mw,18.017
+lane,setup_slack_ns,0.189495
 lane,synth_cells,20162
 lane,timed_endpoints,35942
 lane,wire_length_um,974146
