@@ -219,6 +219,17 @@ The probe bench's lane clock probes ran on run 26's final netlists at commit
 2502dd0 (``make gate-bench``, twelve of twelve runs pass, 944 s), and ``make
 probe-faults`` passed at the same commit in 432 s.
 
+Hand-off and pinout were made at the release commit 6a8cba9 (tag
+``release-1.1``) in a fresh clone with a copy of run 26's build folder::
+
+    make -j 4 handoff && make handoff-selftest      # 48 s, every view read back; selftest passes
+    make pinout PINOUT_RUN="run 26"                  # pad table unchanged, database hash renewed
+
+The manifest names commit 6a8cba9 (clean), the chip database of run 26
+(sha256 517c8ba7...) and the lane database (8025272f...), with no stale
+stage. It notes that the chip's sign-off run, whose parasitics the views
+carry, ended FAIL, on the record's setup figure as section 4 gives.
+
 6 Open
 ======
 
