@@ -5,7 +5,9 @@
 # =============================================================================
 # Usage: scripts/run_bench.sh [--fault PATCH] [--expect-fail] [TEST ...]
 # With no TEST every run below is made. --fault applies a patch to a copy of
-# rtl/ first; --expect-fail inverts the verdict of every run.
+# rtl/ first; --expect-fail inverts the verdict of every run. BENCH_SOURCE
+# names a folder with rtl/ and tb/ in place of the project's own (the ECO's
+# patched copy).
 
 set -u
 
@@ -44,14 +46,15 @@ done
 # Sources
 # -----------------------------------------------------------------------------
 
-RTL_ROOT=rtl
+SOURCE=${BENCH_SOURCE:+$BENCH_SOURCE/}
+RTL_ROOT=${SOURCE}rtl
 BUILD=$WORK/obj
 if [ -n "$FAULT" ]; then
   RTL_ROOT=$WORK/fault/rtl
   BUILD=$WORK/obj_fault
   rm -rf "$WORK/fault"
   mkdir -p "$WORK/fault"
-  cp -r rtl "$WORK/fault/rtl"
+  cp -r "${SOURCE}rtl" "$WORK/fault/rtl"
   patch -p1 -d "$WORK/fault" < "$FAULT" || { echo "BENCH SCRIPT: patch failed"; exit 2; }
 fi
 
@@ -96,7 +99,8 @@ MODELS=(
   "$SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
 )
 RTL_FILES=$(ls "$RTL_ROOT"/lib/*.sv "$RTL_ROOT"/lane/*.sv "$RTL_ROOT"/chip/*.sv)
-TB_FILES="tb/adc_source.sv tb/spi_master.sv tb/byte_receiver.sv tb/singida_tb.sv tb/chip_probes.sv tb/lane_clock_probes.sv"
+TB=${SOURCE}tb
+TB_FILES="$TB/adc_source.sv $TB/spi_master.sv $TB/byte_receiver.sv $TB/singida_tb.sv $TB/chip_probes.sv $TB/lane_clock_probes.sv"
 
 # -----------------------------------------------------------------------------
 # Build

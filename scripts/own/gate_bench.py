@@ -4,7 +4,6 @@
 # Chip bench with the lane clock probes on final netlists
 # =============================================================================
 import argparse
-import json
 import re
 import subprocess
 import sys
@@ -20,8 +19,7 @@ TAG = "GATE BENCH"
 ROOT = Path(__file__).resolve().parent.parent.parent
 PERIOD_NS = 8.6806
 LIBERTY = simkit.KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
-BENCH_FILES = ["tb/adc_source.sv", "tb/spi_master.sv", "tb/byte_receiver.sv", "tb/singida_tb.sv",
-               "tb/lane_clock_probes.sv"]
+BENCH_FILES = ["adc_source.sv", "spi_master.sv", "byte_receiver.sv", "singida_tb.sv", "lane_clock_probes.sv"]
 RUN_SECONDS = 3600
 
 
@@ -37,7 +35,7 @@ def run_name(plusargs):
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-def build(work, netlists, jobs):
+def build(work, netlists, jobs, source):
     # Behavioural cells from the typical Liberty, as for the gate-level power
     # run, because Verilator evaluates the kit's UDP models in blocking order.
     models = work / "models"
@@ -51,7 +49,7 @@ def build(work, netlists, jobs):
     except cell_models.ModelError as error:
         fail(f"cell models: {error}")
     sources = [cells, simkit.need(TAG, simkit.PADS), *simkit.bond_pads(TAG, models, netlists),
-               *simkit.memory_models(TAG, netlists), *netlists, *BENCH_FILES]
+               *simkit.memory_models(TAG, netlists), *netlists, *[source / "tb" / name for name in BENCH_FILES]]
 
     command = ["verilator", "--binary", "--timing", "--top-module", "singida_tb", "--timescale", "1ns/1ps",
                "+define+FUNCTIONAL", "+define+GATE_LEVEL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -96,6 +94,7 @@ def main():
     parser = argparse.ArgumentParser(description="chip bench and lane clock probes on the final netlists")
     parser.add_argument("--chip-netlist", default="build/chip/final.v")
     parser.add_argument("--lane-netlist", default="build/lane/final.v")
+    parser.add_argument("--design", default="designs/chip.json", help="design description that gives the bench and its runs")
     parser.add_argument("--work", default="build/gate_bench")
     parser.add_argument("--jobs", type=int, default=4, help="build jobs and runs at once")
     parser.add_argument("--reuse", action="store_true", help="run the binary of an earlier build")
@@ -109,14 +108,15 @@ def main():
     print(f"read    {args.lane_netlist}")
 
     # The run list is the sign-off bench's
-    plusargs = json.loads((ROOT / "designs" / "chip.json").read_text())["bench"]["plusargs"]
+    design, _, source = simkit.design(TAG, ROOT / args.design)
+    plusargs = design["bench"]["plusargs"]
     chosen = [entry for entry in plusargs if not args.names or any(name in run_name(entry) for name in args.names)]
     if not chosen:
         fail(f"no run matches {' '.join(args.names)}")
 
     binary = work / "obj" / "Vsingida_tb"
     if not (args.reuse and binary.is_file()):
-        binary = build(work, netlists, args.jobs)
+        binary = build(work, netlists, args.jobs, source)
 
     began = time.monotonic()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -63,8 +63,9 @@ def bench_windows(log):
     return windows, found
 
 
-def run_bench(work):
-    ran = subprocess.run(["scripts/run_bench.sh", "workload"], cwd=ROOT, capture_output=True, text=True)
+def run_bench(work, folder):
+    ran = subprocess.run(["scripts/run_bench.sh", "workload"], cwd=ROOT, capture_output=True, text=True,
+                         env=simkit.bench_environment(folder))
     log = work / "bench.log"
     log.write_text(ran.stdout + ran.stderr)
     if ran.returncode != 0 or not re.search(r"^test=workload\s+PASS", ran.stdout, flags=re.M):
@@ -75,7 +76,7 @@ def run_bench(work):
 # -----------------------------------------------------------------------------
 # Gate-level run
 # -----------------------------------------------------------------------------
-def build_simulation(work, netlists):
+def build_simulation(work, netlists, folder):
     # The kit's Verilog cells are UDPs with delayed specify nets, which
     # Verilator evaluates in blocking order, so the standard cells take
     # behavioural models written from the typical Liberty instead.
@@ -90,9 +91,9 @@ def build_simulation(work, netlists):
     except cell_models.ModelError as error:
         fail(f"cell models: {error}")
     pads = simkit.need(TAG, simkit.PADS)
+    bench = [folder / "tb" / name for name in ("adc_source.sv", "spi_master.sv", "byte_receiver.sv", "singida_tb.sv")]
     sources = [cells, pads, *simkit.bond_pads(TAG, models, netlists), *simkit.memory_models(TAG, netlists),
-               *netlists, "tb/adc_source.sv", "tb/spi_master.sv", "tb/byte_receiver.sv", "tb/singida_tb.sv",
-               "scripts/own/gate_trace.cpp"]
+               *netlists, *bench, "scripts/own/gate_trace.cpp"]
 
     # Cell instances are named _N_, which Verilator leaves out of its traces
     # unless told otherwise.
@@ -264,9 +265,9 @@ def read_json(path, what):
     return json.loads(path.read_text())
 
 
-def comparison(full, signoff, rtl_power):
-    chip = read_json(signoff / "chip" / "report.json", "sign-off report")["figures"]
-    lane = read_json(signoff / "lane" / "report.json", "sign-off report")["figures"]
+def comparison(full, chip_run, lane_run, rtl_power):
+    chip = read_json(chip_run / "report.json", "sign-off report")["figures"]
+    lane = read_json(lane_run / "report.json", "sign-off report")["figures"]
     rtl = read_json(rtl_power, "RTL-annotated power")["power"]["full_load"]
     for figures_of, keys in ((chip, ("power_mw", "macro_power_mw", "pad_power_mw")),
                              (lane, ("power_mw", "macro_power_mw"))):
@@ -303,6 +304,9 @@ def main():
     parser.add_argument("--chip-spef", default="build/chip/final.spef")
     parser.add_argument("--lane-spef", default="build/lane/9_eco.spef")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output with chip/ and lane/ report.json")
+    parser.add_argument("--chip-signoff", help="the chip's sign-off run, in place of chip/ under --signoff")
+    parser.add_argument("--lane-signoff", help="the lane's sign-off run, in place of lane/ under --signoff")
+    parser.add_argument("--design", default="designs/chip.json", help="design description whose bench is run")
     parser.add_argument("--rtl-power", default="build/own/power/power.json", help="result of the RTL-annotated check")
     parser.add_argument("--bench-log", help="output of an earlier RTL workload run, in place of a new one")
     parser.add_argument("--saif-dir", help="an earlier run's folder, whose bench.log, trace.log and SAIF files are read")
@@ -315,6 +319,7 @@ def main():
     netlists = [simkit.need(TAG, ROOT / args.chip_netlist), simkit.need(TAG, ROOT / args.lane_netlist)]
     for path in (args.chip_spef, args.lane_spef):
         simkit.need(TAG, ROOT / path)
+    _, _, design_folder = simkit.design(TAG, ROOT / args.design)
 
     # Windows and gate-level run
     if args.saif_dir:
@@ -326,10 +331,10 @@ def main():
         bench_log.write_text(simkit.need(TAG, ROOT / args.bench_log).read_text())
     else:
         source = work
-        bench_log = run_bench(work)
+        bench_log = run_bench(work, design_folder)
     windows, bench_figures = bench_windows(bench_log)
     if not args.saif_dir:
-        run_simulation(work, build_simulation(work, netlists), windows)
+        run_simulation(work, build_simulation(work, netlists, design_folder), windows)
     check_trace(simkit.need(TAG, source / "trace.log"), bench_figures, windows)
     for path in (args.chip_netlist, args.lane_netlist, args.chip_spef, args.lane_spef, bench_log, source / "trace.log"):
         print(f"read    {os.path.relpath(ROOT / path, ROOT)}")
@@ -411,7 +416,8 @@ def main():
         print(f"  enabled: {memory}")
 
     # Comparison at full load
-    rows = comparison(full, ROOT / args.signoff, ROOT / args.rtl_power)
+    rows = comparison(full, ROOT / (args.chip_signoff or Path(args.signoff) / "chip"),
+                      ROOT / (args.lane_signoff or Path(args.signoff) / "lane"), ROOT / args.rtl_power)
     print()
     print(f"{'full load, mW':<16} {'gate level':>10} {'sign-off':>9} {'RTL flops':>9}  reason for the difference")
     for label, gate, signoff, rtl, reason in rows:

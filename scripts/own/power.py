@@ -47,9 +47,10 @@ def figures(lines):
     return found
 
 
-def workload_windows(work):
+def workload_windows(work, source):
     """The bench's own workload run, which gives the windows."""
-    bench = subprocess.run(["scripts/run_bench.sh", "workload"], cwd=ROOT, capture_output=True, text=True)
+    bench = subprocess.run(["scripts/run_bench.sh", "workload"], cwd=ROOT, capture_output=True, text=True,
+                           env=simkit.bench_environment(source))
     (work / "bench.log").write_text(bench.stdout + bench.stderr)
     if bench.returncode != 0 or not re.search(r"^test=workload\s+PASS", bench.stdout, flags=re.M):
         print(bench.stdout[-2000:])
@@ -63,19 +64,19 @@ def workload_windows(work):
     return windows, found
 
 
-def trace(work, windows, bench_figures):
+def trace(work, windows, bench_figures, rtl, source):
     """A second build of the bench with a VCD from the first window on."""
     kit_cells = simkit.need(TAG, ROOT / "build/bench/kit/kit_cells.v")
-    rtl = json.loads((ROOT / "designs/chip.json").read_text())["files"]
     models = [kit_cells, simkit.PADS, simkit.SRAM_CORE,
               *[simkit.SRAM / f"RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x32", "512x32", "256x16")]]
-    bench = ["tb/adc_source.sv", "tb/spi_master.sv", "tb/byte_receiver.sv", "tb/singida_tb.sv", "scripts/own/power_trace.sv"]
+    bench = [source / "tb" / name for name in ("adc_source.sv", "spi_master.sv", "byte_receiver.sv", "singida_tb.sv")]
+    bench.append("scripts/own/power_trace.sv")
     for model in models:
         simkit.need(TAG, model)
     build = work / "obj"
     command = ["verilator", "--binary", "--timing", "--trace", "--top-module", "power_trace",
                "--timescale", "1ns/1ps", "+define+FUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-ASSIGNIN", "-j", "4", "--Mdir", str(build), *map(str, models), *rtl, *bench]
+               "-Wno-ASSIGNIN", "-j", "4", "--Mdir", str(build), *map(str, models), *rtl, *map(str, bench)]
     built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (work / "build.log").write_text(built.stdout + built.stderr)
     if built.returncode != 0:
@@ -325,6 +326,7 @@ def main():
     parser.add_argument("--lane-netlist", default="build/lane/synth.v")
     parser.add_argument("--chip-spef")
     parser.add_argument("--lane-spef")
+    parser.add_argument("--design", default="designs/chip.json", help="design description whose RTL and bench are run")
     parser.add_argument("--vcd", help="an earlier trace with its windows.json beside it, in place of a new run")
     parser.add_argument("--trace-only", action="store_true", help="stop after the trace")
     parser.add_argument("--work", default="build/own/power")
@@ -343,8 +345,9 @@ def main():
         vcd = simkit.need(TAG, ROOT / args.vcd)
         windows = {name: tuple(span) for name, span in json.loads(simkit.need(TAG, vcd.with_name("windows.json")).read_text()).items()}
     else:
-        windows, bench_figures = workload_windows(work)
-        vcd = trace(work, windows, bench_figures)
+        _, rtl, source = simkit.design(TAG, ROOT / args.design)
+        windows, bench_figures = workload_windows(work, source)
+        vcd = trace(work, windows, bench_figures, rtl, source)
         (work / "windows.json").write_text(json.dumps(windows, indent=1))
         if args.trace_only:
             print(f"trace   {vcd}")

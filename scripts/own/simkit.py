@@ -2,6 +2,7 @@
 # simkit.py
 # Kit cell models and Icarus runs for gate-level simulation
 # =============================================================================
+import json
 import os
 import re
 import subprocess
@@ -117,3 +118,24 @@ def icarus(tag, work, top, sources, defines=(), plusargs=(), timeout=1800):
         print(ran.stdout[-2000:], ran.stderr[-2000:])
         fail(tag, f"vvp failed, see {work / 'sim.log'}")
     return ran.stdout.splitlines()
+
+
+def design(tag, path):
+    """A design description, its RTL files and the folder that holds its rtl/ and tb/.
+
+    The folder is that of the bench's singida_tb.sv: the project itself for
+    the release's designs, the patched copy for the ECO's."""
+    description = json.loads(need(tag, path).read_text())
+    benches = [Path(name) for name in description["bench"]["files"] if Path(name).name == "singida_tb.sv"]
+    if len(benches) != 1:
+        fail(tag, f"{path} names no single singida_tb.sv among its bench files")
+    return description, description["files"], benches[0].parent.parent
+
+
+def bench_environment(source):
+    """Environment of scripts/run_bench.sh for a source folder."""
+    environment = dict(os.environ)
+    environment.pop("BENCH_SOURCE", None)
+    if source != Path("."):
+        environment["BENCH_SOURCE"] = str(source)
+    return environment
