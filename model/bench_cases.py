@@ -2,7 +2,7 @@
 # bench_cases.py
 # Writes the chip testbench stimulus and expected bits
 # =============================================================================
-"""Generate tests/cases/*.hex for the chip testbench.
+"""Generate the chip testbench cases, tests/cases_eco (default) or tests/cases.
 
 Every record is periodic: it holds a whole number of symbols, the bit
 sequence advances the phase by a multiple of 2*pi, and every carrier makes a
@@ -15,11 +15,18 @@ Files per case:
   NAME_bits.hex    one transmitted bit a line, lanes concatenated
   NAME_config.hex  32-bit words, see CONFIG_FIELDS
   NAME_state.hex   lane model state at the bench's reads, see write_state
+
+--lane picks the lane model. eco is the lane of the functional ECO to
+release 1.1 (bits held for 128 symbols after TRACK entry, TGAIN_ACQ written
+to 0xD2), whose files go to tests/cases_eco with a first line naming the
+command and with their own copy of the coefficient image. frozen is release
+1.1's lane and rewrites tests/cases exactly as committed.
 """
 
 import argparse
 import math
 import multiprocessing
+import os
 import pathlib
 import sys
 
@@ -28,6 +35,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import byte_stream  # noqa: E402
+import coefficients  # noqa: E402
 import gmsk  # noqa: E402
 import lane_front  # noqa: E402
 import lane_model  # noqa: E402
@@ -56,6 +64,49 @@ CASES = {
     "mid_rate": dict(symbol_rate=0.5e6, symbols=250, decim=8, snr_db=5.0,
                      carriers=[None, None, 3.3e6], freq_error_hz=6.0e3, seed=13),
 }
+
+
+# -----------------------------------------------------------------------------
+# Lane versions
+# -----------------------------------------------------------------------------
+
+TGAIN_ACQ_RECOMMENDED = 0xD2
+
+LANES = {
+    "frozen": dict(tgain_acq=lane_front.TGAIN_ACQ_RESET, track_blank=0),
+    "eco": dict(tgain_acq=TGAIN_ACQ_RECOMMENDED, track_blank=128),
+}
+
+OUTPUT = {"frozen": "cases", "eco": "cases_eco"}
+
+
+def lane_run(lane, config, version, tgain_acq=None):
+    """Lane model of one version on the lane's configuration words."""
+    settings = LANES[version]
+    cfg = lane_front.FrontConfig(freq=config[lane], decim=config[6], rstep=config[7],
+                                 tgain_acq=tgain_acq or settings["tgain_acq"])
+    return lane_model.LaneModel(cfg, track_blank=settings["track_blank"])
+
+
+class Writer:
+    """Writes case files, each headed by the command in the ECO cases."""
+
+    def __init__(self, directory, header):
+        self.directory = directory
+        self.header = header
+
+    def __truediv__(self, name):
+        return self.directory / name
+
+    def write(self, name, text):
+        if self.header:
+            text = f"// {self.header}\n" + text
+        (self.directory / name).write_text(text)
+
+
+def read_words(path):
+    return [int(line.split()[0], 16) for line in path.read_text().splitlines()
+            if line.strip() and not line.startswith("//")]
 
 
 def freq_word(hz):
@@ -124,10 +175,10 @@ def build_case(name, case, directory):
 
     adc_lines = ["%06x" % (((int(qv) & 0xFFF) << 12) | (int(iv) & 0xFFF))
                  for iv, qv in zip(i, q)]
-    (directory / f"{name}_adc.hex").write_text("\n".join(adc_lines) + "\n")
+    directory.write(f"{name}_adc.hex", "\n".join(adc_lines) + "\n")
 
     bit_lines = ["%x" % bit for bits in lane_bits for bit in bits]
-    (directory / f"{name}_bits.hex").write_text("\n".join(bit_lines) + "\n")
+    directory.write(f"{name}_bits.hex", "\n".join(bit_lines) + "\n")
 
     programmed = [0 if c is None else freq_word(c + case["freq_error_hz"])
                   for c in case["carriers"]]
@@ -140,7 +191,7 @@ def build_case(name, case, directory):
     assert len(values) == len(CONFIG_FIELDS)
     config_lines = ["%08x  // %s" % (value, field)
                     for value, field in zip(values, CONFIG_FIELDS)]
-    (directory / f"{name}_config.hex").write_text("\n".join(config_lines) + "\n")
+    directory.write(f"{name}_config.hex", "\n".join(config_lines) + "\n")
     return samples
 
 
@@ -154,15 +205,32 @@ def build_case(name, case, directory):
 # lowest byte, in a frame that starts at the given ADC sample count after the
 # restart, and BIT_COUNT four frames later. The window holds the model's
 # values over the frames in which the capture can fall.
+#
+# The ECO lane sends its 96th bit near sample 7,030 of the workload, so its
+# checks come later. Its last two checks read lane 0's configuration during
+# ACQUIRE with TGAIN_ACQ at its reset value 0xD3 (on a mirror lane) and at
+# 0xD2, where the two settings have no value of the window in common.
 
 STATE = {
-    "workload": dict(record_start=6160, first_sample=36,
-                     checks=[(0, 6000), (1, 6500), (2, 7000),
-                             (0, 11000), (1, 11500), (2, 12000), (0, 14500)],
-                     freq_frames=range(-3, 5), count_frames=range(169, 177)),
-    "mid_rate": dict(record_start=6000, first_sample=36,
-                     checks=[(2, 28000), (2, 31000)],
-                     freq_frames=range(-3, 5), count_frames=range(169, 177)),
+    "frozen": {
+        "workload": dict(record_start=6160, first_sample=36,
+                         checks=[(0, 6000), (1, 6500), (2, 7000),
+                                 (0, 11000), (1, 11500), (2, 12000), (0, 14500)],
+                         freq_frames=range(-3, 5), count_frames=range(169, 177)),
+        "mid_rate": dict(record_start=6000, first_sample=36,
+                         checks=[(2, 28000), (2, 31000)],
+                         freq_frames=range(-3, 5), count_frames=range(169, 177)),
+    },
+    "eco": {
+        "workload": dict(record_start=6160, first_sample=36,
+                         checks=[(0, 7500), (1, 8000), (2, 8500),
+                                 (0, 12500), (1, 13000), (2, 13500), (0, 16000),
+                                 (0, 1300, 0xD3), (0, 1800, 0xD2)],
+                         freq_frames=range(-3, 5), count_frames=range(169, 177)),
+        "mid_rate": dict(record_start=6000, first_sample=36,
+                         checks=[(2, 36000), (2, 39000)],
+                         freq_frames=range(-3, 5), count_frames=range(169, 177)),
+    },
 }
 
 
@@ -170,30 +238,40 @@ def signed12(value):
     return value - 4096 if value & 0x800 else value
 
 
-def write_state(name, state, directory):
-    config = [int(line.split()[0], 16)
-              for line in (directory / f"{name}_config.hex").read_text().splitlines()]
-    record = [int(line, 16) for line in (directory / f"{name}_adc.hex").read_text().split()]
-    last = max(target for _, target in state["checks"]) + max(state["count_frames"]) + 1
+def state_trace(lane, config, record, first, frames, version, tgain_acq=None):
+    model = lane_run(lane, config, version, tgain_acq)
+    freq_est = []
+    bit_count = []
+    bits = 0
+    for n in range(frames):
+        word = record[(first + n) % len(record)]
+        bits += len(model.step(signed12(word & 0xFFF), signed12(word >> 12)))
+        freq_est.append(model.front.freq_est)
+        bit_count.append(bits & 0xFFFF)
+    return freq_est, bit_count
+
+
+def write_state(name, state, directory, version):
+    config = read_words(directory / f"{name}_config.hex")
+    record = read_words(directory / f"{name}_adc.hex")
+    last = max(check[1] for check in state["checks"]) + max(state["count_frames"]) + 1
     first = state["record_start"] + state["first_sample"]
     windows = len(state["freq_frames"])
     assert windows == len(state["count_frames"]), name
     words = [state["record_start"], len(state["checks"]), windows]
-    for lane, target in state["checks"]:
-        cfg = lane_front.FrontConfig(freq=config[lane], decim=config[6], rstep=config[7])
-        lane_run = lane_model.LaneModel(cfg)
-        freq_est = []
-        bit_count = []
-        bits = 0
-        for n in range(last):
-            word = record[(first + n) % len(record)]
-            bits += len(lane_run.step(signed12(word & 0xFFF), signed12(word >> 12)))
-            freq_est.append(lane_run.front.freq_est)
-            bit_count.append(bits & 0xFFFF)
+    for lane, target, *setting in state["checks"]:
+        tgain_acq = setting[0] if setting else None
+        freq_est, bit_count = state_trace(lane, config, record, first, last, version, tgain_acq)
+        window = [freq_est[target + k] for k in state["freq_frames"]]
+        if tgain_acq is not None:
+            other = 0xD2 if tgain_acq == 0xD3 else 0xD3
+            contrast, _ = state_trace(lane, config, record, first, target + 5, version, other)
+            assert not set(window) & {contrast[target + k] for k in state["freq_frames"]}, \
+                (name, lane, target)
         words += [lane, target]
-        words += [freq_est[target + k] for k in state["freq_frames"]]
+        words += window
         words += [bit_count[target + k] for k in state["count_frames"]]
-    (directory / f"{name}_state.hex").write_text("".join("%08x\n" % word for word in words))
+    directory.write(f"{name}_state.hex", "".join("%08x\n" % word for word in words))
 
 
 # -----------------------------------------------------------------------------
@@ -212,15 +290,14 @@ STARTS = {
 
 def lane_errors(args):
     """Bit errors after lock of one lane from one start, or None without lock."""
-    lane, start, config, record, sent, symbols = args
-    cfg = lane_front.FrontConfig(freq=config[lane], decim=config[6], rstep=config[7])
-    lane_run = lane_model.LaneModel(cfg)
+    lane, start, config, record, sent, symbols, version = args
+    model = lane_run(lane, config, version)
     frames = int(symbols * SAMPLE_RATE * config[10] / 1000.0 / CORE_CLOCK)
     bits = []
     for n in range(frames):
         word = record[(start + n) % len(record)]
-        bits.extend(lane_run.step(signed12(word & 0xFFF), signed12(word >> 12)))
-    if lane_run.lock_symbol is None or len(bits) < 64:
+        bits.extend(model.step(signed12(word & 0xFFF), signed12(word >> 12)))
+    if model.lock_symbol is None or len(bits) < 64:
         return None
     received = np.array(bits)
     best = None
@@ -231,44 +308,62 @@ def lane_errors(args):
     return best
 
 
-def write_starts(name, starts, directory):
-    config = [int(line.split()[0], 16)
-              for line in (directory / f"{name}_config.hex").read_text().splitlines()]
-    record = [int(line, 16) for line in (directory / f"{name}_adc.hex").read_text().split()]
-    bits = np.array([int(line, 16) for line in (directory / f"{name}_bits.hex").read_text().split()])
+def write_starts(name, starts, directory, version, processes):
+    config = read_words(directory / f"{name}_config.hex")
+    record = read_words(directory / f"{name}_adc.hex")
+    bits = np.array(read_words(directory / f"{name}_bits.hex"))
     symbols = config[9]
     lanes = [lane for lane, carrier in enumerate(CASES[name]["carriers"]) if carrier is not None]
     chosen = []
-    with multiprocessing.Pool() as pool:
+    with multiprocessing.Pool(processes) as pool:
         for slot in range(starts["count"]):
             start = slot * len(record) // starts["count"]
             while True:
                 jobs = [(lane, (start + k) % len(record), config, record,
-                         bits[lane * symbols:(lane + 1) * symbols], starts["symbols"])
+                         bits[lane * symbols:(lane + 1) * symbols], starts["symbols"], version)
                         for lane in lanes for k in range(starts["margin"])]
                 results = pool.map(lane_errors, jobs)
                 if all(result == 0 for result in results):
                     break
                 start += starts["margin"]
             chosen.append(start % len(record))
-    (directory / f"{name}_starts.hex").write_text("".join("%x\n" % start for start in chosen))
+    directory.write(f"{name}_starts.hex", "".join("%x\n" % start for start in chosen))
     return chosen
+
+
+def write_coefficients(directory):
+    words = coefficients.memory_words()
+    lines = [f"// Coefficient memory image, {len(words)} words from address 0",
+             f"// 0-255 resampler (word 8p + t), 256-{len(words) - 1} matched filter"]
+    lines += ["%08x" % word for word in words]
+    directory.write("coefficients.hex", "\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     root = pathlib.Path(__file__).resolve().parent.parent
-    parser.add_argument("--out", type=pathlib.Path, default=root / "tests" / "cases")
+    parser.add_argument("--lane", choices=sorted(LANES), default="eco")
+    parser.add_argument("--out", type=pathlib.Path,
+                        help="output folder (default tests/cases_eco or tests/cases)")
+    parser.add_argument("--jobs", type=int, default=4, help="processes for the start search")
     args = parser.parse_args()
-    args.out.mkdir(parents=True, exist_ok=True)
+    out = args.out if args.out is not None else root / "tests" / OUTPUT[args.lane]
+    out.mkdir(parents=True, exist_ok=True)
+    header = None
+    if args.lane != "frozen":
+        header = "Written by python3 model/bench_cases.py --lane %s --out %s" % (
+            args.lane, os.path.relpath(os.path.abspath(out), root))
+    directory = Writer(out, header)
+    if header:
+        write_coefficients(directory)
     for name, case in CASES.items():
-        samples = build_case(name, case, args.out)
+        samples = build_case(name, case, directory)
         print(f"{name}: {samples} samples, {case['symbols']} bits per lane")
-    for name, state in STATE.items():
-        write_state(name, state, args.out)
+    for name, state in STATE[args.lane].items():
+        write_state(name, state, directory, args.lane)
         print(f"{name}: {len(state['checks'])} lane state checks")
     for name, starts in STARTS.items():
-        chosen = write_starts(name, starts, args.out)
+        chosen = write_starts(name, starts, directory, args.lane, args.jobs)
         print(f"{name}: lane start samples {chosen}")
 
 
