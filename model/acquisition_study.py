@@ -60,7 +60,7 @@ def sweep(case, jobs, symbols, options, processes, alone=None):
         results = pool.map(worker, jobs, chunksize=16)
 
     table = dict(lane=np.array([job[0] for job in jobs]), start=np.array([job[1] for job in jobs]))
-    for key in ("lock_symbol", "bits", "error_count", "kicks"):
+    for key in ("lock_symbol", "first_bit", "bits", "error_count", "kicks"):
         table[key] = np.array([result[key] for result in results])
     for key in TRACE_FIELDS:
         block = np.zeros((len(jobs), symbols), dtype=results[0][key].dtype)
@@ -203,6 +203,24 @@ def loop_figures(table, reference=None):
 
 
 # -----------------------------------------------------------------------------
+# Acquisition figures
+# -----------------------------------------------------------------------------
+# A start without lock or without a bit counts as later than any symbol run.
+
+def acquisition_figures(table):
+    symbols = table["lock"].shape[1]
+    print(f"{'event':<12}  {'median':>6}  {'99th':>6}  {'missing':>7}")
+    for name, key in (("TRACK entry", "lock_symbol"), ("first bit", "first_bit")):
+        if key not in table:
+            print(f"{name:<12}  not in this sweep")
+            continue
+        value = np.where(table[key] < 0, np.iinfo(np.int32).max, table[key])
+        median, tail = (np.percentile(value, point, method="higher") for point in (50, 99))
+        shown = [f"{int(x):>6}" if x <= symbols else f"{'>' + str(symbols):>6}" for x in (median, tail)]
+        print(f"{name:<12}  {shown[0]}  {shown[1]}  {np.count_nonzero(table[key] < 0):>7}")
+
+
+# -----------------------------------------------------------------------------
 # Trace of one start
 # -----------------------------------------------------------------------------
 
@@ -232,6 +250,7 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--option", action="append", default=[],
                         help="lane model option or register as name=value")
+    parser.add_argument("--lane-version", choices=("eco", "frozen"), default="eco")
     parser.add_argument("--subset", type=pathlib.Path,
                         help="earlier sweep whose failing starts are run again")
     parser.add_argument("--clean-every", type=int, default=10)
@@ -240,20 +259,22 @@ def main():
     parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--classify", type=pathlib.Path, help="class table of a saved sweep")
     parser.add_argument("--loops", type=pathlib.Path, help="timing pull and lock windows of a saved sweep")
+    parser.add_argument("--acquisition", type=pathlib.Path,
+                        help="TRACK entry and first bit of a saved sweep")
     parser.add_argument("--trace", nargs=2, type=int, metavar=("LANE", "START"))
     parser.add_argument("--every", type=int, default=16)
     args = parser.parse_args()
 
-    options = {}
-    for item in args.option:
-        name, value = item.split("=")
-        options[name] = int(value, 0)
+    options = lane_trace.parse_options(args.option, args.lane_version)
     if args.classify:
         reference = timing_references(dict(np.load(REFERENCE_SWEEP)))
         class_table(dict(np.load(args.classify)), reference)
         return
     if args.loops:
         loop_figures(dict(np.load(args.loops)))
+        return
+    if args.acquisition:
+        acquisition_figures(dict(np.load(args.acquisition)))
         return
     if args.trace:
         print_trace(args.case, *args.trace, args.symbols, options, args.every)
@@ -271,6 +292,7 @@ def main():
         mine = table["lane"] == lane
         print(f"{lane:>4}  {mine.sum():>6}  {(no_lock & mine).sum():>7}  {(errors & mine).sum():>6}")
     print(f"starts failing: {(no_lock | errors).sum()} of {len(no_lock)}")
+    acquisition_figures(table)
 
 
 if __name__ == "__main__":

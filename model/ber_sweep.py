@@ -35,13 +35,19 @@ def band_snr_db(es_n0_db):
     return es_n0_db - 10 * math.log10(gmsk.SAMPLE_RATE / SYMBOL_RATE)
 
 
-def stimulus(es_n0_db, symbols, seed):
-    """One carrier in AWGN, random phase and timing, quantized like the bench ADC."""
+def stimulus(es_n0_db, symbols, seed, stop_sample=None):
+    """One carrier in AWGN, random phase and timing, quantized like the bench ADC.
+
+    With stop_sample the carrier ends there and the noise goes on.
+    """
     generator = np.random.default_rng(seed)
     bits = generator.integers(0, 2, symbols)
     signal = gmsk.modulate(bits, SYMBOL_RATE, carrier_hz=CARRIER_HZ,
                            phase0=generator.uniform(0, 2 * math.pi),
                            timing_offset=generator.uniform(0, 1))
+    if stop_sample is not None:
+        signal = signal.copy()
+        signal[stop_sample:] = 0
     i, q = gmsk.adc_samples([signal], band_snr_db(es_n0_db), seed=seed + 1)
     return bits, i, q
 
@@ -84,13 +90,17 @@ def count_errors(received, emitted, sent, settle_bits):
     return counted, errors, slips
 
 
-def one_run(job, symbols, settle, options):
-    es_n0_db, seed = job
-    bits, i, q = stimulus(es_n0_db, symbols, seed)
+def make_lane(options):
     registers, model_options = lane_trace.split_options(options)
     cfg = lane_front.FrontConfig(freq=bench_cases.freq_word(CARRIER_HZ), decim=DECIM,
                                  rstep=bench_cases.rstep_word(SYMBOL_RATE, DECIM), **registers)
-    lane = lane_model.LaneModel(cfg, **model_options)
+    return lane_model.LaneModel(cfg, **model_options)
+
+
+def one_run(job, symbols, settle, options):
+    es_n0_db, seed = job
+    bits, i, q = stimulus(es_n0_db, symbols, seed)
+    lane = make_lane(options)
     received = []
     emitted = []
     losses = 0
@@ -103,6 +113,56 @@ def one_run(job, symbols, settle, options):
     if lane.lock_symbol is None or len(received) < settle + BLOCK:
         return es_n0_db, lane.lock_symbol, losses, 0, 0, 0
     return (es_n0_db, lane.lock_symbol, losses) + count_errors(received, emitted, bits, settle)
+
+
+# -----------------------------------------------------------------------------
+# Carrier removed
+# -----------------------------------------------------------------------------
+
+def carrier_off_run(job, symbols, stop_symbol, options):
+    """Bits emitted after the carrier ends, until the lane leaves TRACK.
+
+    The carrier ends at stop_symbol plus a seeded draw of 0 to 127 symbols,
+    so the end falls anywhere in a lock window. Returns (point, tracking at
+    the end, bits, symbols to leave TRACK or None, TRACK entries after).
+    """
+    es_n0_db, seed = job
+    stop_symbol += int(np.random.default_rng(seed + 7).integers(0, 128))
+    stop_sample = int(stop_symbol * gmsk.SAMPLE_RATE / SYMBOL_RATE)
+    _, i, q = stimulus(es_n0_db, symbols, seed, stop_sample)
+    lane = make_lane(options)
+    bits = 0
+    left = None
+    entries = 0
+    for sample, (sample_i, sample_q) in enumerate(zip(i, q)):
+        if sample == stop_sample:
+            stop_count = lane.symbols
+            tracking = lane.tracking
+        was_tracking = lane.tracking
+        out = lane.step(int(sample_i), int(sample_q))
+        if sample < stop_sample:
+            continue
+        if left is None:
+            bits += len(out)
+            if not lane.tracking:
+                left = lane.symbols - stop_count
+        elif lane.tracking and not was_tracking:
+            entries += 1
+    return es_n0_db, tracking, bits, left, entries
+
+
+def carrier_off_table(points, results):
+    print(f"{'Es/N0':>6}  {'runs':>4}  {'tracking':>8}  {'bits mean':>9}  {'bits max':>8}  "
+          f"{'held':>4}  {'entries':>7}")
+    for point in points:
+        mine = [result for result in results if result[0] == point and result[1]]
+        bits = [result[2] for result in mine]
+        held = sum(result[3] is None for result in mine)
+        entries = sum(result[4] for result in mine)
+        mean = f"{np.mean(bits):>9.0f}" if bits else f"{'-':>9}"
+        most = f"{max(bits):>8}" if bits else f"{'-':>8}"
+        count = sum(result[0] == point for result in results)
+        print(f"{point:>6.1f}  {count:>4}  {len(mine):>8}  {mean}  {most}  {held:>4}  {entries:>7}")
 
 
 # -----------------------------------------------------------------------------
@@ -140,19 +200,29 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--option", action="append", default=[],
                         help="lane model option or register as name=value")
+    parser.add_argument("--lane-version", choices=("eco", "frozen"), default="eco")
+    parser.add_argument("--carrier-off", type=int, metavar="SYMBOL",
+                        help="end the carrier near this symbol and count the bits emitted after it")
     args = parser.parse_args()
 
-    options = {}
-    for item in args.option:
-        name, value = item.split("=")
-        options[name] = int(value, 0)
+    options = lane_trace.parse_options(args.option, args.lane_version)
     points = [float(value) for value in args.points.split(",")]
     jobs = [(point, args.seed + 10 * run) for point in points for run in range(args.runs)]
+    if args.carrier_off is not None:
+        worker = functools.partial(carrier_off_run, symbols=args.symbols,
+                                   stop_symbol=args.carrier_off, options=options)
+        with multiprocessing.Pool(args.processes) as pool:
+            results = pool.map(worker, jobs, chunksize=1)
+        print(f"{args.lane_version} lane, runs of {args.symbols} symbols, seeds {args.seed} + 10 k, "
+              f"carrier ended at symbol {args.carrier_off} + 0 to 127")
+        carrier_off_table(points, results)
+        return
+
     worker = functools.partial(one_run, symbols=args.symbols, settle=args.settle, options=options)
     with multiprocessing.Pool(args.processes) as pool:
         results = pool.map(worker, jobs, chunksize=1)
 
-    print(f"runs of {args.symbols} symbols, seeds {args.seed} + 10 k, "
+    print(f"{args.lane_version} lane, runs of {args.symbols} symbols, seeds {args.seed} + 10 k, "
           f"first {args.settle} bits after lock not counted")
     header = (f"{'Es/N0':>6}  {'runs':>4}  {'no lock':>7}  {'lock med':>8}  {'losses':>6}  {'bits':>9}  "
               f"{'errors':>7}  {'slips':>5}  {'BER':>9}  {'95% upper':>9}  "

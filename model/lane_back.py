@@ -110,10 +110,13 @@ def magnitude(value):
 
 
 class CarrierLoop:
-    def __init__(self, lock_th=LOCK_TH_DEFAULT, lock_windows=1):
-        # lock_windows above 1 is a proposed change, not in the RTL
+    def __init__(self, lock_th=LOCK_TH_DEFAULT, lock_windows=1, exit_windows=1, exit_th=None):
+        # lock_windows and exit_windows above 1 and exit_th were studied in
+        # the model only and are not in the RTL
         self.lock_th = lock_th
         self.lock_windows = lock_windows
+        self.exit_windows = exit_windows
+        self.exit_th = lock_th if exit_th is None else exit_th
         self.reset()
 
     def reset(self):
@@ -123,6 +126,7 @@ class CarrierLoop:
         self.lock_detect = 0
         self.window_total = None
         self.passed_windows = 0
+        self.failed_windows = 0
 
     def symbol(self, c0_i, c0_q, c1_i, c1_q):
         """Return (decision, metric_c0, metric_c1) for one filter output.
@@ -148,9 +152,14 @@ class CarrierLoop:
         self.window_count += 1
         self.window_total = None
         if self.window_count == LOCK_WINDOW:
-            passed = self.lock_count >= self.lock_th
+            threshold = self.exit_th if self.lock_detect else self.lock_th
+            passed = self.lock_count >= threshold
             self.passed_windows = self.passed_windows + 1 if passed else 0
-            self.lock_detect = int(self.passed_windows >= self.lock_windows)
+            self.failed_windows = 0 if passed else self.failed_windows + 1
+            if self.lock_detect:
+                self.lock_detect = int(self.failed_windows < self.exit_windows)
+            else:
+                self.lock_detect = int(self.passed_windows >= self.lock_windows)
             self.window_total = self.lock_count
             self.lock_count = 0
             self.window_count = 0
@@ -254,9 +263,10 @@ class LaneBackEnd:
     symbol (decision, metrics, lock, bit) or None.
     """
 
-    def __init__(self, words, lock_th=LOCK_TH_DEFAULT, lock_windows=1):
+    def __init__(self, words, lock_th=LOCK_TH_DEFAULT, lock_windows=1, exit_windows=1,
+                 exit_th=None):
         self.matched_filter = MatchedFilter(words)
-        self.carrier_loop = CarrierLoop(lock_th, lock_windows)
+        self.carrier_loop = CarrierLoop(lock_th, lock_windows, exit_windows, exit_th)
         self.viterbi = Viterbi()
 
     def reset(self):

@@ -41,11 +41,16 @@ PRODUCT_SHIFT = 8
 DETECTOR_SHIFT = 6
 OUTPUT_SHIFT = 6
 
-# Recommended gains, also the register reset values
+# Register reset values
 CGAIN_ACQ_RESET = 0xC5
 CGAIN_TRK_RESET = 0xD7
 TGAIN_ACQ_RESET = 0xD3
 TGAIN_TRK_RESET = 0xE5
+
+# Software writes 0xD2 before LANE_RUN and after every soft reset. It doubles
+# the acquisition timing kick, which moves a lane off the half-symbol hang-up.
+# The reset value stays 0xD3 in silicon.
+TGAIN_ACQ_RECOMMENDED = 0xD2
 
 
 def wrap(value, bits):
@@ -134,7 +139,7 @@ class FrontConfig:
     rstep: int = 0x399999
     cgain_acq: int = CGAIN_ACQ_RESET
     cgain_trk: int = CGAIN_TRK_RESET
-    tgain_acq: int = TGAIN_ACQ_RESET
+    tgain_acq: int = TGAIN_ACQ_RECOMMENDED
     tgain_trk: int = TGAIN_TRK_RESET
 
 

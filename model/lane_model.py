@@ -14,7 +14,7 @@ frame on.
 """
 
 from lane_back import LaneBackEnd, LOCK_TH_DEFAULT
-from lane_front import FrontConfig, LaneFrontEnd
+from lane_front import FrontConfig, LaneFrontEnd, TGAIN_ACQ_RESET
 from matched_filter_coefficients import matched_filter_words
 from resampler_coefficients import resampler_words
 
@@ -38,18 +38,41 @@ def decision_delay_frames(word_count):
 # Lane
 # -----------------------------------------------------------------------------
 
+# Bits held after TRACK entry, in symbols
+TRACK_BLANK = {"eco": 128, "frozen": 0}
+
+
 class LaneModel:
+    """One lane, by default the ECO lane with the recommended register setting.
+
+    version "eco" holds the bits of the first 128 symbols in TRACK, and the
+    default FrontConfig carries TGAIN_ACQ 0xD2. version "frozen" is the lane
+    of release 1.1, bit-true to its RTL when the configuration holds the reset
+    value of TGAIN_ACQ::
+
+        LaneModel(FrontConfig(..., tgain_acq=TGAIN_ACQ_RESET), version="frozen")
+
+    Without cfg the frozen version takes that setting by itself. An explicit
+    track_blank overrides the version's hold. half_symbol_kick, lock_windows
+    above 1, exit_windows above 1 and exit_th are changes studied in the model
+    only (runs 27 and 28) and are off by default.
+    """
+
     def __init__(self, cfg=None, lock_th=LOCK_TH_DEFAULT, resampler=None, matched=None,
-                 half_symbol_kick=None, lock_windows=1, track_blank=0):
-        self.cfg = cfg if cfg is not None else FrontConfig()
+                 half_symbol_kick=None, lock_windows=1, track_blank=None, exit_windows=1,
+                 exit_th=None, version="eco"):
+        if version not in TRACK_BLANK:
+            raise ValueError(f"unknown lane version {version!r}")
+        if cfg is None:
+            cfg = FrontConfig() if version == "eco" else FrontConfig(tgain_acq=TGAIN_ACQ_RESET)
+        self.cfg = cfg
+        self.version = version
         matched = matched if matched is not None else matched_filter_words()
         resampler = resampler if resampler is not None else resampler_words()
         self.front = LaneFrontEnd(self.cfg, resampler)
-        self.back = LaneBackEnd(matched, lock_th, lock_windows)
-        # Proposed changes, not in the RTL. The defaults keep the model
-        # bit-true to it.
+        self.back = LaneBackEnd(matched, lock_th, lock_windows, exit_windows, exit_th)
         self.half_symbol_kick = half_symbol_kick
-        self.track_blank = track_blank
+        self.track_blank = TRACK_BLANK[version] if track_blank is None else track_blank
         self.kicks = 0
         self.track_symbols = 0
         self.delay = decision_delay_frames(len(self.back.matched_filter.taps))
@@ -82,6 +105,9 @@ class LaneModel:
                 self.lock_frame = self.frame
                 self.lock_symbol = self.symbols
             self.front.tracking = self.tracking
+            # Lock changes only at window ends, so a hold of 128 symbols ends
+            # exactly at the first window end that keeps the lane in TRACK.
+            # The RTL needs one flop for it.
             self.track_symbols = self.track_symbols + 1 if self.tracking else 0
             blanked = self.track_symbols <= self.track_blank
             if self.tracking and record["bit"] is not None and not blanked:
@@ -102,9 +128,9 @@ class LaneModel:
         return record["window"] is not None and record["window"] < self.half_symbol_kick
 
 
-def demodulate(adc_i, adc_q, cfg=None, lock_th=LOCK_TH_DEFAULT):
+def demodulate(adc_i, adc_q, cfg=None, lock_th=LOCK_TH_DEFAULT, version="eco"):
     """Run a whole record; return (bits, lane) with the lane for inspection."""
-    lane = LaneModel(cfg, lock_th)
+    lane = LaneModel(cfg, lock_th, version=version)
     bits = []
     for sample_i, sample_q in zip(adc_i, adc_q):
         bits.extend(lane.step(int(sample_i), int(sample_q)))

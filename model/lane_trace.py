@@ -114,6 +114,18 @@ def traced_lane(cfg, **options):
     return lane, symbols
 
 
+def parse_options(items, version="eco"):
+    """Options given as name=value, with the reset TGAIN_ACQ for the frozen lane."""
+    options = {}
+    for item in items:
+        name, value = item.split("=")
+        options[name] = int(value, 0)
+    options["version"] = version
+    if version == "frozen":
+        options.setdefault("tgain_acq", lane_front.TGAIN_ACQ_RESET)
+    return options
+
+
 def split_options(options):
     """Register settings (FrontConfig fields) apart from lane model options."""
     fields = lane_front.FrontConfig.__dataclass_fields__
@@ -187,6 +199,7 @@ def start_state(lane_index, start, symbols, case, data, truth, options=None):
         errors[min(symbol, len(trace)) - 1] += 1
     length = min(len(timing), len(trace), symbols)
     return dict(lock_symbol=-1 if lane.lock_symbol is None else lane.lock_symbol,
+                first_bit=int(emitted_at[0]) if len(emitted_at) else -1,
                 kicks=lane.kicks,
                 bits=len(received), error_count=int(flags.sum()),
                 timing=timing[:length].astype(np.float32),
