@@ -175,57 +175,114 @@ and leave no margin.
 
 The figures of this section come from the bit-true lane model, which equals
 the lane RTL on every resampler output, decision and bit where the two were
-compared (runs 05 and 07), run by the scripts of commit 95f762e (run 27).
-They are for 2 Msym/s with the reset gains and ``LOCK_TH`` 104. Acquisition is counted in symbols from the lane's first
-sample to its entry into TRACK, which falls only at the end of a 128-symbol
-lock window. It was measured with ``model/acquisition_study.py --step 5``,
-which starts the lane on every fifth sample of the workload record (8 dB,
-Es/N0 19.6 dB) for each of its three carriers and runs 600 symbols. The
-results are listed below.
+compared (runs 05 and 07). They are given for the lane of release 1.1 and for
+the lane of the functional ECO, which emits no bit for the first 128 symbols
+after it enters TRACK and runs with ``TGAIN_ACQ`` at its recommended value.
+All of them were made in run 28, and the release 1.1 figures equal those of
+run 27. They are for 2 Msym/s with ``LOCK_TH`` 104 and the other gains at
+their reset values.
 
-==========================================  ======================
-Figure (8,640 starts)                       Value
-==========================================  ======================
-acquisition, median                         128 symbols (64 us)
-acquisition, 99th percentile                512 symbols (256 us)
-no lock after 600 symbols                   34 starts (0.39%)
-starts failing                              246 starts (2.85%)
-==========================================  ======================
+``TGAIN_ACQ`` keeps its reset value 0xD3 in silicon. Software must write the
+recommended value before it sets ``LANE_RUN`` and again after every soft
+reset, which returns the register to 0xD3. The setting is given below.
 
-A start fails when the lane has no lock, or fewer than 64 bits, after 600
-symbols, or when any bit after lock is wrong. The failing starts come from
-the weak pull of the timing detector near half a symbol and from bits that
-were decided before lock (design review row C5).
+=============  ======  ===========  ===================================================
+Register       Reset   Recommended  Reason
+=============  ======  ===========  ===================================================
+``TGAIN_ACQ``  0xD3    0xD2         doubles the timing kick in ACQUIRE to 1/8 CIC
+                                    sample, so a lane started near half a symbol from
+                                    lock does not hang there
+=============  ======  ===========  ===================================================
+
+Acquisition is counted in symbols from the lane's first sample to its entry
+into TRACK, which falls only at the end of a 128-symbol lock window, and the
+first bit at the symbol in which it leaves the lane. Both were measured with
+``model/acquisition_study.py --step 5``, which starts the lane on every fifth
+sample of the workload record (8 dB, Es/N0 19.6 dB) for each of its three
+carriers and runs 600 symbols. A start fails when the lane has no lock, or
+fewer than 64 bits, after 600 symbols, or when any bit after lock is wrong.
+The results are listed below.
+
+=====================================  =====================  =====================
+Figure (8,640 starts)                  Release 1.1            ECO lane
+=====================================  =====================  =====================
+TRACK entry, median                    128 symbols (64 us)    128 symbols (64 us)
+TRACK entry, 99th percentile           512 symbols (256 us)   384 symbols (192 us)
+first bit, median                      128 symbols (64 us)    256 symbols (128 us)
+first bit, 99th percentile             512 symbols (256 us)   512 symbols (256 us)
+no lock after 600 symbols              34                     1
+lock, but fewer than 64 bits           0                      17
+wrong bits after lock                  212                    3
+starts failing                         246 (2.85%)            21 (0.24%)
+=====================================  =====================  =====================
+
+The failing starts of release 1.1 come from the weak pull of the timing
+detector near half a symbol and from bits that were decided before lock
+(design review row C5). In the ECO lane every first bit leaves exactly 128
+symbols after a TRACK entry, at the first lock-window end that keeps the lane
+in TRACK. The 17 starts with lock but too few bits had not yet come through
+the hold after 600 symbols.
 
 The bit-error rate was measured with ``model/ber_sweep.py`` on a single
 carrier in white noise, 16 runs of 13,000 symbols per point, leaving out the
 first 600 bits after lock. Es/N0 is the carrier's power over the noise
 density times the symbol period, so the bench's ratio over the 28.8 MHz band
-is Es/N0 - 11.6 dB, and Eb equals Es. The theory column is the usual
-approximation for coherent GMSK, Pb = Q(sqrt(2 alpha Eb/N0)) with alpha 0.68
-for BT 0.25. The detector decodes differentially, which makes about twice as
-many errors, 2 Pb. The measured rates are listed below beside both.
+is Es/N0 - 11.6 dB, and Eb equals Es. The usual approximation for coherent
+GMSK is Pb = Q(sqrt(2 alpha Eb/N0)) with alpha 0.68 for BT 0.25. The detector
+decodes differentially, which makes about twice as many errors, so the rates
+of both lanes are listed below beside 2 Pb. Bits counts the bits delivered
+and compared, and lost counts the lane's returns from TRACK to ACQUIRE over
+the 16 runs of a point.
 
-======  ========  ======  ==============  ========  ==========  =========
-Es/N0   Bits      Errors  BER             Pb        2 Pb        Lock lost
-======  ========  ======  ==============  ========  ==========  =========
-6 dB    117,269   6,748   5.8e-2          1.0e-2    2.0e-2      192
-8 dB    149,506   3,791   2.5e-2          1.7e-3    3.4e-3      109
-10 dB   165,534   3,687   2.2e-2          1.1e-4    2.3e-4      109
-12 dB   191,735   191     1.0e-3          1.7e-6    3.4e-6      6
-14 dB   194,805   0       below 1.5e-5    2.5e-9    5.1e-9      0
-16 dB   195,443   0       below 1.5e-5    9.3e-14   1.9e-13     1
-18 dB   195,444   0       below 1.5e-5    9.9e-21   2.0e-20     0
-20 dB   195,443   0       below 1.5e-5    1.0e-31   2.0e-31     0
-======  ========  ======  ==============  ========  ==========  =========
+======  ==========  ========  ==============  ======  ========  ==============  ======
+Es/N0   2 Pb        1.1 bits  1.1 BER         1.1     ECO bits  ECO BER         ECO
+                                              lost                              lost
+======  ==========  ========  ==============  ======  ========  ==============  ======
+6 dB    2.0e-2      117,269   5.8e-2          192     111,289   4.2e-2          176
+8 dB    3.4e-3      149,506   2.5e-2          109     140,894   2.4e-2          115
+10 dB   2.3e-4      165,534   2.2e-2          109     174,566   7.8e-3          46
+12 dB   3.4e-6      191,735   1.0e-3          6       193,010   1.2e-4          0
+14 dB   5.1e-9      194,805   below 1.5e-5    0       192,884   below 1.6e-5    1
+16 dB   1.9e-13     195,443   below 1.5e-5    1       193,652   below 1.5e-5    0
+18 dB   2.0e-20     195,444   below 1.5e-5    0       194,036   below 1.5e-5    0
+20 dB   2.0e-31     195,443   below 1.5e-5    0       193,907   below 1.5e-5    0
+======  ==========  ========  ==============  ======  ========  ==============  ======
 
-A bound is the 95% upper limit for no error. Lock lost counts the lane's
-returns from TRACK to ACQUIRE over the 16 runs of a point. Below 14 dB the
-rate is set by losses of lock and symbol slips of the loops, not by the
-detector, and the errors come in bursts. From 14 dB up no error was found
-in about 195,000 bits per point. The failing starts of the workload at
-19.6 dB are therefore acquisition failures, and the lane failed from as many
-starts with the neighbouring carriers left out of the record.
+A bound is the 95% upper limit for no error. From 14 dB up neither lane made
+an error in about 193,000 bits per point. The failing starts of the workload
+at 19.6 dB are therefore acquisition failures, and release 1.1's lane failed
+from as many starts with the neighbouring carriers left out of the record
+(run 27). Below 12 dB the rate of both lanes is set by losses of lock and
+symbol slips of the loops, and the errors come in bursts. The ECO lane lost
+no lock at 12 dB, so its rate there is not caused by losses of lock, and that
+cause was not studied.
+
+The ECO lane leaves TRACK at the end of the first lock window whose count is
+below ``LOCK_TH``, as release 1.1 does. Hysteresis on that exit was tried in
+the model with three rules: two consecutive failing windows, or a lower
+threshold compared only in TRACK, at 100 or at 96. Noise alone reaches a
+count of 100 in 1.6% of windows and 96 in 12%. A rule would have been adopted
+only if it lowered the error rate from 8 to 12 dB without adding failing
+starts. None did, so the ECO lane has no hysteresis. The figures are listed
+below. The last column gives the bits that the lane emits after the carrier
+ends until it leaves TRACK, over 16 runs at 20 dB with the end placed
+anywhere in a lock window. About 33 of them were decided before the end.
+
+=========================  ========  ========  ========  =========  ========  ==========
+Exit from TRACK            BER       BER       BER       Lost       Failing   Bits after
+                           8 dB      10 dB     12 dB     8, 10 dB   starts    end, mean
+                                                                              (max)
+=========================  ========  ========  ========  =========  ========  ==========
+one window below 104       2.4e-2    7.8e-3    1.2e-4    115, 46    21        150 (218)
+two windows below 104      2.7e-2    9.8e-3    1.2e-4    77, 29     38        278 (346)
+one window below 100       2.8e-2    2.7e-3    1.2e-4    92, 20     19        174 (219)
+one window below 96        3.1e-2    7.2e-3    1.2e-4    89, 28     20        214 (359)
+=========================  ========  ========  ========  =========  ========  ==========
+
+The lower thresholds keep the failing starts and lower the rate at 10 dB, but
+every rule raises it at 8 dB. A lane that stays in TRACK through a failing
+window delivers 9 to 15% more bits there, and those bits carry more than
+their share of the errors.
 
 3 Memories
 ==========
