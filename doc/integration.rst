@@ -110,6 +110,37 @@ tree replace that path. On the build of run 24, flat timing through the lanes'
 corner and removal +0.724 ns at the fast corner, and the lane views read
 0.057 to 0.196 ns more slack than flat timing at that pin.
 
+3.3 Lane Bring-Up
+-----------------
+
+A lane is brought up over SPI in the following order. The register fields are
+given in the interface specification, sections 6 and 7.
+
+#. Set ``LANE_ON[k]``, which starts the lane clock.
+#. Write ``FREQ``, ``DECIM`` and ``RSTEP``, each with its highest byte last.
+#. Write ``TGAIN_ACQ`` with 0xD2.
+#. Load the coefficients while the lane is in OFF.
+#. Set ``LANE_RUN[k]``. The lane enters ACQUIRE, and TRACK once locked. Its
+   lock pin rises at TRACK entry, and its first bits follow 128 symbols later
+   (interface section 4.2).
+
+The lane ECO to release 1.1 keeps the reset value of ``TGAIN_ACQ`` at 0xD3.
+Bit 0 of the register is a flop that resets to 1, and a reset value of 0 would
+invert that flop's input logic and both cones that read it, the timing loop and
+the register read, which is more than the ECO changes. The recommended value
+0xD2 doubles the timing kick in ACQUIRE to 1/8 CIC sample. A lane that starts
+about half a symbol off the right timing, where the timing detector hardly
+pulls, then no longer hangs there for hundreds of symbols. In the lane model's
+sweep of 8,640 workload starts (run 27) the bit hold leaves 21 starts failing
+with 0xD2 and 137 starts without bits after 600 symbols with 0xD3.
+
+A soft reset returns ``TGAIN_ACQ`` to 0xD3 together with every other lane
+register, so it must be written again after every soft reset. A lane whose
+``run`` input stays high restarts in ACQUIRE at once and takes the write a few
+frames later. Where the restart must behave exactly as a bring-up,
+``LANE_RUN[k]`` is cleared, steps 2 and 3 are repeated and ``LANE_RUN[k]`` is
+set again. The coefficients survive the soft reset.
+
 4 Clocks and Data Buses
 =======================
 

@@ -111,11 +111,12 @@ output valid before the sampling edge  15 ns
 output held after the sampling edge    0 ns
 =====================================  =========  ===
 
-A lane emits bits only in TRACK, and the packer takes bits only from a lane whose
-``run`` input is high. At 2 Msym/s a lane emits one bit per 57.6 core cycles on
-average, which is 17.36 bits per 1,000 core cycles per lane and 52.08 at three
-lanes. Once a lane is in TRACK its bits equal the transmitted data bits in order.
-The latency from the ADC bus to the output bus is not specified.
+A lane emits bits only in TRACK and only after its bit hold (section 4.2), and
+the packer takes bits only from a lane whose ``run`` input is high. At 2 Msym/s
+a lane emits one bit per 57.6 core cycles on average, which is 17.36 bits per
+1,000 core cycles per lane and 52.08 at three lanes. Once a lane has left its
+hold its bits equal the transmitted data bits in order. The latency from the
+ADC bus to the output bus is not specified.
 
 A lane's partial byte and FIFO are cleared when its ``run`` input falls and when
 its soft reset is written. Bits that have not yet left on the bus are then lost.
@@ -129,6 +130,66 @@ and they hold the value left there until the edge that launches the next byte.
 That value is not defined and must be ignored. While ``rst_n`` is low, and
 after a chip reset until the first byte, ``out_valid``, ``out_lane`` and
 ``out_data`` are low, as are ``adc_clk`` and ``out_clk`` (section 2).
+
+4.2 Bit Hold
+------------
+
+Release 1.1 with the lane ECO holds back a lane's bits for the first 128
+symbols after the lane enters TRACK, so every bit that leaves a lane was
+decided with the tracking gains. The lock detector judges windows of 128
+symbols, and the lane enters and leaves TRACK only at the end of a window. The
+hold therefore ends at the first window end at which the lane stays in TRACK,
+and the lane's first bit leaves with the last symbol of that window. The lock
+pin and ``LOCK_IDLE[k]`` rise at TRACK entry as in release 1.1, so they lead
+the first bit by 128 symbols. ``BIT_COUNT`` counts only the bits that leave the
+lane, so it reads 0 throughout the first hold after a start.
+
+The sequence is listed below, with cycle 0 the core cycle in which the lock
+detector reports lock at the end of a window in ACQUIRE. The core cycles were
+measured in the runs ``test=workload``, ``test=lane_control``,
+``test=reset_soft`` (seed 2) and ``test=low_rate`` of the ECO bench on the
+patched RTL, with a probe of the lane's nets added to the simulation (testbench
+document, section 9.5).
+
+=========================================================  =========================================
+Event                                                      Core cycle
+=========================================================  =========================================
+lane enters TRACK, its ``lock`` pin and ``LOCK_IDLE[k]``   1, and ``lock[k]`` within four cycles
+rise                                                       more (section 6.5)
+the next window ends with lock, and the hold ends          128 symbol periods later, 7,359 to 7,375
+                                                           cycles after the lane's ``lock`` pin at
+                                                           2 Msym/s
+first ``bit_valid`` of the lane                            4 cycles after the hold ends, which is
+                                                           7,363 to 7,379 cycles after the lane's
+                                                           ``lock`` pin at 2 Msym/s (127.83 to
+                                                           128.11 symbol periods) and 147,523 cycles
+                                                           at 0.1 Msym/s (128.06 symbol periods)
+first byte of the lane at the board                        135.00 to 135.41 symbol periods after
+                                                           ``lock[k]`` rises, in every run of the
+                                                           ECO bench
+=========================================================  =========================================
+
+The symbol period varies with the timing loop, so the cycle of the first bit
+varies by a few cycles around 128 symbol periods. A lane can leave the hold
+early in three ways, which are listed below. In none of them does the lane
+emit a bit, and its next entry into TRACK starts a new hold of 128 symbols.
+
+==================================  ============================================================
+Event inside the hold               Outcome
+==================================  ============================================================
+window end without lock             The lane returns to ACQUIRE, and its ``lock`` pin falls one
+                                    cycle after the lock detector (``lock[k]`` within four
+                                    cycles more). ``STATUS`` reads 0x02 and ``BIT_COUNT`` keeps
+                                    its value.
+``run`` falls in cycle 0            STOPPING from cycle 1 and the ``lock`` pin low from cycle 1,
+(``LANE_RUN[k]`` or ``LANE_ON[k]``  as in section 6.6. A new start begins in ACQUIRE.
+cleared)
+``SOFT_RESET[k]`` written           The lane's ``rst_n`` pin is low from one cycle after the
+                                    soft reset flop rises (section 6.2) and the ``lock`` pin
+                                    falls with it. Every lane register returns to its reset
+                                    value, ``TGAIN_ACQ`` included. A lane whose ``run`` input is
+                                    still high starts again in ACQUIRE.
+==================================  ============================================================
 
 5 SPI
 =====
@@ -285,7 +346,8 @@ again before the lane runs.
 ----------
 
 ``lock[k]`` and ``LOCK_IDLE[k]`` are high while lane k's carrier lock detector
-reports lock. They are low unless the lane is in ACQUIRE or TRACK. The lock pins
+reports lock, through the bit hold of section 4.2 too. They are low unless the
+lane is in ACQUIRE or TRACK. The lock pins
 are static status outputs with no timing relation to a board clock. A pin
 follows its lane's lock flag within four core cycles (34.7 ns) into a 10 pF
 board load.
@@ -405,8 +467,12 @@ Offset   Name           Acc.  Reset      Meaning
 
 The reset values of the gain registers are given in the lane front-end document,
 and that of ``LOCK_TH`` in the lane back-end document. They are the recommended
-settings for 0.1 to 2 Msym/s, so software normally writes only ``FREQ``,
-``DECIM``, ``RSTEP`` and the coefficients.
+settings for 0.1 to 2 Msym/s, except that of ``TGAIN_ACQ``. With the lane ECO
+to release 1.1 the recommended ``TGAIN_ACQ`` is 0xD2, while the register still
+resets to 0xD3. Software therefore writes ``FREQ``, ``DECIM``, ``RSTEP``,
+``TGAIN_ACQ`` and the coefficients before it sets ``LANE_RUN[k]``, and writes
+``TGAIN_ACQ`` again after every soft reset of the lane (integration notes,
+section 3.3).
 
 The state codes in ``STATUS`` are 0 for OFF, 1 for ACQUIRE, 2 for TRACK, 3 for
 STOPPING and 4 for BIST.

@@ -1057,3 +1057,290 @@ pass.
 * The scan capture mode is not simulated by this bench.
 * The sign-off gate-level and coverage checks have not been run on the bench
   of commit 15b3aa9.
+
+9 Bench of the Lane ECO
+=======================
+
+The functional ECO to release 1.1 (bit hold after TRACK entry, ``TGAIN_ACQ``
+written to 0xD2) has a bench of its own, made from the bench above so that
+release 1.1's bench and cases stay as they are. ``make eco-sources`` copies
+``rtl/`` and ``tb/`` to ``build/eco/src`` and applies the patches in ``eco/``
+in name order, ``lane_rtl.patch`` to the RTL and ``bench.patch`` to
+``tb/singida_tb.sv``. The files are listed in the following table.
+
+===============================  =========================================================
+File                             Contents
+===============================  =========================================================
+``eco/lane_rtl.patch``           the lane change (interface section 4.2)
+``eco/bench.patch``              the bench change, this section
+``tests/cases_eco/``             ECO cases, written by ``python3 model/bench_cases.py``
+``designs/lane_eco.json``        the lane's design file, every RTL and bench file taken
+                                 from ``build/eco/src``, data ``tests/cases_eco``
+``designs/chip_eco.json``        the same for the chip
+===============================  =========================================================
+
+The design files keep the twelve runs of release 1.1 with the same plusargs,
+and the new checks are phases of those runs. As in release 1.1 the design
+files leave the probes of section 4 out, and ``scripts/run_bench.sh`` binds
+them when ``BENCH_SOURCE=build/eco/src`` is set.
+
+9.1 Cases
+---------
+
+``bench_cases.py`` takes ``--lane eco`` (the default) or ``--lane frozen``. Both
+write the same records, bits and configurations from the same seeds. The lane
+state and the start samples come from the lane model of the chosen lane. The
+ECO lane is the model with ``track_blank=128`` and ``TGAIN_ACQ`` 0xD2, and its
+files go to ``tests/cases_eco`` with a first line that names the command,
+together with their own copy of the coefficient image. ``--lane frozen``
+rewrites ``tests/cases``, and every file it wrote was found equal to the
+committed one.
+
+Because of the hold, lanes 0 and 2 of the workload run send their 96th bit at
+samples 7,009 and 7,025 after the restart in the lane model, after the first
+state checks of section 5.3, so the checks come later.
+Two checks are added for the timing kick. The checks are listed in the
+following table, with the sample count after the restart at which each read
+starts.
+
+==========  ========================================  ============================================
+Case        Release 1.1                               ECO
+==========  ========================================  ============================================
+workload    lanes 0, 1, 2 at 6,000, 6,500, 7,000      lanes 0, 1, 2 at 7,500, 8,000, 8,500
+            and at 11,000, 11,500, 12,000             and at 12,500, 13,000, 13,500
+            lane 0 at 14,500                          lane 0 at 16,000
+            none                                      lane 0's configuration at 1,300 with
+                                                      ``TGAIN_ACQ`` 0xD3 and at 1,800 with 0xD2
+mid_rate    lane 2 at 28,000, lane 0 at 31,000        lane 2 at 36,000, lane 0 at 39,000
+==========  ========================================  ============================================
+
+The ECO start samples of the workload are 0, 1,800, 3,600, 5,400, 7,200, 9,000,
+10,800 and 12,600. The runs other than the two starts of section 9.4 keep
+starting their lanes on this list. The fix does not make every start clean:
+in the lane model 21 of 8,640 workload starts still fail with the hold and
+``TGAIN_ACQ`` 0xD2 (run 27).
+
+9.2 Bring-Up
+------------
+
+Every lane bring-up writes ``TGAIN_ACQ`` with 0xD2 after ``FREQ``, ``DECIM``
+and ``RSTEP`` and before ``LANE_RUN`` (integration notes, section 3.3). After a
+soft reset a lane that the bench stops, programs and starts again gets the same
+write. A lane that restarts on its own, with its ``run`` input still high, gets
+it right after the four accesses of section 5.9, or right after the soft reset
+of section 5.7.1. Such a lane runs its first symbols at 0xD3.
+
+9.3 Checks
+----------
+
+The checks added to the twelve runs are listed in the following table. Every
+check of release 1.1's bench is kept.
+
+=====================  ================  ==========================================================
+Check                  Run               Rule
+=====================  ================  ==========================================================
+first byte             every run but     The first byte of every session of a lane must reach the
+                       ``spi``           board 134 to 137 symbol periods after the last rise of the
+                                         lane's lock pad, which is the hold and seven more bits.
+                                         The run fails if no first byte was timed.
+``TGAIN_ACQ``          ``spi``           Every lane reads 0xD3 after reset, 0xD2 after it is
+read-back                                written, and 0xD3 again after that is written.
+timing kicks           ``workload``      After the restart of section 5.3, lane 1 runs on lane 0's
+                                         configuration at 0xD3 beside lane 0 at 0xD2. ``FREQ_EST``
+                                         of lane 1 at sample 1,300 and of lane 0 at sample 1,800,
+                                         both in ACQUIRE, must equal the model of its own setting.
+                                         The generator asserts that the model values of the two
+                                         settings share no value in either window.
+loss of lock in the    ``workload``      Lane 2 is started on sample 8,487 at 0xD3 (section 9.4) and
+hold                                     lane 1 on sample 9,980 at 0xD2. Lane 1 locks and loses lock
+                                         at the next window end. ``BIT_COUNT`` must then read 0 and
+                                         ``STATUS`` 0x02. After the lane locks again it must read
+                                         ``STATUS`` 0x05, ``BIT_COUNT`` 0 and its lock bit high and
+                                         idle bit low in ``LOCK_IDLE``, and both lanes must align
+                                         and carry 96 bits.
+stop in the hold       ``lane_control``  Lane 0, restarted, is checked as above 32 symbols after its
+                                         lock, then stopped. It must stay silent with its lock pad
+                                         low, read ``STATUS`` 0 and show idle and no lock in
+                                         ``LOCK_IDLE``, and align after its next start.
+soft reset in the      ``reset_soft``    After its own soft reset of section 5.9, lane 0 is checked
+hold                                     as above 32 symbols after its lock and reset again. It must
+                                         stay silent with its lock pad low for 100 symbols and read
+                                         ``TGAIN_ACQ`` 0xD3 and ``BIT_COUNT`` 0. It is then stopped,
+                                         programmed and started, and must align.
+throughput             ``workload``      The full-load window opens once every lane has sent 96 bits,
+                                         after the hold, and its rate must reach 51.8 bits per 1,000
+                                         cycles as in section 5.3.
+=====================  ================  ==========================================================
+
+Each new check was seen to fail on a bad input. On release 1.1's RTL every
+first byte came 7.0 to 7.4 symbol periods after the lock pad (section 9.4). With
+``TGAIN_ACQ_RESET`` set to 0xD2 in a copy of the patched ``lane_regs.sv`` the
+spi run failed on the reset value of every lane. With the bench writing 0xD2 to
+the mirror lane in place of 0xD3 the workload run failed on its kick check:
+
+.. code-block:: text
+
+   BENCH FAIL lane 1 FREQ_EST aaa1ab at sample 1300 is none of the model's aab2ab to aab2ab at 2411473.6 ns
+
+9.4 Start at Sample 8,487
+-------------------------
+
+Lane 2 started on record sample 8,487 (run 07's start) locks 0.36 symbol off
+the right timing, and release 1.1's lane at ``TGAIN_ACQ`` 0xD3 emits 12 wrong
+bits in the next 64 symbols (run 27). With 0xD2 the same lane decodes this
+start without error in the lane model, so the workload run starts lane 2 there
+at 0xD3, and the start shows the hold alone. The ECO lane holds those bits back
+and sends its first bit 128 symbols after lock, and the run passes.
+
+The ECO bench was built once on release 1.1's RTL, with the probes of section
+4, by pointing ``scripts/run_bench.sh`` at a folder whose ``rtl`` links to the
+project's ``rtl/`` and whose ``tb`` links to ``build/eco/src/tb``.
+
+.. code-block:: sh
+
+   make eco-sources
+   mkdir -p build/eco/bench/frozen_rtl
+   ln -sfn "$PWD/rtl" build/eco/bench/frozen_rtl/rtl
+   ln -sfn "$PWD/build/eco/src/tb" build/eco/bench/frozen_rtl/tb
+   BENCH_SOURCE=build/eco/bench/frozen_rtl BENCH_WORK=build/eco/bench/frozen_rtl/work \
+       scripts/run_bench.sh test=workload
+
+The workload run failed with 33 reports. Its first bytes came 7.2 to 7.4
+symbols after lock, its state checks read ``BIT_COUNT`` 128 or 129 above the
+model, and lane 2's session from sample 8,487 printed the lines below. The receiver prints 8
+reports per lane, and bits 43, 44, 47, 48, 51, 52, 56 and 57 are the first 8 of
+the model's 12 wrong bits of this start.
+
+.. code-block:: text
+
+   BENCH FAIL lane 2 first byte 7.22 symbols after lock at 3010289.1 ns
+   BENCH FAIL lane 2 bit 43 of session 2 is 0 at 3030287.8 ns
+   BENCH FAIL lane 2 bit 44 of session 2 is 1 at 3030287.8 ns
+   BENCH FAIL lane 2 bit 47 of session 2 is 0 at 3030287.8 ns
+   BENCH FAIL lane 2 bit 48 of session 2 is 1 at 3034315.3 ns
+   BENCH FAIL lane 2 bit 51 of session 2 is 0 at 3034315.3 ns
+   BENCH FAIL lane 2 bit 52 of session 2 is 1 at 3034315.3 ns
+   BENCH FAIL lane 2 bit 56 of session 2 is 0 at 3038342.9 ns
+   BENCH FAIL lane 2 bit 57 of session 2 is 1 at 3038342.9 ns
+   BENCH FAIL
+
+The twelve runs were also made on release 1.1's RTL without the probes, and
+every one failed but ``test=spi``, which starts no lane.
+
+9.5 Results
+-----------
+
+The lane and chip configurations of the ECO were run with the following
+commands on the patched copies of commit fcb3337.
+
+.. code-block:: sh
+
+   signoff run signoff/lane_eco.toml --only design,bench -j 4 --out build/eco/bench/lane
+   signoff run signoff/lane_eco.toml --only mutants,coverage -j 4 --out build/eco/bench/lane
+   signoff run signoff/chip_eco.toml --only design,bench -j 4 --out build/eco/bench/chip
+   signoff run signoff/chip_eco.toml --only mutants,coverage -j 4 --out build/eco/bench/chip
+
+The results are given in the following table.
+
+===========  ==========================================  ==========================================
+Check        lane_eco                                    chip_eco
+===========  ==========================================  ==========================================
+design       pass                                        pass
+bench        pass, twelve runs, 45 s together            pass, twelve runs, 46 s together
+coverage     pass, lines 99.48%, branches 99.29%         pass, lines 99.21%, branches 99.09%
+mutants,     24 of 30, 4 equivalent, fails the bar of    23 of 30, 1 equivalent, open on the
+all modules  26 of 30                                    pending list against the bar of 26 of 30
+mutants,     19 of 20, 2 equivalent, passes the bar of   19 of 20, 2 equivalent, 1 set aside,
+control      14 of 20                                    passes the bar of 14 of 20
+===========  ==========================================  ==========================================
+
+The machine ran at a load of 10 to 15 on its 15 cores during these runs. The
+twelve runs built with ``scripts/run_bench.sh``'s options took 55.8 s together,
+four at a time, against 51.7 s for release 1.1's bench on its RTL in the same
+conditions, so the hold adds about 8%. On a quiet machine release 1.1's runs
+took 26.7 s together (section 8).
+
+The lane's survivors in the draw of all modules are listed in the following
+table. The draw takes the patched copies under ``build/eco/src``, so it differs
+from release 1.1's draw of section 8.1. None of the survivors is in the changed
+logic, and mutant 12 (``hold_released`` inverted) was caught by
+``test=test_mode``.
+
+======  ===============================================  ================================================
+Mutant  Change                                           Reason it survives
+======  ===============================================  ================================================
+11      coefficient SRAM ``read_pending`` stuck at 1     the SRAM model changes ``A_DOUT`` only on a
+                                                         read, as lane mutant 11 of section 8.1
+13, 14  sample and survivor SRAM read register never     it is used only after a read has loaded it, as
+        reset                                            lane mutant 12 of section 8.1
+17      timing detector ``total`` bit 20 stuck at 1 in   it differs only when the two phase turns cancel
+        ``total != 0``                                   exactly with a nonzero difference, which no run
+                                                         produced
+20      matched filter ``partial_valid`` never reset     it differs only after a reset, which clears
+                                                         the partial products, so the one product it
+                                                         lets through is zero
+29      sample buffer address bit 6 set at ``start``     only the SRAM address changes, while the SRAM
+                                                         is not enabled, as in section 8.1
+======  ===============================================  ================================================
+
+In the control draw lane mutant 98 (matched filter ``product_valid`` stuck at 0
+in the accumulator select) survives, the same change as mutant 99 of section
+8.1.
+
+The chip's draw gives 23 of 30 as release 1.1's did. Its survivors are the
+changes of section 8.1 apart from one, and they are listed in the following
+table with the release 1.1 mutant of the same change.
+
+======  ===============================================  =====================================
+Mutant  Change                                           Release 1.1 (section 8.1)
+======  ===============================================  =====================================
+2       lane 2 resampler ``advance`` never reset         2
+5       lane 1 Viterbi ``decisions`` never reset         none, ``start`` clears it before its
+                                                         first use
+6       packer stage data loaded on every strobe         6
+9       lane 1 ``lane_quiet`` ignores ``reg_busy``       9
+15      ``OUT_OVERFLOW`` read never decoded as its       14
+        clear
+19      lane 1 STOPPING counter bit 0 inverted           18
+27      lane 0 gate-enable flop stuck at 1               26
+======  ===============================================  =====================================
+
+In the chip's control draw mutant 90 (lane 2 resampler ``finishing && run``
+inverted) survives as in release 1.1.
+
+The twelve runs also passed with the probes of section 4 bound, with the
+following command. The build took 118.7 s and the runs 55.5 s. Every checked
+carrier decision reached the mixer output in 7 cycles, and no lane clock edge,
+``idle`` value or SRAM enable differed from the model.
+
+.. code-block:: sh
+
+   BENCH_SOURCE=build/eco/src BENCH_WORK=build/eco/bench/probes scripts/run_bench.sh
+
+The cycle figures of interface section 4.2 were measured with a probe module
+bound into the ECO bench for that purpose alone, which printed the cycles of
+each lane's ``lock_detect``, ``lock``, hold flop and first ``bit_valid``. It
+ran in ``test=workload``, ``test=lane_control``, ``test=reset_soft`` (seed 2)
+and ``test=low_rate`` on the patched RTL, and it is not part of the bench.
+
+The emitted bits of the patched lane were also compared once with the lane
+model, outside the bench. ``tests/unit/lane/tb_back_lane.sv``, with its trace
+extended by the lane's ``bit_valid``, ran the patched lane on the workload
+record from eight starts (lanes 0 to 2 from sample 6,196, lane 2 from 8,487,
+lane 1 from 9,980 and 8,160, lane 0 from 510 and 205). For every Viterbi bit
+the lane emitted it exactly when the model with ``track_blank=128`` and
+``TGAIN_ACQ`` 0xD2 did, first bit included. Release 1.1's lane, run the same
+way on lane 2 from sample 8,487, emitted 128 bits before the model's first. The lane unit benches of
+``tests/unit/lane/run.sh``, run on a copy of the patched RTL, passed with the
+same lint warnings as release 1.1.
+
+9.6 Open Items
+--------------
+
+* The lane's mutant bar is not met in the draw of all modules (24 of 30
+  against 26), for the reasons of section 9.5. The chip's draw stays 3 short
+  of its bar as in release 1.1.
+* The ECO bench has not been run at gate level, with the fault patches of
+  section 6, or from random starts beyond the three runs of the design file.
+* A lane that restarts on its own after a soft reset runs its first symbols at
+  ``TGAIN_ACQ`` 0xD3, which the lane model's start samples do not cover.
