@@ -70,11 +70,9 @@ CASES = {
 # Lane versions
 # -----------------------------------------------------------------------------
 
-TGAIN_ACQ_RECOMMENDED = 0xD2
-
-LANES = {
-    "frozen": dict(tgain_acq=lane_front.TGAIN_ACQ_RESET, track_blank=0),
-    "eco": dict(tgain_acq=TGAIN_ACQ_RECOMMENDED, track_blank=128),
+TGAIN_ACQ = {
+    "frozen": lane_front.TGAIN_ACQ_RESET,
+    "eco": lane_front.TGAIN_ACQ_RECOMMENDED,
 }
 
 OUTPUT = {"frozen": "cases", "eco": "cases_eco"}
@@ -82,10 +80,9 @@ OUTPUT = {"frozen": "cases", "eco": "cases_eco"}
 
 def lane_run(lane, config, version, tgain_acq=None):
     """Lane model of one version on the lane's configuration words."""
-    settings = LANES[version]
     cfg = lane_front.FrontConfig(freq=config[lane], decim=config[6], rstep=config[7],
-                                 tgain_acq=tgain_acq or settings["tgain_acq"])
-    return lane_model.LaneModel(cfg, track_blank=settings["track_blank"])
+                                 tgain_acq=tgain_acq or TGAIN_ACQ[version])
+    return lane_model.LaneModel(cfg, version=version)
 
 
 class Writer:
@@ -264,7 +261,7 @@ def write_state(name, state, directory, version):
         freq_est, bit_count = state_trace(lane, config, record, first, last, version, tgain_acq)
         window = [freq_est[target + k] for k in state["freq_frames"]]
         if tgain_acq is not None:
-            other = 0xD2 if tgain_acq == 0xD3 else 0xD3
+            other = TGAIN_ACQ["eco"] if tgain_acq == TGAIN_ACQ["frozen"] else TGAIN_ACQ["frozen"]
             contrast, _ = state_trace(lane, config, record, first, target + 5, version, other)
             assert not set(window) & {contrast[target + k] for k in state["freq_frames"]}, \
                 (name, lane, target)
@@ -342,7 +339,7 @@ def write_coefficients(directory):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     root = pathlib.Path(__file__).resolve().parent.parent
-    parser.add_argument("--lane", choices=sorted(LANES), default="eco")
+    parser.add_argument("--lane", choices=sorted(TGAIN_ACQ), default="eco")
     parser.add_argument("--out", type=pathlib.Path,
                         help="output folder (default tests/cases_eco or tests/cases)")
     parser.add_argument("--jobs", type=int, default=4, help="processes for the start search")
