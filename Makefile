@@ -2,15 +2,45 @@
 # Makefile
 # Lane and chip flows, from synthesis to the chip's merged GDS
 # =============================================================================
+
+# -----------------------------------------------------------------------------
+# Builds that the checks and the chip's GDS read
+# -----------------------------------------------------------------------------
+# Every consumer of a level takes it from one of these folders. The ECO runs
+# set LANE_BUILD=build/lane_eco CHIP_BUILD=build/chip_eco, and the design
+# description and sign-off run of each level follow the folder's name.
+LANE_BUILD  ?= build/lane
+CHIP_BUILD  ?= build/chip
+LANE_NAME   := $(notdir $(LANE_BUILD))
+CHIP_NAME   := $(notdir $(CHIP_BUILD))
+CHIP_DESIGN ?= designs/$(CHIP_NAME).json
+
+ifeq ($(CHIP_BUILD),build/chip)
+ifneq ($(LANE_BUILD),build/lane)
+$(error build/chip holds the frozen lane, so LANE_BUILD=$(LANE_BUILD) needs a CHIP_BUILD of its own)
+endif
+endif
+
+# The frozen lane keeps its one extraction under the name of its ECO stage.
+LANE_SPEF := $(if $(filter build/lane,$(LANE_BUILD)),build/lane/9_eco.spef,$(LANE_BUILD)/final.spef)
+
+# An option or setting is written out, with a space before it, only where it
+# differs from the script's own default, so that release 1.1's command lines
+# stay as they were. Arguments: name, value, default.
+option  = $(if $(filter-out $(3),$(2)), $(1) $(2))
+setting = $(if $(filter-out $(3),$(2)), $(1)=$(2))
+
 include flow/flow.mk
 include flow/own.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
 .PHONY: route-chip eco-chip hold-eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
 .PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable clean-flow
-.PHONY: probe-faults gate-bench gate-bench-selftest
+.PHONY: probe-faults gate-bench gate-bench-selftest chip-eco signoff-1.1 signoff-lane-eco signoff-chip-eco
+.PHONY: ci-signoff-lane-eco ci-signoff-chip-eco own-final
 
 # Timing modes, each reported after placement at the slow corner.
 MODES := func shift bist capture
@@ -206,8 +236,11 @@ build/chip/3_macros.odb: build/chip/1_floorplan.odb $(STAMPS)/chip_macros.sum
 build/chip/3_scan.odb: build/chip/3_macros.odb $(STAMPS)/chip_scan.sum
 	$(call openroad_stage,flow/chip/scan.tcl,3_scan)
 
-check-scan-chip: build/chip/final.odb
-	openroad -python -exit -no_splash flow/chip/scan_check.py build/chip/final.odb build/chip/scan_chains.json
+# The chain check reads the frozen lane's chains, so another lane must carry
+# the same chains.
+check-scan-chip: $(CHIP_BUILD)/final.odb
+	$(if $(filter-out build/lane,$(LANE_BUILD)),cmp build/lane/scan_chains.json $(LANE_BUILD)/scan_chains.json)
+	openroad -python -exit -no_splash flow/chip/scan_check.py $(CHIP_BUILD)/final.odb $(CHIP_BUILD)/scan_chains.json
 
 build/chip/4_pdn.odb: build/chip/3_scan.odb $(STAMPS)/chip_pdn.sum
 	$(call openroad_stage,flow/chip/pdn.tcl,4_pdn)
@@ -257,7 +290,7 @@ build/chip/final.odb: build/chip/9_hold.odb $(STAMPS)/chip_final.sum
 # -----------------------------------------------------------------------------
 # Chip GDS
 # -----------------------------------------------------------------------------
-# The chip's GDS takes the routed lane's as build/lane/demod_lane.gds.
+# The chip's GDS takes the routed lane's as demod_lane.gds of LANE_BUILD.
 # lane-gds-placed can stream the placed lane in its place, with no signal
 # wiring, for a chip run ahead of the lane.
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -274,18 +307,20 @@ $(STAMPS)/chip_gds.sum: flow/chip/gds.py flow/chip/fill.py FORCE
 build/lane/demod_lane.gds: build/lane/final.odb
 	cp build/lane/final.gds $@
 
-build/chip/final.gds: build/chip/final.odb build/lane/demod_lane.gds $(STAMPS)/chip_gds.sum
+# The fill covers the lane area too and keeps clear of the lane's wiring, so
+# a chip with another lane is merged and filled again from its DEF.
+$(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/final.odb $(LANE_BUILD)/demod_lane.gds $(STAMPS)/chip_gds.sum
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
-	    -rd width=$$(cut -d' ' -f1 build/chip/gds/die.txt) -rd height=$$(cut -d' ' -f2 build/chip/gds/die.txt) \
-	    -rd output=build/chip/gds/sealring.gds > build/chip/logs/10_sealring.log 2>&1
-	$(GDS_MERGE) -rd def_file=build/chip/final.def -rd top=singida_chip \
-	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM_LEFS) build/lane/demod_lane.lef" \
-	    -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM_GDS) build/lane/demod_lane.gds" \
-	    -rd seal_file=build/chip/gds/sealring.gds -rd output=build/chip/gds/merged.gds > build/chip/logs/10_merge.log 2>&1 \
-	    || (tail -5 build/chip/logs/10_merge.log; exit 1)
-	$(PICTURE_PYTHON) flow/chip/fill.py build/chip/gds/merged.gds singida_chip build/chip/gds/fill_exclude.txt $@ > build/chip/logs/10_fill.log 2>&1 \
-	    || (tail -5 build/chip/logs/10_fill.log; exit 1)
-	@cat build/chip/logs/10_fill.log
+	    -rd width=$$(cut -d' ' -f1 $(CHIP_BUILD)/gds/die.txt) -rd height=$$(cut -d' ' -f2 $(CHIP_BUILD)/gds/die.txt) \
+	    -rd output=$(CHIP_BUILD)/gds/sealring.gds > $(CHIP_BUILD)/logs/10_sealring.log 2>&1
+	$(GDS_MERGE) -rd def_file=$(CHIP_BUILD)/final.def -rd top=singida_chip \
+	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM_LEFS) $(LANE_BUILD)/demod_lane.lef" \
+	    -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM_GDS) $(LANE_BUILD)/demod_lane.gds" \
+	    -rd seal_file=$(CHIP_BUILD)/gds/sealring.gds -rd output=$(CHIP_BUILD)/gds/merged.gds > $(CHIP_BUILD)/logs/10_merge.log 2>&1 \
+	    || (tail -5 $(CHIP_BUILD)/logs/10_merge.log; exit 1)
+	$(PICTURE_PYTHON) flow/chip/fill.py $(CHIP_BUILD)/gds/merged.gds singida_chip $(CHIP_BUILD)/gds/fill_exclude.txt $@ > $(CHIP_BUILD)/logs/10_fill.log 2>&1 \
+	    || (tail -5 $(CHIP_BUILD)/logs/10_fill.log; exit 1)
+	@cat $(CHIP_BUILD)/logs/10_fill.log
 
 lane-gds-placed: build/lane/5_place.odb
 	@mkdir -p build/chip/gds
@@ -297,28 +332,101 @@ lane-gds-placed: build/lane/5_place.odb
 	    -rd output=build/lane/demod_lane.gds > build/chip/logs/10_lane_gds.log 2>&1 || (tail -5 build/chip/logs/10_lane_gds.log; exit 1)
 
 # -----------------------------------------------------------------------------
+# Chip on the ECO lane
+# -----------------------------------------------------------------------------
+# The chip is not built again. Its frozen final database is read back on the
+# ECO lane's abstract, timed on the lane's Liberty in every mode and corner,
+# and merged and filled with the lane's GDS. A timing miss stops the stage,
+# because a repair of the frozen chip must be planned first. Without build
+# folders on the command line the target takes the ECO's.
+ECO_BUILDS := LANE_BUILD=build/lane_eco CHIP_BUILD=build/chip_eco
+CHIP_START := build/chip/final.odb
+
+ifeq ($(CHIP_BUILD),build/chip)
+chip-eco:
+	$(MAKE) $(ECO_BUILDS) chip-eco
+else
+ECO_TIMING := $(foreach mode,$(MODES),$(CORNERS:%=$(CHIP_BUILD)/reports/eco_timing_$(mode)_%.txt))
+LANE_LIBS  := $(CORNERS:%=$(LANE_BUILD)/demod_lane_%.lib)
+
+chip-eco: $(CHIP_BUILD)/reports/eco_timing.txt $(CHIP_BUILD)/final.gds
+
+$(STAMPS)/chip_eco_database.sum: flow/chip_eco/start.tcl flow/chip_eco/final.tcl flow/kit.tcl FORCE
+	$(stamp)
+$(STAMPS)/chip_eco_timing.sum: flow/chip_eco/timing.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc flow/kit.tcl FORCE
+	$(stamp)
+
+# The lane's folder is kept in a file, so that a change of lane rebuilds the
+# stage even where the new lane's files are older.
+$(CHIP_BUILD)/lane_build.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(LANE_BUILD)" | cmp -s - $@ || echo "$(LANE_BUILD)" > $@
+
+# The chip was routed against the frozen lane's abstract, so the ECO lane
+# must bring the same one. The die, fill exclusions, grid feed points, scan
+# chains and netlists before routing are those of the frozen chip, whose
+# outline, pads, grid and netlist the stage keeps.
+$(CHIP_BUILD)/final.odb: $(CHIP_START) $(LANE_BUILD)/demod_lane.lef $(CHIP_BUILD)/lane_build.txt $(STAMPS)/chip_eco_database.sum
+	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports $(CHIP_BUILD)/gds
+	@cmp -s build/lane/demod_lane.lef $(LANE_BUILD)/demod_lane.lef || { diff build/lane/demod_lane.lef $(LANE_BUILD)/demod_lane.lef | head -20; \
+	    echo "chip eco: $(LANE_BUILD)/demod_lane.lef is not the abstract that the chip was routed against"; exit 1; }
+	CHIP_START=$(CHIP_START) CHIP_BUILD=$(CHIP_BUILD) $(OPENROAD) flow/chip_eco/start.tcl > $(CHIP_BUILD)/logs/1_start.log 2>&1 \
+	    || (tail -20 $(CHIP_BUILD)/logs/1_start.log; exit 1)
+	CHIP_BUILD=$(CHIP_BUILD) LANE_BUILD=$(LANE_BUILD) $(OPENROAD) flow/chip_eco/final.tcl > $(CHIP_BUILD)/logs/2_final.log 2>&1 \
+	    || (tail -20 $(CHIP_BUILD)/logs/2_final.log; exit 1)
+	cp build/chip/synth.v build/chip/scan.v build/chip/scan_chains.json $(CHIP_BUILD)/
+	cp build/chip/gds/die.txt build/chip/gds/fill_exclude.txt $(CHIP_BUILD)/gds/
+	cp build/chip/reports/pdn_feed_points.txt $(CHIP_BUILD)/reports/
+
+# A session keeps the constraints that it reads, so each mode and corner has
+# its own.
+$(CHIP_BUILD)/reports/eco_timing_%.txt: $(CHIP_BUILD)/final.odb $(LANE_LIBS) $(STAMPS)/chip_eco_timing.sum
+	@rm -f $@
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CHIP_BUILD=$(CHIP_BUILD) LANE_BUILD=$(LANE_BUILD) \
+	    $(OPENROAD) flow/chip_eco/timing.tcl > $(CHIP_BUILD)/logs/3_timing_$*.log 2>&1 \
+	    || (tail -20 $(CHIP_BUILD)/logs/3_timing_$*.log; exit 1)
+
+# Every mode and corner is timed before the summary fails, and a failing
+# summary is not kept, so the next run fails again.
+$(CHIP_BUILD)/reports/eco_timing.txt: $(ECO_TIMING)
+	@rm -f $@
+	@head -q -n 1 $^ > $@.new
+	@cat $@.new
+	@! grep -q "^FAIL" $@.new || { rm -f $@.new; echo "chip eco: the chip misses timing on $(LANE_BUILD)'s views, see $(CHIP_BUILD)/reports"; exit 1; }
+	@mv $@.new $@
+
+# The fill takes about an hour, so it starts only once timing has passed.
+$(CHIP_BUILD)/final.gds: | $(CHIP_BUILD)/reports/eco_timing.txt
+endif
+
+# -----------------------------------------------------------------------------
 # Flat timing across the levels
 # -----------------------------------------------------------------------------
 # Each level's netlist and parasitics come from its own sign-off run, one
 # session a mode and corner. The chip is then timed once more on the lane's
 # Liberty views, and both are compared at the lane pins. Every mode and
 # corner runs before the target fails, so that one failure hides no other.
+ifeq ($(CHIP_BUILD),build/chip)
 CHIP_SIGNOFF ?= build/signoff/chip_full
-LANE_SIGNOFF ?= build/signoff/lane
-LANE_TIMING  ?= build/lane
-FLAT_REPORTS := build/chip/reports/flat
+else
+CHIP_SIGNOFF ?= build/signoff/$(CHIP_NAME)
+endif
+LANE_SIGNOFF ?= build/signoff/$(LANE_NAME)
+LANE_TIMING  ?= $(LANE_BUILD)
+FLAT_REPORTS := $(CHIP_BUILD)/reports/flat
+FLAT_OUTPUT  := $(call setting,FLAT_REPORTS,$(FLAT_REPORTS),build/chip/reports/flat)
 
 flat-timing:
-	@mkdir -p build/chip/logs $(FLAT_REPORTS)
+	@mkdir -p $(CHIP_BUILD)/logs $(FLAT_REPORTS)
 	@rm -f $(FLAT_REPORTS)/pins_*.tsv $(FLAT_REPORTS)/views_vs_flat.txt
 	@status=0; \
 	for mode in $(MODES); do for corner in slow fast; do \
-	    log=build/chip/logs/flat_$${mode}_$${corner}.log; \
-	    MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \
+	    log=$(CHIP_BUILD)/logs/flat_$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF)$(FLAT_OUTPUT) \
 	        sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -v '^Warning' $$log | tail -5; \
-	    log=build/chip/logs/views_$${mode}_$${corner}.log; \
-	    MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_VIEW=$(LANE_TIMING)/demod_lane_$$corner.lib \
+	    log=$(CHIP_BUILD)/logs/views_$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_VIEW=$(LANE_TIMING)/demod_lane_$$corner.lib$(FLAT_OUTPUT) \
 	        sta -no_init -no_splash -exit scripts/view_timing.tcl > $$log 2>&1 || { status=1; tail -3 $$log; }; \
 	done; done; \
 	$(PYTHON) scripts/views_vs_flat.py --reports $(FLAT_REPORTS) --modes $(MODES) || status=1; \
@@ -365,15 +473,23 @@ build/chip/chip_route.png: build/chip/final.gds flow/chip/picture.py
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# The flow part stops at placement: the lane through its scan chains, and the
-# chip on views of the placed lane.
-ci: ci-signoff-lane ci-signoff-chip ci-flow
+# The ECO configurations get the whole functional part, mutants and coverage
+# included, on the patched sources. The frozen ones keep their lock, design
+# and bench, which their RTL cannot change. The flow part stops at placement:
+# the lane through its scan chains, and the chip on views of the placed lane.
+ci: ci-signoff-lane ci-signoff-chip ci-signoff-lane-eco ci-signoff-chip-eco ci-flow
 
 ci-signoff-lane:
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 4 --out build/flow/ci/lane
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j 4 --out build/flow/ci/lane
 
 ci-signoff-chip:
-	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out build/flow/ci/chip
+	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench -j 4 --out build/flow/ci/chip
+
+ci-signoff-lane-eco: eco-sources
+	$(SIGNOFF) run signoff/lane_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out build/flow/ci/lane_eco
+
+ci-signoff-chip-eco: eco-sources
+	$(SIGNOFF) run signoff/chip_eco.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out build/flow/ci/chip_eco
 
 ci-flow:
 	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan check-scan-enable
@@ -405,6 +521,9 @@ PROBE_FAULTS := \
     scan_en_stuck_low:test_mode
 PROBE_FAULT_WORK := build/probe_faults
 
+# The probe bench of an ECO lane is built from the patched sources.
+BENCH_SOURCE ?= $(if $(filter build/lane,$(LANE_BUILD)),,$(ECO_SRC))
+
 probe-faults:
 	@mkdir -p $(PROBE_FAULT_WORK)
 	@status=0; \
@@ -412,7 +531,7 @@ probe-faults:
 	    fault=$${entry%%:*}; runs=$$(echo $${entry#*:} | tr , ' '); \
 	    work=$(PROBE_FAULT_WORK)/$$fault; log=$(PROBE_FAULT_WORK)/$$fault.log; \
 	    rm -f $$work/*.log; \
-	    if ! BENCH_WORK=$$work scripts/run_bench.sh --fault tests/faults/$$fault.patch --expect-fail $$runs > $$log 2>&1; then \
+	    if !$(call setting,BENCH_SOURCE,$(BENCH_SOURCE),) BENCH_WORK=$$work scripts/run_bench.sh --fault tests/faults/$$fault.patch --expect-fail $$runs > $$log 2>&1; then \
 	        tail -5 $$log; echo "PROBE FAULT FAIL: $$fault, see $$log"; status=1; continue; fi; \
 	    for run in $$runs; do \
 	        grep -q "^test=$$run.*FAIL (expected)" $$log || { echo "PROBE FAULT FAIL: $$fault made no $$run run"; status=1; }; \
@@ -430,11 +549,12 @@ probe-faults:
 # Bench on the final netlists
 # -----------------------------------------------------------------------------
 # The twelve runs with the lane clock probes, four at a time.
-GATE_BENCH_CHIP_NETLIST ?= build/chip/final.v
-GATE_BENCH_LANE_NETLIST ?= build/lane/final.v
+GATE_BENCH_CHIP_NETLIST ?= $(CHIP_BUILD)/final.v
+GATE_BENCH_LANE_NETLIST ?= $(LANE_BUILD)/final.v
+GATE_BENCH_DESIGN       := $(call option,--design,$(CHIP_DESIGN),designs/chip.json)
 
 gate-bench:
-	$(PYTHON) $(OWN)/gate_bench.py --chip-netlist $(GATE_BENCH_CHIP_NETLIST) --lane-netlist $(GATE_BENCH_LANE_NETLIST)
+	$(PYTHON) $(OWN)/gate_bench.py --chip-netlist $(GATE_BENCH_CHIP_NETLIST) --lane-netlist $(GATE_BENCH_LANE_NETLIST)$(GATE_BENCH_DESIGN)
 
 # Lane 0's clock gate held open in a copy of the chip netlist must fail the
 # spi run on the lane clock probes.
@@ -444,24 +564,54 @@ gate-bench-selftest:
 	    $(GATE_BENCH_CHIP_NETLIST) > $(SELFTEST)/chip_gate_open.v
 	@! cmp -s $(GATE_BENCH_CHIP_NETLIST) $(SELFTEST)/chip_gate_open.v || (echo "SELFTEST FAIL: open gate not planted"; exit 1)
 	$(call expect_fail,$(PYTHON) $(OWN)/gate_bench.py --chip-netlist $(SELFTEST)/chip_gate_open.v \
-	    --lane-netlist $(GATE_BENCH_LANE_NETLIST) --work $(SELFTEST)/gate_bench spi,gate_bench,lane 0 interface: clk rose)
+	    --lane-netlist $(GATE_BENCH_LANE_NETLIST)$(GATE_BENCH_DESIGN) --work $(SELFTEST)/gate_bench spi,gate_bench,lane 0 interface: clk rose)
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
-# Both levels to GDS, the sign-off command at each level, then the project's
-# own checks on the final databases. Every part runs, and any failure fails
-# the target.
-SIGNOFF_OWN := RESET_LANE_NETLIST=build/lane/final.v RESET_CHIP_NETLIST=build/chip/final.v \
-    POWER_LANE_NETLIST=build/lane/final.v POWER_CHIP_NETLIST=build/chip/final.v \
-    POWER_CHIP_SPEF=build/chip/final.spef \
-    FLOORPLAN_LANE_DB=build/lane/final.odb FLOORPLAN_CHIP_DB=build/chip/final.odb \
-    SKEW_DB=build/lane/final.odb \
-    SCAN_ENABLE_LANE_NETLIST=build/lane/final.v SCAN_ENABLE_CHIP_NETLIST=build/chip/final.v
+# The own checks read each level's final netlists and databases.
+# Arguments: lane build, chip build.
+signoff_own = RESET_LANE_NETLIST=$(1)/final.v RESET_CHIP_NETLIST=$(2)/final.v \
+    POWER_LANE_NETLIST=$(1)/final.v POWER_CHIP_NETLIST=$(2)/final.v \
+    POWER_CHIP_SPEF=$(2)/final.spef \
+    FLOORPLAN_LANE_DB=$(1)/final.odb FLOORPLAN_CHIP_DB=$(2)/final.odb \
+    SKEW_DB=$(1)/final.odb \
+    SCAN_ENABLE_LANE_NETLIST=$(1)/final.v SCAN_ENABLE_CHIP_NETLIST=$(2)/final.v
+SIGNOFF_OWN := $(call signoff_own,build/lane,build/chip)
 
-# The lane's sign-off runs beside the chip's flow, which reads only the
-# lane's views; the chip's sign-off then reads the lane's.
+# The own checks on the final views of LANE_BUILD and CHIP_BUILD, with the
+# lane cell of the chip's GDS.
+own-final:
+	$(MAKE) -k $(call signoff_own,$(LANE_BUILD),$(CHIP_BUILD)) own own-lane-cell own-lane-cell-selftest
+
+# What ships is the frozen chip on the ECO lane. Both frozen levels are built
+# to GDS with their own scripts first, and the lane's ECO stage and its
+# sign-off run beside the chip's flow. The chip's ECO stage, its sign-off,
+# the own checks and flat timing then follow on the ECO databases. The
+# sign-off runs are targets of their own, so that make -n runs none. Every
+# part runs, and any failure fails the target.
 signoff:
+	status=0; \
+	$(MAKE) gds-lane abstract-lane || status=1; \
+	{ $(MAKE) lane-eco && $(MAKE) signoff-lane-eco; } > build/signoff_lane_eco.log 2>&1 & lane=$$!; \
+	$(MAKE) gds-chip || status=1; \
+	wait $$lane || status=1; cat build/signoff_lane_eco.log; \
+	$(MAKE) $(ECO_BUILDS) chip-eco || status=1; \
+	$(MAKE) signoff-chip-eco || status=1; \
+	$(MAKE) -k $(ECO_BUILDS) CHIP_SIGNOFF=build/signoff/chip_eco LANE_SIGNOFF=build/signoff/lane_eco \
+	    own-final flat-timing || status=1; \
+	exit $$status
+
+signoff-lane-eco:
+	$(SIGNOFF) run signoff/lane_eco.toml -j 4 --out build/signoff/lane_eco
+
+signoff-chip-eco:
+	$(SIGNOFF) run signoff/chip_eco.toml -j 8 --out build/signoff/chip_eco
+
+# Release 1.1's sign-off, as it was made. The lane's sign-off runs beside the
+# chip's flow, which reads only the lane's views; the chip's sign-off then
+# reads the lane's.
+signoff-1.1:
 	$(MAKE) gds-lane abstract-lane
 	status=0; \
 	{ $(SIGNOFF) run signoff/lane.toml -j 4 --out build/signoff/lane > build/signoff_lane.log 2>&1; \

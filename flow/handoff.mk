@@ -4,10 +4,13 @@
 # =============================================================================
 .PHONY: handoff handoff-selftest pinout pinout-selftest
 
-HANDOFF      := build/handoff
-HANDOFF_LOGS := build/handoff_logs
-HANDOFF_STA  := sta -no_init -no_splash -exit
-HANDOFF_OR   := $(OPENROAD) -threads 1
+# Another chip build hands off into folders of its own (build/handoff_eco for
+# build/chip_eco), so that neither hand-off takes views of the other.
+HANDOFF_SUFFIX := $(patsubst chip%,%,$(CHIP_NAME))
+HANDOFF        := build/handoff$(HANDOFF_SUFFIX)
+HANDOFF_LOGS   := build/handoff_logs$(HANDOFF_SUFFIX)
+HANDOFF_STA    := sta -no_init -no_splash -exit
+HANDOFF_OR     := $(OPENROAD) -threads 1
 HANDOFF_KLAYOUT_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
 
 CORNERS := slow typical fast
@@ -21,16 +24,16 @@ KIT_CORNER.fast    := fast_1p32V_m40C
 # The flow's outputs are named by absolute path, so that make takes them as
 # built instead of running the flow again. A stage that is older than the
 # tree is listed in the manifest.
-CHIP_DB  := $(abspath build/chip/final.odb)
-LANE_DB  := $(abspath build/lane/final.odb)
-CHIP_GDS := $(abspath build/chip/final.gds)
-LANE_GDS := $(abspath build/lane/demod_lane.gds)
-LANE_LEF := $(abspath build/lane/demod_lane.lef)
-LANE_LIB_DIR := $(abspath build/lane)
+CHIP_DB  := $(abspath $(CHIP_BUILD)/final.odb)
+LANE_DB  := $(abspath $(LANE_BUILD)/final.odb)
+CHIP_GDS := $(abspath $(CHIP_BUILD)/final.gds)
+LANE_GDS := $(abspath $(LANE_BUILD)/demod_lane.gds)
+LANE_LEF := $(abspath $(LANE_BUILD)/demod_lane.lef)
+LANE_LIB_DIR := $(abspath $(LANE_BUILD))
 
 # The parasitics are those of the sign-off runs, one file a corner.
-HANDOFF_CHIP_SIGNOFF ?= build/signoff/chip
-HANDOFF_LANE_SIGNOFF ?= build/signoff/lane
+HANDOFF_CHIP_SIGNOFF ?= build/signoff/$(CHIP_NAME)
+HANDOFF_LANE_SIGNOFF ?= build/signoff/$(LANE_NAME)
 
 # -----------------------------------------------------------------------------
 # Views
@@ -121,7 +124,7 @@ endef
 
 # The chip's read also lists what lies in the monitor keep-out, which is the
 # first box that the flow excludes from fill.
-KEEP_OUT := $(abspath build/chip/gds/fill_exclude.txt)
+KEEP_OUT := $(abspath $(CHIP_BUILD)/gds/fill_exclude.txt)
 
 $(READ)/gds_chip.txt: $(HANDOFF)/gds/singida_chip.gds $(HANDOFF_LOGS)/singida_chip_outline.txt $(KEEP_OUT) flow/handoff/read_gds.py
 	$(call read_back,gds_chip,$(HANDOFF_KLAYOUT_PYTHON) flow/handoff/read_gds.py $< singida_chip $(HANDOFF_LOGS)/singida_chip_outline.txt \
@@ -166,7 +169,7 @@ READ_BACKS := gds_chip gds_lane lef_singida_chip lef_demod_lane $(CORNERS:%=lib_
 # of it.
 $(HANDOFF)/MANIFEST: $(HANDOFF_CHIP_VIEWS:%=$(HANDOFF)/%) $(HANDOFF_LANE_VIEWS:%=$(HANDOFF)/%) $(READ_BACKS:%=$(READ)/%.txt) flow/handoff/manifest.py FORCE
 	$(PYTHON) flow/handoff/manifest.py $(HANDOFF) $@ \
-	    --level chip build/chip/final.odb $(HANDOFF_CHIP_SIGNOFF) --level lane build/lane/final.odb $(HANDOFF_LANE_SIGNOFF) \
+	    --level chip $(CHIP_BUILD)/final.odb $(HANDOFF_CHIP_SIGNOFF) --level lane $(LANE_BUILD)/final.odb $(HANDOFF_LANE_SIGNOFF) \
 	    --read-backs $(READ_BACKS:%=$(READ)/%.txt)
 
 # -----------------------------------------------------------------------------
@@ -203,7 +206,7 @@ handoff-selftest: $(HANDOFF)/MANIFEST
 	$(call expect_fail,KIND=sdc TOP=singida_chip VIEW=$(HANDOFF_BAD)/unmatched/singida_chip_func.sdc NETLIST=$(HANDOFF)/verilog/singida_chip.v \
 	    EXTRA_LIBS="$(CHIP_READ_LIBS)" $(HANDOFF_STA) flow/handoff/read_back.tcl,handoff_sdc_unmatched,spi_misx)
 	$(call expect_fail,$(PYTHON) flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_BAD)/MANIFEST \
-	    --level chip build/chip/final.odb $(HANDOFF_LANE_SIGNOFF),handoff_manifest,did not read build/chip/final.odb)
+	    --level chip $(CHIP_BUILD)/final.odb $(HANDOFF_LANE_SIGNOFF),handoff_manifest,did not read $(CHIP_BUILD)/final.odb)
 
 # -----------------------------------------------------------------------------
 # Pinout document

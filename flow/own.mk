@@ -3,7 +3,7 @@
 # Project checks outside the sign-off command
 # =============================================================================
 .PHONY: own own-reset own-scan own-scan-enable own-scan-enable-selftest own-power own-gating own-skew own-floorplan own-top-layer own-top-layer-selftest own-selftest
-.PHONY: own-gate-power own-ir own-gate-power-selftest
+.PHONY: own-gate-power own-ir own-gate-power-selftest own-lane-cell own-lane-cell-selftest
 
 OWN      := scripts/own
 OWN_WORK := build/own
@@ -13,8 +13,8 @@ own: own-reset own-scan own-scan-enable own-power own-gate-power own-ir own-gati
 # -----------------------------------------------------------------------------
 # Reset simulation
 # -----------------------------------------------------------------------------
-RESET_LANE_NETLIST ?= build/lane/synth.v
-RESET_CHIP_NETLIST ?= build/chip/synth.v
+RESET_LANE_NETLIST ?= $(LANE_BUILD)/synth.v
+RESET_CHIP_NETLIST ?= $(CHIP_BUILD)/synth.v
 
 own-reset: $(RESET_LANE_NETLIST) $(RESET_CHIP_NETLIST)
 	$(PYTHON) $(OWN)/reset_sim.py lane --netlist $(RESET_LANE_NETLIST)
@@ -25,10 +25,10 @@ own-reset: $(RESET_LANE_NETLIST) $(RESET_CHIP_NETLIST)
 # -----------------------------------------------------------------------------
 # The scan stages write each level's chains and scan netlist. A chip chain
 # runs through a lane chain, so the chip run reads the lane's files too.
-SCAN_LANE_CHAINS  ?= build/lane/scan_chains.json
-SCAN_LANE_NETLIST ?= build/lane/scan.v
-SCAN_CHIP_CHAINS  ?= build/chip/scan_chains.json
-SCAN_CHIP_NETLIST ?= build/chip/scan.v
+SCAN_LANE_CHAINS  ?= $(LANE_BUILD)/scan_chains.json
+SCAN_LANE_NETLIST ?= $(LANE_BUILD)/scan.v
+SCAN_CHIP_CHAINS  ?= $(CHIP_BUILD)/scan_chains.json
+SCAN_CHIP_NETLIST ?= $(CHIP_BUILD)/scan.v
 
 own-scan:
 	$(PYTHON) $(OWN)/scan_shift.py $(SCAN_LANE_CHAINS) $(SCAN_LANE_NETLIST)
@@ -40,7 +40,7 @@ own-scan:
 # -----------------------------------------------------------------------------
 # This stands in for the sign-off routing row that flags the pads' own
 # TopMetal2 pins. A copy of the chip with one TopMetal2 signal wire must fail.
-TOP_LAYER_DB ?= build/chip/final.odb
+TOP_LAYER_DB ?= $(CHIP_BUILD)/final.odb
 
 own-top-layer: $(TOP_LAYER_DB)
 	openroad -python -exit -no_splash $(OWN)/top_layer.py $(TOP_LAYER_DB)
@@ -51,14 +51,34 @@ own-top-layer-selftest: $(TOP_LAYER_DB)
 	$(call expect_fail,openroad -python -exit -no_splash $(OWN)/top_layer.py $(SELFTEST)/top_wire.odb,top_wire,signal wire shapes on TopMetal2)
 
 # -----------------------------------------------------------------------------
+# Lane cell in the chip's GDS
+# -----------------------------------------------------------------------------
+# The chip's demod_lane cell must be the lane's own GDS, shape for shape on
+# every layer, so that no chip ships with another lane than the one signed
+# off. A copy of the lane with one Metal2 shape moved must fail, and for an
+# ECO lane so must the frozen chip, which holds the frozen lane.
+LANE_CELL_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
+
+own-lane-cell: $(CHIP_BUILD)/final.gds $(LANE_BUILD)/demod_lane.gds
+	$(LANE_CELL_PYTHON) $(OWN)/lane_cell.py $(CHIP_BUILD)/final.gds $(LANE_BUILD)/demod_lane.gds
+
+own-lane-cell-selftest: $(CHIP_BUILD)/final.gds $(LANE_BUILD)/demod_lane.gds
+	@mkdir -p $(SELFTEST)
+	$(LANE_CELL_PYTHON) $(OWN)/plant_lane_shape.py $(LANE_BUILD)/demod_lane.gds $(SELFTEST)/lane_moved.gds
+	$(call expect_fail,$(LANE_CELL_PYTHON) $(OWN)/lane_cell.py $(CHIP_BUILD)/final.gds $(SELFTEST)/lane_moved.gds,lane_cell_moved,demod_lane layer 10/0: 1 only in the chip)
+ifneq ($(LANE_BUILD),build/lane)
+	$(call expect_fail,$(LANE_CELL_PYTHON) $(OWN)/lane_cell.py build/chip/final.gds $(LANE_BUILD)/demod_lane.gds,lane_cell_frozen,differs demod_lane)
+endif
+
+# -----------------------------------------------------------------------------
 # Scan enables
 # -----------------------------------------------------------------------------
 # The false paths to the scan data pins in func and capture hold only if
 # scan_en alone selects those pins, so every scan flop's SCE and every lane's
 # scan_en must come from the scan_en pin through buffers, and the lockup
 # latches may feed scan data pins only.
-SCAN_ENABLE_LANE_NETLIST ?= build/lane/scan.v
-SCAN_ENABLE_CHIP_NETLIST ?= build/chip/scan.v
+SCAN_ENABLE_LANE_NETLIST ?= $(LANE_BUILD)/scan.v
+SCAN_ENABLE_CHIP_NETLIST ?= $(CHIP_BUILD)/scan.v
 
 own-scan-enable: $(SCAN_ENABLE_LANE_NETLIST) $(SCAN_ENABLE_CHIP_NETLIST)
 	$(PYTHON) $(OWN)/scan_enable.py $(SCAN_ENABLE_LANE_NETLIST) --top demod_lane --source "port scan_en"
@@ -85,13 +105,14 @@ own-scan-enable-selftest: $(SCAN_ENABLE_LANE_NETLIST) $(SCAN_ENABLE_CHIP_NETLIST
 # Power and clock gating
 # -----------------------------------------------------------------------------
 # Parasitics are optional, so the synthesized netlists serve until the
-# routed ones exist.
-POWER_CHIP_NETLIST ?= build/chip/synth.v
-POWER_LANE_NETLIST ?= build/lane/synth.v
+# routed ones exist. The workload runs on the RTL of the chip's design.
+POWER_CHIP_NETLIST ?= $(CHIP_BUILD)/synth.v
+POWER_LANE_NETLIST ?= $(LANE_BUILD)/synth.v
 POWER_CHIP_SPEF    ?=
 POWER_LANE_SPEF    ?=
+POWER_DESIGN       := $(call option,--design,$(CHIP_DESIGN),designs/chip.json)
 POWER_ARGS = --chip-netlist $(POWER_CHIP_NETLIST) --lane-netlist $(POWER_LANE_NETLIST) \
-    $(if $(POWER_CHIP_SPEF),--chip-spef $(POWER_CHIP_SPEF)) $(if $(POWER_LANE_SPEF),--lane-spef $(POWER_LANE_SPEF))
+    $(if $(POWER_CHIP_SPEF),--chip-spef $(POWER_CHIP_SPEF)) $(if $(POWER_LANE_SPEF),--lane-spef $(POWER_LANE_SPEF))$(POWER_DESIGN)
 
 own-power: $(POWER_CHIP_NETLIST) $(POWER_LANE_NETLIST)
 	$(PYTHON) $(OWN)/power.py $(POWER_ARGS)
@@ -109,16 +130,19 @@ $(OWN_WORK)/power/workload.vcd:
 # The comparison table reads the sign-off reports and the last own-power
 # result, so own-power runs first. With GATE_POWER_BENCH_LOG empty the RTL
 # workload run gives the windows.
-GATE_POWER_CHIP_NETLIST ?= build/chip/final.v
-GATE_POWER_LANE_NETLIST ?= build/lane/final.v
-GATE_POWER_CHIP_SPEF    ?= build/chip/final.spef
-GATE_POWER_LANE_SPEF    ?= build/lane/9_eco.spef
+GATE_POWER_CHIP_NETLIST ?= $(CHIP_BUILD)/final.v
+GATE_POWER_LANE_NETLIST ?= $(LANE_BUILD)/final.v
+GATE_POWER_CHIP_SPEF    ?= $(CHIP_BUILD)/final.spef
+GATE_POWER_LANE_SPEF    ?= $(LANE_SPEF)
 GATE_POWER_BENCH_LOG    ?=
 GATE_POWER_SIGNOFF      ?= build/signoff
+GATE_POWER_RUNS = $(call option,--chip-signoff,$(GATE_POWER_SIGNOFF)/$(CHIP_NAME),$(GATE_POWER_SIGNOFF)/chip)$(call option,--lane-signoff,$(GATE_POWER_SIGNOFF)/$(LANE_NAME),$(GATE_POWER_SIGNOFF)/lane)
 GATE_POWER_ARGS = --chip-netlist $(GATE_POWER_CHIP_NETLIST) --lane-netlist $(GATE_POWER_LANE_NETLIST) \
-    --chip-spef $(GATE_POWER_CHIP_SPEF) --lane-spef $(GATE_POWER_LANE_SPEF) --signoff $(GATE_POWER_SIGNOFF)
-IR_ARGS = --lane-db build/lane/final.odb --chip-db build/chip/final.odb \
-    --lane-spef $(GATE_POWER_LANE_SPEF) --chip-spef $(GATE_POWER_CHIP_SPEF)
+    --chip-spef $(GATE_POWER_CHIP_SPEF) --lane-spef $(GATE_POWER_LANE_SPEF) --signoff $(GATE_POWER_SIGNOFF)$(GATE_POWER_RUNS)$(POWER_DESIGN)
+IR_LANE_VIEW   = $(call option,--lane-lib,$(LANE_BUILD)/demod_lane_typical.lib,build/lane/demod_lane_typical.lib)
+IR_FEED_POINTS = $(call option,--feed-points,$(CHIP_BUILD)/reports/pdn_feed_points.txt,build/chip/reports/pdn_feed_points.txt)
+IR_ARGS = --lane-db $(LANE_BUILD)/final.odb --chip-db $(CHIP_BUILD)/final.odb \
+    --lane-spef $(GATE_POWER_LANE_SPEF) --chip-spef $(GATE_POWER_CHIP_SPEF)$(IR_LANE_VIEW)$(IR_FEED_POINTS)
 
 own-gate-power:
 	$(PYTHON) $(OWN)/gate_power.py $(GATE_POWER_ARGS) $(if $(GATE_POWER_BENCH_LOG),--bench-log $(GATE_POWER_BENCH_LOG))
@@ -154,8 +178,8 @@ own-gate-power-selftest: $(GATE_TRACE)/power.json
 # Utilization and lane density
 # -----------------------------------------------------------------------------
 # The floorplan check reports both, so this runs it on the latest databases.
-FLOORPLAN_LANE_DB ?= build/lane/5_place.odb
-FLOORPLAN_CHIP_DB ?= build/chip/5_place.odb
+FLOORPLAN_LANE_DB ?= $(LANE_BUILD)/5_place.odb
+FLOORPLAN_CHIP_DB ?= $(CHIP_BUILD)/5_place.odb
 
 own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
@@ -163,7 +187,7 @@ own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
 # -----------------------------------------------------------------------------
 # Port-register skew
 # -----------------------------------------------------------------------------
-SKEW_DB   ?= build/lane/7_cts.odb
+SKEW_DB   ?= $(LANE_BUILD)/7_cts.odb
 SKEW_SPEF ?=
 
 own-skew:
