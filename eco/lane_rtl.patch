@@ -67,7 +67,7 @@ diff -ruN a/rtl/lane/demod_lane.sv b/rtl/lane/demod_lane.sv
  
    assign bit_data  = viterbi_bit_data;
 -  assign bit_valid = viterbi_bit_valid && tracking;
-+  assign bit_valid = viterbi_bit_valid && hold_released;
++  assign bit_valid = viterbi_bit_valid && tracking && hold_released;
  
    // ---------------------------------------------------------------------------
    // Functional SRAM ports
@@ -92,7 +92,7 @@ diff -ruN a/rtl/lane/lane_ctrl.sv b/rtl/lane/lane_ctrl.sv
  );
  
    // ---------------------------------------------------------------------------
-@@ -116,6 +118,23 @@
+@@ -116,6 +118,24 @@
      end
    end
  
@@ -103,12 +103,13 @@ diff -ruN a/rtl/lane/lane_ctrl.sv b/rtl/lane/lane_ctrl.sv
 +  // Released at the first lock window that ends with the lane staying in
 +  // TRACK, so the 128 decisions after entry never leave the lane. The flop
 +  // has no asynchronous reset because the lane reset tree is at its fanout
-+  // limit. The sequencer leaves TRACK in reset, so the clear acts on the
-+  // first lane clock edge, and bit_valid is low until then.
++  // limit, and it is cleared from the registered tracking flag, which keeps
++  // the register port decode out of its input. bit_valid is also gated by
++  // tracking, which falls two cycles ahead of the clear.
 +  always_ff @(posedge clk) begin
-+    if (state_next != STATE_TRACK) begin
++    if (!tracking) begin
 +      hold_released <= 1'b0;
-+    end else if (tracking && window_locked) begin
++    end else if (window_locked) begin
 +      hold_released <= 1'b1;
 +    end
 +  end
