@@ -206,14 +206,14 @@ document. A test marked planned does not exist yet.
        emit wrong bits among their first 36 and 29 lose lock after one
        window (run 27).
      - moderate
-     - Proposed as a functional ECO, not yet made: ``TGAIN_ACQ`` reset value
-       0xD2 (timing kick 1/8 CIC sample), and no bits for the first 128
+     - Made as a functional ECO to release 1.1: no bits for the first 128
        symbols in TRACK, so that every emitted bit was decided with the
-       tracking gains. In the model this leaves 21 failing starts, 18 of
-       them lanes that have no bits yet after 600 symbols. Until the ECO the
-       bench starts lanes only on record samples that the model decodes
-       cleanly.
-     - ``model/acquisition_study.py`` (runs 09 and 26). Open until the ECO
+       tracking gains, and ``TGAIN_ACQ`` 0xD2 (timing kick 1/8 CIC sample)
+       written at bring-up, since its reset value stays 0xD3 (finding E2).
+       In the model this leaves 21 failing starts, 18 of them lanes that
+       have no bits yet after 600 symbols (run 28).
+     - ``model/acquisition_study.py`` (runs 09, 27 and 28); the ECO bench's
+       start of lane 2 at sample 8,487 (finding E4)
    * - C6
      - Each lane's reset is ``rst_core_n`` AND NOT its ``soft_reset`` bit, and
        the ``soft_reset`` flops sit in the chip's scan chains, so shifting a 1
@@ -265,3 +265,89 @@ document. A test marked planned does not exist yet.
        flop and its buffer, and the ADC capture registers of both buses are
        grouped on one short gated branch where the two buses meet.
      - Chip sign-off port skew in every mode (run 17)
+
+2 Late-Change Findings
+======================
+
+The lane ECO to release 1.1 (bit hold after TRACK entry, recommended
+``TGAIN_ACQ`` 0xD2) was checked as a late change before it was made. Each
+finding below gives its failing case, the fix and the test or run that covers
+it, in the same form as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A release can ship the frozen lane. Every chip consumer read
+       ``build/lane``: the GDS merge, the lane views, the chip's design file,
+       the hand-off, the gate-level bench and power, the scan shift
+       simulation, the chip chain check and flat timing. Chip LVS checks only
+       the lane's pins, and the ``levels`` check finds the frozen lane's PASS
+       on the same GDS and RTL, so ``make signoff`` would give release 1.1's
+       verdict with the fix absent.
+     - serious
+     - The ECO lane and chip are built in folders of their own
+       (``build/lane_eco``, ``build/chip_eco``), every consumer takes them by
+       ``LANE_BUILD`` and ``CHIP_BUILD``, and the ECO has its own sign-off
+       configurations (``lane_eco``, ``chip_eco``) and design files.
+     - ``make own-lane-cell`` compares the lane cell in the chip GDS with the
+       ECO lane's GDS, and fails on the chip GDS that holds the frozen lane;
+       ``levels`` of ``chip_eco`` on ``lane_eco``'s run; scan and gate-level
+       benches on the ECO netlists
+   * - E2
+     - The reset-value change is wider than it looks. ``TGAIN_ACQ`` bit 0
+       (reset 1) is an inverted reset flop, and a reset value of 0 flips it,
+       its D cone and its two readers. A patch of the D cone alone keeps the
+       0xD3 kick and inverts later writes, and ``equiv`` rejects it.
+     - moderate
+     - The silicon reset value stays 0xD3. The bring-up writes 0xD2 before
+       ``LANE_RUN`` and after every soft reset (integration notes, section
+       3.3). Any silicon patch comes from a full resynthesis of the patched
+       RTL.
+     - ECO bench ``test=spi`` reads back 0xD3 and 0xD2, and
+       ``test=workload`` checks the timing kick at both values against the
+       model (testbench document, section 9.3); ``equiv`` of ``lane_eco``
+   * - E3
+     - ``[frozen]`` cannot keep ``logic`` or ``netlist`` on a functional
+       change, ``clock_tree`` counts a new flop, ``placement`` counts removed
+       fillers, the lane has no spare cells, its reset leaves already drive
+       eight pins, and its hold margin at sign-off is +0.012 ns.
+     - moderate
+     - ``lane_eco`` keeps ports, pins, pin order, outline, the placement of
+       every start cell and the clock tree, with the new sink and the removed
+       fillers excepted by name. The new flop has a synchronous clear and no
+       reset pin load. The ECO stage copies the changed cones into the routed
+       lane, places the new cells with every start cell locked, and repairs
+       setup and hold on the patched pins.
+     - ``frozen``, ``equiv`` and fast-corner hold of ``lane_eco``; whole-chip
+       hold in ``make flat-timing`` on the ECO databases
+   * - E4
+     - The chip bench fails on the fixed lane and cannot show the fix. Lanes
+       started from sample 6,196 emit their 96th bit near launch 7,030, after
+       the fixed state checks (6,000 to 7,000), so the workload stops before
+       its windows, and every run starts a lane on a clean sample.
+     - moderate
+     - The model's default is the ECO lane, the cases are regenerated into
+       ``tests/cases_eco`` with the state checks moved past the hold, and the
+       workload run starts lane 2 at sample 8,487 at ``TGAIN_ACQ`` 0xD3.
+     - That start fails on release 1.1's RTL (lane 2 bits 43 to 57 of its
+       second session) and passes on the ECO (testbench document, section
+       9.4); bench, coverage and mutants of ``lane_eco`` and ``chip_eco``
+   * - E5
+     - Losses of lock below 14 dB remain. One window below ``LOCK_TH``
+       leaves TRACK, and at 8 dB the lane lost lock 115 times in 16 runs,
+       with an error rate of 2.4e-2 against 3.4e-3 for twice the coherent
+       rate, and about 35 times that rate at 10 and 12 dB.
+     - moderate
+     - Hysteresis on leaving TRACK was tried in the model (two failing
+       windows, exit thresholds of 100 and 96) and left out, since every rule
+       raised the error rate at 8 dB and sent more bits after the carrier
+       ended (specification, section 2.4).
+     - ``model/ber_sweep.py`` from 6 to 14 dB with losses and delivered bits,
+       ``model/acquisition_study.py`` over all 8,640 starts (run 28)

@@ -49,11 +49,16 @@ ECO_LIBERTY   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
 lane-eco: $(LANE_ECO)/final.odb $(LANE_ECO)/demod_lane.lef $(LANE_ECO)/demod_lane.gds \
     $(LANE_ECO)/scan_chains.json $(LANE_ECO)/scan.v
 
-$(STAMPS)/lane_eco_synth.sum: designs/lane_eco.json flow/lane/synth.tcl $(FLOW_COMMON) FORCE
+# Each step follows the content of its inputs, so a change of the bench patch
+# alone, which also rewrites the patched copy, rebuilds nothing here.
+$(LANE_ECO_RTL): $(ECO_SRC)/applied.txt ;
+
+$(STAMPS)/lane_eco_synth.sum: $(LANE_ECO_RTL) designs/lane_eco.json flow/lane/synth.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(STAMPS)/lane_eco_patch.sum: flow/lane_eco/cones.py FORCE
+$(STAMPS)/lane_eco_patch.sum: build/lane/synth.v build/lane/final.v $(LANE_ECO)/synth.v flow/lane_eco/cones.py FORCE
 	$(stamp)
-$(STAMPS)/lane_eco_stage.sum: flow/lane_eco/eco.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+$(STAMPS)/lane_eco_stage.sum: build/lane/final.odb $(LANE_ECO)/patch.tcl flow/lane_eco/eco.tcl flow/lane/corners.tcl \
+    $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_eco_final.sum: flow/lane/final.tcl flow/stream_gds.py $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -66,16 +71,16 @@ $(LANE_ECO_ROOT)/build/lane:
 	ln -sfn $(abspath $(LANE_ECO)) $@
 
 # The synthesis reads the patched copy, which must be in place first.
-$(LANE_ECO)/synth.v: $(ECO_SRC)/applied.txt $(STAMPS)/lane_eco_synth.sum | $(LANE_ECO_ROOT)/build/lane
+$(LANE_ECO)/synth.v: $(STAMPS)/lane_eco_synth.sum | $(LANE_ECO_ROOT)/build/lane
 	cd $(LANE_ECO_ROOT) && RTL_FILES="$(LANE_ECO_RTL:%=$(abspath .)/%)" $(YOSYS) -c flow/lane/synth.tcl > ../logs/0_synth.log 2>&1 \
 	    || (tail -20 $(LANE_ECO)/logs/0_synth.log; exit 1)
 	@grep -E "Chip area| cells$$" $(LANE_ECO)/reports/synth_stat.txt
 
-$(LANE_ECO)/patch.tcl: build/lane/synth.v build/lane/final.odb $(LANE_ECO)/synth.v $(STAMPS)/lane_eco_patch.sum
+$(LANE_ECO)/patch.tcl: $(STAMPS)/lane_eco_patch.sum
 	$(PYTHON) flow/lane_eco/cones.py build/lane/synth.v $(LANE_ECO)/synth.v --liberty $(ECO_LIBERTY) --routed build/lane/final.v \
 	    --tcl $@ --report $(LANE_ECO)/reports/cones.json
 
-$(LANE_ECO)/9_eco.odb: build/lane/final.odb $(LANE_ECO)/patch.tcl $(STAMPS)/lane_eco_stage.sum
+$(LANE_ECO)/9_eco.odb: $(STAMPS)/lane_eco_stage.sum
 	$(call openroad_stage,flow/lane_eco/eco.tcl,9_eco)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/9_eco.odb $(STAMPS)/lane_eco_final.sum

@@ -25,10 +25,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["ECO_NEW_SINK", "ECO_REMOVED_FILLER"]
 reason = "ECO_NEW_SINK stands for the hold flop u_lane_ctrl hold_released, a new sink of the lane clock; ECO_REMOVED_FILLER stands for the fillers removed where the flop and the bit_valid gate are placed"
 
-# The bounds come from the ECO plan. Until they are set, 0 fails any change.
+# The bounds come from the ECO plan (cones.py on the two syntheses): 23
+# cells and one register copied from the patched netlist, up to 10 repair
+# buffers and 6 antenna diodes; no start cell moves; the new cells' 24 output
+# nets, the 8 frozen gate outputs that the patch shares, about 12 register
+# outputs that it reads and the 3 rewired sinks are rerouted.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 40
 
 [[goal]]
 figure = "cells_moved"
@@ -36,7 +40,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 60
 
 # -----------------------------------------------------------------------------
 # Corners

@@ -368,6 +368,10 @@ if {$patch_setup < 0.1 || $patch_hold < 0.05} {
     set before [snapshot]
     set cells_before [llength [$block getInsts]]
     global_route -start_incremental
+
+    # The partial global routes of the first round cannot carry the
+    # resizer's estimates, so it works from placement.
+    estimate_parasitics -placement
     set_dont_touch [get_cells *]
     unset_dont_touch [get_cells [lmap inst $eco_cells { $inst getName }]]
     if {$patch_setup < 0.1} {
