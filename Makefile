@@ -351,6 +351,9 @@ LANE_LIBS  := $(CORNERS:%=$(LANE_BUILD)/demod_lane_%.lib)
 
 chip-eco: $(CHIP_BUILD)/reports/eco_timing.txt $(CHIP_BUILD)/final.gds
 
+# The lane's Liberty views are written with its abstract.
+$(LANE_LIBS): $(LANE_BUILD)/demod_lane.lef ;
+
 $(STAMPS)/chip_eco_database.sum: flow/chip_eco/start.tcl flow/chip_eco/final.tcl flow/kit.tcl FORCE
 	$(stamp)
 $(STAMPS)/chip_eco_timing.sum: flow/chip_eco/timing.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc flow/kit.tcl FORCE
