@@ -22,6 +22,40 @@ write_corner_summary $reports/eco_start.txt start
 set db [ord::get_db]
 
 # -----------------------------------------------------------------------------
+# Start slack of the rewired pins
+# -----------------------------------------------------------------------------
+# A rewired pin or port must keep its start slack, because the chip times the
+# lane's ports on its views with less margin than the lane's own budget.
+proc sink_slack {sink delay scene} {
+    lassign $sink kind name pin
+    if {$kind eq "port"} {
+        set target [get_ports $name]
+    } else {
+        set target [get_pins [string map {[ \\[ ] \\]} $name]/$pin]
+    }
+    set worst 1e9
+    foreach path [find_timing_paths -to $target -path_delay $delay -scenes $scene -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+set sinks {}
+set patch_file [open $out/patch.tcl]
+foreach line [split [read $patch_file] "\n"] {
+    if {[regexp {^eco_drive_pin \{([^\}]*)\} (\S+)} $line -> name pin]} {
+        lappend sinks [list pin $name $pin]
+    } elseif {[regexp {^eco_drive_port \{([^\}]*)\}} $line -> name]} {
+        lappend sinks [list port $name]
+    }
+}
+close $patch_file
+set start_slack {}
+foreach sink $sinks {
+    dict set start_slack $sink [sink_slack $sink max slow]
+}
+
+# -----------------------------------------------------------------------------
 # Start state
 # -----------------------------------------------------------------------------
 proc net_terms {net} {
@@ -84,6 +118,7 @@ global_route -start_incremental
 # Patch commands
 # -----------------------------------------------------------------------------
 set eco_nets  {}
+set anchored  {}
 set eco_cells {}
 set tie_count 0
 
@@ -153,6 +188,19 @@ proc eco_new_register {name master reference pins} {
 }
 
 set driven_pins {}
+set anchors {}
+
+# The new driver of a rewired pin is placed where its old driver was.
+proc anchor {net_name old_net} {
+    if {$old_net eq "NULL"} {
+        return
+    }
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set ::anchors [eco_net $net_name] [[$iterm getInst] getLocation]
+        }
+    }
+}
 
 proc eco_drive_pin {inst_name pin net} {
     set inst [$::block findInst [db_name $inst_name]]
@@ -160,6 +208,7 @@ proc eco_drive_pin {inst_name pin net} {
         error "the routed lane has no instance $inst_name"
     }
     set iterm [$inst findITerm $pin]
+    anchor $net [$iterm getNet]
     $iterm disconnect
     $iterm connect [eco_net $net]
     lappend ::driven_pins "[$inst getName]/$pin"
@@ -175,6 +224,7 @@ proc eco_drive_port {port net} {
     }
     if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         set input [$driver findITerm A]
+        anchor $net [$input getNet]
         $input disconnect
         $input connect [eco_net $net]
         lappend ::driven_pins "[$driver getName]/A"
@@ -236,11 +286,24 @@ while {$sweeping} {
 # -----------------------------------------------------------------------------
 # Placement of the new cells
 # -----------------------------------------------------------------------------
-# Each new cell starts at the mean of the placed pins on its nets, twice over,
+# The driver of a rewired pin starts at its old driver's place, and every
+# other new cell at the mean of the placed pins on its nets, three times over,
 # so that cells of a chain follow their neighbours. Every other cell is locked
 # while the detailed placer legalises the new ones.
+foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $anchors [$iterm getNet]]} {
+            $inst setLocation {*}[dict get $anchors [$iterm getNet]]
+            $inst setPlacementStatus PLACED
+            lappend anchored $inst
+        }
+    }
+}
 for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst $eco_cells {
+        if {[lsearch -exact $anchored $inst] >= 0} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
         set count 0
@@ -272,18 +335,22 @@ foreach inst $eco_cells {
     }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $eco_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc place_new_cells {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells
+
 
 # -----------------------------------------------------------------------------
 # Route
@@ -363,8 +430,14 @@ proc worst_slack {pins delay scene} {
 set patch_setup [worst_slack $patched_pins max slow]
 set patch_hold  [worst_slack $patched_pins min fast]
 puts [format "patched pins: setup slack %.3f ns, hold slack %.3f ns" $patch_setup $patch_hold]
+set worse_ports {}
+foreach sink $sinks {
+    if {[lindex $sink 0] eq "port" && [sink_slack $sink max slow] < [dict get $start_slack $sink] - 0.02} {
+        lappend worse_ports $sink
+    }
+}
 set repair_cells 0
-if {$patch_setup < 0.1 || $patch_hold < 0.05} {
+if {$patch_setup < 0.1 || $patch_hold < 0.05 || [llength $worse_ports] > 0} {
     set before [snapshot]
     set cells_before [llength [$block getInsts]]
     global_route -start_incremental
@@ -374,26 +447,28 @@ if {$patch_setup < 0.1 || $patch_hold < 0.05} {
     estimate_parasitics -placement
     set_dont_touch [get_cells *]
     unset_dont_touch [get_cells [lmap inst $eco_cells { $inst getName }]]
-    if {$patch_setup < 0.1} {
+    # A port that lost slack gets, for the repair alone, an output delay
+    # that leaves its start slack as the repair margin.
+    if {[llength $worse_ports] > 0 && ![info exists ::outside]} {
+        error "the lane's port constraints left no clock reference for the output delay"
+    }
+    foreach sink $worse_ports {
+        set_output_delay {*}$::outside -max [expr {$::output_budget + [dict get $start_slack $sink] - 0.1}] \
+            [get_ports [lindex $sink 1]]
+    }
+    if {$patch_setup < 0.1 || [llength $worse_ports] > 0} {
         repair_timing -setup -setup_margin 0.1 -max_utilization 80 \
             -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
     if {$patch_hold < 0.05} {
         repair_timing -hold -hold_margin 0.05 -max_utilization 80
     }
+    foreach sink $worse_ports {
+        set_output_delay {*}$::outside -max $::output_budget [get_ports [lindex $sink 1]]
+    }
     unset_dont_touch [get_cells *]
     set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    place_new_cells
     incr rerouted [route_round $before $reports/eco_drc.rpt]
     extracted_timing $out/patch.spef
 }
@@ -452,7 +527,7 @@ set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow]
 set summary [open $reports/eco_summary.txt a]
 puts $summary [format "%-24s %10d" "patch cells"         [llength $eco_cells]]
 puts $summary [format "%-24s %10d" "cells removed"       [llength $removed]]
-puts $summary [format "%-24s %10d" "repair cells"        $repair_cells]
+puts $summary [format "%-24s %10d" "timing repair cells" $repair_cells]
 puts $summary [format "%-24s %10d" "cells added"         $added]
 puts $summary [format "%-24s %10d" "cells changed"       $moved]
 puts $summary [format "%-24s %10d" "nets rerouted"       $rerouted]
@@ -461,10 +536,33 @@ puts $summary [format "%-24s %10d" "antenna nets"        $antenna_nets]
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 
-# The stage fails on any router, antenna or timing miss.
+set sink_report [open $reports/eco_sinks.txt w]
+set sinks_worse 0
+foreach sink $sinks {
+    set after [sink_slack $sink max slow]
+    set before [dict get $start_slack $sink]
+    puts $sink_report [format "%-48s start %7.3f ns  patched %7.3f ns" [join $sink /] $before $after]
+    if {[lindex $sink 0] eq "port" && $after < $before - 0.02} {
+        incr sinks_worse
+    }
+}
+close $sink_report
+puts [exec cat $reports/eco_sinks.txt]
+
+# The stage fails on any router, antenna or timing miss, and where a rewired
+# port lost more than 20 ps of setup slack. Inside the lane, the slack of a
+# rewired pin is judged with every other path. A failed stage leaves no
+# database behind.
+proc stage_error {message} {
+    file delete $::out/9_eco.odb
+    error $message
+}
+if {$sinks_worse > 0} {
+    stage_error "$sinks_worse rewired ports lost setup slack, see $reports/eco_sinks.txt"
+}
 if {$violations > 0 || $antenna_nets > 0} {
-    error "the patched lane has $violations router violations and $antenna_nets antenna nets"
+    stage_error "the patched lane has $violations router violations and $antenna_nets antenna nets"
 }
 if {$hold_after < 0 || $setup_after < 0} {
-    error "the patched lane misses timing: setup $setup_after ns, hold $hold_after ns"
+    stage_error "the patched lane misses timing: setup $setup_after ns, hold $hold_after ns"
 }
