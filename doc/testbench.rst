@@ -1099,9 +1099,9 @@ committed one.
 Because of the hold, lanes 0 and 2 of the workload run send their 96th bit at
 samples 7,009 and 7,025 after the restart in the lane model, after the first
 state checks of section 5.3, so the checks come later.
-Two checks are added for the timing kick. The checks are listed in the
-following table, with the sample count after the restart at which each read
-starts.
+Two checks are added for the timing kick and one for a timing detector tie.
+The checks are listed in the following table, with the sample count after the
+restart at which each read starts.
 
 ==========  ========================================  ============================================
 Case        Release 1.1                               ECO
@@ -1111,8 +1111,19 @@ workload    lanes 0, 1, 2 at 6,000, 6,500, 7,000      lanes 0, 1, 2 at 7,500, 8,
             lane 0 at 14,500                          lane 0 at 16,000
             none                                      lane 0's configuration at 1,300 with
                                                       ``TGAIN_ACQ`` 0xD3 and at 1,800 with 0xD2
+            none                                      lane 1 at 3,000, after a detector tie
 mid_rate    lane 2 at 28,000, lane 0 at 31,000        lane 2 at 36,000, lane 0 at 39,000
 ==========  ========================================  ============================================
+
+A tie is a mid output whose phase turn is exactly the negative of the on-time
+turn before it (x_mid + x_on = 0 with x_mid different from x_on), for which the
+detector error must be 0 (lane front-end document, section 7). In the lane
+model lane 1 of the workload sees one tie before sample 3,000, in frame 1,456
+with turns 956 and -956, while it is still in ACQUIRE. For the tie check the
+generator asserts that such a tie comes before the window, and that a detector
+taking the sign of x_mid - x_on at a tie gives a window with no value in common
+with the lane's. Moved to lane 0, whose detector sees no tie in its first
+17,000 frames, the check stopped the generator on that assertion.
 
 The ECO start samples of the workload are 0, 1,800, 3,600, 5,400, 7,200, 9,000,
 10,800 and 12,600. The runs other than the two starts of section 9.4 keep
@@ -1145,6 +1156,11 @@ first byte             every run but     The first byte of every session of a la
                                          The run fails if no first byte was timed.
 ``TGAIN_ACQ``          ``spi``           Every lane reads 0xD3 after reset, 0xD2 after it is
 read-back                                written, and 0xD3 again after that is written.
+detector tie           ``workload``      Lane 1, started with the other lanes after the restart,
+                                         sees a detector tie in ACQUIRE (section 9.1). Its
+                                         ``FREQ_EST`` at sample 3,000, inside the hold, must equal
+                                         the model, which takes no error at the tie. The check is
+                                         read during the bring-up, before the wait for lock.
 timing kicks           ``workload``      After the restart of section 5.3, lane 1 runs on lane 0's
                                          configuration at 0xD3 beside lane 0 at 0xD2. ``FREQ_EST``
                                          of lane 1 at sample 1,300 and of lane 0 at sample 1,800,
@@ -1181,6 +1197,13 @@ the mirror lane in place of 0xD3 the workload run failed on its kick check:
 .. code-block:: text
 
    BENCH FAIL lane 1 FREQ_EST aaa1ab at sample 1300 is none of the model's aab2ab to aab2ab at 2411473.6 ns
+
+With sign-off mutant 17 of section 9.5, which takes a tie as an error, the
+workload run failed on the tie check:
+
+.. code-block:: text
+
+   BENCH FAIL lane 1 FREQ_EST 000000 at sample 3000 is none of the model's 000200 to 000280 at 1834357.8 ns
 
 9.4 Start at Sample 8,487
 -------------------------
@@ -1230,15 +1253,16 @@ every one failed but ``test=spi``, which starts no lane.
 9.5 Results
 -----------
 
-The lane and chip configurations of the ECO were run with the following
-commands on the patched copies of commit fcb3337.
+The lane and chip configurations of the ECO were last run with the following
+commands, on the patched copies of the RTL patch of commit f0cbc4a and of the
+bench patch with the tie check of section 9.3.
 
 .. code-block:: sh
 
-   signoff run signoff/lane_eco.toml --only design,bench -j 4 --out build/eco/bench/lane
-   signoff run signoff/lane_eco.toml --only mutants,coverage -j 4 --out build/eco/bench/lane
-   signoff run signoff/chip_eco.toml --only design,bench -j 4 --out build/eco/bench/chip
-   signoff run signoff/chip_eco.toml --only mutants,coverage -j 4 --out build/eco/bench/chip
+   make eco-sources
+   signoff run signoff/lane_eco.toml --only design,bench -j 4 --out build/eco/mutants/bench_1
+   signoff run signoff/lane_eco.toml --only mutants,coverage -j 4 --out build/eco/mutants/bench_1
+   signoff run signoff/chip_eco.toml --only design,bench,mutants,coverage -j 4 --out build/eco/mutants/chip_1
 
 The results are given in the following table.
 
@@ -1246,50 +1270,105 @@ The results are given in the following table.
 Check        lane_eco                                    chip_eco
 ===========  ==========================================  ==========================================
 design       pass                                        pass
-bench        pass, twelve runs, 45 s together            pass, twelve runs, 46 s together
+bench        pass, twelve runs, 53 s together            pass, twelve runs, 49 s together
 coverage     pass, lines 99.48%, branches 99.29%         pass, lines 99.21%, branches 99.09%
-mutants,     24 of 30, 4 equivalent, fails the bar of    23 of 30, 1 equivalent, open on the
-all modules  26 of 30                                    pending list against the bar of 26 of 30
+mutants,     25 of 30, 3 equivalent, 1 set aside, fails  23 of 30, 1 equivalent, open on the
+all modules  the bar of 26 of 30                         pending list against the bar of 26 of 30
 mutants,     19 of 20, 2 equivalent, passes the bar of   19 of 20, 2 equivalent, 1 set aside,
 control      14 of 20                                    passes the bar of 14 of 20
 ===========  ==========================================  ==========================================
 
-The machine ran at a load of 10 to 15 on its 15 cores during these runs. The
-twelve runs built with ``scripts/run_bench.sh``'s options took 55.8 s together,
-four at a time, against 51.7 s for release 1.1's bench on its RTL in the same
-conditions, so the hold adds about 8%. On a quiet machine release 1.1's runs
-took 26.7 s together (section 8).
+The machine ran at a load of 8 to 15 on its 15 cores during these runs. At a
+load of 2 to 4 the lane's twelve runs took 49 s together
+(``build/eco/mutants/bench_1_idle``), of which 5.7 s for ``test=workload``. The
+tie check adds one register read to that run. With the bench of commit fcb3337
+the twelve runs built with ``scripts/run_bench.sh``'s options took 55.8 s
+together at a load of 10 to 15, against 51.7 s for release 1.1's bench on its
+RTL, so the hold adds about 8%. On a quiet machine release 1.1's runs took
+26.7 s together (section 8).
 
-The lane's survivors in the draw of all modules are listed in the following
-table. The draw takes the patched copies under ``build/eco/src``, so it differs
-from release 1.1's draw of section 8.1. None of the survivors is in the changed
-logic, and mutant 12 (``hold_released`` inverted) was caught by
-``test=test_mode``.
+The lane's draw of all modules is compared with that of the first ECO bench in
+the following table. The first bench ran on the patched copies of commit
+fcb3337 (``build/eco/bench/lane``). The RTL patch of commit f0cbc4a, which also
+gates ``bit_valid`` with ``tracking``, replaced one mutant in each draw by one in
+that gate, ``viterbi_bit_valid && tracking`` stuck at 1 (mutant 14) and
+``tracking`` inverted in it (control mutant 108), caught by ``test=spi`` and
+``test=test_mode``. The other mutants are the same changes as before, some under a
+neighbouring number. The CIC's ``stage_delay_i`` never reset (mutant 32) is now
+set aside by rule in place of proved equivalent.
+
+===========  ================================  ====================================
+Draw         Bench of commit fcb3337           Bench with the tie check
+===========  ================================  ====================================
+all modules  24 of 30, 4 equivalent            25 of 30, 3 equivalent, 1 set aside
+control      19 of 20, 2 equivalent            19 of 20, 2 equivalent
+===========  ================================  ====================================
+
+Mutant 17 (timing detector ``total`` bit 20 stuck at 1 in ``total != 0``) takes
+every detector tie as an error. It is caught by the tie check of
+``test=workload``, with the report given in section 9.3. The draw takes the
+patched copies under ``build/eco/src``, so it differs from release 1.1's draw
+of section 8.1. The lane's survivors are listed in the following table.
 
 ======  ===============================================  ================================================
-Mutant  Change                                           Reason it survives
+Mutant  Change                                           Effect
 ======  ===============================================  ================================================
-11      coefficient SRAM ``read_pending`` stuck at 1     the SRAM model changes ``A_DOUT`` only on a
-                                                         read, as lane mutant 11 of section 8.1
-13, 14  sample and survivor SRAM read register never     it is used only after a read has loaded it, as
-        reset                                            lane mutant 12 of section 8.1
-17      timing detector ``total`` bit 20 stuck at 1 in   it differs only when the two phase turns cancel
-        ``total != 0``                                   exactly with a nonzero difference, which no run
-                                                         produced
-20      matched filter ``partial_valid`` never reset     it differs only after a reset, which clears
-                                                         the partial products, so the one product it
-                                                         lets through is zero
-29      sample buffer address bit 6 set at ``start``     only the SRAM address changes, while the SRAM
-                                                         is not enabled, as in section 8.1
+12      coefficient SRAM ``read_pending`` loaded with    the read register loads ``A_DOUT`` in every
+        1 in every cycle                                 cycle. The SRAM changes ``A_DOUT`` only on a
+                                                         read, which the register takes anyway, so it
+                                                         differs only from a reset to the next read,
+                                                         holding the last word read before the reset in
+                                                         place of 0
+13, 15  sample and survivor SRAM read register never     from a reset to the next read the register holds
+        reset                                            the last word read before the reset, or its
+                                                         start state after power-up, in place of 0
+20      matched filter ``partial_valid`` never reset     a reset that finds it high lets one product
+                                                         through, but the reset has cleared the partial
+                                                         products, so the product is 0 and the C0 I
+                                                         accumulator keeps its value
+29      sample buffer address bit 6 stuck at 1 outside   CIC output k is written to word k modulo 256
+        ``start``                                        with bit 6 set, so outputs 64 apart share a
+                                                         word, and a read returns a wrong sample only
+                                                         when the sample is 64 or more writes old
 ======  ===============================================  ================================================
+
+No lane pin shows these changes in specified operation, for the following
+reasons.
+
+* Mutants 12, 13 and 15 change a read register only between a reset and the
+  next read of its SRAM. The resampler, the matched filter and the Viterbi
+  traceback take a read word only in the cycle in which their own read returns
+  it (lane front-end document, section 5), and the BIST compares a word only
+  after its own read. No lane register reads SRAM data (interface section 7),
+  so the register's value before that read reaches no pin.
+* Mutant 20 changes ``product_valid`` for one cycle after a reset, and the
+  accumulator then adds 0, so no output changes. The sign-off proof did not end
+  within its time limit.
+* The resampler reads the 8 samples of an output once the newest of them has
+  been written (lane front-end document, section 4). In the lane model of the
+  three cases (2, 0.5 and 0.1 Msym/s) the oldest sample read was never more
+  than 8 writes old, so mutant 29 reads the right sample every time. A read 64
+  writes old needs RSTEP x DECIM below 4, where the buffer can be overrun.
+  That is a symbol rate above 3.6 Msym/s, outside the 0.1 to 2 Msym/s of the
+  specification.
+
+A trial phase of the bist run tested every memory by BIST right after a soft
+reset and right after a chip reset that followed traffic, and then started all
+lanes on their kept coefficients right after a chip reset. It was built once
+into a copy of the mutant bench of ``build/eco/mutants/bench_1`` and passed
+without a mutant and with each of mutants 12, 13, 15, 20 and 29, also from a
+random start (seed 7) for all but 29. It caught nothing, so it was not kept.
+Release 1.1's own draw held four survivors that no pin shows (section 8.1), and
+the ECO draw holds five, so the lane stays one mutant short of its bar.
 
 In the control draw lane mutant 98 (matched filter ``product_valid`` stuck at 0
 in the accumulator select) survives, the same change as mutant 99 of section
 8.1.
 
-The chip's draw gives 23 of 30 as release 1.1's did. Its survivors are the
-changes of section 8.1 apart from one, and they are listed in the following
-table with the release 1.1 mutant of the same change.
+The chip's draw gives 23 of 30 as release 1.1's did, with the same verdicts as
+on the bench of commit fcb3337. Its survivors are the changes of section 8.1
+apart from one, and they are listed in the following table with the release
+1.1 mutant of the same change.
 
 ======  ===============================================  =====================================
 Mutant  Change                                           Release 1.1 (section 8.1)
@@ -1308,8 +1387,8 @@ Mutant  Change                                           Release 1.1 (section 8.
 In the chip's control draw mutant 90 (lane 2 resampler ``finishing && run``
 inverted) survives as in release 1.1.
 
-The twelve runs also passed with the probes of section 4 bound, with the
-following command. The build took 118.7 s and the runs 55.5 s. Every checked
+On the patched copies of commit fcb3337 the twelve runs also passed with the
+probes of section 4 bound, with the following command. The build took 118.7 s and the runs 55.5 s. Every checked
 carrier decision reached the mixer output in 7 cycles, and no lane clock edge,
 ``idle`` value or SRAM enable differed from the model.
 
@@ -1337,9 +1416,11 @@ same lint warnings as release 1.1.
 9.6 Open Items
 --------------
 
-* The lane's mutant bar is not met in the draw of all modules (24 of 30
-  against 26), for the reasons of section 9.5. The chip's draw stays 3 short
-  of its bar as in release 1.1.
+* The lane's mutant bar is not met in the draw of all modules (25 of 30
+  against 26). Its five survivors change no pin in specified operation
+  (section 9.5). The chip's draw stays 3 short of its bar as in release 1.1.
+* The tie check depends on one tie of lane 1's detector in the workload
+  record. The generator stops if a new record loses it (section 9.1).
 * The ECO bench has not been run at gate level, with the fault patches of
   section 6, or from random starts beyond the three runs of the design file.
 * A lane that restarts on its own after a soft reset runs its first symbols at

@@ -182,7 +182,28 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
    // Every lane in the mask has aligned and checked at least bits_wanted bits.
    // A lane whose first bits matched nowhere ends the wait at once.
    task automatic wait_bits(input logic [2:0] lanes, input int bits_wanted,
-@@ -718,7 +800,7 @@
+@@ -661,8 +743,9 @@
+     record_restarted = 1'b0;
+   endtask
+ 
+-  // Lanes on, programmed from the case, coefficients loaded, then started
+-  task automatic bring_up(input logic [2:0] lanes);
++  // Lanes on, programmed from the case, coefficients loaded, then started. A
++  // lane state check can be read before the lanes have locked.
++  task automatic bring_up(input logic [2:0] lanes, input int early_check = -1);
+     set_lane_on(lanes);
+     for (int k = 0; k < LANES; k++)
+       if (lanes[k]) begin
+@@ -671,6 +754,8 @@
+       end
+     load_coefficients();
+     start_on_record(lanes);
++    if (early_check >= 0)
++      check_state(early_check);
+     wait_lock(lanes, lock_timeout_ns(), "acquisition");
+     wait_bits(lanes, CHECK_BITS, lock_timeout_ns(), "first bits");
+   endtask
+@@ -718,7 +803,7 @@
    task automatic load_state(input string name);
      for (int n = 0; n < STATE_WORDS; n++)
        state_words[n] = '0;
@@ -191,16 +212,21 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
      state_checks = int'(state_words[1]);
      if (state_checks == 0 || state_words[2] == 0)
        fail({"case ", name, " has no lane state"});
-@@ -793,7 +875,7 @@
+@@ -793,8 +878,11 @@
      real rate;
      logic [7:0] data;
  
 -    watchdog_ns = 4.0e6 + 2.0 * lock_timeout_ns();
+-    bring_up(3'b111);
++    // Lane 1's timing detector sees x_mid = -x_on in ACQUIRE, where the error
++    // must be 0. Check 9 reads the lane in its hold, where a loop that had
++    // moved on that tie would show another FREQ_EST.
 +    watchdog_ns = 5.0e6 + 4.0 * lock_timeout_ns();
-     bring_up(3'b111);
++    bring_up(3'b111, 9);
      for (int check = 0; check < 3; check++)
        check_state(check);
-@@ -841,12 +923,41 @@
+ 
+@@ -841,12 +929,41 @@
      expect_register(OUT_OVERFLOW, 8'h00, "OUT_OVERFLOW");
  
      // A start clears the datapath, so lane 0 switched on and started again on
@@ -247,7 +273,7 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
  
      $display("FIGURE bits_per_kcycle %0.3f", rate);
      $display("FIGURE full_load_start_ns %0.1f", full_start_ns);
-@@ -932,6 +1043,15 @@
+@@ -932,6 +1049,15 @@
      for (int k = 0; k < LANES; k++)
        expect_lane_reset(k, "after reset");
  
@@ -263,7 +289,7 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
      // Every writable lane register reads back its own pattern once all of
      // them are written, then returns to its reset value
      for (int k = 0; k < LANES; k++) begin
-@@ -1176,7 +1296,7 @@
+@@ -1176,7 +1302,7 @@
      logic [7:0]  data;
      int          bits_before;
  
@@ -272,7 +298,7 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
      padded_image = 1'b1;
      bring_up(3'b111);
  
-@@ -1201,6 +1321,18 @@
+@@ -1201,6 +1327,18 @@
        fail($sformatf("LOCK_IDLE %02h after lane 0 stopped", data));
      start_lanes(3'b001);
      wait_lock(3'b001, lock_timeout_ns(), "restart");
@@ -291,7 +317,7 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
      wait_bits(3'b001, CHECK_BITS, lock_timeout_ns(), "bits after restart");
  
      // Clearing LANE_ON alone stops a running lane, and setting it restarts it
-@@ -1332,6 +1464,7 @@
+@@ -1332,6 +1470,7 @@
      #(8.0 * period_ns + 10.0);
      u_rx.start_lane(1);
      hold_lock_low(3'b010);
@@ -299,7 +325,7 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
      wait_lock(3'b111, lock_timeout_ns(), "lock after a soft reset on the strobe");
      wait_bits(3'b111, CHECK_BITS, lock_timeout_ns(), "bits after a soft reset on the strobe");
      recording = 1'b0;
-@@ -1534,6 +1667,9 @@
+@@ -1534,6 +1673,9 @@
      for (int k = 0; k < LANES; k++)
        if (lanes[k] && case_freq(k) != 0)
          reprogram[k] = 1'b1;
@@ -309,7 +335,7 @@ diff -ruN a/tb/singida_tb.sv b/tb/singida_tb.sv
      if (reprogram != 0) begin
        set_lane_run(lane_run_value & ~reprogram);
        for (int k = 0; k < LANES; k++)
-@@ -1556,20 +1692,46 @@
+@@ -1556,20 +1698,46 @@
      end
    endtask
  

@@ -204,9 +204,14 @@ def build_case(name, case, directory):
 # values over the frames in which the capture can fall.
 #
 # The ECO lane sends its 96th bit near sample 7,030 of the workload, so its
-# checks come later. Its last two checks read lane 0's configuration during
-# ACQUIRE with TGAIN_ACQ at its reset value 0xD3 (on a mirror lane) and at
-# 0xD2, where the two settings have no value of the window in common.
+# checks come later. Two checks read lane 0's configuration during ACQUIRE
+# with TGAIN_ACQ at its reset value 0xD3 (on a mirror lane) and at 0xD2, where
+# the two settings have no value of the window in common.
+#
+# A tie check reads a lane whose timing detector has seen a mid output with
+# x_mid + x_on = 0 and x_mid != x_on, where the error must be 0. The window
+# must then share no value with that of a detector that takes the sign of
+# x_mid - x_on at a tie, so the read shows whether the tie moved the loop.
 
 STATE = {
     "frozen": {
@@ -222,7 +227,8 @@ STATE = {
         "workload": dict(record_start=6160, first_sample=36,
                          checks=[(0, 7500), (1, 8000), (2, 8500),
                                  (0, 12500), (1, 13000), (2, 13500), (0, 16000),
-                                 (0, 1300, 0xD3), (0, 1800, 0xD2)],
+                                 (0, 1300, 0xD3), (0, 1800, 0xD2), (1, 3000)],
+                         ties=[(1, 3000)],
                          freq_frames=range(-3, 5), count_frames=range(169, 177)),
         "mid_rate": dict(record_start=6000, first_sample=36,
                          checks=[(2, 36000), (2, 39000)],
@@ -235,8 +241,31 @@ def signed12(value):
     return value - 4096 if value & 0x800 else value
 
 
-def state_trace(lane, config, record, first, frames, version, tgain_acq=None):
+def watch_ties(front, ties, as_error):
+    """List the frames of detector ties, and optionally take each tie as an error."""
+    detect = front._detect
+
+    def detect_and_watch(frame, value, ontime):
+        ontime_turn = front.cross_ontime
+        detect(frame, value, ontime)
+        if ontime:
+            return
+        (current_i, current_q), (previous_i, previous_q) = \
+            front.detector_current, front.detector_previous
+        turn = current_q * previous_i - current_i * previous_q
+        if turn + ontime_turn == 0 and turn != ontime_turn:
+            ties.append(frame)
+            if as_error:
+                front.timing_errors.append((frame + 2, 1 if turn > ontime_turn else -1))
+
+    front._detect = detect_and_watch
+
+
+def state_trace(lane, config, record, first, frames, version, tgain_acq=None,
+                ties=None, tie_error=False):
     model = lane_run(lane, config, version, tgain_acq)
+    if ties is not None:
+        watch_ties(model.front, ties, tie_error)
     freq_est = []
     bit_count = []
     bits = 0
@@ -258,13 +287,23 @@ def write_state(name, state, directory, version):
     words = [state["record_start"], len(state["checks"]), windows]
     for lane, target, *setting in state["checks"]:
         tgain_acq = setting[0] if setting else None
-        freq_est, bit_count = state_trace(lane, config, record, first, last, version, tgain_acq)
+        ties = []
+        freq_est, bit_count = state_trace(lane, config, record, first, last, version, tgain_acq,
+                                          ties)
         window = [freq_est[target + k] for k in state["freq_frames"]]
         if tgain_acq is not None:
             other = TGAIN_ACQ["eco"] if tgain_acq == TGAIN_ACQ["frozen"] else TGAIN_ACQ["frozen"]
             contrast, _ = state_trace(lane, config, record, first, target + 5, version, other)
             assert not set(window) & {contrast[target + k] for k in state["freq_frames"]}, \
                 (name, lane, target)
+        if (lane, target) in state.get("ties", []):
+            ties = [frame for frame in ties if frame < target + min(state["freq_frames"])]
+            assert ties, (name, lane, target)
+            contrast, _ = state_trace(lane, config, record, first, target + 5, version,
+                                      ties=[], tie_error=True)
+            assert not set(window) & {contrast[target + k] for k in state["freq_frames"]}, \
+                (name, lane, target)
+            print(f"{name}: lane {lane} detector ties before sample {target} at frames {ties}")
         words += [lane, target]
         words += window
         words += [bit_count[target + k] for k in state["count_frames"]]
