@@ -57,7 +57,10 @@ $(STAMPS)/lane_eco_synth.sum: $(LANE_ECO_RTL) designs/lane_eco.json flow/lane/sy
 	$(stamp)
 $(STAMPS)/lane_eco_patch.sum: build/lane/synth.v build/lane/final.v $(LANE_ECO)/synth.v flow/lane_eco/cones.py FORCE
 	$(stamp)
-$(STAMPS)/lane_eco_stage.sum: build/lane/final.odb $(LANE_ECO)/patch.tcl flow/lane_eco/eco.tcl flow/lane/corners.tcl \
+$(STAMPS)/lane_eco_stage.sum: build/lane/final.odb $(LANE_ECO)/patch.tcl flow/lane_eco/eco.tcl flow/lane_eco/common.tcl \
+    flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_eco_repair.sum: flow/lane_eco/repair.tcl flow/lane_eco/common.tcl flow/lane/corners.tcl \
     $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_eco_final.sum: flow/lane/final.tcl flow/stream_gds.py $(FLOW_COMMON) FORCE
@@ -80,8 +83,13 @@ $(LANE_ECO)/patch.tcl: $(STAMPS)/lane_eco_patch.sum
 	$(PYTHON) flow/lane_eco/cones.py build/lane/synth.v $(LANE_ECO)/synth.v --liberty $(ECO_LIBERTY) --routed build/lane/final.v \
 	    --tcl $@ --report $(LANE_ECO)/reports/cones.json
 
-$(LANE_ECO)/9_eco.odb: $(STAMPS)/lane_eco_stage.sum
-	$(call openroad_stage,flow/lane_eco/eco.tcl,9_eco)
+# The patch and its repair run in sessions of their own, because extraction
+# drops the router's patches from the database in memory.
+$(LANE_ECO)/9_patch.odb: $(STAMPS)/lane_eco_stage.sum
+	$(call openroad_stage,flow/lane_eco/eco.tcl,9_patch)
+
+$(LANE_ECO)/9_eco.odb: $(LANE_ECO)/9_patch.odb $(STAMPS)/lane_eco_repair.sum
+	$(call openroad_stage,flow/lane_eco/repair.tcl,9_repair)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/9_eco.odb $(STAMPS)/lane_eco_final.sum
 	cd $(LANE_ECO_ROOT) && ROUTED=build/lane/9_eco.odb $(OPENROAD) flow/lane/final.tcl > ../logs/10_final.log 2>&1 \
