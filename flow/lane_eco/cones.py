@@ -14,9 +14,11 @@ register, are rebuilt from the patched netlist's fan-in cones.
 """
 
 import argparse
+import hashlib
 import json
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -217,6 +219,118 @@ def simulate(netlist, seed_values, mask):
     return value
 
 
+def smt_function(function, pins):
+    """Liberty function as an SMT-LIB term over the given pin terms."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()&|']", function.replace(" ", ""))
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = expression()
+            take()
+            return term
+        if token == "0":
+            return "false"
+        if token == "1":
+            return "true"
+        return pins[token]
+
+    def product():
+        terms = [primary()]
+        while peek() in ("*", "&"):
+            take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def xor():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        term = terms[0]
+        for other in terms[1:]:
+            term = f"(xor {term} {other})"
+        return term
+
+    def expression():
+        terms = [xor()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(xor())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    return expression()
+
+
+class Smt:
+    """Both netlists as one SMT-LIB problem over a shared boundary."""
+
+    def __init__(self, boundary_name):
+        self.lines = ["(set-option :produce-models false)"]
+        self.boundary_name = boundary_name
+        self.defined = {}
+
+    def term(self, netlist, tag, net):
+        net = netlist.resolve(net)
+        name = self.defined.get((tag, net))
+        if name is not None:
+            return name
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.defined:
+                stack.pop()
+                continue
+            key = netlist.boundary_key(current)
+            if key is not None:
+                if key[0] == "const":
+                    self.defined[(tag, current)] = "true" if key[1] == "1" else "false"
+                else:
+                    variable = self.boundary_name(netlist, key)
+                    if variable not in self.defined.values():
+                        self.lines.append(f"(declare-const {variable} Bool)")
+                    self.defined[(tag, current)] = variable
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[current]
+            spec = netlist.library[netlist.cells[cell]["master"]]
+            inputs = {name: netlist.resolve(netlist.cells[cell]["pins"][name])
+                      for name in spec["inputs"] if name in netlist.cells[cell]["pins"]}
+            missing = [item for item in inputs.values() if (tag, item) not in self.defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            variable = f"{tag}{len(self.defined)}"
+            body = smt_function(spec["outputs"][pin], {name: self.defined[(tag, item)] for name, item in inputs.items()})
+            self.lines.append(f"(define-fun {variable} () Bool {body})")
+            self.defined[(tag, current)] = variable
+            stack.pop()
+        return self.defined[(tag, net)]
+
+    def differ(self, queries):
+        """For each (left, right) pair, whether some boundary value tells them apart."""
+        script = list(self.lines)
+        for left, right in queries:
+            script += ["(push 1)", f"(assert (not (= {left} {right})))", "(check-sat)", "(pop 1)"]
+        result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(script) + "\n",
+                                capture_output=True, text=True, timeout=3600)
+        answers = result.stdout.split()
+        if result.returncode != 0 or len(answers) != len(queries) or set(answers) - {"sat", "unsat"}:
+            raise SystemExit(f"cones: z3 failed: {result.stderr.strip() or result.stdout[-400:]}")
+        return [answer == "sat" for answer in answers]
+
+
 def seeded(seed):
     cache = {}
 
@@ -347,6 +461,7 @@ def main():
     patched_points = points(patched)
     errors = []
     changed = []
+    unsure = []
     for point, net in sorted(patched_points.items(), key=str):
         kind = point[0]
         compare = point
@@ -364,9 +479,59 @@ def main():
             continue
         if frozen_value(frozen_points[compare]) != patched_value(net):
             changed.append((point, net))
+        else:
+            unsure.append((point, net, frozen_points[compare]))
     for point in frozen_points:
         if point[0] == "sequential" and point[1] not in patched.cells:
             errors.append(f"register {point[1]} is gone from the patched netlist")
+
+    # Points that agree on every simulated value are proved equal, since
+    # random values seldom reach a wide AND or OR (the idle flop's input in
+    # the first lane patch).
+    def boundary_name(netlist, key):
+        key = shared_key(netlist, key)
+        text = "/".join(str(part) for part in key)
+        return "b_" + hashlib.sha1(text.encode()).hexdigest()[:16]
+
+    # Cones of the same gates on the same boundary are equal without a proof.
+    def structure(netlist, memo, net):
+        net = netlist.resolve(net)
+        if net in memo:
+            return memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = netlist.boundary_key(current)
+            if key is not None:
+                memo[current] = key[1] if key[0] == "const" else boundary_name(netlist, key)
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[current]
+            spec = netlist.library[netlist.cells[cell]["master"]]
+            inputs = [netlist.resolve(netlist.cells[cell]["pins"][name])
+                      for name in spec["inputs"] if name in netlist.cells[cell]["pins"]]
+            missing = [item for item in inputs if item not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            text = spec["outputs"][pin] + "(" + ",".join(memo[item] for item in inputs) + ")"
+            memo[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return memo[net]
+
+    frozen_memo, patched_memo = {}, {}
+    unsure = [(point, net, frozen_net) for point, net, frozen_net in unsure
+              if structure(frozen, frozen_memo, frozen_net) != structure(patched, patched_memo, net)]
+
+    smt = Smt(boundary_name)
+    queries = [(smt.term(frozen, "f", frozen_net), smt.term(patched, "p", net)) for _, net, frozen_net in unsure]
+    for (point, net, _), differs in zip(unsure, smt.differ(queries)):
+        if differs:
+            changed.append((point, net))
+    changed.sort(key=lambda item: str(item[0]))
 
     new_registers = sorted(name for name in patched.cells
                            if patched.kind(name) == "sequential" and name not in frozen.cells)
@@ -402,6 +567,14 @@ def main():
                         continue
                     if signature in frozen_nets:
                         reused[output] = frozen_nets[signature]
+        candidates = sorted(reused)
+        queries = []
+        for output in candidates:
+            cell, pin = reused[output]
+            queries.append((smt.term(frozen, "f", frozen.cells[cell]["pins"][pin]), smt.term(patched, "p", output)))
+        for output, differs in zip(candidates, smt.differ(queries)):
+            if differs:
+                del reused[output]
 
     # Cones of the changed points, each logic cell once
     cells = []

@@ -111,8 +111,11 @@ proc eco_pin_net {name inst_name pin} {
 proc eco_port_net {name port} {
     set net [[$::block findBTerm $port] getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            set net [[$buffer findITerm X] getNet]
+        }
     }
     dict set ::eco_nets $name $net
 }
