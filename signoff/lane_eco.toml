@@ -22,8 +22,8 @@ gds   = "build/lane_eco/final.gds"
 [frozen]
 start  = "build/lane/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["ECO_NEW_SINK", "ECO_REMOVED_FILLER"]
-reason = "ECO_NEW_SINK stands for the hold flop u_lane_ctrl hold_released, a new sink of the lane clock; ECO_REMOVED_FILLER stands for the fillers removed where the flop and the bit_valid gate are placed"
+except = ["hold_released$_SDFFE_PN0P_", "_33461_"]
+reason = "hold_released is the bit hold's new register, a new sink of the lane clock; _33461_ drove the old gate input of bit_valid's output buffer and is removed as dead logic by the ECO stage"
 
 # The bounds come from the ECO plan (cones.py on the two syntheses): 23
 # cells and one register copied from the patched netlist, up to 10 repair
