@@ -22,8 +22,8 @@ gds   = "build/lane_eco/final.gds"
 [frozen]
 start  = "build/lane/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold_released$_SDFFE_PN0P_", "_33461_"]
-reason = "hold_released is the bit hold's new register, a new sink of the lane clock; _33461_ drove the old gate input of bit_valid's output buffer and is removed as dead logic by the ECO stage"
+except = ["hold_released$_SDFFE_PN0P_", "_33461_", "_17199_", "_17200_", "_17212_", "_17213_"]
+reason = "hold_released is the bit hold's new register, a new sink of the lane clock; _33461_ drove bit_valid's output buffer and _17199_, _17200_, _17212_ and _17213_ the idle flop's input in release 1.1, and the ECO stage removes them as dead logic once the patch drives both pins"
 
 # The bounds come from the ECO plan (cones.py on the two syntheses): 23
 # cells and one register copied from the patched netlist, up to 10 repair
