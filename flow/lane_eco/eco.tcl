@@ -107,17 +107,25 @@ proc eco_pin_net {name inst_name pin} {
     dict set ::eco_nets $name $net
 }
 
-# An input port that feeds a single buffer is taken after the buffer.
+# An input port is taken after its input buffer, which may share the port's
+# net with an antenna diode.
 proc eco_port_net {name port} {
     set net [[$::block findBTerm $port] getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1} {
-        set buffer [[lindex $loads 0] getInst]
-        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-            set net [[$buffer findITerm X] getNet]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master eq "sg13g2_antennanp"} {
+            continue
         }
+        if {![string match sg13g2_buf_* $master]} {
+            error "input port $port drives [[$iterm getInst] getName] without a buffer"
+        }
+        lappend buffers [$iterm getInst]
     }
-    dict set ::eco_nets $name $net
+    if {[llength $buffers] != 1} {
+        error "input port $port drives [llength $buffers] buffers"
+    }
+    dict set ::eco_nets $name [[[lindex $buffers 0] findITerm X] getNet]
 }
 
 proc eco_const_net {name value} {
