@@ -54,6 +54,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 25b  chip   release        60f3075    +0.201    0         +0.126     0         0 / 0      64,413      ``25_release.rst``
 26a  lane   GDS, sign-off  fe5bf8e    +0.189    0         +0.012     0         0 / 0      389,668     ``26_clean_rebuild_release.rst``
 26b  chip   GDS, sign-off  fe5bf8e    +0.286    0         +0.108     0         0 / 0      64,604      ``26_clean_rebuild_release.rst``
+29a  lane   ECO, sign-off  843efe1    +0.126    0         +0.011     -         0 / n/r    389,940     ``29_lane_eco.rst``
+29b  chip   ECO timing     843efe1    +0.286    0         +0.108     -         -          64,604      ``29_lane_eco.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -111,4 +113,9 @@ Liberty (revision 0.1.4) where earlier rows used the platform's 0.1.3; on
 run 26 is FAIL on the record's setup figure, besides its two open rows, and
 the record was renewed from run 26 (record 26).
 Run 27 is a model run on the lane's acquisition and error rate, recorded in
-``27_acquisition_model.rst``.
+``27_acquisition_model.rst``. Run 28 is a model run of the ECO lane and of
+lock hysteresis on leaving TRACK, recorded in ``28_eco_lane_model.rst``.
+Run 29 builds the lane ECO on run 26's frozen databases and times the frozen
+chip on the ECO lane's views; neither level was signed off there, and row 29a
+gives the ECO stage's own figures and the sign-off items that were run
+(record 29).
