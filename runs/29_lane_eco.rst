@@ -54,7 +54,10 @@ changed points proved with z3                nets rerouted; ``port_buffers`` fou
                                              ``run`` feeding patch gates ahead of their input buffers,
                                              which an antenna diode on the port net had hidden from
                                              the stage
-input ports taken after their buffers        see section 3
+input ports taken after their buffers        the stage stopped on its own port check: ``bit_valid``
+(commit da175f6)                             slack 2.369 ns against 2.520 ns frozen, after a repair
+                                             round on placement estimates that read the port as
+                                             mended; no database was kept
 ===========================================  ==========================================================
 
 Random values had missed the change of ``idle``: its input is the AND of
@@ -66,9 +69,9 @@ frozen gates shared, in place of 23.
 ========
 
 The figures below come from the fourth build, ``make lane-eco`` at commit
-843efe1, and its sign-off. The fifth build, which takes the input ports after
-their buffers, was still running when this record was written. Its stage
-report (``build/lane_eco/reports/eco_summary.txt``) is excerpted below::
+843efe1, and its sign-off. The fifth build stopped on the port check (section
+2), so no ECO lane of run 29 has passed ``port_buffers`` and the port check
+together. The fourth build's stage report (``build/lane_eco/reports/eco_summary.txt``) is excerpted below::
 
     lane eco    slow  setup WNS   0.126 ns TNS     0.000 ns, hold WNS   0.168 ns
     lane eco    fast  setup WNS   3.252 ns TNS     0.000 ns, hold WNS   0.034 ns
@@ -129,7 +132,9 @@ rows alone, with bench, coverage and the chip's planted faults passing.
 
 The ECO lane and the chip on it were not built from a clean checkout, and
 ``make signoff`` was not run at any commit of this run. The chip's sign-off
-on the ECO lane and its GDS with the ECO lane were not made. The detailed
+on the ECO lane and its GDS with the ECO lane were not made. The repair of a
+port that lost slack works on placement estimates, which the fifth build
+showed to be too optimistic; it is to work on the extracted wires. The detailed
 router also moves the neighbours of the changed nets, so ``nets_rerouted``
 is above the plan's 60 (``signoff/pending``). The new flop is left out of the
 scan chains, so the 20 cells that reach no other observed point but through
