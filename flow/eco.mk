@@ -57,7 +57,11 @@ $(STAMPS)/lane_eco_synth.sum: $(LANE_ECO_RTL) designs/lane_eco.json flow/lane/sy
 	$(stamp)
 $(STAMPS)/lane_eco_patch.sum: build/lane/synth.v build/lane/final.v $(LANE_ECO)/synth.v flow/lane_eco/cones.py FORCE
 	$(stamp)
-$(STAMPS)/lane_eco_stage.sum: build/lane/final.odb $(LANE_ECO)/patch.tcl flow/lane_eco/eco.tcl flow/lane_eco/common.tcl \
+$(STAMPS)/lane_eco_start.sum: build/lane/final.odb flow/lane_eco/start.tcl flow/lane_eco/common.tcl flow/lane/corners.tcl \
+    $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_eco_stage.sum: $(LANE_ECO)/frozen.spef $(LANE_ECO)/patch.tcl flow/lane_eco/eco.tcl flow/lane_eco/reroute.tcl \
+    flow/lane_eco/common.tcl \
     flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_eco_repair.sum: flow/lane_eco/repair.tcl flow/lane_eco/common.tcl flow/lane/corners.tcl \
@@ -83,10 +87,26 @@ $(LANE_ECO)/patch.tcl: $(STAMPS)/lane_eco_patch.sum
 	$(PYTHON) flow/lane_eco/cones.py build/lane/synth.v $(LANE_ECO)/synth.v --liberty $(ECO_LIBERTY) --routed build/lane/final.v \
 	    --tcl $@ --report $(LANE_ECO)/reports/cones.json
 
+# The frozen lane is extracted as the stage extracts the patched lane.
+$(LANE_ECO)/frozen.spef: $(STAMPS)/lane_eco_start.sum | $(LANE_ECO_ROOT)/build/lane
+	$(call openroad_stage,flow/lane_eco/start.tcl,9_start)
+
 # The patch and its repair run in sessions of their own, because extraction
-# drops the router's patches from the database in memory.
+# drops the router's patches from the database in memory. Nets that a
+# routing session leaves in a violation, or with a new antenna diode, are
+# routed in the next session, up to three more; a patch that still leaves
+# some is removed, so that the next make starts it again.
 $(LANE_ECO)/9_patch.odb: $(STAMPS)/lane_eco_stage.sum
 	$(call openroad_stage,flow/lane_eco/eco.tcl,9_patch)
+	@for pass in 2 3 4; do \
+	    test -s $(LANE_ECO)/reroute_nets.txt || break; \
+	    echo "lane eco: routing session $$pass for $$(wc -l < $(LANE_ECO)/reroute_nets.txt) nets"; \
+	    PASS=$$pass $(OPENROAD) flow/lane_eco/reroute.tcl > $(LANE_ECO)/logs/9_patch_$$pass.log 2>&1 \
+	        || { tail -20 $(LANE_ECO)/logs/9_patch_$$pass.log; rm -f $@; exit 1; }; \
+	done; \
+	if test -s $(LANE_ECO)/reroute_nets.txt; then \
+	    echo "lane eco: $$(wc -l < $(LANE_ECO)/reroute_nets.txt) nets still in a violation or with a new diode"; rm -f $@; exit 1; \
+	fi
 
 $(LANE_ECO)/9_eco.odb: $(LANE_ECO)/9_patch.odb $(STAMPS)/lane_eco_repair.sum
 	$(call openroad_stage,flow/lane_eco/repair.tcl,9_repair)

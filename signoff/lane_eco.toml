@@ -25,11 +25,15 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["hold_released$_SDFFE_PN0P_", "_33461_", "_17199_", "_17200_", "_17212_", "_17213_"]
 reason = "hold_released is the bit hold's new register, a new sink of the lane clock; _33461_ drove bit_valid's output buffer and _17199_, _17200_, _17212_ and _17213_ the idle flop's input in release 1.1, and the ECO stage removes them as dead logic once the patch drives both pins"
 
-# The bounds come from the ECO plan (cones.py on the two syntheses): 23
-# cells and one register copied from the patched netlist, up to 10 repair
-# buffers and 6 antenna diodes; no start cell moves; the new cells' 24 output
-# nets, the 8 frozen gate outputs that the patch shares, about 12 register
-# outputs that it reads and the 3 rewired sinks are rerouted.
+# The bounds come from the ECO plan (cones.py on the two syntheses, commit
+# 843efe1, where the proof of every unchanged point added the idle flop's
+# input): 30 cells and one register copied from the patched netlist, with 16
+# frozen gates shared, one buffer for the rewired port, up to 8 antenna
+# diodes or repair buffers, and no start cell moved. Rerouted are the 32 new
+# nets, the 30 frozen nets that gain a patch load, the 3 nets that lose a
+# rewired pin and the nets that lose a removed gate's input, about 80, with
+# 10 for diodes and repair; every other net keeps its wiring. The first
+# plan, of 23 cells, allowed 60 rerouted nets.
 [[goal]]
 figure = "cells_added"
 max    = 40
@@ -40,7 +44,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 90
 
 # -----------------------------------------------------------------------------
 # Corners

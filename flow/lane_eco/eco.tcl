@@ -5,11 +5,11 @@
 set checkpoint build/lane/final.odb
 source flow/lane_eco/common.tcl
 
-# The frozen lane's extraction is read from a copy, since read_corner_spefs
-# writes its scaled files beside the one that it reads.
-file copy -force build/lane/9_eco.spef $out/start.spef
-read_corner_spefs $out/start.spef
-write_corner_summary $reports/eco_start.txt start
+# The frozen lane's extraction comes from flow/lane_eco/start.tcl.
+read_corner_spefs $out/frozen.spef
+set ::clock_tree_built 1
+read_sdc flow/lane/flow.sdc
+set start_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 
 # -----------------------------------------------------------------------------
 # Start slack of the rewired pins
@@ -69,7 +69,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set start_nets [snapshot]
-global_route -start_incremental
 
 # -----------------------------------------------------------------------------
 # Patch commands
@@ -149,10 +148,18 @@ proc eco_new_cell {name master pins} {
 
 # A new register takes the clock net of an existing register that the
 # patched netlist clocks from the same net.
+# It starts at that register's place, so that the clock leaf reaches it
+# with a short wire (run 30: placed beside its logic, 130 um from its leaf,
+# the rerouted leaf ran beside the tree's trunk and cost the lane 88 ps of
+# setup).
+set register_anchors {}
 proc eco_new_register {name master reference pins} {
     eco_new_cell $name $master $pins
-    set clock [[[$::block findInst [db_name $reference]] findITerm CLK] getNet]
-    [[$::block findInst [db_name $name]] findITerm CLK] connect $clock
+    set reference_inst [$::block findInst [db_name $reference]]
+    set clock [[$reference_inst findITerm CLK] getNet]
+    set inst [$::block findInst [db_name $name]]
+    [$inst findITerm CLK] connect $clock
+    dict set ::register_anchors $inst [$reference_inst getLocation]
 }
 
 set driven_pins {}
@@ -182,7 +189,11 @@ proc eco_drive_pin {inst_name pin net} {
     lappend ::driven_pins "[$inst getName]/$pin"
 }
 
-# The output buffer of a port is kept, and its input rewired.
+# The output buffer of a port is kept. A new buffer at the old driver's place
+# drives its input, as the frozen driver did across the lane, so that the
+# patch net's other loads stay off that wire (run 29: the port's new driver
+# took bit_valid from 2.520 to 2.369 ns of slack with the wire and two more
+# loads on one net).
 proc eco_drive_port {port net} {
     set port_net [[$::block findBTerm $port] getNet]
     foreach iterm [$port_net getITerms] {
@@ -190,17 +201,17 @@ proc eco_drive_port {port net} {
             set driver [$iterm getInst]
         }
     }
-    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        set input [$driver findITerm A]
-        anchor $net [$input getNet]
-        $input disconnect
-        $input connect [eco_net $net]
-        lappend ::driven_pins "[$driver getName]/A"
-    } else {
-        set bterm [$::block findBTerm $port]
-        $bterm disconnect
-        $bterm connect [eco_net $net]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "output port $port has no output buffer"
     }
+    set input [$driver findITerm A]
+    set port_wire eco_port_net_$port
+    eco_new_net $port_wire
+    anchor $port_wire [$input getNet]
+    $input disconnect
+    $input connect [eco_net $port_wire]
+    eco_new_cell eco_port_buffer_$port sg13g2_buf_4 [list A $net X $port_wire]
+    lappend ::driven_pins "[$driver getName]/A"
 }
 
 source $out/patch.tcl
@@ -254,11 +265,19 @@ while {$sweeping} {
 # -----------------------------------------------------------------------------
 # Placement of the new cells
 # -----------------------------------------------------------------------------
-# The driver of a rewired pin starts at its old driver's place, and every
-# other new cell at the mean of the placed pins on its nets, three times over,
+# A new register starts at its clock reference's place, the driver of a
+# rewired pin at its old driver's place, and every other new cell at the mean of the placed pins on its nets, three times over,
 # so that cells of a chain follow their neighbours. Every other cell is locked
 # while the detailed placer legalises the new ones.
+dict for {inst location} $register_anchors {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    lappend anchored $inst
+}
 foreach inst $eco_cells {
+    if {[dict exists $register_anchors $inst]} {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [dict exists $anchors [$iterm getNet]]} {
             $inst setLocation {*}[dict get $anchors [$iterm getNet]]
@@ -310,21 +329,30 @@ place_new_cells
 # -----------------------------------------------------------------------------
 # Route
 # -----------------------------------------------------------------------------
-set rerouted [route_round $start_nets $reports/eco_drc.rpt]
+# Every net whose pins changed is routed with all other nets held. The first
+# session stops the router early (its fourth iteration took 12 minutes in run
+# 30 on violations that only a held net can clear), and the nets that it
+# leaves for the next session are listed in reroute_nets.txt.
+set touched [lmap net [touched_nets $start_nets] { $net getName }]
+file delete -force $out/rerouted_nets.txt
+add_rerouted $touched
+set reroute [route_nets $touched $reports/eco_drc.rpt 3]
 write_db $out/9_patch.odb
+write_reroute $reroute
+add_rerouted $reroute
 
 # -----------------------------------------------------------------------------
-# State for the repair session
+# State for the reroute and repair sessions
 # -----------------------------------------------------------------------------
 set state [open $out/patch_state.tcl w]
-puts $state "# Written by flow/lane_eco/eco.tcl for flow/lane_eco/repair.tcl"
+puts $state "# Written by flow/lane_eco/eco.tcl for flow/lane_eco/reroute.tcl and repair.tcl"
 puts $state [list set start_cells $start_cells]
 puts $state [list set eco_cell_names [lmap inst $eco_cells { $inst getName }]]
 puts $state [list set removed $removed]
 puts $state [list set sinks $sinks]
 puts $state [list set start_slack $start_slack]
 puts $state [list set driven_pins $driven_pins]
-puts $state [list set rerouted $rerouted]
+puts $state [list set start_hold $start_hold]
 close $state
 
 extracted_timing $out/patch.spef

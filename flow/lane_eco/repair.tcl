@@ -6,6 +6,14 @@ set checkpoint build/lane_eco/9_patch.odb
 source flow/lane_eco/common.tcl
 source $out/patch_state.tcl
 read_corner_spefs $out/patch.spef
+set ::clock_tree_built 1
+read_sdc flow/lane/flow.sdc
+
+# A failed stage leaves no database behind.
+proc stage_error {message} {
+    file delete $::out/9_eco.odb
+    error $message
+}
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -35,14 +43,34 @@ foreach sink $sinks {
         lappend worse_ports $sink
     }
 }
+
+# Hold at the fast corner may be no worse than the frozen lane's. An endpoint
+# below the frozen lane's worst hold slack gets a buffer at its pin (run 30:
+# an input port net that gained a patch load was routed beside the lane
+# clock's input net, and the clock's extra 9 fF took sign-off's hold from
+# +0.0121 to +0.0112 ns on a register port path).
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$start_hold - 0.0001}] \
+        -group_path_count 100 -endpoint_path_count 1] {
+    lappend hold_ends [get_full_name [get_property $path endpoint]]
+}
+puts [format "endpoints below the frozen lane's hold slack %.4f ns: %s" $start_hold $hold_ends]
+
 set repair_cells 0
-if {$patch_setup < 0.1 || $patch_hold < 0.05 || [llength $worse_ports] > 0} {
+set repair_round [expr {$patch_setup < 0.1 || $patch_hold < 0.05 || [llength $worse_ports] > 0}]
+if {$repair_round || [llength $hold_ends] > 0} {
     set before [snapshot]
     set cells_before [llength [$block getInsts]]
-    global_route -start_incremental
-
-    # The partial global routes of the first round cannot carry the
-    # resizer's estimates, so it works from placement.
+    set hold_count 0
+    foreach pin_name $hold_ends {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin_name] \
+            -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+        incr hold_count
+    }
+}
+if {$repair_round} {
+    # The resizer works from placement estimates, and the stage judges its
+    # result on the extracted wires after the route.
     estimate_parasitics -placement
     set_dont_touch [get_cells *]
     unset_dont_touch [get_cells [lmap inst $eco_cells { $inst getName }]]
@@ -66,9 +94,16 @@ if {$patch_setup < 0.1 || $patch_hold < 0.05 || [llength $worse_ports] > 0} {
         set_output_delay {*}$::outside -max $::output_budget [get_ports [lindex $sink 1]]
     }
     unset_dont_touch [get_cells *]
+}
+if {$repair_round || [llength $hold_ends] > 0} {
     set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
     place_new_cells
-    incr rerouted [route_round $before $reports/eco_drc.rpt]
+    set touched [lmap net [touched_nets $before] { $net getName }]
+    add_rerouted $touched
+    set reroute [route_nets $touched $reports/eco_drc.rpt 20]
+    if {[llength $reroute] > 0} {
+        stage_error "the repair round's route leaves [llength $reroute] nets in a violation or with a new diode"
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -128,7 +163,7 @@ puts $summary [format "%-24s %10d" "cells removed"       [llength $removed]]
 puts $summary [format "%-24s %10d" "timing repair cells" $repair_cells]
 puts $summary [format "%-24s %10d" "cells added"         $added]
 puts $summary [format "%-24s %10d" "cells changed"       $moved]
-puts $summary [format "%-24s %10d" "nets rerouted"       $rerouted]
+puts $summary [format "%-24s %10d" "nets rerouted"       [rerouted_count]]
 puts $summary [format "%-24s %10d" "router violations"   $violations]
 puts $summary [format "%-24s %10d" "antenna nets"        $antenna_nets]
 close $summary
@@ -147,14 +182,11 @@ foreach sink $sinks {
 close $sink_report
 puts [exec cat $reports/eco_sinks.txt]
 
-# The stage fails on any router, antenna or timing miss, and where a rewired
+# The stage fails on any router, antenna or timing miss, on hold below the
+# frozen lane's, and where a rewired
 # port lost more than 20 ps of setup slack. Inside the lane, the slack of a
 # rewired pin is judged with every other path. A failed stage leaves no
 # database behind.
-proc stage_error {message} {
-    file delete $::out/9_eco.odb
-    error $message
-}
 if {$sinks_worse > 0} {
     stage_error "$sinks_worse rewired ports lost setup slack, see $reports/eco_sinks.txt"
 }
@@ -163,4 +195,9 @@ if {$violations > 0 || $antenna_nets > 0} {
 }
 if {$hold_after < 0 || $setup_after < 0} {
     stage_error "the patched lane misses timing: setup $setup_after ns, hold $hold_after ns"
+}
+# Hold at the fast corner may be no worse than the frozen lane's, read the
+# same way at the start of the stage.
+if {$hold_after < $start_hold - 0.0005} {
+    stage_error [format "the patched lane's hold slack %.3f ns is below the frozen lane's %.3f ns" $hold_after $start_hold]
 }
