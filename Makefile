@@ -588,25 +588,27 @@ own-final:
 	$(MAKE) -k $(call signoff_own,$(LANE_BUILD),$(CHIP_BUILD)) own own-lane-cell own-lane-cell-selftest
 
 # What ships is the frozen chip on the ECO lane. Both frozen levels are built
-# to GDS with their own scripts. The lane's ECO stage runs beside the chip's
-# flow, and the frozen chip's GDS, whose merge and fill take about an hour,
-# beside the lane's sign-off and the chip's ECO stage, which starts from the
-# frozen chip's database. The chip's sign-off, the own checks and flat timing
-# then follow on the ECO databases. The sign-off runs are targets of their
+# to GDS with their own scripts. The lane's ECO stage and then its sign-off
+# run beside the chip's flow; the frozen chip's GDS, whose merge and fill
+# take about an hour, runs beside the chip's ECO stage, which starts from the
+# frozen chip's database once the ECO lane is written. The chip's sign-off
+# waits for the lane's, whose verdict its levels check reads, and the own
+# checks and flat timing follow on the ECO databases. The sign-off runs are targets of their
 # own, so that make -n runs none. Every part runs, and any failure fails the
 # target.
 signoff:
-	status=0; \
+	status=0; rm -f build/lane_eco.status; \
 	$(MAKE) gds-lane abstract-lane || status=1; \
-	$(MAKE) lane-eco > build/lane_eco.log 2>&1 & lane=$$!; \
+	{ $(MAKE) lane-eco > build/lane_eco.log 2>&1; echo $$? > build/lane_eco.status; \
+	  [ "$$(cat build/lane_eco.status)" = 0 ] && $(MAKE) signoff-lane-eco > build/signoff_lane_eco.log 2>&1; } & lane=$$!; \
 	$(MAKE) build/chip/final.odb || status=1; \
 	$(MAKE) gds-chip > build/chip_gds.log 2>&1 & chip_gds=$$!; \
-	wait $$lane || status=1; cat build/lane_eco.log; \
-	$(MAKE) signoff-lane-eco > build/signoff_lane_eco.log 2>&1 & lane_signoff=$$!; \
+	while [ ! -e build/lane_eco.status ] && kill -0 $$lane 2>/dev/null; do sleep 30; done; \
+	cat build/lane_eco.log; [ "$$(cat build/lane_eco.status 2>/dev/null)" = 0 ] || status=1; \
 	$(MAKE) $(ECO_BUILDS) chip-eco || status=1; \
+	wait $$lane || status=1; cat build/signoff_lane_eco.log; \
 	$(MAKE) signoff-chip-eco || status=1; \
 	wait $$chip_gds || status=1; cat build/chip_gds.log; \
-	wait $$lane_signoff || status=1; cat build/signoff_lane_eco.log; \
 	$(MAKE) -k $(ECO_BUILDS) CHIP_SIGNOFF=build/signoff/chip_eco LANE_SIGNOFF=build/signoff/lane_eco \
 	    own-final flat-timing || status=1; \
 	exit $$status

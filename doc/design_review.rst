@@ -323,8 +323,11 @@ it, in the same form as the findings above.
        every start cell and the clock tree, with the new sink and the removed
        fillers excepted by name. The new flop has a synchronous clear and no
        reset pin load. The ECO stage copies the changed cones into the routed
-       lane, places the new cells with every start cell locked, and repairs
-       setup and hold on the patched pins.
+       lane, places the new cells with every start cell locked, routes the
+       changed nets with every other net's wiring held, repairs setup on the
+       patched pins, puts a buffer at any endpoint whose hold slack falls
+       below the frozen lane's worst, and fails if the lane's hold is below
+       the frozen lane's.
      - ``frozen``, ``equiv`` and fast-corner hold of ``lane_eco``; whole-chip
        hold in ``make flat-timing`` on the ECO databases
    * - E4

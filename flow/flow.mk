@@ -35,10 +35,12 @@ FLOW_COMMON := flow/kit.tcl flow/load.tcl flow/tracks.tcl flow/flow.mk
 # one of them changes, so a touched but unchanged file rebuilds nothing.
 STAMPS := build/flow/stamps
 
+# The new sum has a name of the shell's own, since make signoff runs makes
+# side by side that may check the same stamp.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $(@F)"; fi
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs changed: $(@F)"; fi
 endef
 
 .PHONY: FORCE

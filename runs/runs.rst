@@ -56,6 +56,10 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 26b  chip   GDS, sign-off  fe5bf8e    +0.286    0         +0.108     0         0 / 0      64,604      ``26_clean_rebuild_release.rst``
 29a  lane   ECO, sign-off  843efe1    +0.126    0         +0.011     -         0 / n/r    389,940     ``29_lane_eco.rst``
 29b  chip   ECO timing     843efe1    +0.286    0         +0.108     -         -          64,604      ``29_lane_eco.rst``
+30a  lane   ECO, sign-off  bcf780b *  +0.101    0         +0.0115    -         0 / n/r    n/r         ``30_lane_eco_held_route.rst``
+30b  lane   ECO, sign-off  bcf780b *  +0.164    0         +0.0112    -         0 / n/r    n/r         ``30_lane_eco_held_route.rst``
+30d  lane   ECO, sign-off  bcf780b    +0.164    0         +0.0335    -         0 / 0      389,949     ``30_lane_eco_held_route.rst``
+30e  chip   ECO, GDS       bcf780b    +0.286    0         +0.108     -         n/r        64,604      ``30_lane_eco_held_route.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -119,3 +123,9 @@ Run 29 builds the lane ECO on run 26's frozen databases and times the frozen
 chip on the ECO lane's views; neither level was signed off there, and row 29a
 gives the ECO stage's own figures and the sign-off items that were run
 (record 29).
+Run 30 builds the lane ECO again on run 26's frozen databases with the
+changed nets routed among held wiring (record 30). Rows 30a and 30b come
+from builds made while the stage was being changed, at the state that the
+record describes, and give sign-off's figures from the items that were run;
+row 30d is the stage of commit bcf780b with the whole lane sign-off, and row
+30e the frozen chip timed on 30d's views and merged with its GDS.
