@@ -60,6 +60,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 30b  lane   ECO, sign-off  bcf780b *  +0.164    0         +0.0112    -         0 / n/r    n/r         ``30_lane_eco_held_route.rst``
 30d  lane   ECO, sign-off  bcf780b    +0.164    0         +0.0335    -         0 / 0      389,949     ``30_lane_eco_held_route.rst``
 30e  chip   ECO, GDS       bcf780b    +0.286    0         +0.108     -         n/r        64,604      ``30_lane_eco_held_route.rst``
+31a  lane   ECO, sign-off  0fbeec6    +0.164    0         +0.0335    0         0 / 0      389,949     ``31_release_1_2.rst``
+31b  chip   ECO, sign-off  0fbeec6    +0.286    0         +0.108     0         0 / 0      64,604      ``31_release_1_2.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -129,3 +131,10 @@ from builds made while the stage was being changed, at the state that the
 record describes, and give sign-off's figures from the items that were run;
 row 30d is the stage of commit bcf780b with the whole lane sign-off, and row
 30e the frozen chip timed on 30d's views and merged with its GDS.
+Rows 31a and 31b come from one ``make -j 4 signoff`` at commit 0fbeec6 from a
+clean checkout into an empty build folder, with the lock beside it: the
+frozen levels rebuilt, the lane ECO stage, ``lane_eco`` and ``chip_eco``
+sign-off, the own checks and flat timing on the ECO databases, and the
+release runs beside it. Every database equals run 30's; overflow is the
+frozen flow's. ``lane_eco`` is OPEN on its listed rows, and ``chip_eco``
+FAIL on a stale pending row of ``record`` besides its open rows (record 31).
