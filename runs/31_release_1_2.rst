@@ -255,6 +255,22 @@ The pinout document was renewed from the ECO chip's database::
 The pad table is unchanged; the source database and its SHA-256
 (a1e3b02a...) and the run are renewed.
 
+The hand-off of the ECO design was made at commit af25f7a, which holds this
+record's figures, in a fresh clone with run 31's build folder::
+
+    make -j 4 LANE_BUILD=build/lane_eco CHIP_BUILD=build/chip_eco handoff            # 56 s, rc 0
+    make LANE_BUILD=build/lane_eco CHIP_BUILD=build/chip_eco handoff-selftest        # 9 s, rc 0
+
+The manifest (``build/handoff_eco/MANIFEST``) names commit af25f7a (clean),
+the chip database a1e3b02a... with the parasitics of sign-off run
+``build/signoff/chip_eco`` (FAIL), the lane database 9670788e... with those
+of ``build/signoff/lane_eco`` (OPEN), and no stale stage. Every view was
+read back: both GDS (the chip with seal ring, fill and the empty keep-out),
+both LEF (lane 79 signal pins, chip 48), the three lane timing views with
+``rst_n`` as recovery and removal, the netlists, SPEF and SDC. The self-test
+failed as it should on each cut view, on an SDC naming a missing port and
+on a bad manifest.
+
 7 Open
 ======
 
