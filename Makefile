@@ -583,9 +583,11 @@ signoff_own = RESET_LANE_NETLIST=$(1)/final.v RESET_CHIP_NETLIST=$(2)/final.v \
 SIGNOFF_OWN := $(call signoff_own,build/lane,build/chip)
 
 # The own checks on the final views of LANE_BUILD and CHIP_BUILD, with the
-# lane cell of the chip's GDS.
+# lane cell of the chip's GDS, and on the ECO lane the self-test of its list
+# of flops left out of the scan chains.
 own-final:
-	$(MAKE) -k $(call signoff_own,$(LANE_BUILD),$(CHIP_BUILD)) own own-lane-cell own-lane-cell-selftest
+	$(MAKE) -k $(call signoff_own,$(LANE_BUILD),$(CHIP_BUILD)) own own-lane-cell own-lane-cell-selftest \
+	    $(if $(filter build/lane_eco,$(LANE_BUILD)),own-floorplan-selftest)
 
 # What ships is the frozen chip on the ECO lane. Both frozen levels are built
 # to GDS with their own scripts. The lane's ECO stage and then its sign-off

@@ -331,6 +331,18 @@ comes from the gate-level full-load SAIF file of section 4.6.
   attaches a source only to the net's top layer, so a point on a lower layer
   moves to the nearest top-layer shape of its net, and the script prints how
   far.
+* Each session sets the resistance of every routing and cut layer to the
+  value of the technology LEF (``--tech-lef``, the flow platform's
+  ``sg13g2_tech.lef``) before it solves, and prints both values. A database
+  that the flow wrote after ``set_layer_rc`` holds the platform's
+  wire-estimate values in its layers instead: Metal1 at 1.367 ohm a square
+  against the LEF's 0.135, Metal2 to Metal5 at 0.126 to 0.507 against 0.103,
+  and the cuts at a tenth of the LEF's. Up to run 31 the check solved with
+  those values on every database that holds them, which gave the lane's drop
+  at about 2.3 times sign-off's and the frozen chip at 0.983% against
+  sign-off's 0.451% (run 32, section 10.8). The ECO chip's database is written
+  from DEF with the LEF and held the LEF's values already. The script fails if
+  the LEF gives no value for a layer of the grid.
 
 The limits of the specification (section 8) are checked per rail, as given
 below.
@@ -392,6 +404,21 @@ level, 10% for the lane and 64% for the chip's shared cells (specification
 section 7). Once the database holds a tree (instances named ``clkbuf_``) the cells are
 counted as they are. Fillers and decaps never count. The lane density is the
 standard-cell area over the lane core less its SRAMs, halos and gaps.
+
+The same script also checks the lane's scan: every flop is a scan flop, the
+chains trace from ``scan_in`` to ``scan_out`` and their lengths lie within
+10%. On the ECO lane (``LANE_BUILD=build/lane_eco``) ``own-floorplan`` passes
+it ``flow/lane_eco/unscanned.txt``, which names the flops left out of the
+chains on purpose, one a line with its reason. It lists only the bit hold's
+register ``hold_released`` (design review, row E3): stitching it would cut a
+net of a routed chain and change the chain order that the chip's scan netlist
+takes from release 1.1, and the 20 patch cells that reach no observed point
+but through it are not tested by scan. The item ``scan_flops`` fails on a flop
+that is neither a scan flop nor listed, and on a listed name that is not a flop
+outside the chains; a list entry without a reason stops the script.
+``make own-floorplan-selftest`` runs the check on the ECO lane without the
+list, and with a list that names a scan flop (``tracking``) in place of the
+new register, and both runs must fail on ``scan_flops`` (section 9).
 
 7 Port-Register Skew
 ====================
@@ -529,8 +556,13 @@ gate power   lane netlist with every cell instance renamed               ``of pi
 IR drop      gate-level result with every lane at ten times its power    ``over the limit: chip VDD``
 density      placed lane with a blockage over a fifth of its core        ``FAIL  floorplan_lane/density``
 utilization  placed chip without a lane database                         ``FAIL  floorplan_chip/utilization``
+scan flops   ECO lane, no list of flops left out of the chains            ``not scan flops and not listed``
+scan flops   ECO lane, list naming ``tracking`` for the new flop           ``listed but not a flop outside the``
 skew         trial tree with the ``lock`` register on the clock root     ``from the mean, over``
 ===========  ==========================================================  ====================================
+
+The two ``scan flops`` rows run in ``make own-floorplan-selftest``, which
+``make own-final`` adds on the ECO databases.
 
 ``make flat-timing-selftest`` plants its fault in a copy of the lane's slow
 parasitics under ``build/own/selftest/flat``. The first resistor from the

@@ -2,7 +2,7 @@
 # own.mk
 # Project checks outside the sign-off command
 # =============================================================================
-.PHONY: own own-reset own-scan own-scan-enable own-scan-enable-selftest own-power own-gating own-skew own-floorplan own-top-layer own-top-layer-selftest own-selftest
+.PHONY: own own-reset own-scan own-scan-enable own-scan-enable-selftest own-power own-gating own-skew own-floorplan own-floorplan-selftest own-top-layer own-top-layer-selftest own-selftest
 .PHONY: own-gate-power own-ir own-gate-power-selftest own-lane-cell own-lane-cell-selftest
 
 OWN      := scripts/own
@@ -181,8 +181,22 @@ own-gate-power-selftest: $(GATE_TRACE)/power.json
 FLOORPLAN_LANE_DB ?= $(LANE_BUILD)/5_place.odb
 FLOORPLAN_CHIP_DB ?= $(CHIP_BUILD)/5_place.odb
 
-own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
+# The ECO lane's new register stays out of the scan chains, with the reason
+# given in its list; every other flop of either lane is a scan flop.
+FLOORPLAN_UNSCANNED ?= $(if $(filter build/lane_eco,$(LANE_BUILD)),flow/lane_eco/unscanned.txt)
+
+own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB) $(FLOORPLAN_UNSCANNED)
+	$(PYTHON) scripts/check_floorplan.py $(if $(FLOORPLAN_UNSCANNED),--unscanned $(FLOORPLAN_UNSCANNED)) \
+	    $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
+
+# The ECO lane's database without the list, and with a list that names a scan
+# flop in place of the new register.
+own-floorplan-selftest: build/lane_eco/final.odb flow/lane_eco/unscanned.txt
+	@mkdir -p $(SELFTEST)
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py build/lane_eco/final.odb,floorplan_unlisted,not scan flops and not listed: \['hold_released)
+	sed 's/^hold_released\$$_SDFFE_PN0P_ /tracking$$_DFF_PN0_ /' flow/lane_eco/unscanned.txt > $(SELFTEST)/unscanned_wrong.txt
+	@! cmp -s flow/lane_eco/unscanned.txt $(SELFTEST)/unscanned_wrong.txt || (echo "SELFTEST FAIL: list not changed"; exit 1)
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --unscanned $(SELFTEST)/unscanned_wrong.txt build/lane_eco/final.odb,floorplan_stale,listed but not a flop outside the chains)
 
 # -----------------------------------------------------------------------------
 # Port-register skew

@@ -136,7 +136,7 @@ def routing_layers(script):
 # -----------------------------------------------------------------------------
 # Lane
 # -----------------------------------------------------------------------------
-def check_lane(block, report, folder):
+def check_lane(block, report, folder, unscanned):
     dbu = block.getDbUnitsPerMicron()
     die, core = block.getDieArea(), block.getCoreArea()
     insts = list(block.getInsts())
@@ -198,7 +198,17 @@ def check_lane(block, report, folder):
                 f"{len(scan_in)} scan inputs and {len(scan_out)} outputs (chains: {LANE_SCAN_CHAINS})")
     scan_flops = [inst.getName() for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdfrbp")]
     flops = [inst.getName() for inst in insts if re.match(r"sg13g2_s?dfrbp", inst.getMaster().getName())]
-    report.item("scan_flops", flops and len(scan_flops) == len(flops), f"{len(scan_flops)} of {len(flops)} flops are scan flops")
+    plain = set(flops) - set(scan_flops)
+    unlisted = sorted(plain - set(unscanned))
+    stale = sorted(set(unscanned) - plain)
+    text = f"{len(scan_flops)} of {len(flops)} flops are scan flops"
+    if unscanned:
+        text += f", {len(plain) - len(unlisted)} left out as listed ({', '.join(sorted(plain & set(unscanned)))})"
+    if unlisted:
+        text += f"; not scan flops and not listed: {unlisted[:5]}"
+    if stale:
+        text += f"; listed but not a flop outside the chains: {stale[:5]}"
+    report.item("scan_flops", bool(flops) and not unlisted and not stale, text)
     check_chains(block, report, scan_flops, folder / "scan_chains.json")
 
 
@@ -380,9 +390,34 @@ def pending_rows(key):
     return rows
 
 
-def main(paths):
+def read_unscanned(path):
+    """Flops left out of the scan chains on purpose: name, then reason."""
+    listed = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        parts = line.split(None, 1)
+        if len(parts) < 2:
+            sys.exit(f"check_floorplan: {path}:{number}: a listed flop needs a reason")
+        if parts[0] in listed:
+            sys.exit(f"check_floorplan: {path}:{number}: {parts[0]} is listed twice")
+        listed[parts[0]] = parts[1]
+    if not listed:
+        sys.exit(f"check_floorplan: {path} lists no flop")
+    return listed
+
+
+def main(arguments):
+    unscanned = {}
+    paths = list(arguments)
+    if paths[:1] == ["--unscanned"]:
+        if len(paths) < 2:
+            sys.exit("usage: check_floorplan.py [--unscanned LIST] DATABASE.odb ...")
+        unscanned = read_unscanned(paths[1])
+        paths = paths[2:]
     if not paths:
-        sys.exit("usage: check_floorplan.py DATABASE.odb ...")
+        sys.exit("usage: check_floorplan.py [--unscanned LIST] DATABASE.odb ...")
     failed = False
     blocks = []
     for path in paths:
@@ -399,7 +434,7 @@ def main(paths):
     for level, block, folder in blocks:
         report = Report(f"floorplan_{level}")
         if level == "lane":
-            check_lane(block, report, folder)
+            check_lane(block, report, folder, unscanned)
         else:
             check_chip(block, report, lane_block)
 

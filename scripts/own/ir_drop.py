@@ -28,6 +28,9 @@ CHIP_MAX  = 1.2
 SUM_MAX   = 2.0
 SUM_SCALE = 1.25
 FEED_SIZE_UM = 10.0
+# Layers that carry the grid, from the cells' rails to the pads' feed points.
+GRID_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+               "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 
 def fail(text):
@@ -44,6 +47,22 @@ def feed_points(path):
         if len(points.get(rail, [])) != 4:
             fail(f"{path} gives {len(points.get(rail, []))} feed points for {rail}, four expected")
     return points
+
+
+def layer_resistance(path):
+    """Sheet resistance of each routing layer and cut resistance of each cut
+    layer, in ohm, as the technology LEF gives them."""
+    text = simkit.need(TAG, path).read_text()
+    values = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, flags=re.M | re.S):
+        kind = re.search(r"^\s*TYPE\s+(\w+)\s*;", body, flags=re.M)
+        value = re.search(r"^\s*RESISTANCE\s+(?:RPERSQ\s+)?([\d.eE+-]+)\s*;", body, flags=re.M)
+        if kind and kind[1] in ("ROUTING", "CUT") and value:
+            values[name] = float(value[1])
+    missing = [name for name in GRID_LAYERS if name not in values]
+    if missing:
+        fail(f"{path} gives no resistance for {', '.join(missing)}")
+    return values
 
 
 def run_level(work, level, environment):
@@ -75,6 +94,9 @@ def main():
     parser.add_argument("--lane-lib", default="build/lane/demod_lane_typical.lib")
     parser.add_argument("--feed-points", default="build/chip/reports/pdn_feed_points.txt")
     parser.add_argument("--work", default="build/own/ir_drop")
+    parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"),
+                        help="technology LEF whose resistances the grid takes")
     args = parser.parse_args()
 
     work = ROOT / args.work
@@ -89,11 +111,17 @@ def main():
     lane = power["busiest_lane"]
     lane_powers = {name: full["lanes"][name] + full["lane_memories"][name] for name in full["lanes"]}
     feeds = feed_points(ROOT / args.feed_points)
+    # A database written by the flow holds the platform's wire-estimate
+    # values in its layers (set_layer_rc: Metal1 at 1.367 ohm a square against
+    # the LEF's 0.135, cuts at a tenth of the LEF's); the grid takes the LEF's.
+    resistance = " ".join(f"{name} {value:g}" for name, value in layer_resistance(Path(args.tech_lef)).items())
 
     # The busiest lane's activity drives the lane's own grid.
     levels = {
-        "lane": {"DB": args.lane_db, "SPEF": args.lane_spef, "SAIF": str(saif), "SCOPE": f"{power['scope']}/{lane}"},
+        "lane": {"DB": args.lane_db, "SPEF": args.lane_spef, "SAIF": str(saif), "SCOPE": f"{power['scope']}/{lane}",
+                 "LAYER_RESISTANCE": resistance},
         "chip": {"DB": args.chip_db, "SPEF": args.chip_spef, "SAIF": str(saif), "SCOPE": power["scope"], "LANE_LIB": args.lane_lib,
+                 "LAYER_RESISTANCE": resistance,
                  "LANE_POWERS": " ".join(f"{name} {watts:.6g}" for name, watts in lane_powers.items()),
                  **{f"FEED_{rail}": " ".join(f"{{{x} {y}}}" for x, y in feeds[rail]) for rail in RAILS}},
     }

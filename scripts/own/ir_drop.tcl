@@ -19,6 +19,18 @@ if {$level eq "chip"} {
 read_db $::env(DB)
 read_spef $::env(SPEF)
 
+# The grid's resistances are the technology LEF's. A database written after
+# set_layer_rc holds the platform's wire-estimate values instead.
+set tech [ord::get_db_tech]
+foreach {name value} $::env(LAYER_RESISTANCE) {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+        error "the database has no layer $name"
+    }
+    puts [format "LAYER %s %.5g ohm in the database, %.5g in the technology LEF" $name [$layer getResistance] $value]
+    $layer setResistance $value
+}
+
 # The chip's func constraints name a pad cell as the input driver, so the
 # chip takes its core clock alone.
 if {$level eq "chip"} {
