@@ -327,9 +327,14 @@ it, in the same form as the findings above.
        changed nets with every other net's wiring held, repairs setup on the
        patched pins, puts a buffer at any endpoint whose hold slack falls
        below the frozen lane's worst, and fails if the lane's hold is below
-       the frozen lane's.
+       the frozen lane's. The new flop stays out of the scan chains, listed
+       with its reason and its cost (20 patch cells not tested by scan) in
+       ``flow/lane_eco/unscanned.txt``.
      - ``frozen``, ``equiv`` and fast-corner hold of ``lane_eco``; whole-chip
-       hold in ``make flat-timing`` on the ECO databases
+       hold in ``make flat-timing`` on the ECO databases; ``make
+       own-floorplan`` on the ECO lane, which traces both chains, checks
+       their lengths within 10% and fails on an unscanned flop that the list
+       does not name (run 32)
    * - E4
      - The chip bench fails on the fixed lane and cannot show the fix. Lanes
        started from sample 6,196 emit their 96th bit near launch 7,030, after
