@@ -132,3 +132,15 @@ $(LANE_ECO)/scan_chains.json: build/lane/5_scan_chains.odb
 
 $(LANE_ECO)/scan.v: $(LANE_ECO)/final.odb
 	cp $(LANE_ECO)/final.v $@
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+# The ECO lane with every instance that the stage added drawn in red.
+.PHONY: pictures-eco
+
+pictures-eco: $(LANE_ECO)/lane_eco_final.png
+
+$(LANE_ECO)/lane_eco_final.png: $(LANE_ECO)/final.odb $(LANE_ECO)/reports/eco_changes.txt $(STAMPS)/picture.sum
+	$(call openroad_stage,flow/picture.tcl,12_picture,LEVEL=lane_eco STAGE=final HIGHLIGHT=$(LANE_ECO)/reports/eco_changes.txt)
+	@grep -h "marked" $(LANE_ECO)/logs/12_picture.log

@@ -19,5 +19,8 @@ if {$level eq "chip"} {
     lappend lefs {*}$io_lefs build/lane/demod_lane.lef
 }
 set lef_args [concat {*}[lmap lef $lefs { list --lef $lef }]]
+if {[info exists ::env(HIGHLIGHT)]} {
+    lappend lef_args --highlight $::env(HIGHLIGHT)
+}
 puts [exec $::env(PICTURE_PYTHON) scripts/layout_picture.py \
     build/$level/${stage}_picture.def build/$level/${level}_$name.png {*}$lef_args 2>@1]

@@ -14,7 +14,18 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1000)
+parser.add_argument("--highlight", help="change list whose 'added' instances are drawn in red, at least 12 um wide")
 args = parser.parse_args()
+
+# Instances to mark, from a change list of the lane ECO stage: lines of
+# "added NAME MASTER".
+marked = set()
+if args.highlight:
+    with open(args.highlight) as handle:
+        marked = {line.split()[1] for line in handle if line.startswith("added ") and len(line.split()) >= 3}
+    if not marked:
+        sys.exit(f"no added instance in {args.highlight}")
+MARK_UM = 12.0
 
 # -----------------------------------------------------------------------------
 # Macro sizes from the LEFs
@@ -62,7 +73,8 @@ for statement in (header + ";" + body).replace("\n", " ").split(";"):
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        components.append((master, x / units, y / units, width, height))
+        name = words[1].replace("\\", "")
+        components.append((master, x / units, y / units, width, height, name))
 if units is None or die is None:
     sys.exit(f"no UNITS or DIEAREA in {args.def_file}")
 if missing:
@@ -79,10 +91,15 @@ kinds = {
     "cells":  (picture.layer(2, 0), "#7fb3d5", 1),
     "macros": (picture.layer(3, 0), "#e59866", 1),
     "blocks": (picture.layer(4, 0), "#58d68d", 1),
+    "marked": (picture.layer(5, 0), "#e01010", 1),
 }
 canvas.shapes(kinds["die"][0]).insert(db.DBox(die[0] / units, die[1] / units, die[2] / units, die[3] / units))
-counts = {"cells": 0, "macros": 0, "blocks": 0}
-for master, x, y, width, height in components:
+counts = {"cells": 0, "macros": 0, "blocks": 0, "marked": 0}
+for master, x, y, width, height, name in components:
+    if name in marked:
+        counts["marked"] += 1
+        grow_x, grow_y = max(0.0, MARK_UM - width) / 2, max(0.0, MARK_UM - height) / 2
+        canvas.shapes(kinds["marked"][0]).insert(db.DBox(x - grow_x, y - grow_y, x + width + grow_x, y + height + grow_y))
     if master.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         kind = "macros"
     elif master.startswith("sg13g2_"):
@@ -120,3 +137,7 @@ print(f"{args.png_file}: {args.width} x {height} px, {box.width():.1f} x {box.he
       f"{counts['cells']} cells, {counts['macros']} macros and pads, {counts['blocks']} blocks")
 if not os.path.getsize(args.png_file):
     sys.exit("empty picture")
+if args.highlight:
+    print(f"{counts['marked']} of {len(marked)} listed instances marked")
+    if counts["marked"] != len(marked):
+        sys.exit("listed instances missing from the picture: " + " ".join(sorted(marked - {c[5] for c in components})))
