@@ -773,7 +773,8 @@ chip   VSS   58.70 mW  5.05 mV   0.421%  1.2%
 At 1.25 times full load the sums are 1.496% on VDD and 0.678% on VSS, against
 2%. The chip's VDD drop leaves 0.067% of its own limit. Sign-off reported the
 lane at 0.053% and the chip at 1.06% (run 16). The lane's VSS drop here is 2.3
-times sign-off's lane figure, and the reason was not found. The chip's power
+times sign-off's lane figure; run 32 found the reason in the layer
+resistances that the database holds (section 4.8). The chip's power
 here leaves out the pads, and the lane's includes its SRAMs.
 
 Each planted fault of ``make own-gate-power-selftest`` failed with its
@@ -828,3 +829,19 @@ run. Gate-level power gave idle 8.3% and one lane 40.1% of full load, with
 99.0% of flops gated. Flat timing now reads the standard-cell Liberty that
 sign-off reads, and the whole chip read flat gives setup +0.204 ns and hold
 +0.034 ns (record 26).
+
+10.8 Run 32
+-----------
+
+Run 32 ran ``own-final`` and flat timing on run 31's ECO databases at commit
+defb6c8, with the floorplan check's list of unscanned flops and the IR check
+on the technology LEF's resistances (record 32). Every check passed, and
+every self-test in ``own-final`` failed as intended: the lane cell with one
+shape moved and on release 1.1's chip GDS, and the floorplan check without
+the list and with a list naming ``tracking``. The IR check gave lane 0.054%,
+chip 0.450% and 0.631% at 1.25 times full load; on the same power it gave
+release 1.1's chip 0.450% too, where the values stored in that database
+gave 0.983% (run 26 above). The ten-times-power fault still failed with
+4.496% on VDD for the sum. Flat timing repeated run 31's figures: across the
+lane pins setup +0.418 ns and hold +0.227 ns, the whole chip setup +0.179 ns
+and hold +0.033 ns.

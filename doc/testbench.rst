@@ -740,6 +740,14 @@ middle four patches the probes catch all, and the sign-off bench, which does
 not hold them, only ``packer_serve_cleared.patch``, whose lost byte the
 receiver also catches.
 
+``packer_serve_cleared.patch`` was written on a branch of commit 15b3aa9,
+before commit f3a20c3 added the FIFO-level term to the packer's ``serve``,
+and after the merge it no longer applied. Run 32 found that and wrote the same change again on the
+current line: ``!clear[next_lane]`` is dropped from ``serve``. The new patch
+failed ``test=lane_control`` as expected on release 1.1's RTL and on the ECO
+sources, with ``BENCH FAIL byte 04 from lane 2, which must be silent``
+(record 32, section 7).
+
 The last four patches are the chip mutants of section 8.1 that change only a
 lane's clock, written so that lane 1's faults stay in lane 1 through a
 parameter of ``demod_lane``. Only the lane clock probes catch them. In every
@@ -1419,9 +1427,20 @@ same lint warnings as release 1.1.
 * The lane's mutant bar is not met in the draw of all modules (25 of 30
   against 26). Its five survivors change no pin in specified operation
   (section 9.5). The chip's draw stays 3 short of its bar as in release 1.1.
+  In run 32 the lane's draw was repeated with ``patience = 3`` in a copy of
+  ``signoff/lane_eco.toml`` (``signoff run --only mutants``, 17 minutes) and
+  gave the same 25 of 30 with the same survivors. The command's equivalence
+  prover ran under the same 20-second CPU limit as without it: the proofs
+  of mutants 12, 13 and 15 reached the prover's bound of 8 time frames
+  without a difference, the proof of mutant 20 wrote no result, and that of
+  mutant 29 found a difference with the SRAM cut out, where its address
+  bit matters. The setting was not kept.
 * The tie check depends on one tie of lane 1's detector in the workload
   record. The generator stops if a new record loses it (section 9.1).
-* The ECO bench has not been run at gate level, with the fault patches of
-  section 6, or from random starts beyond the three runs of the design file.
+* The ECO bench ran at gate level in run 32 (``make gate-bench`` on run 31's
+  final ECO netlists, twelve of twelve runs with the lane clock probes), and
+  every patch of section 6 failed its named run on the ECO sources (record
+  32, section 7). It has not been run from random starts beyond the three
+  runs of the design file.
 * A lane that restarts on its own after a soft reset runs its first symbols at
   ``TGAIN_ACQ`` 0xD3, which the lane model's start samples do not cover.

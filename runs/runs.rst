@@ -62,6 +62,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 30e  chip   ECO, GDS       bcf780b    +0.286    0         +0.108     -         n/r        64,604      ``30_lane_eco_held_route.rst``
 31a  lane   ECO, sign-off  0fbeec6    +0.164    0         +0.0335    0         0 / 0      389,949     ``31_release_1_2.rst``
 31b  chip   ECO, sign-off  0fbeec6    +0.286    0         +0.108     0         0 / 0      64,604      ``31_release_1_2.rst``
+32a  lane   ECO, sign-off  f9e8db9    +0.164    0         +0.0335    0         0 / 0      389,949     ``32_release_checks.rst``
+32b  chip   ECO, sign-off  bcee655    +0.286    0         +0.108     0         0 / 0      64,604      ``32_release_checks.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -138,3 +140,8 @@ sign-off, the own checks and flat timing on the ECO databases, and the
 release runs beside it. Every database equals run 30's; overflow is the
 frozen flow's. ``lane_eco`` is OPEN on its listed rows, and ``chip_eco``
 FAIL on a stale pending row of ``record`` besides its open rows (record 31).
+Rows 32a and 32b are whole ``lane_eco`` and ``chip_eco`` sign-off runs on run
+31's databases, with no flow stage run again, each in a checkout of the
+commit named, beside the own checks and flat timing at defb6c8 (record 32).
+``lane_eco`` is OPEN on its two listed rows, and ``chip_eco`` OPEN on its
+listed rows alone, with ``record`` passing at both levels.
