@@ -1440,7 +1440,9 @@ same lint warnings as release 1.1.
 * The ECO bench ran at gate level in run 32 (``make gate-bench`` on run 31's
   final ECO netlists, twelve of twelve runs with the lane clock probes), and
   every patch of section 6 failed its named run on the ECO sources (record
-  32, section 7). It has not been run from random starts beyond the three
-  runs of the design file.
+  32, section 7). In the same run it passed from random starts
+  (``+verilator+rand+reset+2``): ``test=reset_chip`` with seeds 11 to 13,
+  ``test=reset_soft`` with seeds 14 to 16, and ``test=workload``,
+  ``test=lane_control``, ``test=spi`` and ``test=bist`` with seed 21.
 * A lane that restarts on its own after a soft reset runs its first symbols at
   ``TGAIN_ACQ`` 0xD3, which the lane model's start samples do not cover.

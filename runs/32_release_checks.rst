@@ -25,6 +25,7 @@ stricter antenna deck on the ECO chip's GDS            by hand        17:31, 18:
 ``probe-faults`` on the ECO sources                    1c26182        18:31, 18:39  8
 the eight other fault patches on the ECO sources       1c26182        18:40, 18:54  14
 ``packer_serve_cleared.patch`` written again, run      3ed9933        18:55, 19:01  6
+ECO bench from random starts                           1c26182        19:01, 19:07  6
 =====================================================  =============  ============  =======
 
 The own-check command was ``make -k LANE_BUILD=build/lane_eco
@@ -233,8 +234,8 @@ The ``lock`` register's output net, which the patch extends across the lane,
 carries the stage's four antenna diodes. The net of run 24 stays open as
 before, below the ratio of 220 up to which a marker of this deck may stand.
 
-7 ECO Bench at Gate Level and with the Fault Patches
-====================================================
+7 ECO Bench at Gate Level, with the Fault Patches and from Random Starts
+========================================================================
 
 ``make LANE_BUILD=build/lane_eco CHIP_BUILD=build/chip_eco gate-bench`` at
 1c26182 ran the twelve runs of ``designs/chip_eco.json`` (the ECO bench) on
@@ -286,6 +287,16 @@ failed ``lane_control`` as expected on both sources::
     BENCH FAIL byte 08 from lane 2, which must be silent at 3239918.5 ns       (ECO sources)
     BENCH FAIL byte 04 from lane 2, which must be silent at 2977305.1 ns       (release 1.1's RTL)
 
+The ECO bench was also run from random starts. A one-off loop outside the
+repository built it from the ECO sources with ``scripts/run_bench.sh``
+(``BENCH_SOURCE=build/eco/src``, with ``test=spi`` passing) and ran its
+binary with ``+verilator+rand+reset+2`` and the seed given, judging each run
+as the script does. All ten passed, at 19:01 to 19:07::
+
+    +test=reset_chip +seed=11, 12 and 13, each with +verilator+seed+ the same    PASS
+    +test=reset_soft +seed=14, 15 and 16, each with +verilator+seed+ the same    PASS
+    +test=workload, lane_control, spi and bist, with +verilator+seed+21          PASS
+
 8 Not Run and Open
 ==================
 
@@ -311,5 +322,3 @@ failed ``lane_control`` as expected on both sources::
   made on the values stored in its database and stay as recorded; with the
   LEF's values release 1.1's chip reads 0.450% (section 5), but ``make
   signoff-1.1`` was not run again.
-* The ECO bench was not run from random starts beyond the design file's
-  three reset runs.
