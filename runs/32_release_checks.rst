@@ -26,6 +26,8 @@ stricter antenna deck on the ECO chip's GDS            by hand        17:31, 18:
 the eight other fault patches on the ECO sources       1c26182        18:40, 18:54  14
 ``packer_serve_cleared.patch`` written again, run      3ed9933        18:55, 19:01  6
 ECO bench from random starts                           1c26182        19:01, 19:07  6
+``lane_eco``, ``--release`` (``-j 4``)                 3765aab        19:09, 20:08  59
+``chip_eco``, ``--release`` (``-j 8``)                 3765aab        19:09, 21:05  116
 =====================================================  =============  ============  =======
 
 The own-check command was ``make -k LANE_BUILD=build/lane_eco
@@ -132,6 +134,39 @@ prover's CPU limit stayed at 20 s here.
 ``adc_clk on TopMetal2 at 105.000 1992.000 um``, where the nets have only the
 pins of their bond pads and pad cells. Both ``tool:`` rows stay, with ``make
 own-top-layer`` standing in (section 4).
+
+3.5 Release Runs
+----------------
+
+``signoff run --release`` ran on both ECO configurations at commit 3765aab,
+each in its own checkout, beside each other. The release bars allow
+nothing open, so the listed rows fail there.
+
+``lane_eco`` (``-j 4``, 19:09 to 20:08, 59 minutes) ended SIGNOFF FAIL on
+its two listed rows alone, with every other check passing, ``record``
+among them::
+
+    FAIL  mutants      1 of 2 items passed, 3542 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail nets_rerouted: 93 (at most 90)
+    SIGNOFF FAIL lane_eco (not signed off): 29 passed; failed: mutants, goals; not applicable: rebuilt, levels, faults
+
+``chip_eco`` (``-j 8``, 19:09 to 21:05, 116 minutes) ended SIGNOFF FAIL on
+its three listed rows alone, with 30 checks passing, ``drc`` and ``record``
+among them::
+
+    FAIL  routing      5 of 6 items passed, 558 s
+            fail top_layer: 48 nets above TopMetal1: adc_clk on TopMetal2 at 105.000 1992.000 um, ...
+    FAIL  mutants      1 of 2 items passed, 2361 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail demod_lane: build/signoff/lane_eco_r32/report.json says OPEN
+    SIGNOFF FAIL chip_eco (not signed off): 30 passed; failed: mutants, routing, levels; not applicable: rebuilt
+
+Here ``levels`` read run 32's whole ``lane_eco`` report (OPEN on mutants and
+goals). Run 31's release runs had also failed on ``record``, before the
+recorded figures existed; these fail on the listed rows alone. DRC took
+6,727 s.
 
 4 Own Checks and Flat Timing
 ============================
@@ -302,8 +337,6 @@ as the script does. All ten passed, at 19:01 to 19:07::
 
 * No clean build was made at any commit of this run; the databases are run
   31's, whose build from an empty folder at 0fbeec6 repeated run 30's.
-* ``signoff run --release`` was not run again: it allows nothing open, and
-  both ECO configurations keep open rows.
 * ``lane_eco`` cannot reach SIGNOFF PASS: its mutant bar misses by one with
   five survivors that no lane pin shows in specified operation (testbench
   document, section 9.5), and its ``nets_rerouted`` goal, set before run 30,

@@ -144,4 +144,5 @@ Rows 32a and 32b are whole ``lane_eco`` and ``chip_eco`` sign-off runs on run
 31's databases, with no flow stage run again, each in a checkout of the
 commit named, beside the own checks and flat timing at defb6c8 (record 32).
 ``lane_eco`` is OPEN on its two listed rows, and ``chip_eco`` OPEN on its
-listed rows alone, with ``record`` passing at both levels.
+listed rows alone, with ``record`` passing at both levels; their release
+runs at 3765aab fail on the same rows alone.
