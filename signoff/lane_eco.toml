@@ -34,6 +34,11 @@ reason = "hold_released is the bit hold's new register, a new sink of the lane c
 # rewired pin and the nets that lose a removed gate's input, about 80, with
 # 10 for diodes and repair; every other net keeps its wiring. The first
 # plan, of 23 cells, allowed 60 rerouted nets.
+#
+# Sign-off also counts the output net of each removed gate as rerouted,
+# because its wiring goes with the gate. This plan left those 5 nets out,
+# and runs 30 to 32 count 93. A later ECO plan adds one net for every gate
+# that it removes.
 [[goal]]
 figure = "cells_added"
 max    = 40
