@@ -64,6 +64,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 31b  chip   ECO, sign-off  0fbeec6    +0.286    0         +0.108     0         0 / 0      64,604      ``31_release_1_2.rst``
 32a  lane   ECO, sign-off  f9e8db9    +0.164    0         +0.0335    0         0 / 0      389,949     ``32_release_checks.rst``
 32b  chip   ECO, sign-off  bcee655    +0.286    0         +0.108     0         0 / 0      64,604      ``32_release_checks.rst``
+33a  lane   ECO, sign-off  d312641    +0.164    0         +0.0335    0         0 / 0      389,949     ``33_release_1_2_build.rst``
+33b  chip   ECO, sign-off  d312641    +0.286    0         +0.108     0         0 / 0      64,604      ``33_release_1_2_build.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -146,3 +148,10 @@ commit named, beside the own checks and flat timing at defb6c8 (record 32).
 ``lane_eco`` is OPEN on its two listed rows, and ``chip_eco`` OPEN on its
 listed rows alone, with ``record`` passing at both levels; their release
 runs at 3765aab fail on the same rows alone.
+Rows 33a and 33b come from one ``make -j 4 signoff`` at commit d312641 from
+a clean checkout into an empty build folder, with the lock beside it, and
+the release runs, hand-off and pinout beside it in a second checkout. Every
+database equals run 31's, and each GDS equals run 31's but for its header
+dates. Both levels are OPEN on their listed rows alone, with ``record``
+passing, and their release runs fail on the same rows alone (record 33).
+Release 1.2 is tagged on the commit that holds record 33.
