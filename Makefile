@@ -480,19 +480,21 @@ build/chip/chip_route.png: build/chip/final.gds flow/chip/picture.py
 # included, on the patched sources. The frozen ones keep their lock, design
 # and bench, which their RTL cannot change. The flow part stops at placement:
 # the lane through its scan chains, and the chip on views of the placed lane.
+# The two ECO runs are CI's time (their mutants above all), so they get most
+# of the threads, and the short frozen runs one each.
 ci: ci-signoff-lane ci-signoff-chip ci-signoff-lane-eco ci-signoff-chip-eco ci-flow
 
 ci-signoff-lane:
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j 4 --out build/flow/ci/lane
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j 1 --out build/flow/ci/lane
 
 ci-signoff-chip:
-	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench -j 4 --out build/flow/ci/chip
+	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench -j 1 --out build/flow/ci/chip
 
 ci-signoff-lane-eco: eco-sources
-	$(SIGNOFF) run signoff/lane_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out build/flow/ci/lane_eco
+	$(SIGNOFF) run signoff/lane_eco.toml --only lock,design,bench,mutants,coverage -j 7 --out build/flow/ci/lane_eco
 
 ci-signoff-chip-eco: eco-sources
-	$(SIGNOFF) run signoff/chip_eco.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out build/flow/ci/chip_eco
+	$(SIGNOFF) run signoff/chip_eco.toml --only lock,design,bench,mutants,coverage,faults -j 7 --out build/flow/ci/chip_eco
 
 ci-flow:
 	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan check-scan-enable
