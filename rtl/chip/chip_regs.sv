@@ -34,7 +34,8 @@ module chip_regs (
   output logic        overflow_clear
 );
 
-  localparam logic [7:0] CHIP_ID = 8'hD3;
+  // Revision 2.0 reads 0xD4 and releases 1.x read 0xD3 (design review, F4)
+  localparam logic [7:0] CHIP_ID = 8'hD4;
 
   localparam logic [6:0] ADDR_CHIP_ID      = 7'h00;
   localparam logic [6:0] ADDR_LANE_ON      = 7'h01;

@@ -30,7 +30,8 @@ module carrier_loop (
   output logic [15:0] metric_c0,
   output logic [15:0] metric_c1,
 
-  output logic        lock_detect
+  output logic        lock_detect,
+  output logic        window_locked
 );
 
   localparam int LOCK_WINDOW = 128;
@@ -175,6 +176,10 @@ module carrier_loop (
 
   assign in_phase        = real_magnitude > {1'b0, imag_magnitude[14:1]};
   assign lock_count_next = lock_count + {7'd0, in_phase};
+
+  // The window end that leaves lock_detect high, one cycle ahead of it
+  assign window_locked = magnitude_valid && window_count == 7'(LOCK_WINDOW - 1)
+                      && lock_count_next >= cfg_lock_th;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

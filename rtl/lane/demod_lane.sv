@@ -59,6 +59,8 @@ module demod_lane (
   logic        start;
   logic [1:0]  slot;
   logic        lock_detect;
+  logic        window_locked;
+  logic        hold_released;
 
   // Configuration
   logic [23:0] cfg_freq;
@@ -147,6 +149,7 @@ module demod_lane (
     .bist_select   (bist_select),
     .smp_valid     (smp_valid),
     .lock_detect   (lock_detect),
+    .window_locked (window_locked),
     .coef_commit   (coef_commit),
     .bist_released (bist_released),
     .state         (state),
@@ -154,7 +157,8 @@ module demod_lane (
     .tracking      (tracking),
     .start         (start),
     .slot          (slot),
-    .lock          (lock)
+    .lock          (lock),
+    .hold_released (hold_released)
   );
 
   lane_regs u_lane_regs (
@@ -379,7 +383,8 @@ module demod_lane (
     .metric_valid (metric_valid),
     .metric_c0    (metric_c0),
     .metric_c1    (metric_c1),
-    .lock_detect  (lock_detect)
+    .lock_detect  (lock_detect),
+    .window_locked (window_locked)
   );
 
   viterbi u_viterbi (
@@ -402,7 +407,7 @@ module demod_lane (
   );
 
   assign bit_data  = viterbi_bit_data;
-  assign bit_valid = viterbi_bit_valid && tracking;
+  assign bit_valid = viterbi_bit_valid && tracking && hold_released;
 
   // ---------------------------------------------------------------------------
   // Functional SRAM ports

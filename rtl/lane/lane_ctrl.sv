@@ -13,6 +13,7 @@ module lane_ctrl (
   input  logic       bist_select,
   input  logic       smp_valid,
   input  logic       lock_detect,
+  input  logic       window_locked,
   input  logic       coef_commit,
   input  logic       bist_released,
 
@@ -21,7 +22,8 @@ module lane_ctrl (
   output logic       tracking,
   output logic       start,
   output logic [1:0] slot,
-  output logic       lock
+  output logic       lock,
+  output logic       hold_released
 );
 
   // ---------------------------------------------------------------------------
@@ -113,6 +115,27 @@ module lane_ctrl (
       tracking <= (state_next == STATE_TRACK);
       start    <= (state == STATE_OFF) && (state_next == STATE_ACQUIRE);
       lock     <= lock_detect && active_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bit hold after TRACK entry
+  // ---------------------------------------------------------------------------
+
+  // Released at the first lock window that ends with the lane staying in
+  // TRACK, so the 128 decisions after entry never leave the lane. The clear
+  // comes from the registered tracking flag, which keeps the register port
+  // decode out of its input, and bit_valid is also gated by tracking, which
+  // falls two cycles ahead of the clear. From revision 2.0 the flop takes the
+  // lane reset and joins the scan chains, which release 1.2's metal fix could
+  // not give it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_released <= 1'b0;
+    end else if (!tracking) begin
+      hold_released <= 1'b0;
+    end else if (window_locked) begin
+      hold_released <= 1'b1;
     end
   end
 

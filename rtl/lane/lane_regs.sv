@@ -75,10 +75,11 @@ module lane_regs (
   localparam logic [6:0]  DECIM_RESET      = 7'd2;
   localparam logic [23:0] RSTEP_RESET      = 24'h399999;
 
-  // Recommended loop settings for 0.1 to 2 Msym/s
+  // Recommended loop settings for 0.1 to 2 Msym/s. TGAIN_ACQ resets to the
+  // doubled acquisition kick from revision 2.0 (design review, C5 and E2).
   localparam logic [7:0]  CGAIN_ACQ_RESET = 8'hC5;
   localparam logic [7:0]  CGAIN_TRK_RESET = 8'hD7;
-  localparam logic [7:0]  TGAIN_ACQ_RESET = 8'hD3;
+  localparam logic [7:0]  TGAIN_ACQ_RESET = 8'hD2;
   localparam logic [7:0]  TGAIN_TRK_RESET = 8'hE5;
   localparam logic [7:0]  LOCK_TH_RESET   = 8'h68;
 
