@@ -15,7 +15,9 @@ The chip stands once as instance ``dut``. Three board models surround it: an ADC
 pair that plays a looped sample record, an SPI master, and a receiver for the
 output bus that checks every lane's bits against the transmitted sequence. The
 bench is written from the interface specification and never looks inside the
-chip. It needs no DPI and writes no file.
+chip. It needs no DPI and writes no file. This document describes the bench
+of revision 2.0, whose lane holds its first bits in TRACK (section 9) and
+whose changes from release 1.2's bench are given in section 10.
 
 A set of probes in ``tb/chip_probes.sv`` is bound into the bench by
 ``scripts/run_bench.sh`` and checks three things inside the chip in every run
@@ -75,7 +77,7 @@ starts 300 ns after the 16th edge. A frame therefore takes 1,540 ns. A frame cut
 short is followed by 80 ns with ``spi_cs_n`` high.
 
 Every complete frame's response is checked. After a read it must be
-``{1, address, data}``, with data 0xD3 after a read of ``CHIP_ID``, and after a
+``{1, address, data}``, with data 0xD4 after a read of ``CHIP_ID``, and after a
 write or a chip reset it must be zero. A register read takes two frames, the
 second of which reads ``CHIP_ID``. Multi-byte registers are written lowest byte
 first and read as a pipelined burst from the lowest byte.
@@ -409,9 +411,10 @@ launches after the restart). This was found by matching lane 0's ``FREQ_EST``
 and ``BIT_COUNT`` against the lane model, and it is the only start from 6,188
 to 6,201 that fits all three reads. ``FREQ_EST`` is read from its lowest byte
 in a frame that starts at a given ADC sample count after the restart, and
-``BIT_COUNT`` four frames later. Lanes 0, 1 and 2 are read at samples 6,000,
-6,500 and 7,000 (after the first bits) and at 11,000, 11,500 and 12,000 (after
-the full-load window), and lane 0 again at 14,500 (after the one-lane window).
+``BIT_COUNT`` four frames later. Lanes 0, 1 and 2 are read at samples 7,500,
+8,000 and 8,500 (after the first bits) and at 12,500, 13,000 and 13,500 (after
+the full-load window), and lane 0 again at 16,000 (after the one-lane window).
+Release 1.1 read them earlier, before the bit hold (section 9.1).
 Each value must equal the bit-true model's at one of 8 frames around the
 capture (``FREQ_EST`` frames -3 to +4, ``BIT_COUNT`` frames +169 to +176). The
 generator computes the model values into ``tests/cases/workload_state.hex``, and
@@ -420,7 +423,7 @@ the run prints the frame matched in each window.
 After the idle window lane 0 is switched on again with its registers and
 coefficients kept. The record is restarted at sample 6,160 and the lane started
 in the same way as at first, so it sees the same samples. A start clears the
-datapath state (interface section 6.1), so its reads at sample 6,000 must match
+datapath state (interface section 6.1), so its reads at sample 7,500 must match
 the model's first check again. With the fill counter of the matched filter left
 uncleared by ``start``, every earlier check passed and the restarted lane read
 ``BIT_COUNT`` 171 against the model's 167.
@@ -460,11 +463,12 @@ silent. A lane may take 1,500 symbols to lock.
 The mid_rate run restarts its record at sample 6,000 as the workload run does.
 Lane 0 runs beside lane 2 on lane 2's configuration, is started by the same
 frame and must carry lane 2's bits. ``FREQ_EST`` and ``BIT_COUNT`` are read
-against the lane model (``tests/cases/mid_rate_state.hex``) at sample 28,000
-from lane 2 and at sample 31,000 from lane 0. The carrier pull-in makes these
+against the lane model (``tests/cases/mid_rate_state.hex``) at sample 36,000
+from lane 2 and at sample 39,000 from lane 0. The carrier pull-in makes these
 reads sensitive to small errors. With bit 9 of one operand of lane 0's mixer
 inverted, the mixer output is off by at most 16 LSB, no bit of any run changed,
-and lane 0 read ``FREQ_EST`` 0x1D551D against the model's 0x1D553D.
+and lane 0 read ``FREQ_EST`` 0x1D551D against the model's 0x1D553D at release
+1.1's read at sample 31,000.
 
 5.5 SPI and Registers
 ---------------------
@@ -476,13 +480,14 @@ read returns 0. With the lanes on, every lane register is read at its reset
 value, and the unused lane offsets read 0 and ignore writes. Writes to
 ``DECIM`` of lanes 0 and 2 while off must read 0 and then be found dropped once
 the lanes are on. The gain registers and ``LOCK_TH`` of every lane must read
-their reset values (0xC5, 0xD7, 0xD3, 0xE5, 0x68). The gains, ``LOCK_TH``,
-``FREQ``, ``RSTEP`` and ``COEF_ADDR`` of all three lanes are then written with
-patterns of their own, read back only once all are written, and written back
-to reset. ``FREQ`` keeps its
-old value until its highest byte is written and then takes all three bytes at
-once (R9). A second write of the highest byte alone must apply the same lower
-bytes again (interface section 7.1).
+their reset values (0xC5, 0xD7, 0xD2, 0xE5, 0x68), and ``TGAIN_ACQ`` of every
+lane is then written 0xD3 and 0xD2 and read back after each write. The gains,
+``LOCK_TH``, ``FREQ``, ``RSTEP`` and ``COEF_ADDR`` of all three lanes are then
+written with patterns of their own, read back only once all are written, and
+written back to reset. ``FREQ`` keeps its old value until its highest byte is
+written and then takes all three bytes at once (R9). A second write of the
+highest byte alone must apply the same lower bytes again (interface section
+7.1).
 
 The shadow must also keep its bytes through traffic to other lanes. For each
 lane the low byte of ``COEF_ADDR`` is written, then ``LOCK_TH`` of the next lane
@@ -847,8 +852,8 @@ open in a copy of the chip netlist and must fail the spi run on the lane clock
 probes. On run 24's netlists it did, at the first core edge after power-up, in
 3 min 37 s with the build.
 
-8 Status
-========
+8 Results of Release 1.1
+========================
 
 The results with the committed RTL (commit 85a207b) and the bench of commit
 15b3aa9 are given in the following table, from ``scripts/run_bench.sh`` with no
@@ -1066,62 +1071,61 @@ pass.
 * The sign-off gate-level and coverage checks have not been run on the bench
   of commit 15b3aa9.
 
-9 Bench of the Lane ECO
-=======================
+9 Bit Hold
+==========
 
-The functional ECO to release 1.1 (bit hold after TRACK entry, ``TGAIN_ACQ``
-written to 0xD2) has a bench of its own, made from the bench above so that
-release 1.1's bench and cases stay as they are. ``make eco-sources`` copies
-``rtl/`` and ``tb/`` to ``build/eco/src`` and applies the patches in ``eco/``
-in name order, ``lane_rtl.patch`` to the RTL and ``bench.patch`` to
-``tb/singida_tb.sv``. The files are listed in the following table.
+The lane emits no bit for the first 128 symbols after it enters TRACK, and
+``TGAIN_ACQ`` resets to 0xD2, which doubles the timing kick of 0xD3 in
+ACQUIRE (interface section 4.2, design review row C5). Release 1.2 added the
+hold to release 1.1 as a functional ECO, with ``TGAIN_ACQ`` still resetting
+to 0xD3, and checked it with a bench made from release 1.1's bench as a
+patch. Revision 2.0 has the hold in its RTL, and that bench is now
+``tb/singida_tb.sv`` itself, with its cases in ``tests/cases``. This section
+gives the checks of the hold, and section 10 gives what revision 2.0 changed
+in the bench.
 
-===============================  =========================================================
-File                             Contents
-===============================  =========================================================
-``eco/lane_rtl.patch``           the lane change (interface section 4.2)
-``eco/bench.patch``              the bench change, this section
-``tests/cases_eco/``             ECO cases, written by ``python3 model/bench_cases.py``
-``designs/lane_eco.json``        the lane's design file, every RTL and bench file taken
-                                 from ``build/eco/src``, data ``tests/cases_eco``
-``designs/chip_eco.json``        the same for the chip
-===============================  =========================================================
-
-The design files keep the twelve runs of release 1.1 with the same plusargs,
-and the new checks are phases of those runs. As in release 1.1 the design
-files leave the probes of section 4 out, and ``scripts/run_bench.sh`` binds
-them when ``BENCH_SOURCE=build/eco/src`` is set.
+The bench keeps the twelve runs of release 1.1 with the same plusargs, and
+the checks of the hold are phases of those runs. The design files
+``designs/lane.json`` and ``designs/chip.json`` leave the probes of section 4
+out, and ``scripts/run_bench.sh`` binds them as in release 1.1.
 
 9.1 Cases
 ---------
 
-``bench_cases.py`` takes ``--lane eco`` (the default) or ``--lane frozen``. Both
-write the same records, bits and configurations from the same seeds. The lane
-state and the start samples come from the lane model of the chosen lane. The
-ECO lane is the model with ``track_blank=128`` and ``TGAIN_ACQ`` 0xD2, and its
-files go to ``tests/cases_eco`` with a first line that names the command,
-together with their own copy of the coefficient image. ``--lane frozen``
-rewrites ``tests/cases``, and every file it wrote was found equal to the
-committed one.
+``bench_cases.py`` takes ``--lane 2.0`` (the default) or ``--lane 1.1``. Both
+write the same records, bits, configurations and coefficient image from the
+same seeds. The lane state and the start samples come from the lane model of
+the chosen lane. Revision 2.0's lane is the model with ``track_blank=128`` and
+``TGAIN_ACQ`` 0xD2 from reset, and its files go to ``tests/cases``.
+``--lane 1.1`` writes release 1.1's lane at ``TGAIN_ACQ`` 0xD3 into the
+folder named by ``--out``. The model's names ``eco`` and ``frozen`` of release
+1.2 stand for ``2.0`` and ``1.1``.
 
 Because of the hold, lanes 0 and 2 of the workload run send their 96th bit at
-samples 7,009 and 7,025 after the restart in the lane model, after the first
-state checks of section 5.3, so the checks come later.
-Two checks are added for the timing kick and one for a timing detector tie.
-The checks are listed in the following table, with the sample count after the
-restart at which each read starts.
+samples 7,009 and 7,025 after the restart in the lane model, after release
+1.1's first state checks, so the checks come later. Two checks are added for
+the timing kick, one for a timing detector tie and one for a start at the
+reset value (section 10.1). The checks are listed in the following table, with
+the sample count after the restart at which each read starts and the
+workload check numbers of revision 2.0 in brackets.
 
 ==========  ========================================  ============================================
-Case        Release 1.1                               ECO
+Case        Release 1.1                               Revision 2.0
 ==========  ========================================  ============================================
-workload    lanes 0, 1, 2 at 6,000, 6,500, 7,000      lanes 0, 1, 2 at 7,500, 8,000, 8,500
-            and at 11,000, 11,500, 12,000             and at 12,500, 13,000, 13,500
-            lane 0 at 14,500                          lane 0 at 16,000
+workload    lanes 0, 1, 2 at 6,000, 6,500, 7,000      lanes 0, 1, 2 at 7,500, 8,000, 8,500 (0-2)
+            and at 11,000, 11,500, 12,000             and at 12,500, 13,000, 13,500 (3-5)
+            lane 0 at 14,500                          lane 0 at 16,000 (6)
             none                                      lane 0's configuration at 1,300 with
-                                                      ``TGAIN_ACQ`` 0xD3 and at 1,800 with 0xD2
-            none                                      lane 1 at 3,000, after a detector tie
+                                                      ``TGAIN_ACQ`` 0xD3 (7) and at 1,800 with
+                                                      0xD2 (8)
+            none                                      lane 1 at 3,000, after a detector tie (9)
+            none                                      lane 0 at 1,500 with 0xD2 from a soft
+                                                      reset, in ``test=reset_soft`` (10)
 mid_rate    lane 2 at 28,000, lane 0 at 31,000        lane 2 at 36,000, lane 0 at 39,000
 ==========  ========================================  ============================================
+
+The generator asserts for checks 7, 8 and 10 that the model's window at the
+check's setting shares no value with the model's window at the other setting.
 
 A tie is a mid output whose phase turn is exactly the negative of the on-time
 turn before it (x_mid + x_on = 0 with x_mid different from x_on), for which the
@@ -1133,27 +1137,41 @@ taking the sign of x_mid - x_on at a tie gives a window with no value in common
 with the lane's. Moved to lane 0, whose detector sees no tie in its first
 17,000 frames, the check stopped the generator on that assertion.
 
-The ECO start samples of the workload are 0, 1,800, 3,600, 5,400, 7,200, 9,000,
-10,800 and 12,600. The runs other than the two starts of section 9.4 keep
-starting their lanes on this list. The fix does not make every start clean:
-in the lane model 21 of 8,640 workload starts still fail with the hold and
-``TGAIN_ACQ`` 0xD2 (run 27).
+The start samples of the workload for revision 2.0's lane are 0, 1,800,
+3,600, 5,400, 7,200, 9,000, 10,800 and 12,600. The runs other than the two
+starts of section 9.4 keep starting their lanes on this list. The fix does
+not make every start clean: in the lane model 21 of 8,640 workload starts
+still fail with the hold and ``TGAIN_ACQ`` 0xD2 (run 27).
 
 9.2 Bring-Up
 ------------
 
 Every lane bring-up writes ``TGAIN_ACQ`` with 0xD2 after ``FREQ``, ``DECIM``
-and ``RSTEP`` and before ``LANE_RUN`` (integration notes, section 3.3). After a
-soft reset a lane that the bench stops, programs and starts again gets the same
-write. A lane that restarts on its own, with its ``run`` input still high, gets
-it right after the four accesses of section 5.9, or right after the soft reset
-of section 5.7.1. Such a lane runs its first symbols at 0xD3.
+and ``RSTEP`` and before ``LANE_RUN``, as the integration notes ask of a 1.x
+part (integration notes, section 3.3). On revision 2.0 the write gives the
+register its reset value again. After a soft reset a lane that the bench
+stops, programs and starts again gets the same write. A lane that restarts on
+its own, with its ``run`` input still high, gets it right after the four
+accesses of section 5.9, or right after the soft reset of section 5.7.1, and
+runs its first symbols at the reset value. The start of section 10.1 in
+``test=reset_soft`` is the one start without the write.
+
+0xD3, the reset value of releases 1.x, stays a written setting in the
+following places, where a run needs the smaller kick or a value other than
+the reset value.
+
+* The mirror lane of the timing kick check in ``test=workload`` (check 7).
+* Lane 2's start at sample 8,487 in ``test=workload`` (section 9.4).
+* The ``TGAIN_ACQ`` read-back of ``test=spi`` (section 9.3).
+* The lane of the start at the reset value in ``test=reset_soft``, before its
+  soft reset (section 10.1).
 
 9.3 Checks
 ----------
 
-The checks added to the twelve runs are listed in the following table. Every
-check of release 1.1's bench is kept.
+The checks that release 1.2 added to the twelve runs are listed in the
+following table, with the values of revision 2.0. Every check of release
+1.1's bench is kept.
 
 =====================  ================  ==========================================================
 Check                  Run               Rule
@@ -1162,19 +1180,19 @@ first byte             every run but     The first byte of every session of a la
                        ``spi``           board 134 to 137 symbol periods after the last rise of the
                                          lane's lock pad, which is the hold and seven more bits.
                                          The run fails if no first byte was timed.
-``TGAIN_ACQ``          ``spi``           Every lane reads 0xD3 after reset, 0xD2 after it is
-read-back                                written, and 0xD3 again after that is written.
+``TGAIN_ACQ``          ``spi``           Every lane reads 0xD2 after reset, 0xD3 after it is
+read-back                                written, and 0xD2 again after that is written.
 detector tie           ``workload``      Lane 1, started with the other lanes after the restart,
                                          sees a detector tie in ACQUIRE (section 9.1). Its
                                          ``FREQ_EST`` at sample 3,000, inside the hold, must equal
                                          the model, which takes no error at the tie. The check is
                                          read during the bring-up, before the wait for lock.
 timing kicks           ``workload``      After the restart of section 5.3, lane 1 runs on lane 0's
-                                         configuration at 0xD3 beside lane 0 at 0xD2. ``FREQ_EST``
-                                         of lane 1 at sample 1,300 and of lane 0 at sample 1,800,
-                                         both in ACQUIRE, must equal the model of its own setting.
-                                         The generator asserts that the model values of the two
-                                         settings share no value in either window.
+                                         configuration with 0xD3 written, beside lane 0 at 0xD2.
+                                         ``FREQ_EST`` of lane 1 at sample 1,300 and of lane 0 at
+                                         sample 1,800, both in ACQUIRE, must equal the model of its
+                                         own setting. The generator asserts that the model values
+                                         of the two settings share no value in either window.
 loss of lock in the    ``workload``      Lane 2 is started on sample 8,487 at 0xD3 (section 9.4) and
 hold                                     lane 1 on sample 9,980 at 0xD2. Lane 1 locks and loses lock
                                          at the next window end. ``BIT_COUNT`` must then read 0 and
@@ -1189,18 +1207,19 @@ stop in the hold       ``lane_control``  Lane 0, restarted, is checked as above 
 soft reset in the      ``reset_soft``    After its own soft reset of section 5.9, lane 0 is checked
 hold                                     as above 32 symbols after its lock and reset again. It must
                                          stay silent with its lock pad low for 100 symbols and read
-                                         ``TGAIN_ACQ`` 0xD3 and ``BIT_COUNT`` 0. It is then stopped,
+                                         ``TGAIN_ACQ`` 0xD2 and ``BIT_COUNT`` 0. It is then stopped,
                                          programmed and started, and must align.
 throughput             ``workload``      The full-load window opens once every lane has sent 96 bits,
                                          after the hold, and its rate must reach 51.8 bits per 1,000
                                          cycles as in section 5.3.
 =====================  ================  ==========================================================
 
-Each new check was seen to fail on a bad input. On release 1.1's RTL every
-first byte came 7.0 to 7.4 symbol periods after the lock pad (section 9.4). With
-``TGAIN_ACQ_RESET`` set to 0xD2 in a copy of the patched ``lane_regs.sv`` the
-spi run failed on the reset value of every lane. With the bench writing 0xD2 to
-the mirror lane in place of 0xD3 the workload run failed on its kick check:
+Each check was seen to fail on a bad input with release 1.2's bench. On
+release 1.1's RTL every first byte came 7.0 to 7.4 symbol periods after the
+lock pad (section 9.4). With ``TGAIN_ACQ_RESET`` set to 0xD2 in a copy of
+release 1.2's patched ``lane_regs.sv`` the spi run failed on the reset value
+of every lane. With the bench writing 0xD2 to the mirror lane in place of
+0xD3 the workload run failed on its kick check:
 
 .. code-block:: text
 
@@ -1220,12 +1239,14 @@ Lane 2 started on record sample 8,487 (run 07's start) locks 0.36 symbol off
 the right timing, and release 1.1's lane at ``TGAIN_ACQ`` 0xD3 emits 12 wrong
 bits in the next 64 symbols (run 27). With 0xD2 the same lane decodes this
 start without error in the lane model, so the workload run starts lane 2 there
-at 0xD3, and the start shows the hold alone. The ECO lane holds those bits back
-and sends its first bit 128 symbols after lock, and the run passes.
+at 0xD3, written, and the start shows the hold alone. The lane with the hold
+holds those bits back and sends its first bit 128 symbols after lock, and the
+run passes.
 
-The ECO bench was built once on release 1.1's RTL, with the probes of section
-4, by pointing ``scripts/run_bench.sh`` at a folder whose ``rtl`` links to the
-project's ``rtl/`` and whose ``tb`` links to ``build/eco/src/tb``.
+Release 1.2's bench was built once on release 1.1's RTL, with the probes of
+section 4, by pointing ``scripts/run_bench.sh`` at a folder whose ``rtl``
+links to release 1.1's ``rtl/`` and whose ``tb`` links to the patched bench in
+``build/eco/src/tb``, with the following commands of release 1.2.
 
 .. code-block:: sh
 
@@ -1261,9 +1282,11 @@ every one failed but ``test=spi``, which starts no lane.
 9.5 Results
 -----------
 
-The lane and chip configurations of the ECO were last run with the following
-commands, on the patched copies of the RTL patch of commit f0cbc4a and of the
-bench patch with the tie check of section 9.3.
+The mutant and coverage figures of the lane that revision 2.0 takes over come
+from release 1.2. Its lane and chip configurations (``lane_eco`` and
+``chip_eco``) were last run with the following commands, on the patched
+copies of the RTL patch of commit f0cbc4a and of the bench patch with the tie
+check of section 9.3.
 
 .. code-block:: sh
 
@@ -1367,7 +1390,11 @@ into a copy of the mutant bench of ``build/eco/mutants/bench_1`` and passed
 without a mutant and with each of mutants 12, 13, 15, 20 and 29, also from a
 random start (seed 7) for all but 29. It caught nothing, so it was not kept.
 Release 1.1's own draw held four survivors that no pin shows (section 8.1), and
-the ECO draw holds five, so the lane stays one mutant short of its bar.
+release 1.2's draw holds five, so the lane stays one mutant short of its bar.
+Revision 2.0's lane differs from release 1.2's patched copies only in
+``lane_ctrl.sv`` and ``lane_regs.sv`` (section 10), and none of the five
+survivors lies in either file. The draw on revision 2.0's RTL keeps the same
+five survivors (section 10.4).
 
 In the control draw lane mutant 98 (matched filter ``product_valid`` stuck at 0
 in the accumulator select) survives, the same change as mutant 99 of section
@@ -1437,12 +1464,248 @@ same lint warnings as release 1.1.
   bit matters. The setting was not kept.
 * The tie check depends on one tie of lane 1's detector in the workload
   record. The generator stops if a new record loses it (section 9.1).
-* The ECO bench ran at gate level in run 32 (``make gate-bench`` on run 31's
-  final ECO netlists, twelve of twelve runs with the lane clock probes), and
-  every patch of section 6 failed its named run on the ECO sources (record
+* Release 1.2's bench ran at gate level in run 32 (``make gate-bench`` on run
+  31's final ECO netlists, twelve of twelve runs with the lane clock probes),
+  and every patch of section 6 failed its named run on the ECO sources (record
   32, section 7). In the same run it passed from random starts
   (``+verilator+rand+reset+2``): ``test=reset_chip`` with seeds 11 to 13,
   ``test=reset_soft`` with seeds 14 to 16, and ``test=workload``,
   ``test=lane_control``, ``test=spi`` and ``test=bist`` with seed 21.
-* A lane that restarts on its own after a soft reset runs its first symbols at
-  ``TGAIN_ACQ`` 0xD3, which the lane model's start samples do not cover.
+* On release 1.2 a lane that restarted on its own after a soft reset ran its
+  first symbols at ``TGAIN_ACQ`` 0xD3, which the lane model's start samples do
+  not cover. On revision 2.0 it runs at 0xD2 from its first symbol.
+
+10 Revision 2.0
+===============
+
+Revision 2.0 has release 1.2's lane change in its RTL, and three more
+changes. The hold flop ``hold_released`` in ``lane_ctrl.sv`` takes the lane
+reset and is scanned, ``TGAIN_ACQ`` in ``lane_regs.sv`` resets to 0xD2, and
+``CHIP_ID`` in ``chip_regs.sv`` reads 0xD4. The bench is release 1.2's
+bench, whose patch to release 1.1's bench was applied to ``tb/`` with
+``patch -p1``, and its cases are written by ``python3 model/bench_cases.py``
+into ``tests/cases`` for the lane model at ``track_blank=128`` with
+``TGAIN_ACQ`` 0xD2 from reset. ``tests/cases_eco`` is removed, and
+``designs/lane.json`` and ``designs/chip.json`` keep ``tests/cases`` as their
+data.
+
+The bench changes are listed in the following table. Every check of release
+1.2's bench is kept, and the run list and its plusargs are unchanged.
+
+=====================  =====================  ====================================================
+Change                 Run                    Rule
+=====================  =====================  ====================================================
+reset read-back        ``spi``,               ``TGAIN_ACQ`` of every lane reads 0xD2 after a chip
+                       ``reset_chip``,        reset (sections 5.5, 5.8) and after a soft reset,
+                       ``reset_soft``         of lane 2 with its clock off (section 5.9) and of
+                                              lane 0 in its hold (section 9.3).
+``TGAIN_ACQ``          ``spi``                Every lane reads 0xD2 after reset, 0xD3 after it is
+read-back                                     written, and 0xD2 again after that is written.
+start at the reset     ``reset_soft``         Lane 0 starts from a soft reset with no
+value                  (seeds 2 and 5)        ``TGAIN_ACQ`` write (section 10.1, design review
+                                              row F2).
+chip identifier        every run              ``CHIP_ID`` reads 0xD4. The SPI master checks it in
+                                              the second frame of every register read, the spi
+                                              run reads it with the reset values, and
+                                              ``test=reset_chip`` reads it in the first frame
+                                              after a reset (design review row F4).
+written 0xD3           ``workload``,          0xD3 stays a written setting where section 9.2
+                       ``spi``,               lists it, and is no longer the value expected
+                       ``reset_soft``         after a reset.
+=====================  =====================  ====================================================
+
+10.1 Start at the Reset Value
+-----------------------------
+
+Every other start of the bench writes ``TGAIN_ACQ`` before ``LANE_RUN``, so a
+lane that ran at a wrong reset value would pass every run except the
+read-backs. At the end of ``test=reset_soft``, with every lane stopped, lane
+0 is switched on alone with ``LANE_RUN`` low and written 0xD3, and then
+soft-reset. It must read ``TGAIN_ACQ`` 0xD2. ``FREQ``, ``DECIM`` and
+``RSTEP`` are written from the workload case, and ``TGAIN_ACQ`` is not. The
+record is restarted at sample 6,160 and the lane started as in section 5.3.
+At sample 1,500, in ACQUIRE, its ``FREQ_EST`` and ``BIT_COUNT`` must equal
+workload check 10, which is the lane model at 0xD2. The model values are
+given in the following table.
+
+=======================  ===============================  ==================
+Model                    ``FREQ_EST``, frames -3 to +4    ``BIT_COUNT``
+=======================  ===============================  ==================
+0xD2 (check 10)          0xAA9DAB 4 times, 0xAA9EAB       0 in every frame
+                         4 times
+0xD3 (contrast)          0xAAB5AB 2 times, 0xAAB6AB       not stored
+                         6 times
+=======================  ===============================  ==================
+
+The generator stops if the two ``FREQ_EST`` windows share a value. It did
+so for lane 1 at sample 1,800, which was tried first because its 0 Hz
+configuration equals the reset values of ``FREQ``, ``DECIM`` and ``RSTEP``.
+On revision 2.0 both ``reset_soft`` runs read 0xAA9DAB (frame 0) and
+``BIT_COUNT`` 0. The sequence adds 84.8 us to each of the two runs.
+
+10.2 Release 1.2's RTL
+----------------------
+
+The bench was run against release 1.2's RTL to see the new checks fail. The
+RTL was taken from commit 6a8db81 with ``git show`` for every file under
+``rtl/`` and patched with release 1.2's ``eco/lane_rtl.patch`` (tag
+``release-1.2``) in a scratch folder beside a
+copy of this bench's ``tb/``. It was then built with ``BENCH_SOURCE`` naming
+that folder.
+
+.. code-block:: sh
+
+   BENCH_SOURCE=<scratch>/rel12_tb20 BENCH_WORK=<scratch>/work_rel12_tb20 \
+       scripts/run_bench.sh spi reset_soft
+
+All three runs failed. The spi run failed first on the identifier, in the SPI
+master's check and in its own read, and then on the reset value of every lane.
+
+.. code-block:: text
+
+   BENCH FAIL spi response 80d3, expected 80d4 at 6935.6 ns
+   BENCH FAIL CHIP_ID reads d3, expected d4 at 10015.6 ns
+   BENCH FAIL lane 0 gain or LOCK_TH after reset reads d3, expected d2 at 120895.6 ns
+   BENCH FAIL lane 0 TGAIN_ACQ after reset reads d3, expected d2 at 234855.6 ns
+
+Besides the identifier on every read, ``test=reset_soft`` with seed 2 failed
+on the read-backs after its soft resets and on both checks of the start at
+the reset value. The lane read the model's value at 0xD3, so it ran the
+smaller kick.
+
+.. code-block:: text
+
+   BENCH FAIL lane 0 TGAIN_ACQ after a soft reset in the hold reads d3, expected d2 at 2099127.1 ns
+   BENCH FAIL lane 2 gain or LOCK_TH after soft reset with the clock off reads d3, expected d2 at 3209439.1 ns
+   BENCH FAIL lane 0 TGAIN_ACQ after a soft reset with run low reads d3, expected d2 at 3231553.5 ns
+   BENCH FAIL lane 0 FREQ_EST aab5ab at sample 1500 is none of the model's aa9dab to aa9eab at 3305201.1 ns
+
+The run with seed 5 printed the same two lines of the start at 3231575.7 and
+3305235.8 ns.
+
+10.3 Results
+------------
+
+On revision 2.0's RTL the twelve runs of ``scripts/run_bench.sh``, with the
+probes of section 4, passed after a build of 160.5 s and took 68.3 s
+together. Every checked carrier decision reached the mixer output in 7
+cycles, no lane clock edge, ``idle`` value or SRAM enable differed from the
+model, and every first byte came 135.00 to 135.41 symbols after the lock pad.
+
+The sign-off bench was run from the checkout with the following commands.
+
+.. code-block:: sh
+
+   signoff run signoff/lane.toml --only design,bench -j 4 --out <scratch>/so_lane
+   signoff run signoff/chip.toml --only design,bench -j 4 --out <scratch>/so_chip
+
+The results are given in the following table. The machine ran at a load of
+about 6 on its 15 cores.
+
+=====  ===================  ==================  =====================================
+Level  ``design``           ``bench``           Runs together
+=====  ===================  ==================  =====================================
+lane   pass, 14 of 14       pass, 15 of 15      57.5 s, over the 40 s of the rule
+chip   pass, 14 of 14       pass, 16 of 16      53.8 s, over the 40 s of the rule
+=====  ===================  ==================  =====================================
+
+Release 1.2's bench took 49 to 53 s in the same checks (section 9.5), so the
+runs were over 40 s before this revision too. The two probe builds of
+release 1.2 (its bench on its patched RTL) and of revision 2.0 were run
+after each other, run by run, and are compared in the following table. Only
+``test=reset_soft`` simulates longer, by the start of section 10.1. The wall
+times moved by up to 2 s either way between neighbouring runs at the same
+simulated length, so their difference is within the spread of the machine.
+
+=================================  ===========  ===========  ==============  ==============
+Run                                Release 1.2  Revision     Simulated,      Simulated,
+                                   wall         2.0 wall     release 1.2     revision 2.0
+=================================  ===========  ===========  ==============  ==============
+``test=workload``                  6.25 s       5.88 s       3,301.7 us      3,301.7 us
+``test=low_rate``                  9.27 s       10.22 s      6,091.5 us      6,091.5 us
+``test=mid_rate``                  5.46 s       5.01 s       3,110.7 us      3,110.7 us
+``test=spi``                       1.34 s       1.62 s       806.1 us        806.1 us
+``test=bist``                      6.28 s       7.99 s       4,366.8 us      4,366.8 us
+``test=lane_control``              7.52 s       6.10 s       3,728.4 us      3,728.4 us
+``test=test_mode``                 1.90 s       2.49 s       1,916.3 us      1,916.3 us
+``test=reset_chip``, seed 1        4.66 s       6.33 s       2,939.9 us      2,939.9 us
+``test=reset_chip``, seed 7        7.75 s       5.77 s       2,877.5 us      2,877.5 us
+``test=reset_soft``, seed 2        6.33 s       6.50 s       3,223.8 us      3,308.6 us
+``test=reset_chip``, seed 3        5.17 s       6.10 s       2,877.5 us      2,877.5 us
+``test=reset_soft``, seed 5        5.83 s       6.85 s       3,223.8 us      3,308.6 us
+all                                67.8 s       70.9 s       38,464.0 us     38,633.6 us
+=================================  ===========  ===========  ==============  ==============
+
+Every patch in ``tests/faults`` applies to revision 2.0's ``rtl/`` without
+offset or fuzz. The line numbers of ``bus_idle_drift.patch``,
+``lane1_quiet_ignores_busy.patch``, ``lane1_stopping_short.patch`` and
+``sram_stuck_bit.patch`` were brought up to date, with the same change. The
+four patches of ``make probe-faults`` were run with the target's loop and
+runs in a scratch work folder, and ``sram_stuck_bit.patch``, which
+``signoff/chip.toml`` plants, with ``--expect-fail bist``. Each named run
+failed, and every failing run of the first four with a report of the lane
+clock probes. The first reports are given below.
+
+.. code-block:: text
+
+   BENCH FAIL lane 0 interface: clk rose at a core edge that the gate should stop (enable 0, scan_en 0) at 17.4 ns
+   BENCH FAIL lane 1 interface: idle is 1, expected 0 in STOPPING at 3718729.0 ns
+   BENCH FAIL lane 1 interface: idle is 1, expected 0 in OFF at 31586.5 ns
+   BENCH FAIL lane 0 interface: clk missed a core edge that the gate should pass (enable 0, scan_en 1) at 1888585.7 ns
+   BENCH FAIL BIST_RESULT0 reads 09, expected 01 at 53135.6 ns
+
+``model/bench_cases.py --lane 1.1 --out <scratch>`` wrote files equal to
+release 1.1's ``tests/cases``, and the files of ``--lane 2.0`` equal release
+1.2's ``tests/cases_eco`` without their first line, apart from check 10 of
+``workload_state.hex``. The lane unit runs of
+``tests/unit/lane/back_lane_run.sh`` (17 of 17) and
+``tests/unit/front/run_front.py`` passed on a copy of the checkout, with the
+lane model's ``TGAIN_ACQ`` reset value now 0xD2.
+
+10.4 Mutants of Revision 2.0
+----------------------------
+
+The mutant and coverage checks ran on revision 2.0's RTL and bench from the
+checkout with the commands below, which are those of CI. The chip run also
+ran the planted fault of its configuration.
+
+.. code-block:: sh
+
+   signoff run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 6 --out <scratch>/lane
+   signoff run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out <scratch>/chip
+
+The results are given in the following table. Coverage passed at both levels.
+
+=====  =============  ========  ==========  ========  ==============================
+Level  Draw           Caught    Equivalent  Required  Survivors
+=====  =============  ========  ==========  ========  ==============================
+lane   all modules    25 of 30  4           26 of 30  11, 12, 14, 20, 29
+lane   control logic  19 of 20  not read    14 of 20  98
+chip   all modules    23 of 30  1           26 of 30  2, 5, 6, 9, 15, 19, 27
+chip   control logic  19 of 20  not read    14 of 20  90
+=====  =============  ========  ==========  ========  ==============================
+
+The lane's survivors are release 1.2's five of section 9.5 under new numbers:
+the coefficient SRAM's ``read_pending`` loaded with 1 (11, before 12), the
+sample and survivor SRAM read registers never reset (12 and 14, before 13
+and 15), the matched filter's ``partial_valid`` never reset (20) and the
+sample buffer address bit 6 stuck at 1 (29). Each is of a class that three
+benches have missed (section 9.5), so none got a new test, and the lane stays
+one mutant short of its bar as a listed miss. The chip's survivors are the
+seven of release 1.2's draw under the same numbers (section 9.5). Mutants 9,
+19 and 27 change only a lane's clock or idle pin and are caught by the lane
+clock probes (``make probe-faults``).
+
+10.5 Open Items
+---------------
+
+* The twelve runs take 54 to 58 s together in the sign-off bench, over the
+  40 s that the sign-off rules aim at, as release 1.2's did.
+* The lane's draw catches 25 of 30 and the chip's 23 of 30, each short of
+  26 (section 10.4).
+* The gate-level check has not been run on revision 2.0's netlists here.
+* The other eight patches of ``tests/faults`` apply without offset or fuzz
+  but were not run on revision 2.0's RTL.
+* The bring-up of every other start still writes ``TGAIN_ACQ`` 0xD2, the
+  step that the integration notes keep for 1.x parts, so the start of section
+  10.1 is the only one whose model check depends on the reset value.

@@ -13,6 +13,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import lane_model  # noqa: E402
 import lane_trace  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -250,7 +251,7 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--option", action="append", default=[],
                         help="lane model option or register as name=value")
-    parser.add_argument("--lane-version", choices=("eco", "frozen"), default="eco")
+    parser.add_argument("--lane-version", choices=lane_model.VERSION_NAMES, default="2.0")
     parser.add_argument("--subset", type=pathlib.Path,
                         help="earlier sweep whose failing starts are run again")
     parser.add_argument("--clean-every", type=int, default=10)

@@ -2,7 +2,7 @@
 # bench_cases.py
 # Writes the chip testbench stimulus and expected bits
 # =============================================================================
-"""Generate the chip testbench cases, tests/cases_eco (default) or tests/cases.
+"""Generate the chip testbench cases in tests/cases.
 
 Every record is periodic: it holds a whole number of symbols, the bit
 sequence advances the phase by a multiple of 2*pi, and every carrier makes a
@@ -16,17 +16,19 @@ Files per case:
   NAME_config.hex  32-bit words, see CONFIG_FIELDS
   NAME_state.hex   lane model state at the bench's reads, see write_state
 
---lane picks the lane model. eco is the lane of the functional ECO to
-release 1.1 (bits held for 128 symbols after TRACK entry, TGAIN_ACQ written
-to 0xD2), whose files go to tests/cases_eco with a first line naming the
-command and with their own copy of the coefficient image. frozen is release
-1.1's lane and rewrites tests/cases exactly as committed.
+coefficients.hex holds the coefficient image, as model/coefficients.py writes
+it.
+
+--lane picks the lane model for the state and start files. 2.0, the default,
+is revision 2.0's lane: bits held for 128 symbols after TRACK entry and
+TGAIN_ACQ 0xD2 from reset. 1.1 is release 1.1's lane at its reset value
+0xD3, and its files go to the folder given by --out. The records, bits and
+configurations are the same for both.
 """
 
 import argparse
 import math
 import multiprocessing
-import os
 import pathlib
 import sys
 
@@ -70,35 +72,20 @@ CASES = {
 # Lane versions
 # -----------------------------------------------------------------------------
 
+# TGAIN_ACQ at reset
 TGAIN_ACQ = {
-    "frozen": lane_front.TGAIN_ACQ_RESET,
-    "eco": lane_front.TGAIN_ACQ_RECOMMENDED,
+    "2.0": lane_front.TGAIN_ACQ_RESET,
+    "1.1": lane_front.TGAIN_ACQ_RESET_RELEASE_1,
 }
-
-OUTPUT = {"frozen": "cases", "eco": "cases_eco"}
+SETTINGS = sorted(set(TGAIN_ACQ.values()))
 
 
 def lane_run(lane, config, version, tgain_acq=None):
     """Lane model of one version on the lane's configuration words."""
+    version = lane_model.version_name(version)
     cfg = lane_front.FrontConfig(freq=config[lane], decim=config[6], rstep=config[7],
                                  tgain_acq=tgain_acq or TGAIN_ACQ[version])
     return lane_model.LaneModel(cfg, version=version)
-
-
-class Writer:
-    """Writes case files, each headed by the command in the ECO cases."""
-
-    def __init__(self, directory, header):
-        self.directory = directory
-        self.header = header
-
-    def __truediv__(self, name):
-        return self.directory / name
-
-    def write(self, name, text):
-        if self.header:
-            text = f"// {self.header}\n" + text
-        (self.directory / name).write_text(text)
 
 
 def read_words(path):
@@ -172,10 +159,10 @@ def build_case(name, case, directory):
 
     adc_lines = ["%06x" % (((int(qv) & 0xFFF) << 12) | (int(iv) & 0xFFF))
                  for iv, qv in zip(i, q)]
-    directory.write(f"{name}_adc.hex", "\n".join(adc_lines) + "\n")
+    (directory / f"{name}_adc.hex").write_text("\n".join(adc_lines) + "\n")
 
     bit_lines = ["%x" % bit for bits in lane_bits for bit in bits]
-    directory.write(f"{name}_bits.hex", "\n".join(bit_lines) + "\n")
+    (directory / f"{name}_bits.hex").write_text("\n".join(bit_lines) + "\n")
 
     programmed = [0 if c is None else freq_word(c + case["freq_error_hz"])
                   for c in case["carriers"]]
@@ -188,7 +175,7 @@ def build_case(name, case, directory):
     assert len(values) == len(CONFIG_FIELDS)
     config_lines = ["%08x  // %s" % (value, field)
                     for value, field in zip(values, CONFIG_FIELDS)]
-    directory.write(f"{name}_config.hex", "\n".join(config_lines) + "\n")
+    (directory / f"{name}_config.hex").write_text("\n".join(config_lines) + "\n")
     return samples
 
 
@@ -203,10 +190,13 @@ def build_case(name, case, directory):
 # restart, and BIT_COUNT four frames later. The window holds the model's
 # values over the frames in which the capture can fall.
 #
-# The ECO lane sends its 96th bit near sample 7,030 of the workload, so its
-# checks come later. Two checks read lane 0's configuration during ACQUIRE
-# with TGAIN_ACQ at its reset value 0xD3 (on a mirror lane) and at 0xD2, where
-# the two settings have no value of the window in common.
+# Revision 2.0's lane holds its first 128 bits in TRACK and sends its 96th
+# bit near sample 7,030 of the workload, so its checks come later than
+# release 1.1's. A check that names a TGAIN_ACQ setting reads the lane during
+# ACQUIRE, and its window must share no value with the model at the other
+# setting. Lane 0's configuration is read at 0xD3, written on a mirror lane,
+# and at 0xD2, and once more at sample 1,500 in the reset_soft run, where
+# the lane starts from a soft reset with no TGAIN_ACQ write.
 #
 # A tie check reads a lane whose timing detector has seen a mid output with
 # x_mid + x_on = 0 and x_mid != x_on, where the error must be 0. The window
@@ -214,7 +204,7 @@ def build_case(name, case, directory):
 # x_mid - x_on at a tie, so the read shows whether the tie moved the loop.
 
 STATE = {
-    "frozen": {
+    "1.1": {
         "workload": dict(record_start=6160, first_sample=36,
                          checks=[(0, 6000), (1, 6500), (2, 7000),
                                  (0, 11000), (1, 11500), (2, 12000), (0, 14500)],
@@ -223,11 +213,12 @@ STATE = {
                          checks=[(2, 28000), (2, 31000)],
                          freq_frames=range(-3, 5), count_frames=range(169, 177)),
     },
-    "eco": {
+    "2.0": {
         "workload": dict(record_start=6160, first_sample=36,
                          checks=[(0, 7500), (1, 8000), (2, 8500),
                                  (0, 12500), (1, 13000), (2, 13500), (0, 16000),
-                                 (0, 1300, 0xD3), (0, 1800, 0xD2), (1, 3000)],
+                                 (0, 1300, 0xD3), (0, 1800, 0xD2), (1, 3000),
+                                 (0, 1500, 0xD2)],
                          ties=[(1, 3000)],
                          freq_frames=range(-3, 5), count_frames=range(169, 177)),
         "mid_rate": dict(record_start=6000, first_sample=36,
@@ -292,7 +283,7 @@ def write_state(name, state, directory, version):
                                           ties)
         window = [freq_est[target + k] for k in state["freq_frames"]]
         if tgain_acq is not None:
-            other = TGAIN_ACQ["eco"] if tgain_acq == TGAIN_ACQ["frozen"] else TGAIN_ACQ["frozen"]
+            other, = set(SETTINGS) - {tgain_acq}
             contrast, _ = state_trace(lane, config, record, first, target + 5, version, other)
             assert not set(window) & {contrast[target + k] for k in state["freq_frames"]}, \
                 (name, lane, target)
@@ -307,7 +298,7 @@ def write_state(name, state, directory, version):
         words += [lane, target]
         words += window
         words += [bit_count[target + k] for k in state["count_frames"]]
-    directory.write(f"{name}_state.hex", "".join("%08x\n" % word for word in words))
+    (directory / f"{name}_state.hex").write_text("".join("%08x\n" % word for word in words))
 
 
 # -----------------------------------------------------------------------------
@@ -363,7 +354,7 @@ def write_starts(name, starts, directory, version, processes):
                     break
                 start += starts["margin"]
             chosen.append(start % len(record))
-    directory.write(f"{name}_starts.hex", "".join("%x\n" % start for start in chosen))
+    (directory / f"{name}_starts.hex").write_text("".join("%x\n" % start for start in chosen))
     return chosen
 
 
@@ -372,26 +363,23 @@ def write_coefficients(directory):
     lines = [f"// Coefficient memory image, {len(words)} words from address 0",
              f"// 0-255 resampler (word 8p + t), 256-{len(words) - 1} matched filter"]
     lines += ["%08x" % word for word in words]
-    directory.write("coefficients.hex", "\n".join(lines) + "\n")
+    (directory / "coefficients.hex").write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     root = pathlib.Path(__file__).resolve().parent.parent
-    parser.add_argument("--lane", choices=sorted(TGAIN_ACQ), default="eco")
+    parser.add_argument("--lane", choices=sorted(TGAIN_ACQ), default="2.0")
     parser.add_argument("--out", type=pathlib.Path,
-                        help="output folder (default tests/cases_eco or tests/cases)")
+                        help="output folder (default tests/cases, for lane 2.0 only)")
     parser.add_argument("--jobs", type=int, default=4, help="processes for the start search")
     args = parser.parse_args()
-    out = args.out if args.out is not None else root / "tests" / OUTPUT[args.lane]
-    out.mkdir(parents=True, exist_ok=True)
-    header = None
-    if args.lane != "frozen":
-        header = "Written by python3 model/bench_cases.py --lane %s --out %s" % (
-            args.lane, os.path.relpath(os.path.abspath(out), root))
-    directory = Writer(out, header)
-    if header:
-        write_coefficients(directory)
+    if args.out is None and args.lane != "2.0":
+        parser.error("--out is needed for a lane other than 2.0")
+    directory = args.out if args.out is not None else root / "tests" / "cases"
+    directory.mkdir(parents=True, exist_ok=True)
+
+    write_coefficients(directory)
     for name, case in CASES.items():
         samples = build_case(name, case, directory)
         print(f"{name}: {samples} samples, {case['symbols']} bits per lane")

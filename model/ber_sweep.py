@@ -200,7 +200,7 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--option", action="append", default=[],
                         help="lane model option or register as name=value")
-    parser.add_argument("--lane-version", choices=("eco", "frozen"), default="eco")
+    parser.add_argument("--lane-version", choices=lane_model.VERSION_NAMES, default="2.0")
     parser.add_argument("--carrier-off", type=int, metavar="SYMBOL",
                         help="end the carrier near this symbol and count the bits emitted after it")
     args = parser.parse_args()

@@ -41,16 +41,16 @@ PRODUCT_SHIFT = 8
 DETECTOR_SHIFT = 6
 OUTPUT_SHIFT = 6
 
-# Register reset values
+# Register reset values of revision 2.0
 CGAIN_ACQ_RESET = 0xC5
 CGAIN_TRK_RESET = 0xD7
-TGAIN_ACQ_RESET = 0xD3
+TGAIN_ACQ_RESET = 0xD2
 TGAIN_TRK_RESET = 0xE5
 
-# Software writes 0xD2 before LANE_RUN and after every soft reset. It doubles
-# the acquisition timing kick, which moves a lane off the half-symbol hang-up.
-# The reset value stays 0xD3 in silicon.
-TGAIN_ACQ_RECOMMENDED = 0xD2
+# Releases 1.1 and 1.2 reset TGAIN_ACQ to 0xD3, half the acquisition timing
+# kick of 0xD2, which leaves some starts near the half-symbol hang-up. Release
+# 1.2's bring-up writes 0xD2 before LANE_RUN and after every soft reset.
+TGAIN_ACQ_RESET_RELEASE_1 = 0xD3
 
 
 def wrap(value, bits):
@@ -139,7 +139,7 @@ class FrontConfig:
     rstep: int = 0x399999
     cgain_acq: int = CGAIN_ACQ_RESET
     cgain_trk: int = CGAIN_TRK_RESET
-    tgain_acq: int = TGAIN_ACQ_RECOMMENDED
+    tgain_acq: int = TGAIN_ACQ_RESET
     tgain_trk: int = TGAIN_TRK_RESET
 
 

@@ -14,7 +14,7 @@ frame on.
 """
 
 from lane_back import LaneBackEnd, LOCK_TH_DEFAULT
-from lane_front import FrontConfig, LaneFrontEnd, TGAIN_ACQ_RESET
+from lane_front import FrontConfig, LaneFrontEnd, TGAIN_ACQ_RESET_RELEASE_1
 from matched_filter_coefficients import matched_filter_words
 from resampler_coefficients import resampler_words
 
@@ -38,33 +38,48 @@ def decision_delay_frames(word_count):
 # Lane
 # -----------------------------------------------------------------------------
 
-# Bits held after TRACK entry, in symbols
-TRACK_BLANK = {"eco": 128, "frozen": 0}
+# Bits held after TRACK entry, in symbols. Release 1.2 is lane 2.0 with
+# TGAIN_ACQ 0xD3 at reset, so it needs no name of its own.
+TRACK_BLANK = {"2.0": 128, "1.1": 0}
+
+# Names of the ECO period, kept for the commands in the run records
+VERSION_ALIASES = {"eco": "2.0", "frozen": "1.1"}
+VERSION_NAMES = tuple(TRACK_BLANK) + tuple(VERSION_ALIASES)
+
+
+def version_name(version):
+    """The lane version that a name or an alias of it stands for."""
+    version = VERSION_ALIASES.get(version, version)
+    if version not in TRACK_BLANK:
+        raise ValueError(f"unknown lane version {version!r}")
+    return version
 
 
 class LaneModel:
-    """One lane, by default the ECO lane with the recommended register setting.
+    """One lane, by default revision 2.0's at its register reset values.
 
-    version "eco" holds the bits of the first 128 symbols in TRACK, and the
-    default FrontConfig carries TGAIN_ACQ 0xD2. version "frozen" is the lane
-    of release 1.1, bit-true to its RTL when the configuration holds the reset
-    value of TGAIN_ACQ::
+    version "2.0" holds the bits of the first 128 symbols in TRACK, and the
+    default FrontConfig carries its TGAIN_ACQ reset value 0xD2. version "1.1"
+    is the lane of release 1.1, bit-true to its RTL when the configuration
+    holds that release's reset value of TGAIN_ACQ::
 
-        LaneModel(FrontConfig(..., tgain_acq=TGAIN_ACQ_RESET), version="frozen")
+        LaneModel(FrontConfig(..., tgain_acq=TGAIN_ACQ_RESET_RELEASE_1), version="1.1")
 
-    Without cfg the frozen version takes that setting by itself. An explicit
-    track_blank overrides the version's hold. half_symbol_kick, lock_windows
-    above 1, exit_windows above 1 and exit_th are changes studied in the model
-    only (runs 27 and 28) and are off by default.
+    Without cfg the 1.1 version takes that setting by itself. Release 1.2's
+    lane is version "2.0" with tgain_acq=TGAIN_ACQ_RESET_RELEASE_1. The names
+    "eco" and "frozen" stand for "2.0" and "1.1". An explicit track_blank
+    overrides the version's hold. half_symbol_kick, lock_windows above 1,
+    exit_windows above 1 and exit_th are changes studied in the model only
+    (runs 27 and 28) and are off by default.
     """
 
     def __init__(self, cfg=None, lock_th=LOCK_TH_DEFAULT, resampler=None, matched=None,
                  half_symbol_kick=None, lock_windows=1, track_blank=None, exit_windows=1,
-                 exit_th=None, version="eco"):
-        if version not in TRACK_BLANK:
-            raise ValueError(f"unknown lane version {version!r}")
+                 exit_th=None, version="2.0"):
+        version = version_name(version)
         if cfg is None:
-            cfg = FrontConfig() if version == "eco" else FrontConfig(tgain_acq=TGAIN_ACQ_RESET)
+            cfg = FrontConfig() if version == "2.0" else FrontConfig(
+                tgain_acq=TGAIN_ACQ_RESET_RELEASE_1)
         self.cfg = cfg
         self.version = version
         matched = matched if matched is not None else matched_filter_words()
@@ -128,7 +143,7 @@ class LaneModel:
         return record["window"] is not None and record["window"] < self.half_symbol_kick
 
 
-def demodulate(adc_i, adc_q, cfg=None, lock_th=LOCK_TH_DEFAULT, version="eco"):
+def demodulate(adc_i, adc_q, cfg=None, lock_th=LOCK_TH_DEFAULT, version="2.0"):
     """Run a whole record; return (bits, lane) with the lane for inspection."""
     lane = LaneModel(cfg, lock_th, version=version)
     bits = []

@@ -114,15 +114,15 @@ def traced_lane(cfg, **options):
     return lane, symbols
 
 
-def parse_options(items, version="eco"):
-    """Options given as name=value, with the reset TGAIN_ACQ for the frozen lane."""
+def parse_options(items, version="2.0"):
+    """Options given as name=value, with release 1.1's reset TGAIN_ACQ for its lane."""
     options = {}
     for item in items:
         name, value = item.split("=")
         options[name] = int(value, 0)
-    options["version"] = version
-    if version == "frozen":
-        options.setdefault("tgain_acq", lane_front.TGAIN_ACQ_RESET)
+    options["version"] = lane_model.version_name(version)
+    if options["version"] == "1.1":
+        options.setdefault("tgain_acq", lane_front.TGAIN_ACQ_RESET_RELEASE_1)
     return options
 
 

@@ -12,6 +12,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import lane_model  # noqa: E402
 from bench_cases import CASES, lane_errors  # noqa: E402
 
 
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--step", type=int, default=5)
     parser.add_argument("--symbols", type=int, default=600)
     parser.add_argument("--cases", type=pathlib.Path, default=root / "tests" / "cases")
+    parser.add_argument("--lane-version", choices=lane_model.VERSION_NAMES, default="2.0")
+    parser.add_argument("--processes", type=int, default=4)
     args = parser.parse_args()
 
     directory = args.cases
@@ -32,9 +35,10 @@ def main():
     symbols = config[9]
     lanes = [lane for lane, carrier in enumerate(CASES[args.case]["carriers"]) if carrier is not None]
 
-    jobs = [(lane, start, config, record, bits[lane * symbols:(lane + 1) * symbols], args.symbols)
+    jobs = [(lane, start, config, record, bits[lane * symbols:(lane + 1) * symbols], args.symbols,
+             args.lane_version)
             for lane in lanes for start in range(0, len(record), args.step)]
-    with multiprocessing.Pool() as pool:
+    with multiprocessing.Pool(args.processes) as pool:
         results = pool.map(lane_errors, jobs, chunksize=8)
 
     print(f"{'lane':>4}  {'starts':>6}  {'no lock':>7}  {'errors':>6}")

@@ -6,8 +6,8 @@
 # Usage: scripts/run_bench.sh [--fault PATCH] [--expect-fail] [TEST ...]
 # With no TEST every run below is made. --fault applies a patch to a copy of
 # rtl/ first; --expect-fail inverts the verdict of every run. BENCH_SOURCE
-# names a folder with rtl/ and tb/ in place of the project's own (the ECO's
-# patched copy).
+# names a folder with rtl/ and tb/ in place of the project's own, such as
+# another release's RTL beside this bench.
 
 set -u
 

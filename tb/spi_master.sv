@@ -21,7 +21,7 @@ module spi_master (
   localparam real LEAD_NS        = 40.0;
   localparam real FRAME_GAP_NS   = 300.0;
   localparam real CUT_GAP_NS     = 80.0;
-  localparam logic [7:0] CHIP_ID = 8'hD3;
+  localparam logic [7:0] CHIP_ID = 8'hD4;
 
   real        last_edge_ns;
   real        last_rise_ns;

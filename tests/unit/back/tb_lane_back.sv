@@ -83,6 +83,7 @@ module tb_lane_back;
   logic [15:0] metric_c0;
   logic [15:0] metric_c1;
   logic        lock_detect;
+  logic        window_locked;
   logic        surv_ram_enable;
   logic        surv_ram_write;
   logic [7:0]  surv_ram_addr;
@@ -104,7 +105,7 @@ module tb_lane_back;
   carrier_loop u_carrier_loop (
     .clk, .rst_n, .start, .active, .tracking(1'b0), .slot, .cfg_lock_th,
     .mf_valid, .mf_c0_i, .mf_c0_q, .mf_c1_i, .mf_c1_q,
-    .cl_dec_valid, .cl_dec, .metric_valid, .metric_c0, .metric_c1, .lock_detect
+    .cl_dec_valid, .cl_dec, .metric_valid, .metric_c0, .metric_c1, .lock_detect, .window_locked
   );
 
   viterbi u_viterbi (

@@ -228,13 +228,13 @@ module tb_chip_logic;
     chip_reset();
     spi_frame({1'b0, 7'h00, 8'h00}, reply);
     spi_frame({1'b1, 7'h04, 8'h03}, reply);
-    check("first_frame_read", {16'd0, reply}, 32'h80D3);
+    check("first_frame_read", {16'd0, reply}, 32'h80D4);
     spi_frame(16'h0000, reply);
     check("write_response", {16'd0, reply}, 32'h0000);
 
     // plain reads and writes
     expect_read("write_read", 7'h04, 8'h03);
-    expect_read("chip_id", 7'h00, 8'hD3);
+    expect_read("chip_id", 7'h00, 8'hD4);
     expect_read("unmapped_read", 7'h1F, 8'h00);
 
     // cut frame changes neither a register nor the response

@@ -51,11 +51,11 @@ def main():
     adc_i, adc_q = gmsk.adc_samples(signal, snr, seed=args.seed)
     decim, rstep = rate_config(args.rate)
 
-    # The unit bench drives the release 1.1 lane at its reset gains.
+    # Revision 2.0 lane at its reset gains
     cfg = lane_front.FrontConfig(decim=decim, rstep=rstep,
                                  cgain_acq=args.cgain[0], cgain_trk=args.cgain[1],
                                  tgain_acq=lane_front.TGAIN_ACQ_RESET)
-    model_bits, lane = lane_model.demodulate(adc_i, adc_q, cfg, version="frozen")
+    model_bits, lane = lane_model.demodulate(adc_i, adc_q, cfg)
     errors = None
     if len(model_bits) > 48:
         emitted = np.array(model_bits)

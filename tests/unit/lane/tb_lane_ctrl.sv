@@ -20,6 +20,7 @@ module tb_lane_ctrl;
   logic       bist_select = 1'b0;
   logic       smp_valid = 1'b0;
   logic       lock_detect = 1'b0;
+  logic       window_locked = 1'b0;
   logic       coef_commit = 1'b0;
   logic       bist_released = 1'b1;
   logic [2:0] state;
@@ -28,6 +29,7 @@ module tb_lane_ctrl;
   logic       start;
   logic [1:0] slot;
   logic       lock;
+  logic       hold_released;
 
   int errors = 0;
   int stop_length_expected = 16;
@@ -42,6 +44,7 @@ module tb_lane_ctrl;
     .bist_select   (bist_select),
     .smp_valid     (smp_valid),
     .lock_detect   (lock_detect),
+    .window_locked (window_locked),
     .coef_commit   (coef_commit),
     .bist_released (bist_released),
     .state         (state),
@@ -49,7 +52,8 @@ module tb_lane_ctrl;
     .tracking      (tracking),
     .start         (start),
     .slot          (slot),
-    .lock          (lock)
+    .lock          (lock),
+    .hold_released (hold_released)
   );
 
   // ---------------------------------------------------------------------------
@@ -89,8 +93,12 @@ module tb_lane_ctrl;
     smp_valid    <= (strobe_phase == 2);
   end
 
+  // The slot free-runs out of reset and meets the strobe phase only at the
+  // first strobe, so that strobe is not checked after any reset.
   always @(negedge clk) begin
-    if (rst_n && smp_valid) begin
+    if (!rst_n) begin
+      strobes_seen = 0;
+    end else if (smp_valid) begin
       strobes_seen++;
       if (strobes_seen > 1) begin
         check(slot == 2'd0, "slot not 0 with smp_valid");
@@ -110,6 +118,7 @@ module tb_lane_ctrl;
     end
 
     step(3);
+    check(!hold_released, "hold_released high in reset");
     rst_n = 1'b1;
     step(2);
     check(state == OFF, "reset state");
@@ -220,13 +229,69 @@ module tb_lane_ctrl;
     step();
     check(state == ACQUIRE, "OFF left after commit");
 
+    // Bit hold through TRACK entry
+    window_locked = 1'b1;
+    step();
+    window_locked = 1'b0;
+    check(state == ACQUIRE && !hold_released, "hold_released set by window_locked in ACQUIRE");
+    lock_detect = 1'b1;
+    step();
+    check(state == TRACK, "TRACK for the bit hold");
+    for (int k = 0; k < 6; k++) begin
+      check(!hold_released, "hold_released high in TRACK before window_locked");
+      step();
+    end
+
+    // Release and clear on loss of lock
+    window_locked = 1'b1;
+    step();
+    window_locked = 1'b0;
+    check(hold_released, "hold_released not set by window_locked in TRACK");
+    step(3);
+    check(hold_released, "hold_released not kept in TRACK");
+    lock_detect = 1'b0;
+    step();
+    check(state == ACQUIRE && !tracking, "ACQUIRE after loss of lock with hold released");
+    step();
+    check(!hold_released, "hold_released not cleared after loss of lock");
+
+    // Clear on run fall with window_locked still high
+    lock_detect = 1'b1;
+    step(2);
+    window_locked = 1'b1;
+    step();
+    check(state == TRACK && hold_released, "hold released before run fall");
+    run = 1'b0;
+    step();
+    check(state == STOPPING && !tracking, "STOPPING with window_locked high");
+    step();
+    check(!hold_released, "hold_released not cleared after run fall");
+    stop_cycles = 0;
+    while (state != OFF && stop_cycles < 60) begin
+      stop_cycles++;
+      check(!hold_released, "hold_released set by window_locked in STOPPING");
+      step();
+    end
+    step();
+    check(state == OFF && !hold_released, "hold_released set by window_locked in OFF");
+    window_locked = 1'b0;
+    lock_detect = 1'b0;
+    run = 1'b1;
+    step();
+    check(state == ACQUIRE, "ACQUIRE after the bit hold");
+
     // Soft reset in TRACK
     lock_detect = 1'b1;
     step(2);
     check(state == TRACK, "TRACK before soft reset");
+    window_locked = 1'b1;
+    step();
+    window_locked = 1'b0;
+    check(hold_released, "hold released before soft reset");
     rst_n = 1'b0;
     #1;
     check(state == OFF && !lock && !active && !tracking && !start, "soft reset clears state and outputs");
+    check(!hold_released, "soft reset leaves hold_released high");
     check(slot == 2'd0, "soft reset clears slot");
     run = 1'b0;
     lock_detect = 1'b0;

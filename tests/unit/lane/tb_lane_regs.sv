@@ -173,7 +173,7 @@ module tb_lane_regs;
     expect_reg(5'h07, 8'h39);
     expect_reg(5'h08, 8'hC5);
     expect_reg(5'h09, 8'hD7);
-    expect_reg(5'h0A, 8'hD3);
+    expect_reg(5'h0A, 8'hD2);
     expect_reg(5'h0B, 8'hE5);
     expect_reg(5'h0C, 8'h68);
     check(cfg_rstep == 24'h399999 && cfg_decim == 7'd2 && cfg_freq == 24'h0, "reset configuration");
