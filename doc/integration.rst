@@ -26,13 +26,17 @@ die               2,470 x 2,470 µm             2,490 x 2,490 µm
 lane instances    3, each 1,668.5 x 464.9 µm   3, each 1,680.0 x 468.7 µm
 ================  ===========================  ===========================
 
-Release 1.1 hands over the databases of run 26, a clean rebuild with the
-same outline, pads, pins and keep-out as run 24. The measured figures in these
-notes (power, IR drop, scan and timing) are run 24's where they name it. The
-figures of run 26 are given in the README and in run record 26. Its
-gate-level power at full load is 66.74 mW against run 24's 66.73 mW, and its
-sign-off figures are timed on the kit's Liberty revision 0.1.4 (specification,
-section 4.2).
+These notes describe revision 2.0, which has the function of release 1.2
+with the bit hold in the RTL (specification, section 1.2). Both of its levels
+are built again from synthesis with the same lane outline, pins, chip
+floorplan, pad ring and power grid. The measured figures in these notes
+(power, IR drop, scan and timing) come from release 1.1's databases and name
+their run, either run 24 or run 26, a clean rebuild with the same outline,
+pads, pins and keep-out as run 24. The figures of run 26 are given in the
+README and in run record 26. Its gate-level power at full load is 66.74 mW
+against run 24's 66.73 mW, and its sign-off figures are timed on the kit's
+Liberty revision 0.1.4 (specification, section 4.2). Revision 2.0's own
+figures come from its build.
 
 Each side of the die adds 354.7 µm to the core. The bond pads lie 70 to
 140 µm from the die edge with the seal ring outside them, the pad cells take
@@ -113,33 +117,36 @@ corner and removal +0.724 ns at the fast corner, and the lane views read
 3.3 Lane Bring-Up
 -----------------
 
-A lane is brought up over SPI in the following order. The register fields are
-given in the interface specification, sections 6 and 7.
+Software reads ``CHIP_ID`` once after the chip reset. Revision 2.0 reads
+0xD4, and releases 1.0 to 1.2 read 0xD3. A lane is then brought up over SPI
+in the following order. The register fields are given in the interface
+specification, sections 6 and 7.
 
 #. Set ``LANE_ON[k]``, which starts the lane clock.
 #. Write ``FREQ``, ``DECIM`` and ``RSTEP``, each with its highest byte last.
-#. Write ``TGAIN_ACQ`` with 0xD2.
+#. On a part that reads ``CHIP_ID`` 0xD3, write ``TGAIN_ACQ`` with 0xD2.
+   Revision 2.0 needs no write, because the register resets to 0xD2.
 #. Load the coefficients while the lane is in OFF.
 #. Set ``LANE_RUN[k]``. The lane enters ACQUIRE, and TRACK once locked. Its
    lock pin rises at TRACK entry, and its first bits follow 128 symbols later
    (interface section 4.2).
 
-The lane ECO to release 1.1 keeps the reset value of ``TGAIN_ACQ`` at 0xD3.
-Bit 0 of the register is a flop that resets to 1, and a reset value of 0 would
-invert that flop's input logic and both cones that read it, the timing loop and
-the register read, which is more than the ECO changes. The recommended value
-0xD2 doubles the timing kick in ACQUIRE to 1/8 CIC sample. A lane that starts
-about half a symbol off the right timing, where the timing detector hardly
-pulls, then no longer hangs there for hundreds of symbols. In the lane model's
-sweep of 8,640 workload starts (run 27) the bit hold leaves 21 starts failing
-with 0xD2 and 137 starts without bits after 600 symbols with 0xD3.
+The value 0xD2 doubles the timing kick in ACQUIRE to 1/8 CIC sample. A lane
+that starts about half a symbol off the right timing, where the timing
+detector hardly pulls, then no longer hangs there for hundreds of symbols. In
+the lane model's sweep of 8,640 workload starts (run 27) the bit hold leaves
+21 starts failing with 0xD2 and 137 starts without bits after 600 symbols
+with 0xD3. The 1.x parts reset the register to 0xD3, so the write in step 3
+stays for them.
 
-A soft reset returns ``TGAIN_ACQ`` to 0xD3 together with every other lane
-register, so it must be written again after every soft reset. A lane whose
-``run`` input stays high restarts in ACQUIRE at once and takes the write a few
-frames later. Where the restart must behave exactly as a bring-up,
-``LANE_RUN[k]`` is cleared, steps 2 and 3 are repeated and ``LANE_RUN[k]`` is
-set again. The coefficients survive the soft reset.
+A soft reset returns every lane register to its reset value, so
+``TGAIN_ACQ`` reads 0xD2 again on revision 2.0 and 0xD3 on a 1.x part, where
+it must be written again after every soft reset. A lane whose ``run`` input
+stays high restarts in ACQUIRE at once with its reset values, and writes made
+after the reset reach it a few frames into the restart. Where the restart must
+behave exactly as a bring-up, ``LANE_RUN[k]`` is cleared, steps 2 and 3 are
+repeated and ``LANE_RUN[k]`` is set again. The coefficients survive the soft
+reset.
 
 4 Clocks and Data Buses
 =======================
@@ -259,15 +266,15 @@ Scan uses muxed scan flops and six chip chains, each made of a chip segment,
 a lockup latch and one of the two chains of a lane. Chain k (k from 0 to 5)
 enters on ``adc_i[k]`` and leaves on ``out_data[k]``. In run 24 the chains
 held 1,510 to 1,511 cells each, the lockup latch included, and each lane chain
-1,439 flops. The tester
-applies the steps below.
+1,439 flops. In revision 2.0 the lane's bit-hold flop joins one of the lane's
+two chains. The tester applies the steps below.
 
 #. With ``clk_core`` stopped, set ``test_mode`` high and hold ``rst_n`` high.
    ``test_mode`` moves every domain onto ``clk_core``, bypasses the reset
    synchronizers and the chip-select clear, and selects the chip reset at each
    lane's ``rst_n``.
 #. Set ``scan_en`` high and shift at most 25 MHz (40 ns) for at least the
-   longest chain, 1,511 cycles.
+   length of the longest chain (1,511 cycles in run 24).
 #. Stop the clock, set ``scan_en`` low, and apply the capture cycles.
 #. Stop the clock, set ``scan_en`` high, and shift the response out while the
    next pattern shifts in.

@@ -134,22 +134,23 @@ after a chip reset until the first byte, ``out_valid``, ``out_lane`` and
 4.2 Bit Hold
 ------------
 
-Release 1.1 with the lane ECO holds back a lane's bits for the first 128
-symbols after the lane enters TRACK, so every bit that leaves a lane was
-decided with the tracking gains. The lock detector judges windows of 128
-symbols, and the lane enters and leaves TRACK only at the end of a window. The
-hold therefore ends at the first window end at which the lane stays in TRACK,
-and the lane's first bit leaves with the last symbol of that window. The lock
-pin and ``LOCK_IDLE[k]`` rise at TRACK entry as in release 1.1, so they lead
-the first bit by 128 symbols. ``BIT_COUNT`` counts only the bits that leave the
-lane, so it reads 0 throughout the first hold after a start.
+A lane holds back its bits for the first 128 symbols after it enters TRACK,
+so every bit that leaves a lane was decided with the tracking gains. The lock
+detector judges windows of 128 symbols, and the lane enters and leaves TRACK
+only at the end of a window. The hold therefore ends at the first window end
+at which the lane stays in TRACK, and the lane's first bit leaves with the
+last symbol of that window. The lock pin and ``LOCK_IDLE[k]`` rise at TRACK
+entry, so they lead the first bit by 128 symbols. ``BIT_COUNT`` counts only
+the bits that leave the lane, so it reads 0 throughout the first hold after a
+start. Releases 1.0 and 1.1 have no bit hold, and release 1.2 has the same
+hold as a metal ECO.
 
 The sequence is listed below, with cycle 0 the core cycle in which the lock
 detector reports lock at the end of a window in ACQUIRE. The core cycles were
-measured in the runs ``test=workload``, ``test=lane_control``,
-``test=reset_soft`` (seed 2) and ``test=low_rate`` of the ECO bench on the
-patched RTL, with a probe of the lane's nets added to the simulation (testbench
-document, section 9.5).
+measured on the RTL of release 1.2, whose bit hold revision 2.0 keeps, in the
+runs ``test=workload``, ``test=lane_control``, ``test=reset_soft`` (seed 2)
+and ``test=low_rate`` of its ECO bench, with a probe of the lane's nets added
+to the simulation (testbench document, section 9.5).
 
 =========================================================  =========================================
 Event                                                      Core cycle
@@ -248,7 +249,7 @@ to read-only registers are ignored.
 =========  ================  =========  =====  ====================================================
 Address    Name              Access     Reset  Fields
 =========  ================  =========  =====  ====================================================
-0x00       ``CHIP_ID``       ro         0xD3   chip identifier
+0x00       ``CHIP_ID``       ro         0xD4   chip identifier, 0xD3 on releases 1.0 to 1.2
 0x01       ``LANE_ON``       rw         0x00   [2:0] lane clock on
 0x02       ``LANE_RUN``      rw         0x00   [2:0] lane run request
 0x03       ``SOFT_RESET``    wo         n/a    [2:0] write 1 to reset the lane, reads 0
@@ -467,12 +468,11 @@ Offset   Name           Acc.  Reset      Meaning
 
 The reset values of the gain registers are given in the lane front-end document,
 and that of ``LOCK_TH`` in the lane back-end document. They are the recommended
-settings for 0.1 to 2 Msym/s, except that of ``TGAIN_ACQ``. With the lane ECO
-to release 1.1 the recommended ``TGAIN_ACQ`` is 0xD2, while the register still
-resets to 0xD3. Software therefore writes ``FREQ``, ``DECIM``, ``RSTEP``,
-``TGAIN_ACQ`` and the coefficients before it sets ``LANE_RUN[k]``, and writes
-``TGAIN_ACQ`` again after every soft reset of the lane (integration notes,
-section 3.3).
+settings for 0.1 to 2 Msym/s, and ``TGAIN_ACQ`` resets to 0xD2. Software
+writes ``FREQ``, ``DECIM``, ``RSTEP`` and the coefficients before it sets
+``LANE_RUN[k]``. A part that reads ``CHIP_ID`` 0xD3 resets ``TGAIN_ACQ`` to
+0xD3, and software also writes 0xD2 there before ``LANE_RUN[k]`` and after
+every soft reset of the lane (integration notes, section 3.3).
 
 The state codes in ``STATUS`` are 0 for OFF, 1 for ACQUIRE, 2 for TRACK, 3 for
 STOPPING and 4 for BIST.

@@ -22,16 +22,16 @@ given here.
 
 The units and their instances are listed below.
 
-==================  ================  =============================================
+==================  ================  ==================================================
 Instance            Module            Function
-==================  ================  =============================================
-``u_lane_ctrl``     ``lane_ctrl``     sequencer, ``slot``, ``start``, ``lock``
+==================  ================  ==================================================
+``u_lane_ctrl``     ``lane_ctrl``     sequencer, ``slot``, ``start``, ``lock``, bit hold
 ``u_lane_regs``     ``lane_regs``     configuration, status, coefficient load
 ``u_lane_bist``     ``lane_bist``     BIST input registers, ``A_BIST_EN``, compare
 ``u_sample_ram``    ``sram_256x32``   sample buffer
 ``u_coef_ram``      ``sram_512x32``   resampler and matched filter coefficients
 ``u_survivor_ram``  ``sram_256x16``   Viterbi survivors
-==================  ================  =============================================
+==================  ================  ==================================================
 
 2 Sequencer
 ===========
@@ -80,16 +80,29 @@ to eight states. One-hot coding is preferred there only above sixteen states.
 Every sequencer output is a flop, and the decoded outputs are loaded from the
 next state, so the units see no decode logic. The outputs are listed below.
 
-============  =====  =============================================================
-Output        Width  Value
-============  =====  =============================================================
-``state``     3      state code
-``active``    1      state is ACQUIRE or TRACK
-``tracking``  1      state is TRACK
-``start``     1      first cycle of ACQUIRE entered from OFF (not from TRACK)
-``slot``      2      frame slot
-``lock``      1      lock detector high and the state is ACQUIRE or TRACK
-============  =====  =============================================================
+=================  =====  =============================================================
+Output             Width  Value
+=================  =====  =============================================================
+``state``          3      state code
+``active``         1      state is ACQUIRE or TRACK
+``tracking``       1      state is TRACK
+``start``          1      first cycle of ACQUIRE entered from OFF (not from TRACK)
+``slot``           2      frame slot
+``lock``           1      lock detector high and the state is ACQUIRE or TRACK
+``hold_released``  1      bit hold over, set as given below
+=================  =====  =============================================================
+
+``hold_released`` ends the bit hold after TRACK entry (interface, section 4.2),
+and it is not loaded from the next state. The flop is cleared in every cycle in
+which ``tracking`` is low, and it is set by ``window_locked`` from the carrier
+loop, which marks a lock-window end with lock one cycle ahead of
+``lock_detect``. The window end that enters TRACK comes while ``tracking`` is
+still low, so the flop is set only at the next window end with lock, 128
+symbols later. The clear is taken from the registered ``tracking`` flag to keep
+the register port decode out of the flop's input. In revision 2.0 the flop is
+reset by ``rst_n`` and sits in a lane scan chain like the other lane-control
+flops. In release 1.2 it was added by a metal ECO with no asynchronous reset
+and was left out of the scan chains.
 
 The slot counter loads 1 in the cycle after ``smp_valid`` and counts up by one
 in every other cycle, so ``slot`` is 0 in each cycle with ``smp_valid`` from the
@@ -135,7 +148,7 @@ Register        Reset   Note
 ``DECIM``       0x02    2 Msym/s setting
 ``CGAIN_ACQ``   0xC5    carrier loop in ACQUIRE (see the lane front end)
 ``CGAIN_TRK``   0xD7    carrier loop in TRACK
-``TGAIN_ACQ``   0xD3    timing loop in ACQUIRE
+``TGAIN_ACQ``   0xD2    timing loop in ACQUIRE
 ``TGAIN_TRK``   0xE5    timing loop in TRACK
 ``LOCK_TH``     0x68    104 in-phase symbols of 128 (see the lane back end)
 ==============  ======  ====================================================
@@ -268,9 +281,11 @@ the next BIST state.
 6 Lane Outputs and Idle
 =======================
 
-``bit_valid`` is the Viterbi output gated by ``tracking``, so it is high only in
-TRACK. ``lock`` comes from the sequencer flop and is low outside ACQUIRE and
-TRACK. ``scan_out`` is tied low until scan insertion, and ``test_mode`` and
+``bit_valid`` is the Viterbi output gated by ``tracking`` and ``hold_released``,
+so it is high only in TRACK after the bit hold. The ``tracking`` term closes
+the gate as the lane leaves TRACK, ahead of the clear of ``hold_released``.
+``lock`` comes from the sequencer flop and is low outside ACQUIRE and TRACK.
+``scan_out`` is tied low until scan insertion, and ``test_mode`` and
 ``scan_in`` are not used in the RTL.
 
 ``idle`` is a flop. It is high in the cycle after a cycle in which all of the

@@ -223,7 +223,7 @@ DECIM         0x02       R, 2 to 64, clamped by lane_regs
 RSTEP         0x399999   U4.20, CIC samples per 2-sps output, at least 1.0
 CGAIN_ACQ     0xC5       [3:0] P for the kick 2^(23-P), [7:4] I (section 6)
 CGAIN_TRK     0xD7       as CGAIN_ACQ
-TGAIN_ACQ     0xD3       [3:0] P for the kick 2^(19-P), [7:4] I (section 7)
+TGAIN_ACQ     0xD2       [3:0] P for the kick 2^(19-P), [7:4] I (section 7)
 TGAIN_TRK     0xE5       as TGAIN_ACQ
 ============= ========== ============================================================
 
@@ -231,9 +231,11 @@ The recommended configuration for a symbol rate Rs is R = ceil(3.6 MHz / Rs)
 and RSTEP = floor(2^20 x 14.4 MHz / (Rs R)), which gives 2 to 4 CIC samples
 per output and RSTEP x DECIM of at least 7.2. The reset gains are the
 recommended settings for every rate from 0.1 to 2 Msym/s. In acquisition the
-carrier kick is 5.6 degrees and the timing kick 1/16 CIC sample, and the
+carrier kick is 5.6 degrees and the timing kick 1/8 CIC sample, and the
 timing integral step is 2^-14 CIC sample. In tracking they are 1.4 degrees and
-1/64 CIC sample, with integral steps two times smaller.
+1/64 CIC sample, with integral steps two times smaller. Releases 1.0 to 1.2
+reset TGAIN_ACQ to 0xD3, a timing kick of 1/16 CIC sample, and revision 2.0
+doubles it for the bit hold (specification, section 2.4).
 
 The timing integral steps are small because the symbol rate of a signal is
 known to within the oscillator tolerances, so the integrator has little to
@@ -246,11 +248,11 @@ symbol per symbol until it crossed half a symbol and the lane lost bits.
 The gains were chosen by closed-loop runs of the model at 2, 0.5 and 0.1
 Msym/s with the bench signal-to-noise ratios, with a stand-in carrier
 detector (fourth-power phase of the mid samples, three symbols of delay) in
-place of the carrier loop. With the reset gains the residual phase error of
-that detector settled to 9 to 11 degrees rms in every case.
+place of the carrier loop. With the gains chosen there the residual phase
+error of that detector settled to 9 to 11 degrees rms in every case.
 
-The reset gains were then run in the full-lane model, with the lane's own
-carrier loop, on the chip bench records. The start sample of a record matters,
+The gains were then run in the full-lane model, with the lane's own carrier
+loop, on the chip bench records. The start sample of a record matters,
 so each record was started at several samples. The workload record was run
 for each of its three carriers from 15 start samples (311 + 977 k), each run
 looping the record three times; mid_rate (4 loops) and low_rate (5 loops) from
@@ -270,7 +272,7 @@ symbols. The whole-lane RTL runs lane 1 of the workload record from sample
 6204, and all three lanes from sample 6196, where they start in the chip
 bench workload run, in ``tests/unit/lane/back_lane_run.sh``. Their resampler
 outputs, carrier decisions and Viterbi bits equal the model's, and lane 1
-from 6204 decodes with no bit error with the reset gains and fails with
+from 6204 decodes with no bit error with 0xD3/0xE5 and fails with
 0xA4/0xB5.
 
 9 Coefficients

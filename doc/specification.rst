@@ -14,7 +14,7 @@ Singida-DEMOD demodulates up to three independent CCSDS GMSK carriers from one
 complex baseband stream. The stream comes from an external ADC pair as 2 x 12-bit
 I and Q samples at 28.8 Msps. Each carrier uses BT 0.25 and a symbol rate from
 0.1 to 2 Msym/s. The chip is built in IHP SG13G2 and runs its core at 115.2 MHz,
-four core cycles per ADC sample.
+four core cycles per ADC sample. This specification describes revision 2.0.
 
 Three identical lanes each mix one carrier to baseband, decimate, resample to two
 samples per symbol, filter with the first two Laurent pulses, track carrier phase
@@ -39,6 +39,7 @@ Lane throughput       at most one bit per 57.6 core cycles
 Memories              nine single-port SRAMs, three per lane
 Standard cells        about 63,000 (trial synthesis)
 Pads                  62, of which 48 are signal pads
+Revision              2.0, ``CHIP_ID`` 0xD4
 ====================  ======================================
 
 The modulation is non-precoded GMSK with BT 0.25 and modulation index 0.5. A data
@@ -63,6 +64,26 @@ chip   ``singida_chip`` (pads and core)  ``signoff/chip.toml``  1,472           
 The cell ceiling is the locked ``cells`` setting of each level. The size check
 accepts a synthesized netlist of up to 1.5 times that setting. The lane takes no
 parameter override, so nothing in it depends on its index.
+
+1.2 Revisions
+-------------
+
+Revision 2.0 is a full-layer spin of release 1.2. It has the same function,
+with the bit hold after TRACK entry (section 2.4) written into the RTL, and
+both levels are built again from synthesis with the same lane outline, pins,
+chip floorplan, pad ring and power grid. Software tells the revisions apart by
+``CHIP_ID``. The revisions are listed below.
+
+==========  ===========  =============  ====================================================
+Revision    ``CHIP_ID``  ``TGAIN_ACQ``  Bit hold
+                         reset
+==========  ===========  =============  ====================================================
+1.0, 1.1    0xD3         0xD3           none
+1.2         0xD3         0xD3           metal ECO on release 1.1's routed lane, its flop
+                                        without asynchronous reset and outside the scan
+                                        chains
+2.0         0xD4         0xD2           in the RTL, its flop reset by ``rst_n`` and scanned
+==========  ===========  =============  ====================================================
 
 2 Lane
 ======
@@ -127,7 +148,8 @@ Code  State     Entered when                            Behaviour
 1     ACQUIRE   OFF with ``run`` = 1 and                units run, no bits emitted, datapath state
                 ``bist_select`` = 0, or TRACK with the  cleared on entry from OFF
                 lock detector low
-2     TRACK     ACQUIRE with the lock detector high     units run, bits emitted
+2     TRACK     ACQUIRE with the lock detector high     units run, bits emitted after the bit
+                                                        hold (section 2.4)
 3     STOPPING  ACQUIRE or TRACK with ``run`` = 0       no new SRAM access or bit, OFF after 16 cycles
 4     BIST      OFF with ``bist_select`` = 1 and        ``lane_bist`` owns all three SRAMs
                 ``run`` = 0
@@ -173,26 +195,29 @@ and leave no margin.
 2.4 Acquisition and error rate
 ------------------------------
 
+The lane emits no bit for the first 128 symbols after it enters TRACK, so
+every bit that leaves it was decided with the tracking gains. ``TGAIN_ACQ``
+resets to the value that suits this bit hold, as given below.
+
+=============  ======  ===================================================
+Register       Reset   Reason
+=============  ======  ===================================================
+``TGAIN_ACQ``  0xD2    doubles the timing kick in ACQUIRE to 1/8 CIC
+                       sample, so a lane started near half a symbol from
+                       lock does not hang there
+=============  ======  ===================================================
+
+Releases 1.0 to 1.2 reset ``TGAIN_ACQ`` to 0xD3, and software writes 0xD2 on
+those parts (integration notes, section 3.3).
+
 The figures of this section come from the bit-true lane model, which equals
 the lane RTL on every resampler output, decision and bit where the two were
-compared (runs 05 and 07). They are given for the lane of release 1.1 and for
-the lane of the functional ECO, which emits no bit for the first 128 symbols
-after it enters TRACK and runs with ``TGAIN_ACQ`` at its recommended value.
-All of them were made in run 28, and the release 1.1 figures equal those of
-run 27. They are for 2 Msym/s with ``LOCK_TH`` 104 and the other gains at
-their reset values.
-
-``TGAIN_ACQ`` keeps its reset value 0xD3 in silicon. Software must write the
-recommended value before it sets ``LANE_RUN`` and again after every soft
-reset, which returns the register to 0xD3. The setting is given below.
-
-=============  ======  ===========  ===================================================
-Register       Reset   Recommended  Reason
-=============  ======  ===========  ===================================================
-``TGAIN_ACQ``  0xD3    0xD2         doubles the timing kick in ACQUIRE to 1/8 CIC
-                                    sample, so a lane started near half a symbol from
-                                    lock does not hang there
-=============  ======  ===========  ===================================================
+compared (runs 05 and 07). They are given for the lane of release 1.1 with
+``TGAIN_ACQ`` 0xD3 and for the lane with the bit hold at 0xD2, which is the
+function of revision 2.0 at its reset values (headed 2.0 below). All of them
+were made in run 28, and the release 1.1 figures equal those of run 27. They
+are for 2 Msym/s with ``LOCK_TH`` 104 and the other gains at their reset
+values.
 
 Acquisition is counted in symbols from the lane's first sample to its entry
 into TRACK, which falls only at the end of a 128-symbol lock window, and the
@@ -204,7 +229,7 @@ fewer than 64 bits, after 600 symbols, or when any bit after lock is wrong.
 The results are listed below.
 
 =====================================  =====================  =====================
-Figure (8,640 starts)                  Release 1.1            ECO lane
+Figure (8,640 starts)                  Release 1.1            Revision 2.0
 =====================================  =====================  =====================
 TRACK entry, median                    128 symbols (64 us)    128 symbols (64 us)
 TRACK entry, 99th percentile           512 symbols (256 us)   384 symbols (192 us)
@@ -218,7 +243,7 @@ starts failing                         246 (2.85%)            21 (0.24%)
 
 The failing starts of release 1.1 come from the weak pull of the timing
 detector near half a symbol and from bits that were decided before lock
-(design review row C5). In the ECO lane every first bit leaves exactly 128
+(design review row C5). With the bit hold every first bit leaves exactly 128
 symbols after a TRACK entry, at the first lock-window end that keeps the lane
 in TRACK. The 17 starts with lock but too few bits had not yet come through
 the hold after 600 symbols.
@@ -235,7 +260,7 @@ and compared, and lost counts the lane's returns from TRACK to ACQUIRE over
 the 16 runs of a point.
 
 ======  ==========  ========  ==============  ======  ========  ==============  ======
-Es/N0   2 Pb        1.1 bits  1.1 BER         1.1     ECO bits  ECO BER         ECO
+Es/N0   2 Pb        1.1 bits  1.1 BER         1.1     2.0 bits  2.0 BER         2.0
                                               lost                              lost
 ======  ==========  ========  ==============  ======  ========  ==============  ======
 6 dB    2.0e-2      117,269   5.8e-2          192     111,289   4.2e-2          176
@@ -253,17 +278,17 @@ an error in about 193,000 bits per point. The failing starts of the workload
 at 19.6 dB are therefore acquisition failures, and release 1.1's lane failed
 from as many starts with the neighbouring carriers left out of the record
 (run 27). Below 12 dB the rate of both lanes is set by losses of lock and
-symbol slips of the loops, and the errors come in bursts. The ECO lane lost
+symbol slips of the loops, and the errors come in bursts. The 2.0 lane lost
 no lock at 12 dB, so its rate there is not caused by losses of lock, and that
 cause was not studied.
 
-The ECO lane leaves TRACK at the end of the first lock window whose count is
+The lane leaves TRACK at the end of the first lock window whose count is
 below ``LOCK_TH``, as release 1.1 does. Hysteresis on that exit was tried in
 the model with three rules: two consecutive failing windows, or a lower
 threshold compared only in TRACK, at 100 or at 96. Noise alone reaches a
 count of 100 in 1.6% of windows and 96 in 12%. A rule would have been adopted
 only if it lowered the error rate from 8 to 12 dB without adding failing
-starts. None did, so the ECO lane has no hysteresis. The figures are listed
+starts. None did, so the lane has no hysteresis. The figures are listed
 below. The last column gives the bits that the lane emits after the carrier
 ends until it leaves TRACK, over 16 runs at 20 dB with the end placed
 anywhere in a lock window. About 33 of them were decided before the end.
