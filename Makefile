@@ -6,41 +6,32 @@
 # -----------------------------------------------------------------------------
 # Builds that the checks and the chip's GDS read
 # -----------------------------------------------------------------------------
-# Every consumer of a level takes it from one of these folders. The ECO runs
-# set LANE_BUILD=build/lane_eco CHIP_BUILD=build/chip_eco, and the design
-# description and sign-off run of each level follow the folder's name.
+# Every consumer of a level takes it from one of these folders, and the
+# design description and sign-off run of each level follow the folder's name.
 LANE_BUILD  ?= build/lane
 CHIP_BUILD  ?= build/chip
 LANE_NAME   := $(notdir $(LANE_BUILD))
 CHIP_NAME   := $(notdir $(CHIP_BUILD))
 CHIP_DESIGN ?= designs/$(CHIP_NAME).json
 
-ifeq ($(CHIP_BUILD),build/chip)
-ifneq ($(LANE_BUILD),build/lane)
-$(error build/chip holds the frozen lane, so LANE_BUILD=$(LANE_BUILD) needs a CHIP_BUILD of its own)
-endif
-endif
-
-# The frozen lane keeps its one extraction under the name of its ECO stage.
-LANE_SPEF := $(if $(filter build/lane,$(LANE_BUILD)),build/lane/9_eco.spef,$(LANE_BUILD)/final.spef)
+# The lane keeps its last extraction under the name of its hold stage.
+LANE_SPEF := $(if $(filter build/lane,$(LANE_BUILD)),build/lane/9_hold.spef,$(LANE_BUILD)/final.spef)
 
 # An option or setting is written out, with a space before it, only where it
-# differs from the script's own default, so that release 1.1's command lines
-# stay as they were. Arguments: name, value, default.
+# differs from the script's own default, so that the usual command lines stay
+# short. Arguments: name, value, default.
 option  = $(if $(filter-out $(3),$(2)), $(1) $(2))
 setting = $(if $(filter-out $(3),$(2)), $(1)=$(2))
 
 include flow/flow.mk
 include flow/own.mk
 include flow/handoff.mk
-include flow/eco.mk
 
-.PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane gds-lane abstract-lane
+.PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane hold-eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
 .PHONY: route-chip eco-chip hold-eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
-.PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable clean-flow
-.PHONY: probe-faults gate-bench gate-bench-selftest chip-eco signoff-1.1 signoff-lane-eco signoff-chip-eco
-.PHONY: ci-signoff-lane-eco ci-signoff-chip-eco own-final
+.PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable check-lane-pins clean-flow
+.PHONY: probe-faults gate-bench gate-bench-selftest signoff-lane signoff-chip own-final
 
 # Timing modes, each reported after placement at the slow corner.
 MODES := func shift bist capture
@@ -57,6 +48,7 @@ cts-lane:       build/lane/6_cts.odb
 groute-lane:    build/lane/7_groute.odb
 route-lane:     build/lane/8_route.odb
 eco-lane:       build/lane/9_eco.odb
+hold-eco-lane:  build/lane/9_hold.odb
 gds-lane:       build/lane/final.odb
 abstract-lane:  build/lane/demod_lane.lef
 
@@ -90,6 +82,8 @@ $(STAMPS)/lane_groute.sum: flow/lane/groute.tcl flow/lane/corners.tcl $(LANE_FLO
 $(STAMPS)/lane_route.sum: flow/lane/route.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_eco.sum: flow/lane/eco.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/lane_hold_eco.sum: flow/lane/hold_eco.tcl flow/lane/corners.tcl $(LANE_FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/lane_final.sum: flow/lane/final.tcl flow/stream_gds.py $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -151,7 +145,12 @@ build/lane/9_eco.odb: build/lane/8_route.odb $(STAMPS)/lane_eco.sum
 	$(call openroad_stage,flow/lane/eco.tcl,9_eco)
 	@cat build/lane/reports/eco_summary.txt
 
-LANE_ROUTED := build/lane/9_eco.odb
+# Hold is repaired again on the extraction of the routed lane, since the ECO
+# stage routes every net again after its own repair.
+build/lane/9_hold.odb: build/lane/9_eco.odb $(STAMPS)/lane_hold_eco.sum
+	$(call openroad_stage,flow/lane/hold_eco.tcl,9_hold)
+
+LANE_ROUTED := build/lane/9_hold.odb
 
 build/lane/final.odb: $(LANE_ROUTED) $(STAMPS)/lane_final.sum
 	$(call openroad_stage,flow/lane/final.tcl,10_final,ROUTED=$(LANE_ROUTED))
@@ -236,10 +235,7 @@ build/chip/3_macros.odb: build/chip/1_floorplan.odb $(STAMPS)/chip_macros.sum
 build/chip/3_scan.odb: build/chip/3_macros.odb $(STAMPS)/chip_scan.sum
 	$(call openroad_stage,flow/chip/scan.tcl,3_scan)
 
-# The chain check reads the frozen lane's chains, so another lane must carry
-# the same chains.
 check-scan-chip: $(CHIP_BUILD)/final.odb
-	$(if $(filter-out build/lane,$(LANE_BUILD)),cmp build/lane/scan_chains.json $(LANE_BUILD)/scan_chains.json)
 	openroad -python -exit -no_splash flow/chip/scan_check.py $(CHIP_BUILD)/final.odb $(CHIP_BUILD)/scan_chains.json
 
 build/chip/4_pdn.odb: build/chip/3_scan.odb $(STAMPS)/chip_pdn.sum
@@ -332,88 +328,13 @@ lane-gds-placed: build/lane/5_place.odb
 	    -rd output=build/lane/demod_lane.gds > build/chip/logs/10_lane_gds.log 2>&1 || (tail -5 build/chip/logs/10_lane_gds.log; exit 1)
 
 # -----------------------------------------------------------------------------
-# Chip on the ECO lane
-# -----------------------------------------------------------------------------
-# The chip is not built again. Its frozen final database is read back on the
-# ECO lane's abstract, timed on the lane's Liberty in every mode and corner,
-# and merged and filled with the lane's GDS. A timing miss stops the stage,
-# because a repair of the frozen chip must be planned first. Without build
-# folders on the command line the target takes the ECO's.
-ECO_BUILDS := LANE_BUILD=build/lane_eco CHIP_BUILD=build/chip_eco
-CHIP_START := build/chip/final.odb
-
-ifeq ($(CHIP_BUILD),build/chip)
-chip-eco:
-	$(MAKE) $(ECO_BUILDS) chip-eco
-else
-ECO_TIMING := $(foreach mode,$(MODES),$(CORNERS:%=$(CHIP_BUILD)/reports/eco_timing_$(mode)_%.txt))
-LANE_LIBS  := $(CORNERS:%=$(LANE_BUILD)/demod_lane_%.lib)
-
-chip-eco: $(CHIP_BUILD)/reports/eco_timing.txt $(CHIP_BUILD)/final.gds
-
-# The lane's Liberty views are written with its abstract.
-$(LANE_LIBS): $(LANE_BUILD)/demod_lane.lef ;
-
-$(STAMPS)/chip_eco_database.sum: flow/chip_eco/start.tcl flow/chip_eco/final.tcl flow/kit.tcl FORCE
-	$(stamp)
-$(STAMPS)/chip_eco_timing.sum: flow/chip_eco/timing.tcl $(MODES:%=flow/chip/%.sdc) flow/chip/test_ports.sdc flow/kit.tcl FORCE
-	$(stamp)
-
-# The lane's folder is kept in a file, so that a change of lane rebuilds the
-# stage even where the new lane's files are older.
-$(CHIP_BUILD)/lane_build.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(LANE_BUILD)" | cmp -s - $@ || echo "$(LANE_BUILD)" > $@
-
-# The chip was routed against the frozen lane's abstract, so the ECO lane
-# must bring the same one. The die, fill exclusions, grid feed points, scan
-# chains and netlists before routing are those of the frozen chip, whose
-# outline, pads, grid and netlist the stage keeps.
-$(CHIP_BUILD)/final.odb: $(CHIP_START) $(LANE_BUILD)/demod_lane.lef $(CHIP_BUILD)/lane_build.txt $(STAMPS)/chip_eco_database.sum
-	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports $(CHIP_BUILD)/gds
-	@cmp -s build/lane/demod_lane.lef $(LANE_BUILD)/demod_lane.lef || { diff build/lane/demod_lane.lef $(LANE_BUILD)/demod_lane.lef | head -20; \
-	    echo "chip eco: $(LANE_BUILD)/demod_lane.lef is not the abstract that the chip was routed against"; exit 1; }
-	CHIP_START=$(CHIP_START) CHIP_BUILD=$(CHIP_BUILD) $(OPENROAD) flow/chip_eco/start.tcl > $(CHIP_BUILD)/logs/1_start.log 2>&1 \
-	    || (tail -20 $(CHIP_BUILD)/logs/1_start.log; exit 1)
-	CHIP_BUILD=$(CHIP_BUILD) LANE_BUILD=$(LANE_BUILD) $(OPENROAD) flow/chip_eco/final.tcl > $(CHIP_BUILD)/logs/2_final.log 2>&1 \
-	    || (tail -20 $(CHIP_BUILD)/logs/2_final.log; exit 1)
-	cp build/chip/synth.v build/chip/scan.v build/chip/scan_chains.json $(CHIP_BUILD)/
-	cp build/chip/gds/die.txt build/chip/gds/fill_exclude.txt $(CHIP_BUILD)/gds/
-	cp build/chip/reports/pdn_feed_points.txt $(CHIP_BUILD)/reports/
-
-# A session keeps the constraints that it reads, so each mode and corner has
-# its own.
-$(CHIP_BUILD)/reports/eco_timing_%.txt: $(CHIP_BUILD)/final.odb $(LANE_LIBS) $(STAMPS)/chip_eco_timing.sum
-	@rm -f $@
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CHIP_BUILD=$(CHIP_BUILD) LANE_BUILD=$(LANE_BUILD) \
-	    $(OPENROAD) flow/chip_eco/timing.tcl > $(CHIP_BUILD)/logs/3_timing_$*.log 2>&1 \
-	    || (tail -20 $(CHIP_BUILD)/logs/3_timing_$*.log; exit 1)
-
-# Every mode and corner is timed before the summary fails, and a failing
-# summary is not kept, so the next run fails again.
-$(CHIP_BUILD)/reports/eco_timing.txt: $(ECO_TIMING)
-	@rm -f $@
-	@head -q -n 1 $^ > $@.new
-	@cat $@.new
-	@! grep -q "^FAIL" $@.new || { rm -f $@.new; echo "chip eco: the chip misses timing on $(LANE_BUILD)'s views, see $(CHIP_BUILD)/reports"; exit 1; }
-	@mv $@.new $@
-
-# The fill takes about an hour, so it starts only once timing has passed.
-$(CHIP_BUILD)/final.gds: | $(CHIP_BUILD)/reports/eco_timing.txt
-endif
-
-# -----------------------------------------------------------------------------
 # Flat timing across the levels
 # -----------------------------------------------------------------------------
 # Each level's netlist and parasitics come from its own sign-off run, one
 # session a mode and corner. The chip is then timed once more on the lane's
 # Liberty views, and both are compared at the lane pins. Every mode and
 # corner runs before the target fails, so that one failure hides no other.
-ifeq ($(CHIP_BUILD),build/chip)
-CHIP_SIGNOFF ?= build/signoff/chip_full
-else
 CHIP_SIGNOFF ?= build/signoff/$(CHIP_NAME)
-endif
 LANE_SIGNOFF ?= build/signoff/$(LANE_NAME)
 LANE_TIMING  ?= $(LANE_BUILD)
 FLAT_REPORTS := $(CHIP_BUILD)/reports/flat
@@ -476,28 +397,21 @@ build/chip/chip_route.png: build/chip/final.gds flow/chip/picture.py
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# The ECO configurations get the whole functional part, mutants and coverage
-# included, on the patched sources. The frozen ones keep their lock, design
-# and bench, which their RTL cannot change. The flow part stops at placement:
-# the lane through its scan chains, and the chip on views of the placed lane.
-# The two ECO runs are CI's time (their mutants above all), so they get most
-# of the threads, and the short frozen runs one each.
-ci: ci-signoff-lane ci-signoff-chip ci-signoff-lane-eco ci-signoff-chip-eco ci-flow
+# Both configurations get the whole functional part, mutants and coverage
+# included, and the chip its planted faults. The two mutant draws are CI's
+# time, so the chip's, the longer one, gets the most threads. The flow part
+# stops at placement: the lane through its scan chains, and the chip on views
+# of the placed lane.
+ci: ci-signoff-lane ci-signoff-chip ci-flow
 
 ci-signoff-lane:
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j 1 --out build/flow/ci/lane
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 6 --out build/flow/ci/lane
 
 ci-signoff-chip:
-	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench -j 1 --out build/flow/ci/chip
-
-ci-signoff-lane-eco: eco-sources
-	$(SIGNOFF) run signoff/lane_eco.toml --only lock,design,bench,mutants,coverage -j 7 --out build/flow/ci/lane_eco
-
-ci-signoff-chip-eco: eco-sources
-	$(SIGNOFF) run signoff/chip_eco.toml --only lock,design,bench,mutants,coverage,faults -j 7 --out build/flow/ci/chip_eco
+	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 8 --out build/flow/ci/chip
 
 ci-flow:
-	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan check-scan-enable
+	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan check-scan-enable check-lane-pins
 
 # The scan stages write the scan netlists beside their checkpoints.
 check-scan-enable: build/lane/5_scan_chains.odb build/chip/3_scan.odb
@@ -513,6 +427,14 @@ ci-early: build/lane/5_scan_chains.odb build/chip/5_place.odb
 check-floorplan: build/lane/5_scan_chains.odb build/chip/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py build/lane/5_scan_chains.odb build/chip/5_place.odb
 
+# The chip keeps release 1.1's floorplan, so the lane keeps its outline and
+# every pin's shape and order. A copy with one pin moved must fail.
+check-lane-pins: $(LANE_BUILD)/demod_lane.lef
+	$(PYTHON) scripts/lef_pins.py compare $(LANE_BUILD)/demod_lane.lef tests/lane_pins/release_1_1.txt
+	@mkdir -p $(SELFTEST)
+	awk '/^ *RECT/ && !done { $$3 += 0.84; $$5 += 0.84; done = 1 } { print }' $(LANE_BUILD)/demod_lane.lef > $(SELFTEST)/lane_pin_moved.lef
+	$(call expect_fail,$(PYTHON) scripts/lef_pins.py compare $(SELFTEST)/lane_pin_moved.lef tests/lane_pins/release_1_1.txt,lane_pins,changed: )
+
 # -----------------------------------------------------------------------------
 # Planted faults of the lane clock probes
 # -----------------------------------------------------------------------------
@@ -526,8 +448,8 @@ PROBE_FAULTS := \
     scan_en_stuck_low:test_mode
 PROBE_FAULT_WORK := build/probe_faults
 
-# The probe bench of an ECO lane is built from the patched sources.
-BENCH_SOURCE ?= $(if $(filter build/lane,$(LANE_BUILD)),,$(ECO_SRC))
+# BENCH_SOURCE can name a folder with other rtl/ and tb/ folders.
+BENCH_SOURCE ?=
 
 probe-faults:
 	@mkdir -p $(PROBE_FAULT_WORK)
@@ -582,61 +504,38 @@ signoff_own = RESET_LANE_NETLIST=$(1)/final.v RESET_CHIP_NETLIST=$(2)/final.v \
     FLOORPLAN_LANE_DB=$(1)/final.odb FLOORPLAN_CHIP_DB=$(2)/final.odb \
     SKEW_DB=$(1)/final.odb \
     SCAN_ENABLE_LANE_NETLIST=$(1)/final.v SCAN_ENABLE_CHIP_NETLIST=$(2)/final.v
-SIGNOFF_OWN := $(call signoff_own,build/lane,build/chip)
 
 # The own checks on the final views of LANE_BUILD and CHIP_BUILD, with the
-# lane cell of the chip's GDS, and on the ECO lane the self-test of its list
-# of flops left out of the scan chains.
+# lane cell of the chip's GDS and the planted unscanned flop.
 own-final:
-	$(MAKE) -k $(call signoff_own,$(LANE_BUILD),$(CHIP_BUILD)) own own-lane-cell own-lane-cell-selftest \
-	    $(if $(filter build/lane_eco,$(LANE_BUILD)),own-floorplan-selftest)
+	$(MAKE) -k $(call signoff_own,$(LANE_BUILD),$(CHIP_BUILD)) own own-power-breakdown own-power-breakdown-selftest own-lane-cell own-lane-cell-selftest own-floorplan-selftest check-lane-pins
 
-# What ships is the frozen chip on the ECO lane. Both frozen levels are built
-# to GDS with their own scripts. The lane's ECO stage and then its sign-off
-# run beside the chip's flow; the frozen chip's GDS, whose merge and fill
-# take about an hour, runs beside the chip's ECO stage, which starts from the
-# frozen chip's database once the ECO lane is written. The chip's sign-off
-# waits for the lane's, whose verdict its levels check reads, and the own
-# checks and flat timing follow on the ECO databases. The sign-off runs are targets of their
-# own, so that make -n runs none. Every part runs, and any failure fails the
-# target.
+# Both levels are built to GDS. The lane's sign-off runs beside the chip's
+# flow, which reads only the lane's views, and the chip's sign-off waits for
+# the lane's, whose verdict its levels check reads. The stricter antenna
+# deck, the gate-level bench and the probe faults run beside the chip's
+# sign-off, and the own checks and flat timing follow it. The sign-off runs are targets of their own, so that make -n runs none.
+# Every part runs, and any failure fails the target.
 signoff:
-	status=0; rm -f build/lane_eco.status; \
+	status=0; rm -f build/signoff_lane.status build/beside_chip.status; \
 	$(MAKE) gds-lane abstract-lane || status=1; \
-	{ $(MAKE) lane-eco > build/lane_eco.log 2>&1; echo $$? > build/lane_eco.status; \
-	  [ "$$(cat build/lane_eco.status)" = 0 ] && $(MAKE) signoff-lane-eco > build/signoff_lane_eco.log 2>&1; } & lane=$$!; \
-	$(MAKE) build/chip/final.odb || status=1; \
-	$(MAKE) gds-chip > build/chip_gds.log 2>&1 & chip_gds=$$!; \
-	while [ ! -e build/lane_eco.status ] && kill -0 $$lane 2>/dev/null; do sleep 30; done; \
-	cat build/lane_eco.log; [ "$$(cat build/lane_eco.status 2>/dev/null)" = 0 ] || status=1; \
-	$(MAKE) $(ECO_BUILDS) chip-eco || status=1; \
-	wait $$lane || status=1; cat build/signoff_lane_eco.log; \
-	$(MAKE) signoff-chip-eco || status=1; \
-	wait $$chip_gds || status=1; cat build/chip_gds.log; \
-	$(MAKE) -k $(ECO_BUILDS) CHIP_SIGNOFF=build/signoff/chip_eco LANE_SIGNOFF=build/signoff/lane_eco \
-	    own-final flat-timing || status=1; \
+	{ $(MAKE) signoff-lane > build/signoff_lane.log 2>&1; echo $$? > build/signoff_lane.status; } & lane=$$!; \
+	$(MAKE) gds-chip || status=1; \
+	{ $(MAKE) -k own-antenna own-antenna-selftest gate-bench gate-bench-selftest probe-faults > build/beside_chip.log 2>&1; \
+	  echo $$? > build/beside_chip.status; } & antenna=$$!; \
+	wait $$lane; cat build/signoff_lane.log; \
+	[ "$$(cat build/signoff_lane.status 2>/dev/null)" = 0 ] || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) -k own-final flat-timing || status=1; \
+	wait $$antenna; cat build/beside_chip.log; \
+	[ "$$(cat build/beside_chip.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status
 
-signoff-lane-eco:
-	$(SIGNOFF) run signoff/lane_eco.toml -j 4 --out build/signoff/lane_eco
+signoff-lane:
+	$(SIGNOFF) run signoff/lane.toml -j 4 --out build/signoff/lane
 
-signoff-chip-eco:
-	$(SIGNOFF) run signoff/chip_eco.toml -j 8 --out build/signoff/chip_eco
-
-# Release 1.1's sign-off, as it was made. The lane's sign-off runs beside the
-# chip's flow, which reads only the lane's views; the chip's sign-off then
-# reads the lane's.
-signoff-1.1:
-	$(MAKE) gds-lane abstract-lane
-	status=0; \
-	{ $(SIGNOFF) run signoff/lane.toml -j 4 --out build/signoff/lane > build/signoff_lane.log 2>&1; \
-	  echo $$? > build/signoff_lane.status; } & \
-	$(MAKE) gds-chip || { wait; cat build/signoff_lane.log; exit 1; }; \
-	wait; cat build/signoff_lane.log; \
-	[ "$$(cat build/signoff_lane.status)" = 0 ] || status=1; \
-	$(SIGNOFF) run signoff/chip.toml -j 8 --out build/signoff/chip || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN) CHIP_SIGNOFF=build/signoff/chip LANE_SIGNOFF=build/signoff/lane own flat-timing || status=1; \
-	exit $$status
+signoff-chip:
+	$(SIGNOFF) run signoff/chip.toml -j 8 --out build/signoff/chip
 
 clean-flow:
 	rm -rf build/lane build/chip $(STAMPS)

@@ -57,7 +57,7 @@ Variable                      Default
 ``GATE_POWER_CHIP_NETLIST``   ``build/chip/final.v``
 ``GATE_POWER_LANE_NETLIST``   ``build/lane/final.v``
 ``GATE_POWER_CHIP_SPEF``      ``build/chip/final.spef``
-``GATE_POWER_LANE_SPEF``      ``build/lane/9_eco.spef``
+``GATE_POWER_LANE_SPEF``      ``build/lane/9_hold.spef``
 ``GATE_POWER_BENCH_LOG``      none (a new RTL workload run)
 ``GATE_POWER_SIGNOFF``        ``build/signoff``
 ``FLOORPLAN_LANE_DB``         ``build/lane/5_place.odb``
@@ -340,8 +340,8 @@ comes from the gate-level full-load SAIF file of section 4.6.
   and the cuts at a tenth of the LEF's. Up to run 31 the check solved with
   those values on every database that holds them, which gave the lane's drop
   at about 2.3 times sign-off's and the frozen chip at 0.983% against
-  sign-off's 0.451% (run 32, section 10.8). The ECO chip's database is written
-  from DEF with the LEF and held the LEF's values already. The script fails if
+  sign-off's 0.451% (run 32, section 10.8). Release 1.2's chip database was
+  written from DEF with the LEF and held the LEF's values already. The script fails if
   the LEF gives no value for a layer of the grid.
 
 The limits of the specification (section 8) are checked per rail, as given
@@ -370,9 +370,9 @@ The following weaknesses are known.
   they behave as the cells.
 * The windows come from the RTL bench. The netlists must be built from the
   RTL of the same commit, or the check fails on the FIGURE lines.
-* ``GATE_POWER_LANE_SPEF`` names the lane ECO's extraction, which the lane's
-  final stage keeps. A change of the lane's last extraction must change the
-  variable.
+* ``GATE_POWER_LANE_SPEF`` names the extraction of the lane's routed hold
+  stage (``9_hold.spef``), which the lane's final stage keeps. A change of
+  the lane's last extraction must change the variable.
 * Power and drop are taken at the typical corner only.
 * The lane's drop is found in a session of the lane alone, whose ports take
   the lane constraints. Its power differs slightly from the lane's power in
@@ -382,6 +382,40 @@ The following weaknesses are known.
 * Two VSS feed points lie on TopMetal1 pad straps and move to the TopMetal2
   ring, so the straps' resistance is left out.
 * The solver prints drops to three significant digits.
+
+4.10 Lane Power by Unit
+-----------------------
+
+``make own-power-breakdown`` splits lane 0's power in the full-load window of
+the last ``own-gate-power`` run by unit and by clock tree, registers, logic
+and SRAMs, with the shared logic and the pads beside it
+(``scripts/own/power_breakdown.py``). It reads the same netlists, parasitics,
+SAIF file and ``func`` constraints, and one OpenSTA session reports every
+leaf cell at the typical corner. Cells of the flattened lane are given to a
+unit in three steps, as listed below.
+
+=========  =================================================================
+Rule       Cells
+=========  =================================================================
+name       a cell under a unit's instance name (``u_cic.*``), a unit's output
+           register named after the lane net that the unit drives, the SRAMs
+           and their wrappers
+loads      every other cell (Yosys logic, clock gates, tree, fanout, hold and
+           reset buffers) is shared among the named cells that its output
+           reaches, in proportion to their number
+drivers    a cell that reaches none (dummy clock loads, diodes, output
+           buffers) takes the shares of the cells that drive it
+=========  =================================================================
+
+The sum of the units must equal the lane's total within 0.1%, the
+unassigned power must stay below 0.1% of the lane, at least 99% of the lane's
+pins must be annotated from the SAIF file, and the lane's total must equal
+``own-gate-power``'s within 0.5%. Trunk buffers of the clock tree are shared
+by the number of flops below them, not by their activity, so a unit with many
+gated flops carries trunk power that its own gates never switch.
+``make own-power-breakdown-selftest`` renames lane 0's scope in a copy of the
+SAIF file and drops the Viterbi detector from the unit map, and both runs
+must fail.
 
 5 Clock Gating
 ==============
@@ -407,18 +441,42 @@ standard-cell area over the lane core less its SRAMs, halos and gaps.
 
 The same script also checks the lane's scan: every flop is a scan flop, the
 chains trace from ``scan_in`` to ``scan_out`` and their lengths lie within
-10%. On the ECO lane (``LANE_BUILD=build/lane_eco``) ``own-floorplan`` passes
-it ``flow/lane_eco/unscanned.txt``, which names the flops left out of the
-chains on purpose, one a line with its reason. It lists only the bit hold's
-register ``hold_released`` (design review, row E3): stitching it would cut a
-net of a routed chain and change the chain order that the chip's scan netlist
-takes from release 1.1, and the 20 patch cells that reach no observed point
-but through it are not tested by scan. The item ``scan_flops`` fails on a flop
-that is neither a scan flop nor listed, and on a listed name that is not a flop
-outside the chains; a list entry without a reason stops the script.
-``make own-floorplan-selftest`` runs the check on the ECO lane without the
-list, and with a list that names a scan flop (``tracking``) in place of the
-new register, and both runs must fail on ``scan_flops`` (section 9).
+10%. From revision 2.0 every lane flop is in a chain, the bit hold's register
+``hold_released`` among them, so ``own-floorplan`` gives no list of flops left
+out. The script still takes one (``--unscanned LIST``, one flop a line with its
+reason) for a later ECO. The item ``scan_flops`` fails on a flop that is
+neither a scan flop nor listed, and on a listed name that is not a flop
+outside the chains. ``make own-floorplan-selftest`` adds one plain flop
+(``planted_flop``, ``sg13g2_dfrbpq_1``) to a copy of the final lane, and the
+check must fail on ``scan_flops`` (section 9).
+
+6.1 Lane Pins
+-------------
+
+The chip keeps release 1.1's floorplan, so a new lane must keep its outline
+and every pin's layer, shape and order. ``tests/lane_pins/release_1_1.txt``
+lists them, written by ``scripts/lef_pins.py write`` from release 1.1's lane
+abstract as run 33 rebuilt it. ``make check-lane-pins`` compares the lane's
+``demod_lane.lef`` with that list and names every pin added, lost, moved or
+out of order. Its self-test moves the first pin shape by one track (0.84 um)
+in a copy of the abstract and must fail with ``changed:``. CI runs it on the
+abstract of the placed lane, and ``make own-final`` on the final one.
+
+6.2 Stricter Antenna Deck
+-------------------------
+
+The kit's antenna deck counts a partial net as protected when a driver joins
+it only through a higher metal. ``make own-antenna`` writes a copy of the
+deck under ``build/own/antenna`` at run time, with the ``sed`` edits that the
+sign-off command's notes for this kit give, so that a diode protects a
+partial net only where it joins it at or below that metal. It runs the copy
+on the chip's GDS (about an hour), and ``scripts/own/antenna_ratio.py`` reads
+the report. A cumulative metal ratio (``Ant.b``) up to 220 against the deck's
+200 may stand, as the notes allow, and is listed. Any other marker fails, as
+do a report without the deck's rule categories, a log that does not reach
+the last rule and an unparsed value. ``make own-antenna-selftest`` adds one
+``Ant.b_Metal2`` marker of ratio 230 to a copy of the last report and must
+fail. ``make signoff`` runs both beside the chip's sign-off.
 
 7 Port-Register Skew
 ====================
@@ -553,16 +611,20 @@ power        the same netlists, with the stored trace                    ``misse
 gate power   trace folder without the idle window's SAIF files           ``no SAIF for window idle``
 gate power   trace log with the idle window opened 1 us late             ``window idle was traced from``
 gate power   lane netlist with every cell instance renamed               ``of pins annotated in window``
+breakdown    full-load SAIF with lane 0's scope renamed                  ``pins not annotated``
+breakdown    unit map without the Viterbi detector                       ``unassigned power``
 IR drop      gate-level result with every lane at ten times its power    ``over the limit: chip VDD``
 density      placed lane with a blockage over a fifth of its core        ``FAIL  floorplan_lane/density``
 utilization  placed chip without a lane database                         ``FAIL  floorplan_chip/utilization``
-scan flops   ECO lane, no list of flops left out of the chains            ``not scan flops and not listed``
-scan flops   ECO lane, list naming ``tracking`` for the new flop           ``listed but not a flop outside the``
+scan flops   final lane with one plain flop added                        ``not scan flops and not listed``
+lane pins    lane abstract with its first pin shape moved by 0.84 um     ``changed:``
+antenna      last report with one ``Ant.b_Metal2`` marker of ratio 230   ``over    Ant.b_Metal2     planted``
 skew         trial tree with the ``lock`` register on the clock root     ``from the mean, over``
 ===========  ==========================================================  ====================================
 
-The two ``scan flops`` rows run in ``make own-floorplan-selftest``, which
-``make own-final`` adds on the ECO databases.
+The ``scan flops`` row runs in ``make own-floorplan-selftest`` and the
+``lane pins`` row in ``make check-lane-pins``, both part of ``make
+own-final``. The ``antenna`` row runs in ``make own-antenna-selftest``.
 
 ``make flat-timing-selftest`` plants its fault in a copy of the lane's slow
 parasitics under ``build/own/selftest/flat``. The first resistor from the

@@ -4,8 +4,8 @@
 # =============================================================================
 .PHONY: handoff handoff-selftest pinout pinout-selftest
 
-# Another chip build hands off into folders of its own (build/handoff_eco for
-# build/chip_eco), so that neither hand-off takes views of the other.
+# Another chip build (CHIP_BUILD=build/chip_trial, say) hands off into folders
+# of its own, so that neither hand-off takes views of the other.
 HANDOFF_SUFFIX := $(patsubst chip%,%,$(CHIP_NAME))
 HANDOFF        := build/handoff$(HANDOFF_SUFFIX)
 HANDOFF_LOGS   := build/handoff_logs$(HANDOFF_SUFFIX)

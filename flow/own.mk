@@ -3,7 +3,7 @@
 # Project checks outside the sign-off command
 # =============================================================================
 .PHONY: own own-reset own-scan own-scan-enable own-scan-enable-selftest own-power own-gating own-skew own-floorplan own-floorplan-selftest own-top-layer own-top-layer-selftest own-selftest
-.PHONY: own-gate-power own-ir own-gate-power-selftest own-lane-cell own-lane-cell-selftest
+.PHONY: own-gate-power own-ir own-gate-power-selftest own-lane-cell own-lane-cell-selftest own-antenna own-antenna-selftest own-power-breakdown own-power-breakdown-selftest
 
 OWN      := scripts/own
 OWN_WORK := build/own
@@ -55,8 +55,7 @@ own-top-layer-selftest: $(TOP_LAYER_DB)
 # -----------------------------------------------------------------------------
 # The chip's demod_lane cell must be the lane's own GDS, shape for shape on
 # every layer, so that no chip ships with another lane than the one signed
-# off. A copy of the lane with one Metal2 shape moved must fail, and for an
-# ECO lane so must the frozen chip, which holds the frozen lane.
+# off. A copy of the lane with one Metal2 shape moved must fail.
 LANE_CELL_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
 
 own-lane-cell: $(CHIP_BUILD)/final.gds $(LANE_BUILD)/demod_lane.gds
@@ -66,9 +65,6 @@ own-lane-cell-selftest: $(CHIP_BUILD)/final.gds $(LANE_BUILD)/demod_lane.gds
 	@mkdir -p $(SELFTEST)
 	$(LANE_CELL_PYTHON) $(OWN)/plant_lane_shape.py $(LANE_BUILD)/demod_lane.gds $(SELFTEST)/lane_moved.gds
 	$(call expect_fail,$(LANE_CELL_PYTHON) $(OWN)/lane_cell.py $(CHIP_BUILD)/final.gds $(SELFTEST)/lane_moved.gds,lane_cell_moved,demod_lane layer 10/0: 1 only in the chip)
-ifneq ($(LANE_BUILD),build/lane)
-	$(call expect_fail,$(LANE_CELL_PYTHON) $(OWN)/lane_cell.py build/chip/final.gds $(LANE_BUILD)/demod_lane.gds,lane_cell_frozen,differs demod_lane)
-endif
 
 # -----------------------------------------------------------------------------
 # Scan enables
@@ -181,22 +177,72 @@ own-gate-power-selftest: $(GATE_TRACE)/power.json
 FLOORPLAN_LANE_DB ?= $(LANE_BUILD)/5_place.odb
 FLOORPLAN_CHIP_DB ?= $(CHIP_BUILD)/5_place.odb
 
-# The ECO lane's new register stays out of the scan chains, with the reason
-# given in its list; every other flop of either lane is a scan flop.
-FLOORPLAN_UNSCANNED ?= $(if $(filter build/lane_eco,$(LANE_BUILD)),flow/lane_eco/unscanned.txt)
+# Every flop of either lane is a scan flop, so no list of flops left out of
+# the chains is given.
+own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
 
-own-floorplan: $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB) $(FLOORPLAN_UNSCANNED)
-	$(PYTHON) scripts/check_floorplan.py $(if $(FLOORPLAN_UNSCANNED),--unscanned $(FLOORPLAN_UNSCANNED)) \
-	    $(FLOORPLAN_LANE_DB) $(FLOORPLAN_CHIP_DB)
-
-# The ECO lane's database without the list, and with a list that names a scan
-# flop in place of the new register.
-own-floorplan-selftest: build/lane_eco/final.odb flow/lane_eco/unscanned.txt
+# The final lane with one plain flop added must fail.
+own-floorplan-selftest: $(LANE_BUILD)/final.odb
 	@mkdir -p $(SELFTEST)
-	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py build/lane_eco/final.odb,floorplan_unlisted,not scan flops and not listed: \['hold_released)
-	sed 's/^hold_released\$$_SDFFE_PN0P_ /tracking$$_DFF_PN0_ /' flow/lane_eco/unscanned.txt > $(SELFTEST)/unscanned_wrong.txt
-	@! cmp -s flow/lane_eco/unscanned.txt $(SELFTEST)/unscanned_wrong.txt || (echo "SELFTEST FAIL: list not changed"; exit 1)
-	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --unscanned $(SELFTEST)/unscanned_wrong.txt build/lane_eco/final.odb,floorplan_stale,listed but not a flop outside the chains)
+	openroad -python -exit -no_splash $(OWN)/plant_unscanned_flop.py $(LANE_BUILD)/final.odb $(SELFTEST)/lane_unscanned.odb
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py $(SELFTEST)/lane_unscanned.odb,floorplan_unscanned,not scan flops and not listed: \['planted_flop)
+
+# -----------------------------------------------------------------------------
+# Lane power by unit
+# -----------------------------------------------------------------------------
+# The full-load window of the last own-gate-power run, split by unit and by
+# clock tree, registers, logic and SRAMs. A trace with lane 0's scope renamed,
+# and a unit map without the Viterbi detector, must each fail.
+BREAKDOWN_WORK := $(OWN_WORK)/power_breakdown
+BREAKDOWN_ARGS = --chip-netlist $(GATE_POWER_CHIP_NETLIST) --lane-netlist $(GATE_POWER_LANE_NETLIST) \
+    --chip-spef $(GATE_POWER_CHIP_SPEF) --lane-spef $(GATE_POWER_LANE_SPEF) \
+    --gate-power $(GATE_TRACE)/power.json --lane-signoff $(GATE_POWER_SIGNOFF)/$(LANE_NAME)
+
+own-power-breakdown: $(if $(filter own own-gate-power,$(MAKECMDGOALS)),own-gate-power)
+	$(PYTHON) $(OWN)/power_breakdown.py $(BREAKDOWN_ARGS) --saif $(GATE_TRACE)/full_load.saif --work $(BREAKDOWN_WORK)
+
+own-power-breakdown-selftest: $(BREAKDOWN_WORK)/breakdown.json
+	@mkdir -p $(SELFTEST)
+	sed -E 's/^( *\(INSTANCE u_core\.u_lane0)$$/\1_renamed/' $(GATE_TRACE)/full_load.saif > $(SELFTEST)/lane_renamed.saif
+	@! cmp -s $(GATE_TRACE)/full_load.saif $(SELFTEST)/lane_renamed.saif || (echo "SELFTEST FAIL: lane scope not renamed"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/power_breakdown.py $(BREAKDOWN_ARGS) --saif $(SELFTEST)/lane_renamed.saif \
+	    --work $(SELFTEST)/breakdown_renamed,breakdown_renamed,u_core.u_lane0: [0-9]* of [0-9]* pins not annotated)
+	$(PYTHON) -c "import json, sys; units = json.load(open(sys.argv[1]))['unit_map']; \
+	    json.dump({kind: {name: unit for name, unit in names.items() if unit != 'Viterbi'} for kind, names in units.items()}, \
+	    open(sys.argv[2], 'w'))" $(BREAKDOWN_WORK)/breakdown.json $(SELFTEST)/unit_map_no_viterbi.json
+	@! grep -q Viterbi $(SELFTEST)/unit_map_no_viterbi.json || (echo "SELFTEST FAIL: Viterbi still in the map"; exit 1)
+	$(call expect_fail,$(PYTHON) $(OWN)/power_breakdown.py $(BREAKDOWN_ARGS) --saif $(GATE_TRACE)/full_load.saif \
+	    --unit-map $(SELFTEST)/unit_map_no_viterbi.json --work $(SELFTEST)/breakdown_no_viterbi,breakdown_no_viterbi,u_core.u_lane0: unassigned power)
+
+# -----------------------------------------------------------------------------
+# Stricter antenna deck
+# -----------------------------------------------------------------------------
+# The kit's deck takes a partial net as protected when a driver joins it only
+# through a higher metal. Its copy, made here at run time, counts a diode
+# only where it joins the net at or below each metal. About an hour on the
+# chip's GDS.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_WORK  := $(OWN_WORK)/antenna
+ANTENNA_GDS   ?= $(CHIP_BUILD)/final.gds
+
+own-antenna: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	@grep -q '"d" => diode' $(ANTENNA_WORK)/strict.drc && grep -q 'area(d) > 0.16 ? 0 : area' $(ANTENNA_WORK)/strict.drc \
+	    || (echo "ANTENNA FAIL: the kit's deck no longer takes the edits"; exit 1)
+	rm -f $(ANTENNA_WORK)/chip.lyrdb
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=singida_chip \
+	    -rd report=$(abspath $(ANTENNA_WORK))/chip.lyrdb > $(ANTENNA_WORK)/chip.log 2>&1 || (tail -5 $(ANTENNA_WORK)/chip.log; exit 1)
+	$(PYTHON) $(OWN)/antenna_ratio.py $(ANTENNA_WORK)/chip.lyrdb --log $(ANTENNA_WORK)/chip.log
+
+# The last report with one Metal2 marker of ratio 230 added must fail.
+own-antenna-selftest: $(ANTENNA_WORK)/chip.lyrdb
+	@mkdir -p $(SELFTEST)
+	sed "0,/<items>/s//<items><item><category>'Ant.b_Metal2'<\/category><cell>planted<\/cell><values><value>[#m2_ratio] float: 230<\/value><\/values><\/item>/" \
+	    $(ANTENNA_WORK)/chip.lyrdb > $(SELFTEST)/antenna_planted.lyrdb
+	$(call expect_fail,$(PYTHON) $(OWN)/antenna_ratio.py $(SELFTEST)/antenna_planted.lyrdb,antenna,over    Ant.b_Metal2     planted)
 
 # -----------------------------------------------------------------------------
 # Port-register skew

@@ -17,7 +17,7 @@ parser.add_argument("--width", type=int, default=1000)
 parser.add_argument("--highlight", help="change list whose 'added' instances are drawn in red, at least 12 um wide")
 args = parser.parse_args()
 
-# Instances to mark, from a change list of the lane ECO stage: lines of
+# Instances to mark, from the change list of an ECO stage: lines of
 # "added NAME MASTER".
 marked = set()
 if args.highlight:

@@ -126,7 +126,7 @@ module lane_ctrl (
   // TRACK, so the 128 decisions after entry never leave the lane. The clear
   // comes from the registered tracking flag, which keeps the register port
   // decode out of its input, and bit_valid is also gated by tracking, which
-  // falls two cycles ahead of the clear. From revision 2.0 the flop takes the
+  // falls one cycle ahead of the clear. From revision 2.0 the flop takes the
   // lane reset and joins the scan chains, which release 1.2's metal fix could
   // not give it.
   always_ff @(posedge clk or negedge rst_n) begin

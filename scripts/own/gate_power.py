@@ -302,7 +302,7 @@ def main():
     parser.add_argument("--chip-netlist", default="build/chip/final.v")
     parser.add_argument("--lane-netlist", default="build/lane/final.v")
     parser.add_argument("--chip-spef", default="build/chip/final.spef")
-    parser.add_argument("--lane-spef", default="build/lane/9_eco.spef")
+    parser.add_argument("--lane-spef", default="build/lane/9_hold.spef")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output with chip/ and lane/ report.json")
     parser.add_argument("--chip-signoff", help="the chip's sign-off run, in place of chip/ under --signoff")
     parser.add_argument("--lane-signoff", help="the lane's sign-off run, in place of lane/ under --signoff")

@@ -89,7 +89,7 @@ def main():
     parser.add_argument("--power", default="build/own/gate_power/power.json", help="result of the gate-level power check")
     parser.add_argument("--lane-db", default="build/lane/final.odb")
     parser.add_argument("--chip-db", default="build/chip/final.odb")
-    parser.add_argument("--lane-spef", default="build/lane/9_eco.spef")
+    parser.add_argument("--lane-spef", default="build/lane/9_hold.spef")
     parser.add_argument("--chip-spef", default="build/chip/final.spef")
     parser.add_argument("--lane-lib", default="build/lane/demod_lane_typical.lib")
     parser.add_argument("--feed-points", default="build/chip/reports/pdn_feed_points.txt")

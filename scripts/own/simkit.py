@@ -123,8 +123,8 @@ def icarus(tag, work, top, sources, defines=(), plusargs=(), timeout=1800):
 def design(tag, path):
     """A design description, its RTL files and the folder that holds its rtl/ and tb/.
 
-    The folder is that of the bench's singida_tb.sv: the project itself for
-    the release's designs, the patched copy for the ECO's."""
+    The folder is that of the bench's singida_tb.sv, the project itself for
+    the designs in designs/ and another tree for a copy that names one."""
     description = json.loads(need(tag, path).read_text())
     benches = [Path(name) for name in description["bench"]["files"] if Path(name).name == "singida_tb.sv"]
     if len(benches) != 1:
