@@ -359,3 +359,69 @@ it, in the same form as the findings above.
        ended (specification, section 2.4).
      - ``model/ber_sweep.py`` from 6 to 14 dB with losses and delivered bits,
        ``model/acquisition_study.py`` over all 8,640 starts (run 28)
+
+3 Revision 2.0 Findings
+=======================
+
+Revision 2.0 folds the lane ECO of release 1.2 into the RTL and bench, gives
+``hold_released`` the lane reset and a place in the scan chains, resets
+``TGAIN_ACQ`` to 0xD2 and builds both levels again from synthesis. The plan
+was checked before the change was made. Each finding below gives its failing
+case, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The lane's mutant bar rests on a new draw, which follows the RTL
+       text. Release 1.1's lane caught 26 of 30 and release 1.2's 25, and
+       its five survivors sit in RTL that revision 2.0 does not change. A
+       draw at 25 without a listed row fails the lane and the chip's
+       ``levels`` with it.
+     - serious
+     - The lane draw runs on the folded RTL before the full build, and each
+       survivor is read. A survivor of a class that has not had three
+       benches gets a better test, and one of a class that has stays a listed
+       miss (``lane:mutants:all``) with its figure and cause. The design and
+       the draw are never changed to remove a survivor.
+     - ``signoff run signoff/lane.toml --only mutants`` in CI on the folded
+       RTL: 25 of 30, release 1.2's five survivors, listed in
+       ``signoff/pending`` (testbench document, section 10.4)
+   * - F2
+     - The reset-value run cannot fail. The bring-up and every start write
+       0xD2, the workload run never resets a lane, and lane 2's start at
+       sample 8,487 passes at 0xD3 with the hold, so a run without the write
+       runs at 0xD2 whatever the reset value is.
+     - serious
+     - A lane is soft-reset with ``run`` low and started with no
+       ``TGAIN_ACQ`` write. Its read-back must be 0xD2 and its ``FREQ_EST``
+       in ACQUIRE must equal the model at 0xD2. 0xD3 stays a written setting
+       for the mirror lane and the read-back.
+     - ``test=reset_soft`` (seeds 2 and 5) passes on revision 2.0 and fails
+       on release 1.2's RTL on both checks (testbench document, sections
+       10.1 and 10.2)
+   * - F3
+     - CI keeps its time only by dropping checks. With the ECO
+       configurations gone, the ``lane`` and ``chip`` CI runs must take over
+       mutants, coverage and the planted faults, which the ECO runs made in
+       about 20 minutes.
+     - moderate
+     - The lane and chip CI runs carry the ECO runs' checks, with the chip,
+       whose draw is the longer, given the most threads.
+     - ``.ci/run`` from a clean clone with an empty HOME, its time and every
+       mutant verdict recorded (README, CI time)
+   * - F4
+     - Revision 2.0 cannot be told from 1.x. ``CHIP_ID`` reads 0xD3 in every
+       release, so software that relies on the 0xD2 reset value and skips the
+       write cannot detect a 1.2 part, whose lanes start at 0xD3.
+     - serious
+     - ``CHIP_ID`` reads 0xD4 on revision 2.0. The integration notes keep
+       the 0xD2 write for any part that reads 0xD3.
+     - ``test=spi`` and the SPI master's check of every read expect 0xD4,
+       and fail on release 1.2's RTL (testbench document, section 10.2)
