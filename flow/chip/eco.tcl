@@ -77,13 +77,16 @@ set fillers {sg13g2_fill_2 sg13g2_fill_1}
 set violations 0
 set antenna_nets 0
 
-# A third round runs only while setup still fails, and repairs setup again.
+# A third round runs only while setup is short of its goal, and repairs setup
+# again. The goal covers sign-off's own extraction, which read 0.066 ns less
+# than this stage's on run 34's chip.
+set setup_goal 0.1
 for {set round 1} {$round <= 3} {incr round} {
     if {$round > 1} {
         set misses [electrical_misses]
         set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
         puts "round $round: setup WNS $setup ns, [llength $misses] pins over the slew or capacitance limit: [lrange $misses 0 9]"
-        if {$setup >= 0 && ([llength $misses] == 0 || $round > 2)} {
+        if {$setup >= $setup_goal && ([llength $misses] == 0 || $round > 2)} {
             break
         }
     }
@@ -98,7 +101,7 @@ for {set round 1} {$round <= 3} {incr round} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -cap_margin 15 -slew_margin 15
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    if {$round == 1 || $setup < 0} {
+    if {$round == 1 || $setup < $setup_goal} {
         repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 85 \
             -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
