@@ -399,7 +399,8 @@ build/chip/chip_route.png: build/chip/final.gds flow/chip/picture.py
 # -----------------------------------------------------------------------------
 # Both configurations get the whole functional part, mutants and coverage
 # included, and the chip its planted faults. The two mutant draws are CI's
-# time, so the chip's, the longer one, gets the most threads. The flow part
+# time. The chip's was the longer in release 1.2's CI and gets the most
+# threads. The flow part
 # stops at placement: the lane through its scan chains, and the chip on views
 # of the placed lane.
 ci: ci-signoff-lane ci-signoff-chip ci-flow

@@ -413,7 +413,8 @@ case, the fix and the test or run that covers it.
        about 20 minutes.
      - moderate
      - The lane and chip CI runs carry the ECO runs' checks, with the chip,
-       whose draw is the longer, given the most threads.
+       whose draw was the longer in release 1.2's CI, given the most
+       threads.
      - ``.ci/run`` from a clean clone with an empty HOME, its time and every
        mutant verdict recorded (README, CI time)
    * - F4

@@ -66,6 +66,9 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 32b  chip   ECO, sign-off  bcee655    +0.286    0         +0.108     0         0 / 0      64,604      ``32_release_checks.rst``
 33a  lane   ECO, sign-off  d312641    +0.164    0         +0.0335    0         0 / 0      389,949     ``33_release_1_2_build.rst``
 33b  chip   ECO, sign-off  d312641    +0.286    0         +0.108     0         0 / 0      64,604      ``33_release_1_2_build.rst``
+34a  lane   sign-off       f730e56    +0.119    0         +0.026     0         0 / 0      390,550     ``34_revision_2_0_trial.rst``
+34b  chip   sign-off       f730e56    -0.012    -0.021    +0.047     0         0 / n/r    63,453      ``34_revision_2_0_trial.rst``
+34c  chip   sign-off       0bfd89b    +0.242    0         +0.056     0         0 / n/r    63,531      ``34_revision_2_0_trial.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -155,3 +158,11 @@ database equals run 31's, and each GDS equals run 31's but for its header
 dates. Both levels are OPEN on their listed rows alone, with ``record``
 passing, and their release runs fail on the same rows alone (record 33).
 Release 1.2 is tagged on the commit that holds record 33.
+Rows 34a to 34c are the first build of revision 2.0, both levels from
+synthesis with the folded RTL, in a build folder shared by checkouts of the
+commits named while the flow was corrected (record 34). 34a is the lane's
+whole sign-off run after the new hold stage, which failed only on
+``record``. 34b and 34c are the chip's sign-off without ``drc``, ``lvs``,
+``macros`` and ``mutants``, before and after the routed repair took its
+further round; TNS of 34b is sign-off's total over the two failing
+endpoints. The chip's GDS was not checked by the kit's deck in run 34.
