@@ -191,7 +191,9 @@ renews the rows again where its figures move.
 
 ``.ci/run`` at commit f730e56, in a clean clone with an empty HOME, passed
 in 1,231 s beside this run's lane sign-off and chip flow (load 15 to 20 on
-15 cores). Its draws equal those of section 2: lane 25 of 30 and chip 23 of
+15 cores). At commit bd4f43e, which adds this record's first form and the
+README, it passed in 903 s on the quiet machine after the run, with the same
+verdicts. Its draws equal those of section 2: lane 25 of 30 and chip 23 of
 30, both OPEN on their listed rows, and both control draws 19 of 20. The
 lane pin check found the placed lane's abstract equal to release 1.1's.
 
@@ -282,4 +284,4 @@ cycle of the window.
   ``levels`` is open with the lane.
 * The record rows now hold run 34's bench window times and chip wire
   length. The rest of each row is release 1.1's, within 2% of run 34.
-* CI's time was measured beside this run, not on a quiet machine.
+* CI's time (903 s) was measured once on a quiet machine.
