@@ -33,7 +33,12 @@ module matched_filter (
   output logic [15:0] mf_c1_q
 );
 
+  // A coefficient word names a delay-line position from 0 to 8. Samples that
+  // arrive while a symbol is filtered move its taps one position older, and at
+  // most one arrives before its last operand is taken, so the line holds one
+  // entry more than there are positions.
   localparam int POSITIONS   = 9;
+  localparam int LINE_LENGTH = POSITIONS + 1;
   localparam int MAX_WORDS   = 20;
   localparam int ACC_BITS    = 22;
   localparam int PROD_SHIFT  = 11;
@@ -74,8 +79,8 @@ module matched_filter (
   // Delay line
   // ---------------------------------------------------------------------------
 
-  logic [15:0] line_i [POSITIONS];
-  logic [15:0] line_q [POSITIONS];
+  logic [15:0] line_i [LINE_LENGTH];
+  logic [15:0] line_q [LINE_LENGTH];
   logic [3:0]  fill;
   logic        shift_in;
   logic        line_full;
@@ -85,14 +90,14 @@ module matched_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < POSITIONS; p++) begin
+      for (int p = 0; p < LINE_LENGTH; p++) begin
         line_i[p] <= '0;
         line_q[p] <= '0;
       end
     end else if (shift_in) begin
       line_i[0] <= rs_i;
       line_q[0] <= rs_q;
-      for (int p = 1; p < POSITIONS; p++) begin
+      for (int p = 1; p < LINE_LENGTH; p++) begin
         line_i[p] <= line_i[p-1];
         line_q[p] <= line_q[p-1];
       end
@@ -100,7 +105,8 @@ module matched_filter (
   end
 
   // The line is not cleared by start. Instead no symbol is filtered until
-  // every position holds a sample of the new run.
+  // positions 0 to 8 hold samples of the new run. The last entry is read only
+  // after a further sample has shifted the one at position 8 into it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
@@ -497,8 +503,12 @@ module matched_filter (
     else $error("matched_filter: symbol trigger while the previous symbol runs");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    load_operand |-> tap_index < 4'(POSITIONS))
+    load_operand |-> tap_index < 4'(LINE_LENGTH))
     else $error("matched_filter: tap beyond the delay line");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    load_operand |-> shifts <= 2'd1)
+    else $error("matched_filter: more than one sample arrived during a symbol");
 
   assert property (@(posedge clk) disable iff (!rst_n)
     coef_mf_read |-> slot == 2'd2 || slot == 2'd3)
