@@ -573,14 +573,17 @@ received. The stops on a strobe of section 5.7.1 follow, and finally all lanes
 are stopped and ``LOCK_IDLE`` must read 0x70.
 
 This run loads a matched filter set of its own, which the bench builds from
-``tests/cases/coefficients.hex``. Word 256 is a tap of +0x7FFF at position 6,
-words 257 to 268 are the 12 standard taps, 269 to 274 are zero, and word 275 is
-a tap of -0x7FFF at position 6 with the last flag. The pair cancels to within
-one accumulator LSB. Its second word is read last, normally after the next
-sample has moved the line, so it reads position 7 (lane back-end section 4.1).
-The lanes must lock and decode on this set as on the standard one. With the
-sign bit of position 7 lost, the pair adds an error as large as the signal and
-lane 0 never locked.
+``tests/cases/coefficients.hex``. Words 256 and 257 are taps of +0x7FFF at
+positions 6 and 8, words 258 to 269 are the 12 standard taps, 270 to 273 are
+zero, and words 274 and 275 are taps of -0x7FFF at positions 8 and 6, the last
+one with the last flag. Each pair cancels to within one accumulator LSB. The
+second words are read after the on-time sample has moved the line, so they read
+the tenth and eighth entries (lane back-end section 4.1). The lanes must lock
+and decode on this set as on the standard one. With the sign bit of the eighth
+entry lost, the position 6 pair adds an error as large as the signal and lane 0
+never locked. On a delay line of 9 entries the word at position 8 reads past
+the line, the filter's assertion stops the run, and with that assertion
+removed no lane locked.
 
 5.7.1 Stops on a Strobe
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -580,20 +580,24 @@ module singida_tb;
       pad_matched_filter();
   endtask
 
-  // The same matched filter set between a pair of opposite taps at position
-  // 6, the second one in the twentieth word behind zero words. The next
-  // sample has arrived by the time that word is read, so it reads the pair's
-  // sample at position 7, and the pair cancels only if the line kept it whole.
+  // The same matched filter set between two pairs of opposite taps, at
+  // positions 6 and 8. The second word of each pair sits at the end of the
+  // twenty, behind zero words. The next sample has arrived by the time those
+  // words are read, so they read the pairs' samples one entry further down the
+  // line, and each pair cancels only if the line kept its sample whole. The
+  // position 8 pair needs the entry beyond the last position.
   task automatic pad_matched_filter();
     logic [31:0] taps [$];
     for (int n = MF_FIRST_WORD; n < coefficient_count; n++)
       taps.push_back(coefficients[n] & 32'h7FFFFFFF);
     for (int n = MF_FIRST_WORD; n < MF_FIRST_WORD + MF_MAX_WORDS; n++)
       coefficients[n] = '0;
-    coefficients[MF_FIRST_WORD] = 32'h00067FFF;
+    coefficients[MF_FIRST_WORD]     = 32'h00067FFF;
+    coefficients[MF_FIRST_WORD + 1] = 32'h00087FFF;
     foreach (taps[t])
-      coefficients[MF_FIRST_WORD + 1 + t] = taps[t];
+      coefficients[MF_FIRST_WORD + 2 + t] = taps[t];
     coefficient_count = MF_FIRST_WORD + MF_MAX_WORDS;
+    coefficients[coefficient_count - 2] = 32'h00088001;
     coefficients[coefficient_count - 1] = 32'h80068001;
   endtask
 
