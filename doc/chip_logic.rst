@@ -212,8 +212,8 @@ power for machines of up to eight states, and this controller has five.
 
 A tested lane that has not reached its BIST state after 512 cycles in
 ``SELECT`` is dropped from the test and reported as skipped. A tested lane that
-does not report ``bist_done`` within 512 cycles in ``DRAIN``, for instance after
-a soft reset during the test, reports all three fail flags. ``DRAIN`` ignores
+does not report ``bist_done`` within 512 cycles in ``DRAIN`` reports all three
+fail flags. ``DRAIN`` ignores
 ``bist_done`` for its first 8 cycles, because the lane's done flag falls only
 after it has registered the last access.
 

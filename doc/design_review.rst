@@ -426,3 +426,18 @@ case, the fix and the test or run that covers it.
        the 0xD2 write for any part that reads 0xD3.
      - ``test=spi`` and the SPI master's check of every read expect 0xD4,
        and fail on release 1.2's RTL (testbench document, section 10.2)
+   * - F5
+     - A matched-filter word at position 8, which the coefficient format
+       allows, reads past the delay line. At 2 Msym/s the on-time sample
+       always arrives while a symbol's words are read, and each tap address
+       adds it, so a word at position 8 read after it takes entry 9 of a
+       9-entry line.
+     - serious
+     - The line holds 10 entries, one beyond the last position, and the
+       fill count stays at the 9 positions (lane back-end document,
+       section 4.1). An assertion holds that at most one sample arrives
+       while a symbol is filtered.
+     - ``test=lane_control`` loads a set with a pair of opposite taps at
+       position 8 whose second word is read after the on-time sample. It
+       passes on the 10-entry line and fails on the 9-entry one (testbench
+       document, section 5.7)

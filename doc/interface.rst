@@ -137,7 +137,9 @@ after a chip reset until the first byte, ``out_valid``, ``out_lane`` and
 A lane holds back its bits for the first 128 symbols after it enters TRACK,
 so every bit that leaves a lane was decided with the tracking gains. The lock
 detector judges windows of 128 symbols, and the lane enters and leaves TRACK
-only at the end of a window. The hold therefore ends at the first window end
+only at the end of a window. The first window starts with the lane's first
+filtered symbol, 5.6 to 6.3 symbol periods after ``run`` rises in the lane
+model (run 35). The hold therefore ends at the first window end
 at which the lane stays in TRACK, and the lane's first bit leaves with the
 last symbol of that window. The lock pin and ``LOCK_IDLE[k]`` rise at TRACK
 entry, so they lead the first bit by 128 symbols. ``BIT_COUNT`` counts only
@@ -215,6 +217,7 @@ The timing at the pads is given below.
 Parameter                                                Min     Max
 =======================================================  ======  =====
 ``spi_sclk`` period                                      80 ns
+``spi_sclk`` high, low                                   10 ns
 ``spi_cs_n`` fall to the first rising edge               40 ns
 16th rising edge to ``spi_cs_n`` rise                    0 ns    40 ns
 16th rising edge to ``spi_cs_n`` fall of the next frame  300 ns
@@ -326,8 +329,11 @@ input is high is skipped. The set of tested lanes is fixed when the test starts.
 The BIST select runs a lane's clock even if its ``LANE_ON`` bit is 0. The start
 clears all three result registers. ``BIST_CTRL[7]`` reads 1 while the test is
 busy, and a write to ``BIST_CTRL`` while busy is ignored. The test takes at least
-5,120 core cycles (10 operations on each of 512 words). The result fields are
-listed below.
+5,120 core cycles (10 operations on each of 512 words). It ends about 5,140
+core cycles after its start and within 6,200, the time-outs of the shared
+logic's BIST controller included (chip logic document, section 6.1). A start
+with no lane to test runs no sweep, and busy falls within 16 core cycles. The
+result fields are listed below.
 
 ===  ==================  =================================================================
 Bit  Field               Meaning
@@ -478,10 +484,16 @@ The state codes in ``STATUS`` are 0 for OFF, 1 for ACQUIRE, 2 for TRACK, 3 for
 STOPPING and 4 for BIST.
 
 The carrier offset is ``FREQ`` x 28.8 MHz / 2^24, and the carrier is mixed down
-by exp(-j theta). ``DECIM`` values below 2 act as 2 and values above 64 act as 64.
+by exp(-j theta). ``FREQ`` must lie within 1% of the symbol rate of the
+carrier, Doppler included. ``FREQ_EST`` reads ``FREQ`` plus the carrier
+integrator in every state, and the integrator is cleared by reset and at each
+start. Its accuracy against the carrier is not specified. ``DECIM`` values
+below 2 act as 2 and values above 64 act as 64.
 ``RSTEP`` is the number of CIC output samples per resampler output at two samples
 per symbol, 28.8 MHz / (R x 2 x symbol rate). The reset value 0x399999 is 3.6,
-the step for 2 Msym/s with R = 2.
+the step for 2 Msym/s with R = 2. The carrier's symbol rate must lie within
+500 ppm of 28.8 MHz / (2 x R x ``RSTEP``). The lane model met both limits at
+0.1 and 2 Msym/s with no bit error (run 35).
 
 7.1 Multi-Byte Registers
 ------------------------
@@ -490,7 +502,8 @@ A register wider than a byte is written through a shadow. A write to one of its
 lower bytes goes into the shadow only. A write to its highest-offset byte applies
 the whole shadow, including that byte, in one cycle. A read returns the applied
 value. The shadow keeps its bytes after it is applied, so a later write of the
-highest byte alone applies the earlier lower bytes again.
+highest byte alone applies the earlier lower bytes again. A shadow resets to its
+register's reset value.
 
 A multi-byte status value is captured into a holding register when its
 lowest-offset byte is read (``FREQ_EST`` at 0x14, ``BIT_COUNT`` at 0x18). That
@@ -511,8 +524,8 @@ at ``COEF_ADDR`` and increments ``COEF_ADDR``, which wraps from 511 to 0. With
 Words 0 to 255 hold the resampler taps, with tap t of phase p at word 8p + t
 (p from 0 to 31, t from 0 to 7). Words 256 to 511 hold the matched filter taps,
 laid out as the lane back-end document gives. One coefficient set serves every
-symbol rate. A word costs four SPI frames, so only the words in use need loading.
-A lane started on an image without a last-word flag, such as the one a BIST
+symbol rate at the recommended settings. A word costs four SPI frames, so only
+the words in use need loading. A lane started on an image without a last-word flag, such as the one a BIST
 leaves, reads the first 20 matched-filter words each symbol, and its bits are
 meaningless until a proper image is loaded.
 
@@ -566,7 +579,8 @@ below.
        with its registers at their reset values, and its partial byte and FIFO
        are lost.
    * - ``SOFT_RESET`` written to a lane under BIST
-     - The lane's test result is not valid, and the test must be run again.
+     - The lane's test result is not valid, even if it reads as a pass, and the
+       test must be run again.
    * - ``LANE_ON`` cleared while the lane runs
      - ``run`` falls, so the lane passes through STOPPING to OFF, its lock flag
        falls, and its partial byte and FIFO are cleared. The clock stops once the
@@ -592,7 +606,7 @@ below.
    * - Two lanes complete a byte in the same cycle
      - Both bytes enter their own FIFOs and leave in round-robin order, starting
        after the lane served last, on separate ``out_clk`` cycles. No byte is
-       lost.
+       lost. After a chip reset the search starts at lane 0.
    * - ``OUT_OVERFLOW`` read in the cycle of a new overflow
      - The new overflow is kept, and the bit reads 1 at the next read.
    * - New frame before the 300 ns gap has passed

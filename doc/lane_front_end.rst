@@ -228,8 +228,9 @@ TGAIN_TRK     0xE5       as TGAIN_ACQ
 ============= ========== ============================================================
 
 The recommended configuration for a symbol rate Rs is R = ceil(3.6 MHz / Rs)
-and RSTEP = floor(2^20 x 14.4 MHz / (Rs R)), which gives 2 to 4 CIC samples
-per output and RSTEP x DECIM of at least 7.2. The reset gains are the
+and RSTEP = floor(2^20 x 14.4 MHz / (Rs R)). With the coefficient set of
+section 9 the lane is specified for RSTEP 2 to 4 and RSTEP x DECIM of at least
+7.2, which the recommended configuration gives. The reset gains are the
 recommended settings for every rate from 0.1 to 2 Msym/s. In acquisition the
 carrier kick is 5.6 degrees and the timing kick 1/8 CIC sample, and the
 timing integral step is 2^-14 CIC sample. In tracking they are 1.4 degrees and

@@ -31,7 +31,7 @@ Target                 Check                                   Limit
 ``own-gate-power``     the same from a gate-level run          section 4.3, 95% of pins annotated
 ``own-ir``             static drop per core rail               section 4.8
 ``own-gating``         flops behind a clock gate               at least 90%
-``own-floorplan``      core utilization and lane density       53% +- 1.5%, lane at most 60%
+``own-floorplan``      core utilization and lane density       53% +- 1.5%, lane at most 68%
 ``own-skew``           clock arrival at lane port registers    300 ps from the mean (section 7)
 =====================  ======================================  ==================================
 

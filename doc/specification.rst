@@ -356,7 +356,8 @@ In the shortest window of 56 cycles each pair of slots offers 28 cycles, against
 Both readers share one registered read bus, and the data of a read in cycle t is
 valid in cycle t+2 and held until the next read. Resampler word 8p + t holds tap t
 of phase p (p from 0 to 31, t from 0 to 7). The layout of the upper half is set
-by the matched filter. One coefficient set serves every symbol rate.
+by the matched filter. One coefficient set serves every symbol rate at the
+recommended settings.
 
 3.2 Sample buffer and survivors
 -------------------------------

@@ -166,3 +166,5 @@ whole sign-off run after the new hold stage, which failed only on
 ``macros`` and ``mutants``, before and after the routed repair took its
 further round; TNS of 34b is sign-off's total over the two failing
 endpoints. The chip's GDS was not checked by the kit's deck in run 34.
+Run 35 is a model run of the lane's symbol-rate tolerance, ``FREQ`` pull-in
+and first lock window, recorded in ``35_model_margins.rst``.
