@@ -425,8 +425,12 @@ ci-early: build/lane/5_scan_chains.odb build/chip/5_place.odb
 	$(SIGNOFF) run signoff/chip.toml --early build/chip/5_place.odb --out build/flow/ci/chip_early
 
 # The lane is checked once its chains are stitched, so the chains count too.
+# A copy of the chip with the adc_clk and lock[0] pads swapped must fail.
 check-floorplan: build/lane/5_scan_chains.odb build/chip/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py build/lane/5_scan_chains.odb build/chip/5_place.odb
+	@mkdir -p $(SELFTEST)
+	openroad -python -exit -no_splash $(OWN)/plant_pad_swap.py build/chip/5_place.odb $(SELFTEST)/chip_pads_swapped.odb
+	$(call expect_fail,$(PYTHON) scripts/check_floorplan.py build/lane/5_scan_chains.odb $(SELFTEST)/chip_pads_swapped.odb,pads_swapped,FAIL  floorplan_chip/pad_sides: .*adc_clk on north)
 
 # The chip keeps release 1.1's floorplan, so the lane keeps its outline and
 # every pin's shape and order. A copy with one pin moved must fail.

@@ -21,9 +21,9 @@ and goes on past a failing one.
 
 The checks are listed in the following table.
 
-=====================  ======================================  ==================================
+=====================  ======================================  ==================================================
 Target                 Check                                   Limit
-=====================  ======================================  ==================================
+=====================  ======================================  ==================================================
 ``own-reset``          four-state reset simulation             no output X or Z after reset
 ``own-scan``           shift through every scan chain          every chain shifts as described
 ``own-scan-enable``    scan data pins selected by ``scan_en``  section 3.1
@@ -31,9 +31,9 @@ Target                 Check                                   Limit
 ``own-gate-power``     the same from a gate-level run          section 4.3, 95% of pins annotated
 ``own-ir``             static drop per core rail               section 4.8
 ``own-gating``         flops behind a clock gate               at least 90%
-``own-floorplan``      core utilization and lane density       53% +- 1.5%, lane at most 68%
+``own-floorplan``      core utilization, lane density, pads    53% +- 1.5%, lane at most 68%, interface section 1
 ``own-skew``           clock arrival at lane port registers    300 ps from the mean (section 7)
-=====================  ======================================  ==================================
+=====================  ======================================  ==================================================
 
 The inputs are make variables, listed below with their defaults, so the same
 targets run on the synthesized netlists now and on the routed databases and
@@ -450,6 +450,21 @@ outside the chains. ``make own-floorplan-selftest`` adds one plain flop
 (``planted_flop``, ``sg13g2_dfrbpq_1``) to a copy of the final lane, and the
 check must fail on ``scan_flops`` (section 9).
 
+The script also holds the chip's pads to the interface specification,
+section 1 (item ``pad_sides``). It reads the pin table, with each bus
+expanded to its bits, the supply pads per side and the table of pads per
+side from that section, and fails when any of them cannot be read or when
+they disagree. A pad's side is the side of the core that it lies off, and
+corner cells and fillers are left out. A signal pad is known by the port on
+its ``pad`` pin and must lie on that port's side with the listed pad cell. A
+supply pad is known by its master (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
+``sg13g2_IOPadIOVdd`` or ``sg13g2_IOPadIOVss``), and each side must hold the
+supply pads listed for it. A port without a pad, a pad without a port and a
+pad turned unlike the others on its side also fail the item. The order of the
+pads along a side is not checked. ``make check-floorplan`` swaps the
+``adc_clk`` and ``lock[0]`` pads in a copy of the placed chip, and the check
+must fail on ``pad_sides`` (section 9).
+
 6.1 Lane Pins
 -------------
 
@@ -617,6 +632,7 @@ IR drop      gate-level result with every lane at ten times its power    ``over 
 density      placed lane with a blockage over a fifth of its core        ``FAIL  floorplan_lane/density``
 utilization  placed chip without a lane database                         ``FAIL  floorplan_chip/utilization``
 scan flops   final lane with one plain flop added                        ``not scan flops and not listed``
+pad sides    placed chip, pads of ``adc_clk`` and ``lock[0]`` swapped    ``FAIL  floorplan_chip/pad_sides``
 lane pins    lane abstract with its first pin shape moved by 0.84 um     ``changed:``
 antenna      last report with one ``Ant.b_Metal2`` marker of ratio 230   ``over    Ant.b_Metal2     planted``
 skew         trial tree with the ``lock`` register on the clock root     ``from the mean, over``
@@ -624,7 +640,9 @@ skew         trial tree with the ``lock`` register on the clock root     ``from 
 
 The ``scan flops`` row runs in ``make own-floorplan-selftest`` and the
 ``lane pins`` row in ``make check-lane-pins``, both part of ``make
-own-final``. The ``antenna`` row runs in ``make own-antenna-selftest``.
+own-final``. The ``pad sides`` row runs in ``make check-floorplan``, which CI
+runs on the placed chip. The ``antenna`` row runs in ``make
+own-antenna-selftest``.
 
 ``make flat-timing-selftest`` plants its fault in a copy of the lane's slow
 parasitics under ``build/own/selftest/flat``. The first resistor from the

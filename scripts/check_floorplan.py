@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 try:
@@ -62,6 +63,15 @@ EAST_PORTS = r"^bit_\w+$"
 LANE_SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 LOWER_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+# Pads by the interface specification, section 1
+INTERFACE = "doc/interface.rst"
+PAD_SIDES = ["west", "south", "east", "north"]
+SUPPLY_MASTERS = {
+    "core VDD": "sg13g2_IOPadVdd",
+    "core VSS": "sg13g2_IOPadVss",
+    "I/O VDD":  "sg13g2_IOPadIOVdd",
+    "I/O VSS":  "sg13g2_IOPadIOVss",
+}
 
 
 class Report:
@@ -371,9 +381,184 @@ def check_chip(block, report, lane_block):
     ys = [inst.getBBox().yMin() for inst in lanes]
     report.item("lane_order", ys == sorted(ys) and len(lanes) == 3, f"{[inst.getName() for inst in lanes]} from south to north")
     report.item("lane_orientation", all(inst.getOrient() in ("R0", "MX") for inst in lanes), f"{[inst.getOrient() for inst in lanes]}")
+    check_pads(block, report)
 
     layers = routing_layers("flow/chip/place.tcl")
     report.item("routing_layers", layers == CHIP_SIGNAL_LAYERS, f"flow routes chip signals on {layers}")
+
+
+# -----------------------------------------------------------------------------
+# Pads
+# -----------------------------------------------------------------------------
+class SpecError(Exception):
+    pass
+
+
+def rst_tables(lines):
+    """Simple reST tables, each a header row and body rows of cells."""
+    tables, index = [], 0
+    while index < len(lines):
+        border = lines[index]
+        if not re.fullmatch(r"=+( +=+)+", border):
+            index += 1
+            continue
+        columns = [match.span() for match in re.finditer(r"=+", border)]
+        try:
+            middle = lines.index(border, index + 1)
+            end = lines.index(border, middle + 1)
+        except ValueError:
+            raise SpecError(f"the table at line {index + 1} of the section is not closed")
+
+        rows = []
+        for line in lines[index + 1:middle] + lines[middle + 1:end]:
+            gaps = "".join(line[stop:start] for (_, stop), (start, _) in zip(columns, columns[1:]))
+            if gaps.strip() or not line[:columns[0][1]].strip():
+                raise SpecError(f"table row not read: {line.strip()}")
+            rows.append([line[start:stop].strip() for (start, _), (stop, _) in zip(columns, columns[1:] + [(None, None)])])
+        tables.append(rows)
+        index = end + 1
+    return tables
+
+
+def interface_pads(path):
+    """Port pads with side and cell, and supply masters by side, from section 1."""
+    text = path.read_text()
+    headings = [(match[1], match.start()) for match in re.finditer(r"^(\d+) \S.*\n=+$", text, re.M)]
+    starts = dict(headings)
+    if "1" not in starts:
+        raise SpecError("no section 1")
+    following = [start for number, start in headings if start > starts["1"]]
+    section = text[starts["1"]:following[0] if following else None]
+    tables = {tuple(table[0]): table[1:] for table in rst_tables(section.splitlines()) if table}
+
+    pin_rows = tables.get(("Pin", "Dir", "Pad cell", "Side", "Function"))
+    if not pin_rows:
+        raise SpecError("no pin table (Pin, Dir, Pad cell, Side, Function)")
+    ports = {}
+    for pin, direction, cell, side, function in pin_rows:
+        name = re.fullmatch(r"``(\w+)(?:\[(\d+):(\d+)\])?``", pin)
+        master = re.fullmatch(r"``(\w+)``", cell)
+        if not name or not master or side not in PAD_SIDES:
+            raise SpecError(f"pin row not read: {pin} {cell} {side}")
+        if name[2] is None:
+            bits = [name[1]]
+        else:
+            high, low = int(name[2]), int(name[3])
+            bits = [f"{name[1]}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+        for bit in bits:
+            if bit in ports:
+                raise SpecError(f"{bit} listed twice")
+            ports[bit] = (side, master[1])
+
+    count_rows = tables.get(("Side", "Signal pads", "Supply pads", "Total"))
+    if not count_rows:
+        raise SpecError("no table of pads per side (Side, Signal pads, Supply pads, Total)")
+    counts = {}
+    for row in count_rows:
+        if row[0] not in PAD_SIDES or row[0] in counts or not all(cell.isdigit() for cell in row[1:]):
+            raise SpecError(f"pads per side row not read: {' '.join(row)}")
+        counts[row[0]] = [int(cell) for cell in row[1:]]
+    if sorted(counts) != sorted(PAD_SIDES):
+        raise SpecError(f"pads per side given for {sorted(counts)}")
+
+    # The supply pads are given in a sentence. Every word of it must be read,
+    # and the count must agree with the table of pads per side.
+    sentence = re.search(r"The (\d+) supply pads are (.+?)\.", " ".join(section.split()))
+    if not sentence:
+        raise SpecError("no sentence on the supply pads")
+    supplies = {side: Counter() for side in PAD_SIDES}
+    kinds = []
+    phrase = r"one (core|I/O) (VDD|VSS)|on every side|on the ([a-z, ]+?) sides?\b"
+    for match in re.finditer(phrase, sentence[2]):
+        if match[1]:
+            kinds.append(SUPPLY_MASTERS[f"{match[1]} {match[2]}"])
+            continue
+        sides = PAD_SIDES if match[3] is None else re.split(r",? and |, ", match[3])
+        if not kinds or not set(sides) <= set(PAD_SIDES):
+            raise SpecError(f"supply pads not read: {sentence[0]}")
+        for side in sides:
+            supplies[side].update(kinds)
+        kinds = []
+    rest = re.sub(phrase, " ", sentence[2])
+    if kinds or re.sub(r"\b(and|pads?)\b|[ ,]", "", rest):
+        raise SpecError(f"supply pads not read: {sentence[0]}")
+    listed = sum(sum(side.values()) for side in supplies.values())
+    if listed != int(sentence[1]):
+        raise SpecError(f"the sentence gives {sentence[1]} supply pads and lists {listed}")
+
+    for side, (signal, supply, total) in counts.items():
+        listed = sum(1 for port_side, master in ports.values() if port_side == side)
+        if (listed, sum(supplies[side].values()), listed + sum(supplies[side].values())) != (signal, supply, total):
+            raise SpecError(f"the {side} side's {signal} + {supply} = {total} pads disagree with the pin table "
+                            f"({listed}) or the supply pads ({sum(supplies[side].values())})")
+    return ports, supplies
+
+
+def pad_side(box, core):
+    """The side of the core that a pad lies off, if exactly one."""
+    sides = [side for side, outside in zip(PAD_SIDES, [box.xMax() <= core.xMin(), box.yMax() <= core.yMin(),
+                                                        box.xMin() >= core.xMax(), box.yMin() >= core.yMax()]) if outside]
+    return sides[0] if len(sides) == 1 else None
+
+
+def check_pads(block, report):
+    try:
+        ports, supplies = interface_pads(ROOT / INTERFACE)
+    except (OSError, SpecError) as error:
+        report.item("pad_sides", False, f"pads not judged, interface specification section 1 not read: {error}")
+        return
+
+    core = block.getCoreArea()
+    counts = Counter()
+    found = {side: Counter() for side in PAD_SIDES}
+    orients = {side: [] for side in PAD_SIDES}
+    placed, problems = {}, []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isPad() or master.getType() == "PAD_SPACER":
+            continue
+        side = pad_side(inst.getBBox(), core) if inst.isPlaced() else None
+        if side is None:
+            problems.append(f"{inst.getName()} {'on no side' if inst.isPlaced() else 'not placed'}")
+            continue
+        counts[side] += 1
+        orients[side].append((inst.getName(), inst.getOrient()))
+        if master.getName() in SUPPLY_MASTERS.values():
+            found[side][master.getName()] += 1
+            continue
+
+        pad_pin = inst.findITerm("pad")
+        net = pad_pin.getNet() if pad_pin else None
+        terms = [bterm.getName() for bterm in net.getBTerms()] if net else []
+        if len(terms) != 1:
+            problems.append(f"{inst.getName()} on {len(terms)} ports")
+            continue
+        port = terms[0]
+        if port in placed:
+            problems.append(f"{port} on {placed[port]} and {inst.getName()}")
+        placed[port] = inst.getName()
+        if port not in ports:
+            problems.append(f"{port} not in the pin table")
+            continue
+        if side != ports[port][0]:
+            problems.append(f"{port} on {side}, not {ports[port][0]}")
+        if master.getName() != ports[port][1]:
+            problems.append(f"{port} is {master.getName()}, not {ports[port][1]}")
+
+    problems += [f"{port} on no pad" for port in ports if port not in placed]
+    for side in PAD_SIDES:
+        missing, extra = supplies[side] - found[side], found[side] - supplies[side]
+        problems += [f"{side} without {master}" for master in sorted(missing.elements())]
+        problems += [f"{side} with an extra {master}" for master in sorted(extra.elements())]
+        usual = Counter(orient for name, orient in orients[side]).most_common(1)
+        problems += [f"{name} turned {orient} on {side}" for name, orient in orients[side] if orient != usual[0][0]]
+
+    text = "pads by side " + ", ".join(f"{side} {counts[side]}" for side in PAD_SIDES) + f" ({sum(counts.values())})"
+    if problems:
+        text += f"; {len(problems)} differ from the interface specification: {'; '.join(problems[:6])}"
+    else:
+        text += ", each port, cell and supply on its side"
+    report.item("pad_sides", not problems, text)
 
 
 # -----------------------------------------------------------------------------
