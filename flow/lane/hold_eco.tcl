@@ -18,6 +18,7 @@ read_corner_spefs build/lane/9_eco.spef
 
 set reports build/lane/reports
 set margin  0.08
+set trigger 0.03
 write_corner_summary $reports/hold_eco_before.txt routed
 
 proc worst_hold {} {
@@ -33,7 +34,9 @@ set before [worst_hold]
 # -----------------------------------------------------------------------------
 # Repair and route
 # -----------------------------------------------------------------------------
-# A lane that holds its margin everywhere is written as it is.
+# A lane with 0.03 ns of hold everywhere is written as it is, because the
+# new route moves setup by up to 0.2 ns on weak gates. Sign-off read the
+# routed lane's hold 4 ps below this extraction (run 34).
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -41,7 +44,7 @@ foreach inst [$block getInsts] {
 set violations   0
 set antenna_nets 0
 
-if {$before < $margin} {
+if {$before < $trigger} {
     remove_fillers
     repair_timing -hold -hold_margin $margin -max_utilization 80
     detailed_placement
