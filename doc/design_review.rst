@@ -441,3 +441,14 @@ case, the fix and the test or run that covers it.
        position 8 whose second word is read after the on-time sample. It
        passes on the 10-entry line and fails on the 9-entry one (testbench
        document, section 5.7)
+   * - F6
+     - The floorplan check holds no pad to its side. The sides are written
+       only in the pad order of the chip's floorplan script, so a pad moved
+       to another side passes CI and shows only in the pinout document.
+     - moderate
+     - The chip floorplan check reads every placed pad, takes its side from
+       its position and compares it with the pin table and the supply pads
+       per side of the interface specification, section 1.
+     - ``make check-floorplan`` in CI, which also swaps the ``adc_clk`` and
+       ``lock[0]`` pads in a copy of the placed chip and requires the item
+       ``pad_sides`` to fail (project checks document)

@@ -433,10 +433,10 @@ source, and fails below 90% or when a trace ends on an undriven net.
 ``scripts/check_floorplan.py`` already measures both figures, so
 ``own-floorplan`` runs it on the databases that the variables name. Before the
 clock tree the utilization counts every flop at the size of its scan flop and
-adds the cell-area growth that run 16 measured from placement to the routed
-level, 10% for the lane and 64% for the chip's shared cells (specification
-section 7). Once the database holds a tree (instances named ``clkbuf_``) the cells are
-counted as they are. Fillers and decaps never count. The lane density is the
+adds the cell-area growth that run 36 measured to the routed level, 8.4%
+for the lane from its stitched chains and 58.4% for the chip's placed shared
+cells (specification section 7). Once the database holds a tree (instances
+named ``clkbuf_``) the cells are counted as they are. Fillers and decaps never count. The lane density is the
 standard-cell area over the lane core less its SRAMs, halos and gaps.
 
 The same script also checks the lane's scan: every flop is a scan flop, the

@@ -595,14 +595,16 @@ stated figure, a core side of 1,780.38 µm and a die of 6,200,100 µm², and no
 longer derives it from cell counts.
 
 The floorplan check projects the utilization at placement, before either
-clock tree is built, with the cell-area growth that run 16 measured from
-placement to the routed level. It is listed below.
+clock tree is built, with the cell-area growth that run 36 measured from the
+lane with its chains stitched and from the placed chip to the routed level.
+It is listed below. With these figures the projection at placement and the
+routed chip both read 54.0% (run 36).
 
 =====================  =====================  =====================  ======
 Level                  Placed                 Routed                 Growth
 =====================  =====================  =====================  ======
-lane cells             351,758 µm²            387,240 µm²            1.10
-chip shared cells      37,556 µm²             61,555 µm²             1.64
+lane cells             361,851 µm²            392,349 µm²            1.084
+chip shared cells      40,360 µm²             63,923 µm²             1.584
 =====================  =====================  =====================  ======
 
 7.1 Regions

@@ -30,12 +30,12 @@ HALO_UM = 20.0
 KEEP_OUT_UM = 300.0
 CORE_UTILIZATION = 0.53
 UTILIZATION_SLACK = 0.015
-# Cell area growth from placement to the routed level, measured on run 16:
-# the lane's cells grew from 351,758 to 387,240 um2 (scan chains, tree, hold
-# and ECO repair), the chip's shared cells from 37,556 to 61,555 um2 (tree,
-# root and lane branches, hold buffers and ECO repair).
-LANE_GROWTH = 1.10
-CHIP_GROWTH = 1.64
+# Cell area growth to the routed level, measured on run 36: the lane's cells
+# grew from 361,851 um2 with its chains stitched to 392,349 um2 (tree, hold
+# and ECO repair), the chip's shared cells from 40,360 um2 placed to 63,923
+# um2 (tree, root and lane branches, hold buffers and ECO repair).
+LANE_GROWTH = 1.084
+CHIP_GROWTH = 1.584
 WEST_STRIP_UM = 50.0
 ADC_CORNER_UM = 32 * 3.78
 SIDE_STRIPS_UM = 100.0
