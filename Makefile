@@ -23,13 +23,17 @@ LANE_SPEF := $(if $(filter build/lane,$(LANE_BUILD)),build/lane/9_hold.spef,$(LA
 option  = $(if $(filter-out $(3),$(2)), $(1) $(2))
 setting = $(if $(filter-out $(3),$(2)), $(1)=$(2))
 
+# A stage that writes its database and then fails its own check must not
+# leave that database for the next make to build on.
+.DELETE_ON_ERROR:
+
 include flow/flow.mk
 include flow/own.mk
 include flow/handoff.mk
 
 .PHONY: synth-lane floorplan-lane place-lane scan-lane cts-lane timing-lane groute-lane route-lane eco-lane hold-eco-lane gds-lane abstract-lane
 .PHONY: synth-chip floorplan-chip scan-chip place-chip timing-chip cts-chip groute-chip
-.PHONY: route-chip eco-chip hold-eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
+.PHONY: route-chip eco-chip hold-eco-chip size-eco-chip final-chip gds-chip check-scan-chip lane-gds-placed flat-timing flat-timing-selftest
 .PHONY: signoff pictures ci ci-signoff-lane ci-signoff-chip ci-flow ci-early check-floorplan check-scan-enable check-lane-pins clean-flow
 .PHONY: probe-faults gate-bench gate-bench-selftest signoff-lane signoff-chip own-final
 
@@ -183,6 +187,7 @@ groute-chip:    build/chip/7_groute.odb
 route-chip:     build/chip/8_route.odb
 eco-chip:       build/chip/9_eco.odb
 hold-eco-chip:  build/chip/9_hold.odb
+size-eco-chip:  build/chip/9_size.odb
 final-chip:     build/chip/final.odb
 gds-chip:       build/chip/final.gds
 
@@ -214,6 +219,8 @@ $(STAMPS)/chip_route.sum: flow/chip/route.tcl $(FLOW_COMMON) FORCE
 $(STAMPS)/chip_eco.sum: flow/chip/eco.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_hold_eco.sum: flow/chip/hold_eco.tcl flow/chip/func.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(STAMPS)/chip_size_eco.sum: flow/chip/size_eco.tcl flow/chip/func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(STAMPS)/chip_final.sum: flow/chip/final.tcl $(CHIP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -279,7 +286,13 @@ build/chip/9_hold.odb: build/chip/9_eco.odb $(STAMPS)/chip_hold_eco.sum
 	$(call openroad_stage,flow/chip/hold_eco.tcl,9_hold,CORNER=fast)
 	@cat build/chip/reports/hold_eco_summary.txt
 
-build/chip/final.odb: build/chip/9_hold.odb $(STAMPS)/chip_final.sum
+# Setup is sized again on the routed chip's extracted wires at the slow
+# corner, because the hold repair's new route moves weak gates on long nets.
+build/chip/9_size.odb: build/chip/9_hold.odb $(STAMPS)/chip_size_eco.sum
+	$(call openroad_stage,flow/chip/size_eco.tcl,9_size,CORNER=slow)
+	@cat build/chip/reports/size_eco_summary.txt
+
+build/chip/final.odb: build/chip/9_size.odb $(STAMPS)/chip_final.sum
 	$(call openroad_stage,flow/chip/final.tcl,10_final)
 	@cat build/chip/reports/final_summary.txt
 

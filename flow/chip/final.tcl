@@ -4,7 +4,7 @@
 # =============================================================================
 set level      chip
 set top        singida_chip
-set checkpoint build/chip/9_hold.odb
+set checkpoint build/chip/9_size.odb
 source flow/load.tcl
 
 # -----------------------------------------------------------------------------
