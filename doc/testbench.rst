@@ -1668,45 +1668,45 @@ lane model's ``TGAIN_ACQ`` reset value now 0xD2.
 10.4 Mutants of Revision 2.0
 ----------------------------
 
-The mutant and coverage checks ran on revision 2.0's RTL and bench from the
-checkout with the commands below, which are those of CI. The chip run also
-ran the planted fault of its configuration.
+The mutant and coverage checks ran on revision 2.0's RTL, with the
+ten-entry matched-filter line, and on this bench in CI at commit 8c4c7f1,
+with the commands below. The chip run also ran the planted fault of its
+configuration.
 
 .. code-block:: sh
 
-   signoff run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 6 --out <scratch>/lane
-   signoff run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out <scratch>/chip
+   signoff run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 6 --out build/flow/ci/lane
+   signoff run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 8 --out build/flow/ci/chip
 
 The results are given in the following table. Coverage passed at both levels.
 
 =====  =============  ========  ==========  ========  ==============================
 Level  Draw           Caught    Equivalent  Required  Survivors
 =====  =============  ========  ==========  ========  ==============================
-lane   all modules    25 of 30  4           26 of 30  11, 12, 14, 20, 29
-lane   control logic  19 of 20  not read    14 of 20  98
-chip   all modules    23 of 30  1           26 of 30  2, 5, 6, 9, 15, 19, 27
-chip   control logic  19 of 20  not read    14 of 20  90
+lane   all modules    26 of 30  5           26 of 30  11, 12, 14, 29
+lane   control logic  19 of 20  2           14 of 20  98
+chip   all modules    23 of 30  2           26 of 30  2, 6, 9, 15, 19, 27, 31
+chip   control logic  19 of 20  2           14 of 20  90
 =====  =============  ========  ==========  ========  ==============================
 
-The lane's survivors are release 1.2's five of section 9.5 under new numbers:
-the coefficient SRAM's ``read_pending`` loaded with 1 (11, before 12), the
-sample and survivor SRAM read registers never reset (12 and 14, before 13
-and 15), the matched filter's ``partial_valid`` never reset (20) and the
-sample buffer address bit 6 stuck at 1 (29). Each is of a class that three
-benches have missed (section 9.5), so none got a new test, and the lane stays
-one mutant short of its bar as a listed miss. The chip's survivors are the
-seven of release 1.2's draw under the same numbers (section 9.5). Mutants 9,
-19 and 27 change only a lane's clock or idle pin and are caught by the lane
-clock probes (``make probe-faults``).
+The lane meets its bar. Its survivors are four of release 1.2's five of
+section 9.5: the coefficient SRAM's ``read_pending`` loaded with 1 (11), the
+sample and survivor SRAM read registers never reset (12 and 14) and the
+sample buffer address bit 6 stuck at 1 (29). The fifth, the matched filter's
+``partial_valid`` never reset (20), is proved equivalent on this RTL. The
+chip's survivors are six of release 1.2's seven under the same numbers
+(section 9.5) and the ``scan_en`` pad stuck at 0 (31), which is the probe
+fault ``scan_en_stuck_low``. Mutants 9, 19, 27 and 31 change only a lane's
+clock or idle pin and are caught by the lane clock probes (``make
+probe-faults``). Lane 1's Viterbi decisions without reset (5) are no longer
+drawn.
 
 10.5 Open Items
 ---------------
 
 * The twelve runs take 54 to 58 s together in the sign-off bench, over the
   40 s that the sign-off rules aim at, as release 1.2's did.
-* The lane's draw catches 25 of 30 and the chip's 23 of 30, each short of
-  26 (section 10.4).
-* The gate-level check has not been run on revision 2.0's netlists here.
+* The chip's draw catches 23 of 30, short of 26 (section 10.4).
 * The other eight patches of ``tests/faults`` apply without offset or fuzz
   but were not run on revision 2.0's RTL.
 * The bring-up of every other start still writes ``TGAIN_ACQ`` 0xD2, the
