@@ -202,7 +202,8 @@ BREAKDOWN_ARGS = --chip-netlist $(GATE_POWER_CHIP_NETLIST) --lane-netlist $(GATE
 own-power-breakdown: $(if $(filter own own-gate-power,$(MAKECMDGOALS)),own-gate-power)
 	$(PYTHON) $(OWN)/power_breakdown.py $(BREAKDOWN_ARGS) --saif $(GATE_TRACE)/full_load.saif --work $(BREAKDOWN_WORK)
 
-own-power-breakdown-selftest: $(BREAKDOWN_WORK)/breakdown.json
+own-power-breakdown-selftest: | $(filter own-power-breakdown,$(MAKECMDGOALS))
+	@test -f $(BREAKDOWN_WORK)/breakdown.json || { echo "SELFTEST FAIL: no breakdown $(BREAKDOWN_WORK)/breakdown.json"; exit 1; }
 	@mkdir -p $(SELFTEST)
 	sed -E 's/^( *\(INSTANCE u_core\.u_lane0)$$/\1_renamed/' $(GATE_TRACE)/full_load.saif > $(SELFTEST)/lane_renamed.saif
 	@! cmp -s $(GATE_TRACE)/full_load.saif $(SELFTEST)/lane_renamed.saif || (echo "SELFTEST FAIL: lane scope not renamed"; exit 1)
@@ -237,8 +238,10 @@ own-antenna: $(ANTENNA_GDS)
 	    -rd report=$(abspath $(ANTENNA_WORK))/chip.lyrdb > $(ANTENNA_WORK)/chip.log 2>&1 || (tail -5 $(ANTENNA_WORK)/chip.log; exit 1)
 	$(PYTHON) $(OWN)/antenna_ratio.py $(ANTENNA_WORK)/chip.lyrdb --log $(ANTENNA_WORK)/chip.log
 
-# The last report with one Metal2 marker of ratio 230 added must fail.
-own-antenna-selftest: $(ANTENNA_WORK)/chip.lyrdb
+# The last report with one Metal2 marker of ratio 230 added must fail. Named
+# with own-antenna in one parallel make, the self-test waits for the deck.
+own-antenna-selftest: | $(filter own-antenna,$(MAKECMDGOALS))
+	@test -f $(ANTENNA_WORK)/chip.lyrdb || { echo "SELFTEST FAIL: no report $(ANTENNA_WORK)/chip.lyrdb"; exit 1; }
 	@mkdir -p $(SELFTEST)
 	sed "0,/<items>/s//<items><item><category>'Ant.b_Metal2'<\/category><cell>planted<\/cell><values><value>[#m2_ratio] float: 230<\/value><\/values><\/item>/" \
 	    $(ANTENNA_WORK)/chip.lyrdb > $(SELFTEST)/antenna_planted.lyrdb
