@@ -69,6 +69,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 34a  lane   sign-off       f730e56    +0.119    0         +0.026     0         0 / 0      390,550     ``34_revision_2_0_trial.rst``
 34b  chip   sign-off       f730e56    -0.012    -0.021    +0.047     0         0 / n/r    63,453      ``34_revision_2_0_trial.rst``
 34c  chip   sign-off       0bfd89b    +0.242    0         +0.056     0         0 / n/r    63,531      ``34_revision_2_0_trial.rst``
+36a  lane   sign-off       387876e    +0.131    0         +0.051     0         0 / 0      392,350     ``36_revision_2_0_release_build.rst``
+36b  chip   sign-off       387876e    +0.046    0         +0.038     0         0 / 0      63,936      ``36_revision_2_0_release_build.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -168,3 +170,9 @@ further round; TNS of 34b is sign-off's total over the two failing
 endpoints. The chip's GDS was not checked by the kit's deck in run 34.
 Run 35 is a model run of the lane's symbol-rate tolerance, ``FREQ`` pull-in
 and first lock window, recorded in ``35_model_margins.rst``.
+Rows 36a and 36b are revision 2.0 with the ten-entry matched-filter line,
+built from synthesis by ``make -j 4 signoff`` from an empty build folder at
+commit b61c38a and continued in it at 8c4c7f1 from the chip's new sizing
+stage (record 36). 36a is the lane's second whole sign-off run, SIGNOFF
+PASS, and 36b the chip's, which failed only on the record's setup figure
+besides its two listed rows, before that row was renewed.
