@@ -241,14 +241,14 @@ own check with its self-test, as summarized below from its log.
 Flat timing read every mode and corner, with no lane pin that passes on the
 views and fails flat. Its worst figures are given below.
 
-=======  ======  =========================  =========================
-Mode     Corner  Across the lane pins       Whole chip read flat
-=======  ======  =========================  =========================
-func     slow    setup +0.013, hold +0.914  setup +0.013, hold +0.200
-func     fast    setup +5.298, hold +0.232  setup +5.188, hold +0.051
-shift    fast    setup +17.856, hold +0.232 setup +17.856, hold +0.038
-bist     slow    setup +0.013, hold +0.914  setup +0.013, hold +0.200
-=======  ======  =========================  =========================
+=======  ======  ===========================  ===========================
+Mode     Corner  Across the lane pins         Whole chip read flat
+=======  ======  ===========================  ===========================
+func     slow    setup +0.013, hold +0.914    setup +0.013, hold +0.200
+func     fast    setup +5.298, hold +0.232    setup +5.188, hold +0.051
+shift    fast    setup +17.856, hold +0.232   setup +17.856, hold +0.038
+bist     slow    setup +0.013, hold +0.914    setup +0.013, hold +0.200
+=======  ======  ===========================  ===========================
 
 Beside the chip's flow, the stricter antenna deck found no marker on the
 chip's GDS (``0 markers, worst ratio 0.00 against 200``), ``make gate-bench``
