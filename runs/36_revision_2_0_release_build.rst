@@ -281,7 +281,9 @@ with 26 of 30 while ``signoff/pending`` still listed the lane's row. At
 commit b4e44f2 it passed after 777 s at a load of about 20, with the lane's
 draw at 26 of 30, the chip's OPEN on its row at 23 of 30, 19 of 20 in both
 control draws, the chip's planted fault caught, and the floorplan check
-passing on CI's placed databases with its pad swap failing as intended.
+passing on CI's placed databases with its pad swap failing as intended. At
+commit f1f6f41 it passed again after 858 s with the same verdicts, beside the
+chip's second sign-off run.
 
 8 Not Run and Open
 ==================
