@@ -212,7 +212,10 @@ sizing stage, so the setup and hold rows were renewed from this run with
 ``signoff run signoff/chip.toml --only slack --record`` (commit 2ec2374).
 ``routing:top_layer`` flags the same 48 pad nets as in every run since run
 26, so its ``tool:`` row stands, with ``make own-top-layer`` in its place.
-A second whole run of the chip's sign-off with the renewed rows was started on the same databases at commit 2ec2374 (``--out`` outside the build folder) and had not ended when this record was written.
+A second whole run of the chip's sign-off on the same databases at commit 2ec2374 (``signoff run signoff/chip.toml -j 8``, ``--out`` outside the build folder), with the renewed rows, ended as below::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN chip (not signed off): 30 passed; open: mutants, routing; not applicable: frozen, rebuilt
 
 5 Own Checks and Flat Timing
 ============================
@@ -296,7 +299,7 @@ The following were not run or stay open.
   the own checks that read the chip's sign-off were run after it. Every
   step and commit is listed in section 1.
 * The chip's whole sign-off failed on the record's setup row, which was
-  then renewed. The second whole run with the renewed rows had not ended when this record was written.
+  then renewed. The second whole run with the renewed rows ended SIGNOFF OPEN on the two listed rows alone.
 * ``chip:mutants:all`` (23 of 30) and ``chip:routing:top_layer`` (a fault
   of the command) stay listed rows.
 * The chip's release run was not run. It would fail on the two listed rows.

@@ -175,4 +175,6 @@ built from synthesis by ``make -j 4 signoff`` from an empty build folder at
 commit b61c38a and continued in it at 8c4c7f1 from the chip's new sizing
 stage (record 36). 36a is the lane's second whole sign-off run, SIGNOFF
 PASS, and 36b the chip's, which failed only on the record's setup figure
-besides its two listed rows, before that row was renewed.
+besides its two listed rows, before that row was renewed. A second whole
+run of the chip's sign-off on the same databases with the renewed row ended
+SIGNOFF OPEN on its two listed rows alone (record 36, section 4).
