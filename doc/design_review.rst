@@ -452,3 +452,18 @@ case, the fix and the test or run that covers it.
      - ``make check-floorplan`` in CI, which also swaps the ``adc_clk`` and
        ``lock[0]`` pads in a copy of the placed chip and requires the item
        ``pad_sides`` to fail (project checks document)
+   * - F7
+     - The specified settings are wider than the matched filter's schedule.
+       ``RSTEP`` 2 to 4 with ``RSTEP`` x ``DECIM`` of at least 7.2 admits
+       ``DECIM`` 4 with ``RSTEP`` near 2, where a timing kick brings a
+       mid-symbol sample 48 cycles after the last, while a 20-word set still
+       holds the filter, and the symbol is lost.
+     - serious
+     - The lane is specified only for the recommended configuration, R =
+       ceil(3.6 MHz / symbol rate) (lane front-end document, section 8, and
+       interface specification, section 7). The lane back-end document,
+       section 4.1, derives the sample spacings of that configuration.
+     - Every bench case runs in the recommended configuration, ``low_rate``
+       now at ``DECIM`` 36 and ``RSTEP`` 4.0, and the bench's filter spacing
+       probe prints the spacings of each run (testbench document, sections 3
+       and 4.1)

@@ -138,9 +138,9 @@ A lane holds back its bits for the first 128 symbols after it enters TRACK,
 so every bit that leaves a lane was decided with the tracking gains. The lock
 detector judges windows of 128 symbols, and the lane enters and leaves TRACK
 only at the end of a window. The first window starts with the lane's first
-filtered symbol, 5.6 to 6.3 symbol periods after ``run`` rises in the lane
-model (run 35). The hold therefore ends at the first window end
-at which the lane stays in TRACK, and the lane's first bit leaves with the
+filtered symbol, 5.4 to 6.3 symbol periods after ``run`` rises in the lane
+model (runs 35 and 37). The hold therefore ends at the first window end at
+which the lane stays in TRACK, and the lane's first bit leaves with the
 last symbol of that window. The lock pin and ``LOCK_IDLE[k]`` rise at TRACK
 entry, so they lead the first bit by 128 symbols. ``BIT_COUNT`` counts only
 the bits that leave the lane, so it reads 0 throughout the first hold after a
@@ -166,7 +166,8 @@ first ``bit_valid`` of the lane                            4 cycles after the ho
                                                            7,363 to 7,379 cycles after the lane's
                                                            ``lock`` pin at 2 Msym/s (127.83 to
                                                            128.11 symbol periods) and 147,523 cycles
-                                                           at 0.1 Msym/s (128.06 symbol periods)
+                                                           at 0.1 Msym/s with DECIM 40 (128.06
+                                                           symbol periods)
 first byte of the lane at the board                        135.00 to 135.41 symbol periods after
                                                            ``lock[k]`` rises, in every run of the
                                                            ECO bench
@@ -490,10 +491,14 @@ integrator in every state, and the integrator is cleared by reset and at each
 start. Its accuracy against the carrier is not specified. ``DECIM`` values
 below 2 act as 2 and values above 64 act as 64.
 ``RSTEP`` is the number of CIC output samples per resampler output at two samples
-per symbol, 28.8 MHz / (R x 2 x symbol rate). The reset value 0x399999 is 3.6,
-the step for 2 Msym/s with R = 2. The carrier's symbol rate must lie within
-500 ppm of 28.8 MHz / (2 x R x ``RSTEP``). The lane model met both limits at
-0.1 and 2 Msym/s with no bit error (run 35).
+per symbol, 28.8 MHz / (R x 2 x symbol rate). R must be ceil(3.6 MHz / symbol
+rate), the recommended configuration (lane front-end document, section 8). The
+reset value 0x399999 is 3.6, the step for 2 Msym/s with R = 2. The carrier's
+symbol rate must lie within 500 ppm of 28.8 MHz / (2 x R x ``RSTEP``). The lane
+model met both limits at 0.1 and 2 Msym/s with no bit error (runs 35 and 37).
+At 1.75 and 1.79 Msym/s, the top of the rates with R = 3, 4 of 1,344 model
+runs at 24 dB left TRACK once and locked again, and one run had 4 bit errors
+just after its hold (run 37).
 
 7.1 Multi-Byte Registers
 ------------------------

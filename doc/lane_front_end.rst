@@ -228,15 +228,14 @@ TGAIN_TRK     0xE5       as TGAIN_ACQ
 ============= ========== ============================================================
 
 The recommended configuration for a symbol rate Rs is R = ceil(3.6 MHz / Rs)
-and RSTEP = floor(2^20 x 14.4 MHz / (Rs R)). With the coefficient set of
-section 9 the lane is specified for RSTEP 2 to 4 and RSTEP x DECIM of at least
-7.2, which the recommended configuration gives. The reset gains are the
-recommended settings for every rate from 0.1 to 2 Msym/s. In acquisition the
-carrier kick is 5.6 degrees and the timing kick 1/8 CIC sample, and the
-timing integral step is 2^-14 CIC sample. In tracking they are 1.4 degrees and
-1/64 CIC sample, with integral steps two times smaller. Releases 1.0 to 1.2
-reset TGAIN_ACQ to 0xD3, a timing kick of 1/16 CIC sample, and revision 2.0
-doubles it for the bit hold (specification, section 2.4).
+and RSTEP = floor(2^20 x 14.4 MHz / (Rs R)). The lane is specified only for
+the recommended configuration. The reset gains are the recommended settings
+for every rate from 0.1 to 2 Msym/s. In acquisition the carrier kick is 5.6
+degrees and the timing kick 1/8 CIC sample, and the timing integral step is
+2^-14 CIC sample. In tracking they are 1.4 degrees and 1/64 CIC sample, with
+integral steps two times smaller. Releases 1.0 to 1.2 reset TGAIN_ACQ to 0xD3,
+a timing kick of 1/16 CIC sample, and revision 2.0 doubles it for the bit hold
+(specification, section 2.4).
 
 The timing integral steps are small because the symbol rate of a signal is
 known to within the oscillator tolerances, so the integrator has little to
@@ -257,8 +256,9 @@ loop, on the chip bench records. The start sample of a record matters,
 so each record was started at several samples. The workload record was run
 for each of its three carriers from 15 start samples (311 + 977 k), each run
 looping the record three times; mid_rate (4 loops) and low_rate (5 loops) from
-3 start samples each. A run fails if any 32-bit block of its bits has an
-error or is out of sequence. The results are listed below.
+3 start samples each, low_rate at DECIM 40 as the bench then set it. A run
+fails if any 32-bit block of its bits has an error or is out of sequence. The
+results are listed below.
 
 =========== ====== ====== ========================= ========================
 Record      Rs     Runs   Failed, TGAIN 0xA4/0xB5   Failed, TGAIN 0xD3/0xE5

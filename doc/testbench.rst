@@ -134,12 +134,14 @@ its largest I or Q sample is 2047. The cases are given in the following table.
 Case        Rate      Carriers (lane 0, 1, 2)   DECIM  Record  Period   SNR
 ==========  ========  ========================  =====  ======  =======  =====
 workload    2 Msym/s  -9.6, 0, +9.6 MHz         2      14,400  1,000    8 dB
-low_rate    0.1       lane 1 at -1.2 MHz        40     36,864  128      3 dB
+low_rate    0.1       lane 1 at -1.2 MHz        36     36,864  128      3 dB
 mid_rate    0.5       lane 2 at +3.3 MHz        8      14,400  250      5 dB
 ==========  ========  ========================  =====  ======  =======  =====
 
-The record is given in samples and the period in bits per lane. RSTEP is
-0x399999 (3.6) in every case, because DECIM scales with the symbol period. In
+The record is given in samples and the period in bits per lane. Every case uses
+the recommended configuration (lane front-end document, section 8): RSTEP is
+0x399999 (3.6) in the workload and mid_rate cases and 0x400000 (4.0) in the
+low_rate case, the largest step of that configuration. In
 the mid_rate case FREQ is programmed 6 kHz above the carrier, so the carrier loop
 must pull in the difference, and ``FREQ_EST`` must come within 1,200 LSB
 (2.1 kHz) of the carrier. The low_rate case allows 600 LSB.
@@ -218,6 +220,13 @@ carrier loop budget    From every decision ``cl_dec_valid`` that moves the phase
                        or down, lane active, no ``start``), the mixer output registers
                        must hold a product made with the corrected phase within
                        9 core cycles (specification section 2.3).
+filter spacing         Counts lane clock cycles between samples entering each lane's
+                       matched-filter delay line, between mid-symbol samples, and
+                       the longest time the filter stays busy with a symbol. The
+                       counts start again at each ``start`` and reset. It prints
+                       its figures and judges nothing, since the filter's own
+                       assertions stop a run in which a trigger meets a busy filter
+                       or two samples arrive during one symbol.
 =====================  ===============================================================
 
 The packer model follows interface section 4. Bits are taken from a lane whose
@@ -258,7 +267,12 @@ every run with traffic     one byte completed in the cycle before a strobe
 
 On the committed RTL every byte of every lane completes in the cycle before a
 strobe, so every byte waits one frame, and every checked decision reaches the
-mixer output in 7 cycles.
+mixer output in 7 cycles. In run 37 the filter spacing probe read at least 24
+cycles between samples and 56 between mid-symbol samples in every run at
+2 Msym/s, 96 and 224 in ``test=mid_rate`` (0.5 Msym/s, R = 8) and 432 and 1,008
+in ``test=low_rate`` (0.1 Msym/s, R = 36). A filter stayed busy for at most
+48 cycles in ``test=bist`` and ``test=lane_control``, which load 20-word sets,
+and 32 cycles in the other runs.
 
 4.2 Lane Clock Probes
 ---------------------
@@ -1380,11 +1394,11 @@ reasons.
   within its time limit.
 * The resampler reads the 8 samples of an output once the newest of them has
   been written (lane front-end document, section 4). In the lane model of the
-  three cases (2, 0.5 and 0.1 Msym/s) the oldest sample read was never more
-  than 8 writes old, so mutant 29 reads the right sample every time. A read 64
-  writes old needs RSTEP x DECIM below 4, where the buffer can be overrun.
-  That is a symbol rate above 3.6 Msym/s, outside the 0.1 to 2 Msym/s of the
-  specification.
+  three cases (2, 0.5 and 0.1 Msym/s, the last at DECIM 40) the oldest sample
+  read was never more than 8 writes old, so mutant 29 reads the right sample
+  every time. A read 64 writes old needs RSTEP x DECIM below 4, where the
+  buffer can be overrun. That is a symbol rate above 3.6 Msym/s, outside the
+  0.1 to 2 Msym/s of the specification.
 
 A trial phase of the bist run tested every memory by BIST right after a soft
 reset and right after a chip reset that followed traffic, and then started all

@@ -61,7 +61,7 @@ CONFIG_FIELDS = [
 CASES = {
     "workload": dict(symbol_rate=2.0e6, symbols=1000, decim=2, snr_db=8.0,
                      carriers=[-9.6e6, 0.0, 9.6e6], freq_error_hz=0.0, seed=11),
-    "low_rate": dict(symbol_rate=0.1e6, symbols=128, decim=40, snr_db=3.0,
+    "low_rate": dict(symbol_rate=0.1e6, symbols=128, decim=36, snr_db=3.0,
                      carriers=[None, -1.2e6, None], freq_error_hz=0.0, seed=12),
     "mid_rate": dict(symbol_rate=0.5e6, symbols=250, decim=8, snr_db=5.0,
                      carriers=[None, None, 3.3e6], freq_error_hz=6.0e3, seed=13),

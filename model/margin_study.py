@@ -27,14 +27,20 @@ ES_N0_DB = 24.0
 # -----------------------------------------------------------------------------
 # Rates
 # -----------------------------------------------------------------------------
-# DECIM as in bench_cases.CASES, carriers from the same cases. Each carrier is
-# moved onto its nearest FREQ word, so an exact FREQ leaves no residue.
+# DECIM is the recommended R = ceil(3.6 MHz / rate). 0.1, 0.5 and 2 Msym/s
+# take their carriers from bench_cases.CASES, and any other rate in Msym/s
+# takes the 2 Msym/s carrier. Each carrier is moved onto its nearest FREQ
+# word, so an exact FREQ leaves no residue.
 
 RATES = {
-    "0.1": dict(symbol_rate=0.1e6, decim=40, carrier_hz=-1.2e6),
+    "0.1": dict(symbol_rate=0.1e6, decim=36, carrier_hz=-1.2e6),
     "0.5": dict(symbol_rate=0.5e6, decim=8, carrier_hz=3.3e6),
     "2": dict(symbol_rate=2.0e6, decim=2, carrier_hz=2.4e6),
 }
+
+
+def recommended_decim(msym):
+    return math.ceil(round(3.6 / msym, 9))
 
 
 def signed_word(hz):
@@ -46,7 +52,8 @@ def word_hz(word):
 
 
 def rate_setup(name):
-    rate = RATES[name]
+    rate = RATES.get(name) or dict(symbol_rate=float(name) * 1e6,
+                                   decim=recommended_decim(float(name)), carrier_hz=2.4e6)
     rstep = bench_cases.rstep_word(rate["symbol_rate"], rate["decim"])
     exact = SAMPLE_RATE * 2 ** 20 / (2 * rate["decim"] * rstep)
     carrier_word = signed_word(rate["carrier_hz"])
@@ -80,9 +87,13 @@ def one_run(job, symbols, lock_th):
     emitted = []
     losses = 0
     first_symbol_frame = None
+    integrator_low = integrator_high = 0
     for sample_i, sample_q in zip(adc_i, adc_q):
         was_tracking = lane.tracking
         out = lane.step(int(sample_i), int(sample_q))
+        integrator = lane.front.timing_integrator
+        integrator_low = min(integrator_low, integrator)
+        integrator_high = max(integrator_high, integrator)
         if first_symbol_frame is None and lane.symbols:
             first_symbol_frame = lane.frame - 1
         received.extend(out)
@@ -101,7 +112,8 @@ def one_run(job, symbols, lock_th):
                 else first_symbol_frame / frames_per_symbol,
                 first_decision_periods=None if first_symbol_frame is None
                 else (first_symbol_frame + lane.delay) / frames_per_symbol,
-                bits=counted, errors=errors, slips=slips, losses=losses)
+                bits=counted, errors=errors, slips=slips, losses=losses,
+                integrator_low=integrator_low, integrator_high=integrator_high)
 
 
 # -----------------------------------------------------------------------------
@@ -115,10 +127,13 @@ def span(values, form="{:d}"):
     return form.format(low) if low == high else f"{form.format(low)}..{form.format(high)}"
 
 
+# The timing integrator column gives its lowest and highest value over each
+# whole run, in 2^-20 CIC samples.
+
 def condition_table(results, key, label):
     print(f"{'rate':>5}  {label:>9}  {'runs':>4}  {'locked':>6}  {'lock symbol':>11}  "
           f"{'lock period':>13}  {'bits min':>8}  {'bits':>6}  {'errors':>6}  {'slips':>5}  "
-          f"{'losses':>6}")
+          f"{'losses':>6}  {'timing integrator':>17}")
     conditions = sorted({(r["name"], r[key]) for r in results},
                         key=lambda item: (float(item[0]), item[1]))
     for name, value in conditions:
@@ -129,7 +144,8 @@ def condition_table(results, key, label):
               f"{span([r['lock_periods'] for r in locked], '{:.1f}'):>13}  "
               f"{min(r['bits'] for r in mine):>8}  {sum(r['bits'] for r in mine):>6}  "
               f"{sum(r['errors'] for r in mine):>6}  {sum(r['slips'] for r in mine):>5}  "
-              f"{sum(r['losses'] for r in mine):>6}")
+              f"{sum(r['losses'] for r in mine):>6}  "
+              f"{min(r['integrator_low'] for r in mine):>+8d}..{max(r['integrator_high'] for r in mine):<+8d}")
 
 
 def window_table(results):

@@ -14,12 +14,14 @@ first lock window. Run 35 measured all three on the lane model of revision
 matched-filter change does not touch. No RTL was simulated.
 
 Every run used the reset gains, ``LOCK_TH`` 104 (0 for the first window),
-the coefficient set of ``model/coefficients.py`` and the recommended
-``DECIM`` and ``RSTEP`` (40, 8 and 2 for 0.1, 0.5 and 2 Msym/s, ``RSTEP``
-0x399999). One carrier is placed on a ``FREQ`` word, the reference rate is
-the one that the ``RSTEP`` word gives exactly, and Es/N0 is 24 dB. A run is
-2,400 symbols long, with seeds 4100 + 10 k. Errors are counted by
-``ber_sweep.count_errors`` on the bits after the hold, with slips searched.
+the coefficient set of ``model/coefficients.py``, ``DECIM`` 40, 8 and 2 for
+0.1, 0.5 and 2 Msym/s and ``RSTEP`` 0x399999. At 0.1 Msym/s this is not the
+recommended configuration, which gives ``DECIM`` 36 and ``RSTEP`` 0x400000,
+and run 37 repeated the 0.1 Msym/s runs in it. One carrier is placed on a
+``FREQ`` word, the reference rate is the one that the ``RSTEP`` word gives
+exactly, and Es/N0 is 24 dB. A run is 2,400 symbols long, with seeds 4100 +
+10 k. Errors are counted by ``ber_sweep.count_errors`` on the bits after the
+hold, with slips searched.
 
 1 Symbol-Rate Tolerance
 =======================

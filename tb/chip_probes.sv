@@ -147,6 +147,72 @@ module carrier_budget #(
 endmodule
 
 // -----------------------------------------------------------------------------
+// Matched-filter sample spacing of one lane
+// -----------------------------------------------------------------------------
+// Counts lane clock cycles between resampler samples entering the delay line,
+// between mid-symbol samples, and from each symbol trigger to the end of the
+// symbol. Spacings start again at each start pulse and each reset. The figures
+// are printed only; the filter's own assertions stop a run in which a trigger
+// meets a busy filter or more than one sample arrives during a symbol.
+
+module filter_spacing (
+  input wire clk,
+  input wire rst_n,
+  input wire start,
+  input wire shift_in,
+  input wire rs_ontime,
+  input wire busy
+);
+
+  localparam int NONE = 32'h7FFF_FFFF;
+
+  int since_sample;
+  int since_mid;
+  int busy_cycles;
+  int fewest_samples = NONE;
+  int fewest_mids    = NONE;
+  int longest_symbol = 0;
+  int samples        = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_sample = NONE;
+      since_mid    = NONE;
+      busy_cycles  = 0;
+    end else begin
+      if (since_sample != NONE) since_sample++;
+      if (since_mid != NONE)    since_mid++;
+      if (start) begin
+        since_sample = NONE;
+        since_mid    = NONE;
+      end else if (shift_in === 1'b1) begin
+        samples++;
+        if (since_sample != NONE && since_sample < fewest_samples)
+          fewest_samples = since_sample;
+        since_sample = 0;
+        if (rs_ontime === 1'b0) begin
+          if (since_mid != NONE && since_mid < fewest_mids)
+            fewest_mids = since_mid;
+          since_mid = 0;
+        end
+      end
+      if (busy === 1'b1) begin
+        busy_cycles++;
+        if (busy_cycles > longest_symbol)
+          longest_symbol = busy_cycles;
+      end else begin
+        busy_cycles = 0;
+      end
+    end
+  end
+
+  function automatic string figure(input int value);
+    return (value == NONE) ? "none" : $sformatf("%0d", value);
+  endfunction
+
+endmodule
+
+// -----------------------------------------------------------------------------
 // Chip probes
 // -----------------------------------------------------------------------------
 
@@ -164,6 +230,37 @@ module chip_probes;
     singida_tb.errors++;
     $display("BENCH FAIL %s at %0.1f ns", message, $realtime);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Matched-filter sample spacing
+  // ---------------------------------------------------------------------------
+
+  filter_spacing u_spacing0 (
+    .clk       (singida_tb.dut.u_core.u_lane0.clk),
+    .rst_n     (singida_tb.dut.u_core.u_lane0.rst_n),
+    .start     (singida_tb.dut.u_core.u_lane0.u_matched_filter.start),
+    .shift_in  (singida_tb.dut.u_core.u_lane0.u_matched_filter.shift_in),
+    .rs_ontime (singida_tb.dut.u_core.u_lane0.u_matched_filter.rs_ontime),
+    .busy      (singida_tb.dut.u_core.u_lane0.u_matched_filter.busy)
+  );
+
+  filter_spacing u_spacing1 (
+    .clk       (singida_tb.dut.u_core.u_lane1.clk),
+    .rst_n     (singida_tb.dut.u_core.u_lane1.rst_n),
+    .start     (singida_tb.dut.u_core.u_lane1.u_matched_filter.start),
+    .shift_in  (singida_tb.dut.u_core.u_lane1.u_matched_filter.shift_in),
+    .rs_ontime (singida_tb.dut.u_core.u_lane1.u_matched_filter.rs_ontime),
+    .busy      (singida_tb.dut.u_core.u_lane1.u_matched_filter.busy)
+  );
+
+  filter_spacing u_spacing2 (
+    .clk       (singida_tb.dut.u_core.u_lane2.clk),
+    .rst_n     (singida_tb.dut.u_core.u_lane2.rst_n),
+    .start     (singida_tb.dut.u_core.u_lane2.u_matched_filter.start),
+    .shift_in  (singida_tb.dut.u_core.u_lane2.u_matched_filter.shift_in),
+    .rs_ontime (singida_tb.dut.u_core.u_lane2.u_matched_filter.rs_ontime),
+    .busy      (singida_tb.dut.u_core.u_lane2.u_matched_filter.busy)
+  );
 
   // ---------------------------------------------------------------------------
   // Carrier loop
@@ -658,6 +755,14 @@ module chip_probes;
              late_bytes[0], late_bytes[1], late_bytes[2],
              turns_lost_run[0], turns_lost_run[1], turns_lost_run[2],
              turns_lost_soft[0], turns_lost_soft[1], turns_lost_soft[2]);
+
+    $display("PROBE matched filter samples %0d %0d %0d, fewest cycles between samples %s %s %s, between mid-symbol samples %s %s %s, longest symbol %0d %0d %0d cycles",
+             u_spacing0.samples, u_spacing1.samples, u_spacing2.samples,
+             u_spacing0.figure(u_spacing0.fewest_samples), u_spacing1.figure(u_spacing1.fewest_samples),
+             u_spacing2.figure(u_spacing2.fewest_samples),
+             u_spacing0.figure(u_spacing0.fewest_mids), u_spacing1.figure(u_spacing1.fewest_mids),
+             u_spacing2.figure(u_spacing2.fewest_mids),
+             u_spacing0.longest_symbol, u_spacing1.longest_symbol, u_spacing2.longest_symbol);
 
     require(total(releases) >= LANES, "no lane reset release after the chip reset was seen");
     if (test_name != "spi")
