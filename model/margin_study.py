@@ -88,12 +88,18 @@ def one_run(job, symbols, lock_th):
     losses = 0
     first_symbol_frame = None
     integrator_low = integrator_high = 0
+    lowest_window = None
     for sample_i, sample_q in zip(adc_i, adc_q):
         was_tracking = lane.tracking
         out = lane.step(int(sample_i), int(sample_q))
         integrator = lane.front.timing_integrator
         integrator_low = min(integrator_low, integrator)
         integrator_high = max(integrator_high, integrator)
+
+        # Lock-detector windows after the first two, in TRACK
+        window = lane.back.carrier_loop.window_total
+        if window is not None and was_tracking and lane.symbols > 256:
+            lowest_window = window if lowest_window is None else min(lowest_window, window)
         if first_symbol_frame is None and lane.symbols:
             first_symbol_frame = lane.frame - 1
         received.extend(out)
@@ -113,7 +119,8 @@ def one_run(job, symbols, lock_th):
                 first_decision_periods=None if first_symbol_frame is None
                 else (first_symbol_frame + lane.delay) / frames_per_symbol,
                 bits=counted, errors=errors, slips=slips, losses=losses,
-                integrator_low=integrator_low, integrator_high=integrator_high)
+                integrator_low=integrator_low, integrator_high=integrator_high,
+                lowest_window=lowest_window)
 
 
 # -----------------------------------------------------------------------------
@@ -128,12 +135,13 @@ def span(values, form="{:d}"):
 
 
 # The timing integrator column gives its lowest and highest value over each
-# whole run, in 2^-20 CIC samples.
+# whole run, in 2^-20 CIC samples. The lowest window is the smallest count of
+# a lock-detector window that ends in TRACK after symbol 256, 0 for none.
 
 def condition_table(results, key, label):
     print(f"{'rate':>5}  {label:>9}  {'runs':>4}  {'locked':>6}  {'lock symbol':>11}  "
           f"{'lock period':>13}  {'bits min':>8}  {'bits':>6}  {'errors':>6}  {'slips':>5}  "
-          f"{'losses':>6}  {'timing integrator':>17}")
+          f"{'losses':>6}  {'timing integrator':>17}  {'lowest window':>13}")
     conditions = sorted({(r["name"], r[key]) for r in results},
                         key=lambda item: (float(item[0]), item[1]))
     for name, value in conditions:
@@ -145,7 +153,8 @@ def condition_table(results, key, label):
               f"{min(r['bits'] for r in mine):>8}  {sum(r['bits'] for r in mine):>6}  "
               f"{sum(r['errors'] for r in mine):>6}  {sum(r['slips'] for r in mine):>5}  "
               f"{sum(r['losses'] for r in mine):>6}  "
-              f"{min(r['integrator_low'] for r in mine):>+8d}..{max(r['integrator_high'] for r in mine):<+8d}")
+              f"{min(r['integrator_low'] for r in mine):>+8d}..{max(r['integrator_high'] for r in mine):<+8d}  "
+              f"{min((r['lowest_window'] for r in mine if r['lowest_window'] is not None), default=0):>13d}")
 
 
 def window_table(results):

@@ -178,3 +178,6 @@ PASS, and 36b the chip's, which failed only on the record's setup figure
 besides its two listed rows, before that row was renewed. A second whole
 run of the chip's sign-off on the same databases with the renewed row ended
 SIGNOFF OPEN on its two listed rows alone (record 36, section 4).
+Run 37 is a bench and lane model run of the recommended configuration, with
+the bench's low_rate case at ``DECIM`` 36, recorded in
+``37_recommended_configuration.rst``.
