@@ -123,7 +123,9 @@ in the following order. The register fields are given in the interface
 specification, sections 6 and 7.
 
 #. Set ``LANE_ON[k]``, which starts the lane clock.
-#. Write ``FREQ``, ``DECIM`` and ``RSTEP``, each with its highest byte last.
+#. Write ``FREQ``, ``DECIM`` and ``RSTEP``, each with its highest byte last,
+   with ``DECIM`` and ``RSTEP`` in the recommended configuration for the
+   symbol rate (interface specification, section 7).
 #. On a part that reads ``CHIP_ID`` 0xD3, write ``TGAIN_ACQ`` with 0xD2.
    Revision 2.0 needs no write, because the register resets to 0xD2.
 #. Load the coefficients while the lane is in OFF.

@@ -133,7 +133,10 @@ in the lane is a design constant.
 At 2 Msym/s a symbol lasts 57.6 core cycles on average. With decimation 2 the CIC
 gives one output every 8 cycles, so a symbol window opened by CIC outputs is 56 or
 64 cycles long. The memory schedules in section 3 are sized for the 56-cycle
-window.
+window. The lane is specified only for the recommended configuration
+(interface specification, section 7), which keeps mid-symbol outputs at least
+56 cycles apart while the timing integrator stays small (lane back-end
+document, section 4.1).
 
 2.2 Lane sequencer
 ------------------
