@@ -13,8 +13,10 @@ The lane front-end document specified the lane for ``RSTEP`` 2 to 4 with
 after the last one while a 20-word coefficient set still holds the matched
 filter, and the symbol is lost (design review, row F7). The lane is now
 specified only for the recommended configuration, R = ceil(3.6 MHz / symbol
-rate). Run 37 checks what that configuration gives, on the bench and on the
-lane model, at commit af969bc. No flow stage was run for it.
+rate). Run 37 checks what that configuration gives, with the chip bench and
+the mutant draws at commit af969bc and with the lane unit runs and the lane
+model at the commit of this record, whose RTL and bench equal af969bc's. No
+flow stage was run for it.
 
 The bench's low_rate case ran at ``DECIM`` 40, which is not the recommended
 setting at 0.1 Msym/s, and run 35's model runs at 0.1 Msym/s used the same
@@ -57,7 +59,34 @@ its own folder. The lane passed with the same survivors as run 36 (11, 12,
 14 and 29, 26 of 30) in 874 s, and the chip was open on its listed row with
 the same 23 of 30 in 962 s.
 
-2 Model
+2 Lane Unit Runs
+================
+
+``tests/unit/lane/back_lane_run.sh`` set ``DECIM`` by a rule of its own,
+which gave 40 at 0.1 Msym/s. It now takes the recommended configuration and
+runs two more cases at the smallest ``RSTEP`` of R = 3 and 4, and its
+testbench prints the fewest cycles between samples entering the matched
+filter and between mid-symbol samples. All 19 of its checks passed, in 26 s.
+The four rate cases are given below. The RTL ran with Verilator's
+assertions on, and none fired.
+
+==========  ===  ========  ============  ======  ============  ============
+Msym/s      R    RSTEP     Lock symbol   Bits    Fewest        Fewest
+                                         with    cycles        cycles
+                                         no      between       between
+                                         error   samples       mid-symbol
+                                                               samples
+==========  ===  ========  ============  ======  ============  ============
+2           2    3.600     134           1,244   24            56
+1.79        3    2.682     134           1,244   24            60
+1.19        4    3.025     134           744     32            80
+0.1         36   4.000     133           144     432           1,008
+==========  ===  ========  ============  ======  ============  ============
+
+The spacings are those that the lane back-end document, section 4.1,
+derives for each R.
+
+3 Model
 =======
 
 ``model/margin_study.py`` now takes any rate in Msym/s at its recommended
@@ -86,7 +115,7 @@ and the lowest lock-detector window after the eleventh. The 1.79 Msym/s runs
 at 0 ppm of the tenth command repeat those of the ninth, seed for seed, with
 the same result, and are counted once below.
 
-2.1 0.1 Msym/s at DECIM 36
+3.1 0.1 Msym/s at DECIM 36
 --------------------------
 
 Every run locked. The results are given in the following table.
@@ -106,7 +135,7 @@ With ``LOCK_TH`` 0 the first filtered symbol came 5.41 to 5.53 symbol
 periods after frame 0 in 16 runs, against 5.59 at ``DECIM`` 40. The
 interface specification now gives 5.4 to 6.3 symbol periods.
 
-2.2 Top of the Rates with R = 2, 3 and 4
+3.2 Top of the Rates with R = 2, 3 and 4
 ----------------------------------------
 
 The smallest ``RSTEP`` of each R comes at the top of its rates (2 Msym/s
@@ -145,11 +174,11 @@ a margin worn thin. The cause was not found. The lane keeps its
 specification at 0.1 and 2 Msym/s, and the interface specification lists the
 1.75 and 1.79 Msym/s figures.
 
-3 Not Checked
+4 Not Checked
 =============
 
-No RTL run at a rate other than 2, 0.5 and 0.1 Msym/s, so the spacings at
-R = 3 and 4 come from the derivation alone. No model run at another Es/N0
-or with a symbol-rate offset and a ``FREQ`` error together. The
-configuration outside the recommended one that the design review's row F7
-names was not run on the RTL.
+The chip bench runs no case at R = 3 or 4, and the lane unit runs there are
+one run each at 12 dB Eb/N0 with no symbol-rate offset. No model run at
+another Es/N0 or with a symbol-rate offset and a ``FREQ`` error together.
+The configuration outside the recommended one that the design review's row
+F7 names was not run on the RTL.

@@ -1,7 +1,7 @@
 #!/bin/bash
 # =============================================================================
 # back_lane_run.sh
-# Lane runs from GMSK samples to bits at both rate limits
+# Lane runs from GMSK samples to bits
 # =============================================================================
 set -u
 cd "$(dirname "$0")/../../.."
@@ -73,6 +73,10 @@ run_case() {
 
 run_case rate_2m    PASS --rate 2e6 --symbols 1500 --ebn0 12 --offset-hz 4000 --timing 0.3 --seed 1
 run_case rate_100k  PASS --rate 1e5 --symbols 400 --ebn0 12 --offset-hz 400 --timing 0.3 --seed 2
+
+# The smallest RSTEP with R = 3 and with R = 4, where samples lie closest
+run_case rate_1m79  PASS --rate 1.79e6 --symbols 1500 --ebn0 12 --offset-hz 4000 --timing 0.3 --seed 3
+run_case rate_1m19  PASS --rate 1.19e6 --symbols 1000 --ebn0 12 --offset-hz 2000 --timing 0.3 --seed 4
 
 # A flipped reference bit must fail the check
 run_case flipped    FAIL --rate 2e6 --symbols 1500 --ebn0 12 --offset-hz 4000 --timing 0.3 --seed 1 --flip

@@ -23,9 +23,9 @@ SAMPLE_RATE = 28.8e6
 
 
 def rate_config(rate):
-    """DECIM and RSTEP for a symbol rate: CIC rate near 3.6 outputs a step."""
-    decim = max(2, min(64, int(round(SAMPLE_RATE / (rate * 2 * 3.6)))))
-    rstep = int(round(SAMPLE_RATE / decim / (2 * rate) * (1 << 20)))
+    """Recommended DECIM and RSTEP for a symbol rate."""
+    decim = math.ceil(round(3.6e6 / rate, 9))
+    rstep = int(SAMPLE_RATE / decim / (2 * rate) * (1 << 20))
     return decim, rstep
 
 

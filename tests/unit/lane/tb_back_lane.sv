@@ -123,6 +123,30 @@ module tb_back_lane;
   end
 
   // ---------------------------------------------------------------------------
+  // Matched-filter sample spacing
+  // ---------------------------------------------------------------------------
+
+  int since_sample  = -1;
+  int since_mid     = -1;
+  int fewest_sample = 0;
+  int fewest_mid    = 0;
+
+  always @(posedge clk) begin
+    if (since_sample >= 0) since_sample++;
+    if (since_mid >= 0)    since_mid++;
+    if (u_dut.u_matched_filter.shift_in) begin
+      if (since_sample > 0 && (fewest_sample == 0 || since_sample < fewest_sample))
+        fewest_sample = since_sample;
+      since_sample = 0;
+      if (!u_dut.u_matched_filter.rs_ontime) begin
+        if (since_mid > 0 && (fewest_mid == 0 || since_mid < fewest_mid))
+          fewest_mid = since_mid;
+        since_mid = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Back-end trace
   // ---------------------------------------------------------------------------
 
@@ -236,9 +260,9 @@ module tb_back_lane;
     end
 
     $fclose(trace);
-    $display("RESULT lock_symbol %0d bits %0d align_errors %0d errors %0d",
+    $display("RESULT lock_symbol %0d bits %0d align_errors %0d errors %0d fewest_sample_cycles %0d fewest_mid_cycles %0d",
              lock_cycle < 0 ? -1 : int'(real'(lock_cycle - run_cycle) / (4.0 * samples_per_symbol)),
-             received_count, best_errors, errors);
+             received_count, best_errors, errors, fewest_sample, fewest_mid);
     if (lock_cycle >= 0 && received_count > ALIGN_BITS + 16 && best_errors == 0 && errors == 0) begin
       $display("BENCH PASS");
     end else begin
