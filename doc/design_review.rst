@@ -466,4 +466,5 @@ case, the fix and the test or run that covers it.
      - Every bench case runs in the recommended configuration, ``low_rate``
        now at ``DECIM`` 36 and ``RSTEP`` 4.0, and the bench's filter spacing
        probe prints the spacings of each run (testbench document, sections 3
-       and 4.1)
+       and 4.1). The lane unit runs add 1.79 and 1.19 Msym/s, the smallest
+       ``RSTEP`` with R = 3 and 4 (lane back-end document, section 9)
