@@ -169,10 +169,15 @@ loss. At 1.75 Msym/s seed 31840 left TRACK once. In the twelfth command's 48
 runs at each rate the lowest count of a lock-detector window ending in TRACK
 after symbol 256 was 111 of 128 at 1.79 Msym/s, 118 at 1.5 and 120 at 2,
 against the threshold of 104, and the window in which seed 4200 left TRACK
-counted 81 (last command). A loss is therefore a rare dip of one window, not
-a margin worn thin. The cause was not found. The lane keeps its
-specification at 0.1 and 2 Msym/s, and the interface specification lists the
-1.75 and 1.79 Msym/s figures.
+counted 81 (last command). A trace of seed 4200 in the model, by a one-off
+script that printed the lock detector's count every four symbols and was not
+kept, shows that it entered TRACK on a window that counted 104, the
+threshold itself, and that its in-lock count then grew evenly at about 0.63
+a symbol through the next window. The lane had locked before it settled, and
+a loss is a rare marginal lock rather than a margin worn thin across runs.
+The cause of the marginal state at these rates was not found. The lane keeps
+its specification at 0.1 and 2 Msym/s, and the interface specification lists
+the 1.75 and 1.79 Msym/s figures.
 
 4 Not Checked
 =============
