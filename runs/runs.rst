@@ -71,6 +71,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 34c  chip   sign-off       0bfd89b    +0.242    0         +0.056     0         0 / n/r    63,531      ``34_revision_2_0_trial.rst``
 36a  lane   sign-off       387876e    +0.131    0         +0.051     0         0 / 0      392,350     ``36_revision_2_0_release_build.rst``
 36b  chip   sign-off       387876e    +0.046    0         +0.038     0         0 / 0      63,936      ``36_revision_2_0_release_build.rst``
+38a  lane   sign-off       af969bc    +0.131    0         +0.051     0         0 / 0      392,350     ``38_one_pass_rebuild.rst``
+38b  chip   sign-off       af969bc    +0.046    0         +0.038     0         0 / 0      63,936      ``38_one_pass_rebuild.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -181,3 +183,8 @@ SIGNOFF OPEN on its two listed rows alone (record 36, section 4).
 Run 37 is a bench and lane model run of the recommended configuration, with
 the bench's low_rate case at ``DECIM`` 36, recorded in
 ``37_recommended_configuration.rst``.
+Rows 38a and 38b come from one ``make -j 4 signoff`` at commit af969bc from a
+clean clone into an empty build folder, with the lock beside it. Every
+database and netlist equals run 36's, each GDS and SPEF but for its dates.
+The lane is SIGNOFF PASS and the chip OPEN on its two listed rows alone,
+with ``record`` passing at both levels (record 38).
