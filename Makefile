@@ -425,7 +425,7 @@ ci-signoff-chip:
 	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench,mutants,coverage,faults -j 8 --out build/flow/ci/chip
 
 ci-flow:
-	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan check-scan-enable check-lane-pins
+	$(MAKE) LANE_ABSTRACT_SOURCE=build/lane/5_scan_chains.odb ci-early check-floorplan check-scan-enable check-lane-pins own-deck-selftest
 
 # The scan stages write the scan netlists beside their checkpoints.
 check-scan-enable: build/lane/5_scan_chains.odb build/chip/3_scan.odb

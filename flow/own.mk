@@ -3,7 +3,7 @@
 # Project checks outside the sign-off command
 # =============================================================================
 .PHONY: own own-reset own-scan own-scan-enable own-scan-enable-selftest own-power own-gating own-skew own-floorplan own-floorplan-selftest own-top-layer own-top-layer-selftest own-selftest
-.PHONY: own-gate-power own-ir own-gate-power-selftest own-lane-cell own-lane-cell-selftest own-antenna own-antenna-selftest own-power-breakdown own-power-breakdown-selftest
+.PHONY: own-deck own-deck-selftest own-gate-power own-ir own-gate-power-selftest own-lane-cell own-lane-cell-selftest own-antenna own-antenna-selftest own-power-breakdown own-power-breakdown-selftest
 
 OWN      := scripts/own
 OWN_WORK := build/own
@@ -65,6 +65,27 @@ own-lane-cell-selftest: $(CHIP_BUILD)/final.gds $(LANE_BUILD)/demod_lane.gds
 	@mkdir -p $(SELFTEST)
 	$(LANE_CELL_PYTHON) $(OWN)/plant_lane_shape.py $(LANE_BUILD)/demod_lane.gds $(SELFTEST)/lane_moved.gds
 	$(call expect_fail,$(LANE_CELL_PYTHON) $(OWN)/lane_cell.py $(CHIP_BUILD)/final.gds $(SELFTEST)/lane_moved.gds,lane_cell_moved,demod_lane layer 10/0: 1 only in the chip)
+
+# -----------------------------------------------------------------------------
+# Own sign-off deck
+# -----------------------------------------------------------------------------
+# The chip's sign-off runs this deck beside the kit's. own-deck runs it on the
+# chip's GDS alone, in minutes. Planted 10 um lines 3 um beside a 10 um and
+# a 4 um line over 60 um must fail with two markers, and lines 5 um apart,
+# 3 um apart over 45 um, or both narrow must pass (scripts/own/plant_topmetal2.py).
+OWN_DECK    := signoff/rules/topmetal2_wide_space.drc
+DECK_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
+DECK_GDS    ?= $(CHIP_BUILD)/final.gds
+
+own-deck: $(DECK_GDS)
+	$(DECK_PYTHON) $(OWN)/run_deck.py $(OWN_DECK) $(DECK_GDS) singida_chip $(OWN_WORK)/deck --rule TM2.bR
+
+own-deck-selftest:
+	@mkdir -p $(SELFTEST)
+	$(DECK_PYTHON) $(OWN)/plant_topmetal2.py close $(SELFTEST)/topmetal2_close.gds
+	$(DECK_PYTHON) $(OWN)/plant_topmetal2.py clear $(SELFTEST)/topmetal2_clear.gds
+	$(DECK_PYTHON) $(OWN)/run_deck.py $(OWN_DECK) $(SELFTEST)/topmetal2_clear.gds planted $(SELFTEST)/deck_clear --rule TM2.bR
+	$(call expect_fail,$(DECK_PYTHON) $(OWN)/run_deck.py $(OWN_DECK) $(SELFTEST)/topmetal2_close.gds planted $(SELFTEST)/deck_close --rule TM2.bR,topmetal2_close,DECK FAIL: TM2.bR: 2 markers)
 
 # -----------------------------------------------------------------------------
 # Scan enables

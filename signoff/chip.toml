@@ -171,6 +171,15 @@ names  = ["scan_lockup_*"]
 reason = "scan lockup latches at the lane entries, open while clk_core is low"
 
 # -----------------------------------------------------------------------------
+# Own deck
+# -----------------------------------------------------------------------------
+# The kit's recommended TopMetal2 space beside wide lines (TM2.bR), which the
+# sign-off's drc leaves out and the kit's deck checks only between a wide
+# line and a narrower one. The lane draws nothing on TopMetal2.
+[decks]
+own = ["signoff/rules/topmetal2_wide_space.drc"]
+
+# -----------------------------------------------------------------------------
 # Supply feed points
 # -----------------------------------------------------------------------------
 # One point a core supply pad, where its strap from the core ring lies over

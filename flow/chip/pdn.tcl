@@ -24,9 +24,13 @@ set_voltage_domain -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # The ring takes the core supply rails of every pad. TopMetal2 runs
 # east-west over everything, the keep-out included, and TopMetal1 runs
-# north-south wherever no lane or keep-out blocks it.
+# north-south wherever no lane or keep-out blocks it. The two 10 um rings
+# run side by side over the whole die, so they keep the kit's recommended
+# 5 um beside lines wider than 5 um (TM2.bR). The inner one stays 6 um off
+# the core, since the strap slots that start at its inner edge must stay
+# under 50 um long, and the outer one comes to 4 um inside the pads.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe  -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
