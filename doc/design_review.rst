@@ -468,3 +468,17 @@ case, the fix and the test or run that covers it.
        probe prints the spacings of each run (testbench document, sections 3
        and 4.1). The lane unit runs add 1.79 and 1.19 Msym/s, the smallest
        ``RSTEP`` with R = 3 and 4 (lane back-end document, section 9)
+   * - F8
+     - The chip's two 10 um core rings ran 3 um apart over the whole die, and
+       on the north and south sides, where both lie on TopMetal2, they broke
+       the kit's recommended TM2.bR (5 um beside a line wider than 5 um over
+       more than 50 um) at (1244.88, 337.82) and (1244.88, 2153.20). The
+       sign-off's ``drc`` leaves the recommended rules out, and the kit's own
+       TM2.bR checks only a wide line against a narrower one.
+     - serious
+     - The rings stand 5 um apart, the inner one still 6 um off the core, so
+       that the strap slots that start at its inner edge stay under 50 um
+       (integration notes, section 6).
+     - The chip's own sign-off deck for TM2.bR, and ``make
+       own-deck-selftest`` in CI (project checks document, section 8.4);
+       run 39

@@ -29,7 +29,8 @@ lane instances    3, each 1,668.5 x 464.9 µm   3, each 1,680.0 x 468.7 µm
 These notes describe revision 2.0, which has the function of release 1.2
 with the bit hold in the RTL (specification, section 1.2). Both of its levels
 are built again from synthesis with the same lane outline, pins, chip
-floorplan, pad ring and power grid. The measured figures in these notes
+floorplan, pad ring and power grid, but for the space between the two core
+rings (section 6). The measured figures in these notes
 (power, IR drop, scan and timing) come from release 1.1's databases and name
 their run, either run 24 or run 26, a clean rebuild with the same outline,
 pads, pins and keep-out as run 24. The figures of run 26 are given in the
@@ -216,7 +217,11 @@ registers are given in the interface specification, sections 5 to 7.
 ===============================
 
 The core grid is a core ring and a TopMetal2 and TopMetal1 mesh, fed from the
-four core pads of each rail. TopMetal2 carries power only. The lane supply pins
+four core pads of each rail. TopMetal2 carries power only. The ring is a
+10 um VSS ring 6 um off the core and a 10 um VDD ring outside it, 5 um apart,
+on TopMetal2 along the north and south sides and on TopMetal1 along the east
+and west sides. The 5 um keep the kit's recommended space beside TopMetal2
+lines wider than 5 um (TM2.bR, design review, row F8). The lane supply pins
 are TopMetal1 straps joined to the chip mesh.
 
 The static drop limit is 2% per core rail at 1.25 times full-load power, which

@@ -603,6 +603,29 @@ to fail with ``signal wire shapes on TopMetal2``. On run 16's chip the check
 passes with 96 pins (48 bond pads and the 48 pad cells under them), and the
 planted copy fails.
 
+8.4 TopMetal2 Space Beside Wide Lines
+-------------------------------------
+
+The kit's rule manual, section 5.25, recommends 5.0 um of space beside a
+TopMetal2 line wider than 5.0 um wherever two lines run side by side for
+more than 50.0 um (rule TM2.bR). The sign-off's ``drc`` leaves the kit's
+recommended rules out, and the kit's deck checks this one only between a
+wide line and a narrower one. ``signoff/rules/topmetal2_wide_space.drc``
+checks both cases: the space and notch between wide parts, the parts that
+survive an opening by half the width, and the separation of any line from a
+wide part. The chip's sign-off configuration names it as its own deck, so
+each marker is an item of the chip's ``drc`` check. The lane draws nothing
+on TopMetal2.
+
+``make own-deck`` runs the deck on the chip's GDS alone
+(``scripts/own/run_deck.py``), and fails on any marker, on a KLayout error
+and on a report that lists no ``TM2.bR`` category. ``make
+own-deck-selftest``, which CI runs, plants two layouts that break the rule
+(two 10 um lines 3 um apart, and a 10 um and a 4 um line 3 um apart, each
+over 60 um) and requires two markers, and four that keep it (5 um apart,
+3 um apart over 45 um, two 4 um lines, and two 4 um lines that end on a
+10 um line) and requires none (``scripts/own/plant_topmetal2.py``).
+
 9 Fault Checks
 ==============
 
@@ -636,13 +659,15 @@ pad sides    placed chip, pads of ``adc_clk`` and ``lock[0]`` swapped    ``FAIL 
 lane pins    lane abstract with its first pin shape moved by 0.84 um     ``changed:``
 antenna      last report with one ``Ant.b_Metal2`` marker of ratio 230   ``over    Ant.b_Metal2     planted``
 skew         trial tree with the ``lock`` register on the clock root     ``from the mean, over``
+TM2.bR       10 um lines 3 um beside a 10 um and a 4 um line over 60 um  ``DECK FAIL: TM2.bR: 2 markers``
 ===========  ==========================================================  ====================================
 
 The ``scan flops`` row runs in ``make own-floorplan-selftest`` and the
 ``lane pins`` row in ``make check-lane-pins``, both part of ``make
 own-final``. The ``pad sides`` row runs in ``make check-floorplan``, which CI
 runs on the placed chip. The ``antenna`` row runs in ``make
-own-antenna-selftest``.
+own-antenna-selftest`` and the ``TM2.bR`` row in ``make own-deck-selftest``,
+which CI runs.
 
 ``make flat-timing-selftest`` plants its fault in a copy of the lane's slow
 parasitics under ``build/own/selftest/flat``. The first resistor from the

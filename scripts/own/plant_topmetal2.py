@@ -4,7 +4,7 @@
 # Small TopMetal2 layouts for the self-test of the TM2.bR deck
 # =============================================================================
 # close holds two layouts that break TM2.bR, each 3 um apart over 60 um:
-#   two 10 um lines, as the core rings lay with 3 um between them
+#   two 10 um lines
 #   a 10 um line and a 4 um line
 # clear holds four that do not:
 #   two 10 um lines 5 um apart over 60 um
