@@ -73,6 +73,8 @@ Run  Level  Stage reached  Commit     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 36b  chip   sign-off       387876e    +0.046    0         +0.038     0         0 / 0      63,936      ``36_revision_2_0_release_build.rst``
 38a  lane   sign-off       af969bc    +0.131    0         +0.051     0         0 / 0      392,350     ``38_one_pass_rebuild.rst``
 38b  chip   sign-off       af969bc    +0.046    0         +0.038     0         0 / 0      63,936      ``38_one_pass_rebuild.rst``
+39a  lane   sign-off       b0d6f17    +0.131    0         +0.051     0         0 / 0      392,350     ``39_core_ring_spacing.rst``
+39b  chip   sign-off       b0d6f17    +0.103    0         +0.050     0         0 / 0      63,803      ``39_core_ring_spacing.rst``
 ===  =====  =============  =========  ========  ========  =========  ========  =========  ==========  ==================================
 
 Runs 01 and 02a used the RTL of dcf51e2 with an earlier draft of the flow
@@ -188,3 +190,8 @@ clean clone into an empty build folder, with the lock beside it. Every
 database and netlist equals run 36's, each GDS and SPEF but for its dates.
 The lane is SIGNOFF PASS and the chip OPEN on its two listed rows alone,
 with ``record`` passing at both levels (record 38).
+Rows 39a and 39b come from a build from an empty folder at commit b0d6f17,
+with the chip's core rings 5 um apart and the chip's own TopMetal2 deck in
+its ``drc`` check (record 39). The lane is SIGNOFF PASS and the chip OPEN on
+its two listed rows alone. The kit's deck count of 39b includes the own
+deck.

@@ -11,11 +11,11 @@ chip,core_area_um2,3.16965e+06
 chip,die_area_um2,6.2001e+06
 chip,excepted_endpoints,3284
 chip,exceptions,23
-chip,hold_slack_ns,0.037726
+chip,hold_slack_ns,0.05005
 chip,max_delays_ns,163.403
 chip,period_ns,8.6806
 chip,power_mw,66.7816
-chip,setup_slack_ns,0.046475
+chip,setup_slack_ns,0.103135
 chip,synth_cells,1622
 chip,timed_endpoints,4835
 chip,wire_length_um,473306

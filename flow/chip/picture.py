@@ -2,13 +2,17 @@
 # picture.py
 # PNG picture of the routed chip's GDS
 # =============================================================================
-# Run as: python3 flow/chip/picture.py IN.gds TOP OUT.png
+# Run as: python3 flow/chip/picture.py IN.gds TOP OUT.png [X1 Y1 X2 Y2]
+# The optional window, in um, draws that part of the chip alone.
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 in_file, top_name, png_file = sys.argv[1:4]
+window = [float(value) for value in sys.argv[4:8]]
+if len(sys.argv) not in (4, 8):
+    sys.exit("usage: picture.py IN.gds TOP OUT.png [X1 Y1 X2 Y2]")
 width = 1200
 
 # Drawn metal and the seal ring only, top layers last, so that fill and
@@ -43,6 +47,11 @@ for name, number, color in layers:
     node.width = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_fit()
+if window:
+    view.zoom_box(db.DBox(*window))
+    drawn = db.DBox(*window)
+else:
+    view.zoom_fit()
+    drawn = top.dbbox()
 view.save_image(png_file, width, width)
-print(f"{png_file}: {width} x {width} px, {top.dbbox().width():.1f} x {top.dbbox().height():.1f} um")
+print(f"{png_file}: {width} x {width} px, {drawn.width():.1f} x {drawn.height():.1f} um")
